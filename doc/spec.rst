@@ -1,0 +1,687 @@
+Jordanite-TNR specification
+===========================
+
+Jordanite-TNR is the motion-adaptive temporal noise filter of the camera ISP.
+It takes 4:2:2 YCbCr video at 10 bits per component, one pair of pixels per
+clock, and blends each pair with the co-located pair of the previous filtered
+frame. The blend gain is the reciprocal of the pixel's accumulation count plus
+one, pulled toward pass-through by a 3x3-dilated motion mask. There is no
+motion search.
+
+We build the level ``tnr`` (top module ``tnr_top``) as one flat block on
+sky130hd at 75 MHz with eight SRAM macros. The same RTL is synthesized on IHP
+SG13G2 as the reference netlist, which is not laid out. Both builds have the
+same cycle latency and the same output bit for bit.
+
+This document is the specification. The port and register behaviour that a
+verification engineer needs is in ``doc/interface.rst``. The Python model in
+``model/`` implements this document bit for bit and cycle for cycle at the
+ports.
+
+Data flow
+---------
+
+Pairs enter on the west edge with their raster markers. The reference
+unpacker receives the co-located reference pair from the frame-store DMA on a
+64-bit AXI4-Stream, with each pixel's 4-bit accumulation count and 4-bit
+confidence, through a 4-beat skid FIFO. The motion detector compares the
+current and reference pairs, normalizes the difference by a noise sigma from
+piecewise-linear tables and quantizes it to a 4-bit motion level per pixel.
+
+Two 256x32 macros keep the motion levels of the two previous rows, and the
+dilation takes the 3x3 maximum around each pixel. Because the dilation needs
+the row below, output row r-1 is formed while input row r arrives. Six 512x32
+macros delay the current pair, the reference pair and the reference state by
+one line so that they meet the dilated mask.
+
+The blend unit forms the gain, blends, and updates count and confidence.
+Filtered pairs leave on the east edge. The same pairs, with their new state,
+go to the frame store on a second 64-bit AXI4-Stream.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - core
+     - ``clk``
+     - 13.333 ns (75 MHz)
+     - pixel, stream and table logic
+   * - APB
+     - ``apb_pclk``
+     - 20.0 ns (50 MHz)
+     - APB bridge only, asynchronous to ``clk``
+
+Setup uncertainty is 0.4 ns and hold uncertainty 50 ps on both clocks. The
+mode ``func`` has ``test_mode`` and ``scan_en`` at 0. In the mode ``shift``
+both are 1 and both clock ports are driven from one 25 MHz source (40 ns), so
+the two clocks are timed together.
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each
+asserts asynchronously and is released through a two-stage synchronizer in its
+own domain. In ``test_mode`` the flip-flops take the reset port directly.
+
+Reset release
+~~~~~~~~~~~~~
+
+Let E1 and E2 be the first and second rising edges of ``clk`` after ``rst_n``
+rises. The core leaves reset just after E2. The first pixel pair that the core
+can take is the one sampled at the third edge E3, and ``ref_tready`` can first
+be 1 after E3. The APB side behaves the same way with ``apb_pclk``: the first
+setup or access phase that the bridge sees is the one sampled at the third
+rising edge of ``apb_pclk`` after ``apb_presetn`` rises.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough for the other domain to see it and leave the
+handshake. A core reset in the middle of an APB transfer works as follows.
+The core's in-reset state reaches the bridge through a two-stage synchronizer
+(two ``apb_pclk`` edges), and at the next edge the bridge ends the transfer
+with ``apb_pslverr`` and drops its request. The core must not leave reset
+before the request is low, or it would carry out a transfer that the bridge
+has already answered. Three ``apb_pclk`` cycles cover this. The core side
+also needs its own reset synchronizer and the table-load blocking stage
+(two ``clk`` cycles), and the pipelines are cleared asynchronously.
+
+An APB reset in the middle of a transfer drops the request at once. The core
+sees the request fall after two ``clk`` edges and drops its acknowledge at the
+third. The bridge starts a new transfer only when its synchronized acknowledge
+is low, and its acknowledge synchronizer restarts from 0 at reset, so the APB
+reset must last until the core's acknowledge is low: four ``clk`` cycles.
+
+We therefore require each reset, alone or together with the other, to stay
+low for at least four cycles of ``apb_pclk`` and four cycles of ``clk``, the
+longer of the two (80 ns at the nominal clocks).
+
+What a reset clears
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the pixel pipeline, both FIFOs, the raster state,
+and the control, status and parameter registers, shadow and active. The luma
+and chroma tables have no reset and keep their contents. While the core is in
+reset, ``ref_tready``, ``pix_out_valid`` and ``wb_tvalid`` are 0, and APB
+transfers end with ``apb_pslverr`` = 1.
+
+An APB reset alone clears the bridge. The core keeps filtering with its
+current registers. A transfer cut by either reset either completes whole in
+the core or not at all, because the registers that cross with the request or
+the acknowledge (address, write data and direction in the bridge, read data
+and error flag in the core) have no reset and load only when a transfer
+starts.
+
+Every table-load enable (the APB shadow-write strobe and the frame-start copy
+strobe) is a single flip-flop without asynchronous clear, which drives the
+clock gates of the words. A core reset blocks new strobes only through a
+flip-flop stage clocked by ``clk``, so a strobe that has been registered
+always loads its words whole. Without this, an asynchronous clear near the
+loading edge could let some clock gates pass a pulse and others not, and
+leave a table with old and new bits mixed.
+
+Data formats
+------------
+
+A pair word is ``{Cr, Cb, Y1, Y0}`` with 10 bits each, Y0 being the left
+pixel (``Y0`` in bits 9:0, ``Y1`` in 19:10, ``Cb`` in 29:20, ``Cr`` in
+39:30).
+
+A stream beat (reference and write-back) carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:0
+     - pair
+   * - 43:40
+     - count of pixel 0
+   * - 47:44
+     - confidence of pixel 0
+   * - 51:48
+     - count of pixel 1
+   * - 55:52
+     - confidence of pixel 1
+   * - 63:56
+     - 0 (ignored on the reference stream)
+
+``tuser`` marks the first pair of a frame and ``tlast`` the last pair of a
+line.
+
+Raster
+------
+
+A frame is H lines of W pairs. W is 8 to 1024 pairs (16 to 2048 pixels) and
+H is 2 to 2047. ``pix_in_valid`` is high on every pair of a line, so a line is
+a burst of W consecutive cycles. ``pix_in_sof`` marks the first pair of the
+frame, ``pix_in_eol`` the last pair of each line and ``pix_in_eof`` the last
+pair of the frame (together with ``pix_in_eol``). The first line of a frame
+sets W.
+
+Line period and blanking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line period T is the number of cycles from the first pair of one line to
+the first pair of the next. It may change from line to line (a 1080p60 line
+lasts 1111.1 core cycles, so lines come 1111 or 1112 cycles apart), and it is
+at most 65,535 cycles.
+
+Horizontal blanking is at least 8 cycles: the first pair of a line must be
+sampled at least 9 edges after the ``eol`` pair of the line before. The line
+delay writes two pairs per address and the mask eight pixels per word, so the
+last, possibly partial, word of a line is written within the four cycles after
+the line's last pair reaches it, and the read and write slots of the next line
+start afresh at its first pair. Eight cycles cover this with margin and cost
+nothing at the target formats (1080p60 has 151 cycles of blanking a line).
+
+Latency
+~~~~~~~
+
+Output row r-1 is formed while input row r arrives. The output pair (r-1, c)
+is presented so that it is sampled K = 14 edges after the edge that takes the
+input pair (r, c). Its latency is therefore exactly one input line plus K,
+whatever T is. The 14 cycles are the input register, the unpack and
+difference stage, table select, interpolation, three normalization stages,
+quantization, the one-pair wait for the right-hand neighbour, dilation, gain,
+blend multiply, rounding and state update, and the output register. The
+requirements allow at most 17.
+
+The last row of a frame has no row below. The raster unit measures the last
+line period of the frame, T_last = s(H-1) - s(H-2), where s(r) is the edge
+that takes the first pair of row r. It then runs a virtual row H, whose pair c
+counts as taken at edge s(H-1) + T_last + c, and output row H-1 follows that
+row with the same K. Row H has motion 0.
+
+Vertical blanking
+~~~~~~~~~~~~~~~~~
+
+The last virtual pair of a frame counts as taken at edge v = eof + T_last,
+where eof is the edge that takes the frame's last pair. It reaches the last
+stage that reads the active registers (state update) at v + 12. The frame
+start copy of the next frame lands one edge after its ``sof`` pair is taken.
+We require the next ``sof`` to be taken at least 18 edges after the last input
+of the pipeline, real or virtual: at or after edge v + 18 after a complete
+frame, which is one line period plus 18 cycles of vertical blanking counted
+from the ``eof`` pair. The margin is 5 edges.
+
+Raster errors
+~~~~~~~~~~~~~
+
+Each of the following is a raster error:
+
+- a pair without ``sof`` while no frame is open, including after a reset and
+  after an aborted frame;
+- ``sof`` while a frame is open, or ``sof`` less than 18 edges after the last
+  pipeline input, or while the virtual row is pending;
+- a cycle without ``pix_in_valid`` inside a line;
+- ``eol`` on the first line before pair 8, or no ``eol`` on pair 1024;
+- on later lines, ``eol`` on any pair other than pair W-1, or no ``eol`` on
+  pair W-1;
+- the first pair of a line less than 9 edges after the previous ``eol``;
+- ``eof`` without ``eol``, or ``eof`` on the first line (H = 1);
+- a line period above 65,535 cycles.
+
+A raster error sets the sticky flag ``STATUS.RASTER_ERROR`` and aborts the
+frame. The pair that caused it and every pair after it are not taken, until a
+``sof`` that is accepted by the rules above. Every pair (r, c) taken before
+the error with r at least 1 still produces its output pair (r-1, c) at the
+normal latency. A pair that is not taken counts as motion 0 for the dilation
+of its neighbours. An aborted frame gets no virtual row, so its last output
+row ends early, without ``eol`` or ``eof``. A ``sof`` that comes too early
+is itself not taken, so the virtual row of the previous frame completes.
+
+The reference unpacker follows the markers of every pair in a frame whether or
+not the raster takes it, so that the reference stream stays aligned through an
+aborted or ignored frame.
+
+Reference unpacker
+------------------
+
+The unpacker holds up to four beats. ``ref_tready`` is a register: it is 1 in
+the cycle after edge n when the core is out of reset and the FIFO holds at
+most three beats after edge n. A beat is accepted at an edge where
+``ref_tvalid`` and ``ref_tready`` are both 1, and it can serve the pair taken
+at that same edge. At most one beat leaves the FIFO at each edge, matched or
+discarded.
+
+Positions
+~~~~~~~~~
+
+Each pair and each beat has a position (frame, line, column). The unpacker
+counts pair positions from the pair markers: a ``sof`` pair starts frame f+1
+at line 0, column 0, each pair advances the column, ``eol`` starts the next
+line, and ``eof`` closes the frame. Beat positions are counted the same way
+from ``tuser`` and ``tlast``: a ``tuser`` beat starts frame b+1 at (0, 0),
+each beat advances the column and a ``tlast`` beat starts the next line. Frame
+numbers are two bits, and the unpacker compares them modulo 4: the beat's
+frame minus the pair's frame is 0 (same frame, compare line and then column),
+1 (the beat is ahead), or 2 or 3 (the beat is behind). Columns saturate at
+1023 and lines at 2047. After reset both frame numbers are 0, and beats before
+the first ``tuser`` belong to frame 0.
+
+The expected position is that of the next pair: the current position within a
+frame, or frame f+1, line 0, column 0 while no frame is open.
+
+Matching
+~~~~~~~~
+
+At the edge after a pair is taken into the input register, the head beat, if
+any, is compared with the pair's position:
+
+- head behind the pair: the head is discarded, and the pair has no reference;
+- head at the pair's position: the head leaves the FIFO, and the pair has it
+  as reference when ``tlast`` equals the pair's ``eol``, else it has none;
+- head ahead of the pair, or FIFO empty: nothing leaves, and the pair has no
+  reference.
+
+In a cycle without a pair, a head beat that is behind the expected position is
+discarded. A pair outside a frame (no ``sof`` while none is open) is not
+matched and takes nothing from the FIFO.
+
+This realigns the stream at the next line end or frame start after any
+mismatch, and it never discards a ``tuser`` beat of a later frame or a beat of
+a later line. A late ``tuser`` beat of the current frame is behind the pairs
+that have already passed and is discarded with the other late beats. A short
+reference line costs the pairs from its end to the pixel line's end, a long
+one only its own extra beats, a short reference frame the pairs of the missing
+lines, and a frame-size change only the pairs that lack their reference. Since
+the stream delivers at most one beat a cycle and a line takes one pair a
+cycle, beats that fall behind in a line are caught up only in the blanking.
+
+Substitution
+~~~~~~~~~~~~
+
+A pair that has no reference, and every pair while the filter is disabled
+(``CTRL.ENABLE`` = 0 in the active copy, the reset state), takes the current
+pair as its reference and 0 for count and confidence. The pair then passes
+exactly, its motion level is 0, and its written-back state restarts from a
+count of 0 through the normal update, at the same latency. A pair that the
+raster takes without a reference while the filter is enabled sets the sticky
+flag ``STATUS.REF_MISSING``.
+
+Motion detector
+---------------
+
+For each component j of the pair (Y0, Y1, Cb, Cr), with cur and ref the
+current and (substituted) reference values:
+
+.. code-block:: text
+
+   d      = |cur - ref|                          10 bits
+   x      = ref * SEGMENTS                       17 bits
+   s      = x >> 10                              segment, 0 .. SEGMENTS-1
+   f      = (x >> 4) & 63                        position in the segment, 6 bits
+   word   = LUMA[s] for Y0, Y1;  CHROMA[s] for Cb, Cr
+   base   = word[15:0]                           unsigned, 1/16 code
+   slope  = word[31:16]                          two's complement, 1/16 code per segment
+   sigma' = base + ((slope * f) >> 6)            >> is an arithmetic shift (floor)
+   sigma  = min(max(sigma', 1), 65535)
+   n      = d * MOTION_GAIN                      18 bits, MOTION_GAIN in 1/16
+   q      = min(15, floor(n / sigma))
+
+The tables hold sigma, and the detector interpolates sigma and forms the exact
+quotient, as design review R1 requires. With sigma in 1/16 of a code and the
+gain in 1/16, q is floor(gain x d / sigma) in real units. Segments are uniform
+in signal level, ``SEGMENTS`` words per table. The motion level of pixel i is
+m_i = max(q(Y_i), q(Cb), q(Cr)).
+
+The quotient is formed by restoring division: first the saturation test
+n >= 16 x sigma, then four quotient bits. Any division that gives the same q
+meets this specification.
+
+``SEGMENTS`` is a parameter of ``tnr_top``, 32 to 96 (see the cell-count
+record in ``runs/``). Table words at index SEGMENTS and above do not exist.
+
+Mask and dilation
+-----------------
+
+Let M(r, x) be the motion level of pixel x of row r. It is 0 for rows outside
+the frame, for pixels outside 0 .. 2W-1, for the virtual row, and for pairs
+that the raster did not take. The dilated mask of output pixel (r-1, x) is
+
+.. code-block:: text
+
+   D(r-1, x) = max over dr in {-2, -1, 0}, dx in {-1, 0, 1} of M(r + dr, x + dx)
+
+The two mask banks hold eight levels of 4 bits per word (four pairs). The
+banks alternate by row: row r reads row r-1 from one and row r-2 from the
+other, and then overwrites the second with row r. Each bank is read and
+written at most once every four cycles.
+
+Blend and state update
+----------------------
+
+For pixel i of output pair (r-1, c), with cur, ref, count and conf from the
+line delay (after substitution) and mask = D(r-1, 2c+i):
+
+.. code-block:: text
+
+   k0     = (256 + ((count + 1) >> 1)) / (count + 1)     integer division: 256/(count+1), rounded
+   p      = min(256, mask * MOTION_WEIGHT)
+   k      = k0 + (((256 - k0) * p) >> 8)                 1/256, 16 .. 256
+   out    = ref + ((k * (cur - ref) + 128) >> 8)         >> is floor
+
+   count' = 0                            if mask >= RESET_LEVEL
+            min(count + 1, COUNT_MAX)    otherwise
+   conf'  = (conf + (15 - mask) + 1) >> 1
+
+Luma Y_i uses count_i and mask_i. The chroma of a pair (Cb and Cr) uses the
+smaller count and the larger mask of its two pixels. The result always lies
+between ref and cur, so it needs no clipping. With k = 256 (count 0 or full
+pull) the output equals cur exactly.
+
+Output and write-back
+---------------------
+
+The output register presents each output pair on ``pix_out_*``. ``pix_out_sof``
+marks pair (0, 0), ``pix_out_eol`` pair W-1 of each row and ``pix_out_eof``
+pair (H-1, W-1). Data and markers are 0 while ``pix_out_valid`` is 0.
+
+The write-back beat of an output pair (filtered pair, new count and
+confidence of both pixels, ``tuser`` on pair (0, 0), ``tlast`` on pair W-1)
+enters a 4-beat FIFO at the edge that presents the pair on ``pix_out``. The
+FIFO head drives ``wb_*``, and ``wb_tdata``, ``wb_tuser`` and ``wb_tlast``
+are 0 while ``wb_tvalid`` is 0.
+
+The pixel input cannot be stalled, so a beat can find the FIFO full. The
+stream must still carry exactly one beat for each output pair, or the frame
+store would shift the rest of the frame. At an edge that presents an output
+pair:
+
+- if fillers are pending, the beat becomes one more filler;
+- else if the FIFO, after this edge's handshake, has room, the beat enters it;
+- else the beat becomes the first filler, and ``STATUS.WB_OVERFLOW`` is set.
+
+A filler is a beat with data, counts and confidences 0 and the ``tuser`` and
+``tlast`` of the pair that it replaces. The FIFO beats leave first, then the
+pending fillers one a cycle, in order, and only then do new beats enter the
+FIFO again. During a line the fillers cannot catch up, because a pair arrives
+every cycle, so a stall that overflows the FIFO turns the rest of the line
+into fillers, and the fillers drain in the blanking. A pixel with count 0 is
+passed through in the next frame and its state restarts, so only the pairs
+written as fillers lose their history. Fillers still pending when the next
+output frame begins (pair (0, 0)) are dropped, since the DMA has then held
+``wb_tready`` low through the whole vertical blanking. While the core is in
+reset the FIFO and the fillers are cleared.
+
+Register file
+-------------
+
+The register file holds the control, status and parameter registers and the
+two tables. APB writes go to a shadow copy. Writing 1 to ``CTRL.UPDATE`` asks
+for a copy of every shadow word into the active copy at the next ``sof`` that
+the raster accepts, after which the bit clears. Reads return the shadow copy.
+The copy happens one edge after the ``sof`` pair is taken, and the whole
+frame that begins at that ``sof``, from its first pair, uses the new values.
+The register map and the outcome where requests meet are in
+``doc/interface.rst``.
+
+Each table word is 32 bits: base in bits 15:0 and slope in bits 31:16, as
+above. Each table has ``SEGMENTS`` words, so there are 4 x SEGMENTS words of
+table storage in flip-flops (shadow and active, luma and chroma).
+
+APB bridge
+----------
+
+The bridge is an APB3 slave in ``apb_pclk`` with a four-phase request and
+acknowledge to the core. It starts a transfer on ``apb_psel`` whenever it is
+idle, whatever ``apb_penable`` shows, so that a setup phase lost in the reset
+release is not fatal (design review R7). It does not start while its
+synchronized acknowledge is still high from an earlier transfer. The core
+carries out the access once for each rising request, loads its read data and
+error flag, and raises the acknowledge. The bridge then completes the APB
+transfer with ``apb_pready`` = 1 for one cycle and drops the request; the core
+drops the acknowledge when it sees the request low. If the core is in reset
+when the transfer starts, or enters reset while the bridge waits, the bridge
+ends the transfer with ``apb_pslverr`` = 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - sky130 macro
+     - IHP macro
+     - word
+     - access
+   * - line delay, 6 banks
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 192 bits = 2 pairs x (cur 40, ref 40, state 16)
+     - one read and one write every 2 cycles
+   * - mask, 2 banks
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 8 levels of 4 bits
+     - one read and one write every 4 cycles
+
+The line delay holds 512 words of two pairs, 1024 pairs, which covers the
+longest line. The mask banks hold 256 words of eight pixels, 2048 pixels.
+
+The wrappers ``tnr_sram_512x32`` and ``tnr_sram_256x32`` have the same ports
+on both kits. An access issued at edge n (``cs`` sampled 1) returns read data
+in the wrapper's capture register at edge n+1. On sky130 we use port 0 (1RW)
+alone, with reads and writes in alternate slots, and hold port 1 deselected by
+tie cells. Its read data leave the macro after the falling edge (0.38 to 0.53
+ns at the typical corner, the only one that the macro's Liberty gives, so
+these are estimates), which leaves the read half a period, and the capture
+register sits at the ``dout`` pins. On IHP the two-port macro reads in a full
+cycle, and the same capture register gives the same latency. A row's word is
+read before it is rewritten in the same line, and reads and writes never meet
+on one address in one cycle, by the slot schedule.
+
+Floorplan
+---------
+
+Utilization is the area of the standard cells, taps and macros over the core
+area, as OpenROAD's ``report_design_area`` prints it. The macros take
+6 x 683.1 x 416.54 + 2 x 479.78 x 397.5 um2 = 2.089 mm2. With about
+0.50 mm2 of cells and 0.06 mm2 of taps (design review R11), a starting
+utilization of 46% needs a core of about 5.75 mm2. The outline is a 2:1
+rectangle, long side east-west, about 3,450 by 1,725 um, with the core 20 um
+inside it on every side for the port-1 tie nets and the pins (design review
+R2). The figures are estimates until the first synthesis; ``runs/`` gives the
+measured ones.
+
+.. code-block:: text
+
+              north: APB pins over the front end
+     +-----------+--------+----------+----------+----------+
+     |           | MASK0  | LINE0    | LINE1    | LINE2    |
+     |  front    +--------+----------+----------+----------+
+     |  end      |   channel: line-delay registers at      |  blend,
+     |  (tables, |   the macro pins, buses west to east    |  output
+     |  detector)+--------+----------+----------+----------+
+     |           | MASK1  | LINE3    | LINE4    | LINE5    |
+     +-----------+--------+----------+----------+----------+
+     west: clk, rst_n, pixel in, reference     east: pixel out, write-back
+     south: scan and test pins over the front end
+
+- Two macro rows, flush with the north and south core edges and the east core
+  edge, so no short rows without taps are left beside them. The north row is
+  R0 and the south row MX, so every port-0 pin edge faces the channel. The
+  macros in a row are 60 um apart, for the west-edge address and control pins
+  and for power.
+- The front end, about 700 um wide at full height, holds the APB bridge in
+  the north-west corner, the register file, the unpacker, the raster control
+  and the detector. The blend and the output sit at the east end of the
+  channel.
+- Signals use met1 to met4. Power uses met1 rails, met4 straps over the cell
+  areas and met5 straps over the whole die, which also cross the macros' met4
+  supply pins. The supply pins lie where the met5 straps meet the west and
+  east edges, and the drop analysis feeds the grid there. The drop limit is
+  3% per rail with each 512x32 at 8 mW and each 256x32 at 5 mW.
+- One clock tree from ``clk`` on the west edge, with the clock gates in it,
+  and the macro clock pins balanced with their capture registers. A small
+  ``apb_pclk`` tree serves the bridge only.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, in eight chains balanced within one
+flip-flop and ordered by placement. The APB-domain flip-flops head one chain
+behind a lockup latch. Clock gates are ``tnr_clock_gate`` instances (sky130
+``sdlclkp``, IHP ``slgcp``) on each register word, each pipeline stage (by its
+valid), each FIFO entry and the memory word assembly, with the test enable on
+``scan_en``. The scan ports stand in the RTL, with ``scan_out`` tied low until
+scan is inserted.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - top
+     - ``tnr_top``
+     - ports, reset synchronizers, unit connections
+   * - APB bridge
+     - ``tnr_apb_bridge``
+     - APB3 slave, request and acknowledge to the core
+   * - register file
+     - ``tnr_regfile``
+     - control, status, parameters, tables, shadow and active copies
+   * - reference unpacker
+     - ``tnr_ref_unpack``
+     - skid FIFO, positions, matching, substitution
+   * - raster control
+     - ``tnr_raster``
+     - input register, raster rules, line timer, virtual row, control pipeline
+   * - motion detector
+     - ``tnr_motion``
+     - differences, four sigma lookups, normalization, quantizer
+   * - sigma lookup
+     - ``tnr_sigma_lut``
+     - table select and interpolation, one instance per component
+   * - mask buffer
+     - ``tnr_mask``
+     - two 256x32 banks, 3x3 maximum
+   * - line delay
+     - ``tnr_line_delay``
+     - six 512x32 banks
+   * - blend
+     - ``tnr_blend``
+     - gain, motion pull, blend, count and confidence update
+   * - output
+     - ``tnr_output``
+     - output registers, write-back FIFO, fillers
+   * - kit wrappers
+     - ``tnr_sram_512x32``, ``tnr_sram_256x32``, ``tnr_clock_gate``,
+       ``tnr_sync``, ``tnr_reset_sync``
+     - one file each in ``rtl/sky130/`` and ``rtl/ihp/``, same ports
+
+Stage plan
+~~~~~~~~~~
+
+Stage n is the register loaded n edges after the edge that takes the pair
+into the input register (stage 0). The output register is stage 13, so the
+bench samples the output at edge 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - work
+   * - 0
+     - raster, unpacker
+     - input register; beat handshake into the FIFO
+   * - 1
+     - raster, unpacker
+     - raster rules, control word; match, substitution, differences
+   * - 2
+     - motion (sigma lookup)
+     - segment index and table select
+   * - 3
+     - motion (sigma lookup)
+     - interpolation of sigma; n = d x gain
+   * - 4 to 6
+     - motion
+     - restoring division, five steps over three stages
+   * - 7
+     - motion
+     - quantize; pixel motion levels of the pair
+   * - 8
+     - mask
+     - wait for the right-hand neighbour's levels
+   * - 9
+     - mask, line delay
+     - dilation; line-delay read data of pair (r-1, c) aligned here
+   * - 10
+     - blend
+     - gain k for four components
+   * - 11
+     - blend
+     - blend products
+   * - 12
+     - blend
+     - rounding, count and confidence update
+   * - 13
+     - output
+     - output register, write-back FIFO push
+
+The frame-start copy strobe is a register loaded at stage 0 from the pins and
+the raster's registered acceptance of a ``sof`` in the next cycle, so the
+active copy changes at edge 1. Stage 1 reads ``CTRL.ENABLE`` through a bypass
+of the shadow bit while the strobe is set. Every later stage reads the active
+copy directly.
+
+Control word
+~~~~~~~~~~~~
+
+The raster unit sends a control word down a pipeline beside the data, with
+taps at the stages that need it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``valid``
+     - a pair in this stage: taken, or virtual
+   * - ``virt``
+     - virtual pair of the last-row flush
+   * - ``col``
+     - pair column c, 10 bits
+   * - ``row_first``
+     - row 0 of the frame: rows r-1 and r-2 do not exist
+   * - ``row_second``
+     - row 1 of the frame: row r-2 does not exist
+   * - ``line_last``
+     - c = W-1
+   * - ``out``
+     - the pair produces output pair (r-1, c): r at least 1, or virtual
+   * - ``out_sof``, ``out_eol``, ``out_eof``
+     - markers of the output pair
+   * - ``parity``
+     - row r modulo 2, for the mask bank rotation
+
+Unit connections
+~~~~~~~~~~~~~~~~
+
+- The raster unit owns the input register. It gives the unpacker the stage-0
+  pair and markers, and every unit the control word at the stage it needs.
+- The unpacker gives at stage 1 the current pair, the substituted reference
+  pair and state, the four differences and the ``ref_missing`` event.
+- The motion unit takes the stage-1 differences and reference levels and gives
+  the two pixel levels at stage 7.
+- The line delay takes the stage-1 current pair, reference pair and state, and
+  gives those of pair (r-1, c) at stage 9.
+- The mask unit takes the stage-7 levels and gives the dilated levels of the
+  two pixels of pair (r-1, c) at stage 9.
+- The blend takes stage 9 and gives at stage 12 the filtered pair and the new
+  state.
+- The output unit takes stage 12 and the control word, and drives the ports.
