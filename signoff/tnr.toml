@@ -1,0 +1,78 @@
+include = "signoff/tnr.limits.toml"
+design = "design.json"
+
+# In shift the tester drives clk and apb_pclk from one source. In func the SDC does not time them
+# together, so they stay unrelated there.
+related_clocks = [["clk", "apb_pclk"]]
+
+[files]
+synth = "build/tnr/synth.v"
+odb = "build/tnr/final.odb"
+gds = "build/tnr/final.gds"
+
+# SRAMS
+# The LEFs are run-time copies with an antenna gate area on every input pin, because the kit's
+# LEFs state none and nets into the macros could break the antenna rule unseen.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tnr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tnr_shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd cell reaches (a buf_16 gives 0.061 ns into the bare pin at ss_100C_1v60), so the flow drives these pins from strong last stages beside the macros"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL carries the scan ports with scan_out tied low, and the flow swaps in scan flip-flops after floorplan and stitches the eight chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in test mode every flip-flop takes the reset port directly, and the tester holds both resets released while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_bridge*req*"]
+to = ["*u_req_sync*"]
+reason = "the bridge request enters the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_regfile*ack*"]
+to = ["*u_ack_sync*"]
+reason = "the core acknowledge enters the APB domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+to = ["*u_core_rst_sync*"]
+from = ["*"]
+reason = "the core reset state enters the APB domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*xfer_addr*", "*xfer_wdata*", "*xfer_write*", "*resp_rdata*", "*resp_error*"]
+reason = "the transfer registers have no reset, load only when a transfer starts and are held stable while the request or acknowledge is high, so they are sampled only after the synchronized handshake edge"
