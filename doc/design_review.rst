@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a
+second reading of the plan added three more cases (R12 to R14). Each row gives
+the failing case, the fix that is now in the specification, and the test or
+run that covers it. The status column says whether that test or run has been
+carried out on the current design, and with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 26 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - serious
+     - The plan interpolated 1/sigma, but sigma is what the tables hold.
+       Because 1/x is convex, sigma 4 and 8 at the ends of a segment with
+       \|d\| = 48 at mid-segment give 9.00 instead of 8.00, and the 4-bit
+       level differs.
+     - The tables hold sigma, the detector interpolates sigma and forms the
+       exact quotient by restoring division, scaled and saturated to 4 bits.
+     - model unit test of the quotient against exact division over every
+       level and segment; bench runs ``workload`` and ``tables`` with random
+       and extreme tables
+     - open
+   * - R2
+     - serious
+     - The port-1 pins of the macros lie on their outer edges, which were
+       flush with the core boundary, so their tie nets could not be routed
+       and ``csb1`` and ``clk1`` could float.
+     - The core sits 20 um inside the die. Port 1 is tied by tie cells and
+       its nets route in the margin.
+     - floorplan check script; routing and structure checks on the routed
+       layout
+     - open
+   * - R3
+     - serious
+     - A constant line period was assumed, but 1080p60 gives 1111.1 cycles a
+       line, so every frame would have taken the error path.
+     - Output row r-1 is timed from the arrival of row r, so the latency is
+       one line plus K whatever T is. Only the last row uses the measured
+       period.
+     - bench runs ``workload`` (1111 and 1112 alternating) and ``raster``,
+       latency checked on every pair
+     - open
+   * - R4
+     - minor
+     - The line-delay word has no bit to mark a missing reference one line
+       later, at the blend.
+     - The unpacker substitutes the current pair with count and confidence
+       0, so the pair passes exactly, its motion is 0 and its state restarts.
+     - bench run ``reference`` (DMA underflow)
+     - open
+   * - R5
+     - serious
+     - Blind beat counting with realignment only at ``tuser`` shifts every
+       later pair onto the wrong reference after a width change or two
+       dropped beats, with no flag.
+     - Every pair is matched by position and markers, a mismatch counts as
+       missing, and the stream realigns at the next line end or frame start.
+     - bench run ``reference`` (size change, short and long reference lines,
+       beats dropped at a line end and a frame end)
+     - open
+   * - R6
+     - serious
+     - A reset of one domain cleared registers that the other domain was
+       sampling, so a read could return 0 without error, or a write could
+       land with a part-cleared address.
+     - The registers that cross with a request or acknowledge have no reset
+       and load only at transfer start.
+     - bench runs ``core_reset``, ``apb_reset`` and ``both_resets`` (each
+       reset in each cycle of a write and a read)
+     - open
+   * - R7
+     - minor
+     - A setup phase in the first APB cycle after reset falls inside the
+       bridge's reset release, and a bridge that waits for ``psel`` without
+       ``penable`` never answers.
+     - The bridge starts on ``psel`` whenever idle, whatever ``penable``
+       shows.
+     - bench runs ``apb_reset`` and ``both_resets`` (access in the first
+       cycle after each reset)
+     - open
+   * - R8
+     - minor
+     - With one line period of vertical blanking and short lines, the
+       frame-start copy reaches the gain stage before the last flush pairs.
+     - The next ``sof`` must come at least one line period plus 18 cycles
+       after ``eof``. An earlier one is ignored with the raster flag set.
+     - bench run ``raster`` (minimum blanking and one cycle below)
+     - open
+   * - R9
+     - minor
+     - A one-line frame leaves the line period unmeasured.
+     - H of at least 2 is a raster rule, and a one-line frame is aborted
+       with the raster flag set.
+     - bench run ``raster`` (one-line frame)
+     - open
+   * - R10
+     - serious
+     - The SRAM address and write-mask pins carry a 0.04 ns slew limit that
+       no sky130hd cell meets, so repair stops (RSZ-0090).
+     - The flow uses a run-time Liberty copy without the limit, the SDC sets
+       the tightest slew that strong drivers reach, and the pins are listed
+       under ``[[timing.macro_pin]]``.
+     - sign-off electrical check at every corner; measured slew in the run
+       record
+     - open
+   * - R11
+     - minor
+     - Taps were left out of the utilization arithmetic.
+     - The core is sized with taps, about 5.75 mm2.
+     - floorplan check script (cells, taps and macros over the core)
+     - open
+   * - R12
+     - serious
+     - The first reference beat of a frame arrives one cycle after ``sof``.
+       Kept, it blocks the FIFO for the whole frame, and every later frame is
+       filtered against the reference one frame behind.
+     - Beats are matched by frame, line and column, so a late ``tuser`` beat
+       is behind the pairs already passed and is discarded. Only the late
+       pairs lose their reference.
+     - bench run ``reference`` (late ``tuser`` beat, short reference frame,
+       core reset in mid-frame)
+     - open
+   * - R13
+     - serious
+     - A write-back stall overflows the 4-beat FIFO, about two beats are
+       lost, and the frame store writes every later beat of the line two
+       places early, so the next frame is filtered against shifted pixels.
+     - Exactly one write-back beat per output pair. A lost beat, and every
+       later one while fillers are pending, is sent as a filler with count 0
+       and its own ``tuser`` and ``tlast``. Fillers drain in the blanking.
+     - bench run ``writeback`` (overflow in a line, through a line end, at
+       a frame start and through the vertical blanking)
+     - open
+   * - R14
+     - serious
+     - An asynchronous core reset near the edge that loads a table word or
+       the frame-start copy lets some clock gates pass a pulse and others
+       not, so a table can mix old and new bits although tables survive
+       reset.
+     - Each table-load strobe is one flip-flop without asynchronous clear.
+       Core reset blocks new strobes only through a synchronizer, so a strobe
+       that has been registered always loads whole.
+     - bench runs ``core_reset`` and ``both_resets`` (reset in each cycle of
+       a table write, table read back whole)
+     - open
