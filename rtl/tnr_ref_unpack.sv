@@ -1,0 +1,203 @@
+// Reference stream skid FIFO, beat matching by position, substitution and differences.
+module tnr_ref_unpack (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [63:0] ref_tdata,
+  input  logic        ref_tvalid,
+  input  logic        ref_tlast,
+  input  logic        ref_tuser,
+  output logic        ref_tready,
+  input  logic        s0_valid,
+  input  logic        s0_sof,
+  input  logic        s0_eol,
+  input  logic        s0_eof,
+  input  logic [39:0] s0_data,
+  input  logic        enable_s1,
+  output logic [39:0] s1_cur,
+  output logic [39:0] s1_ref,
+  output logic [15:0] s1_state,
+  output logic [39:0] s1_diff,
+  output logic        s1_ref_ok
+);
+
+  localparam int DEPTH = 4;
+  localparam logic [9:0]  COL_MAX = 10'd1023;
+  localparam logic [10:0] LINE_MAX = 11'd2047;
+
+  typedef struct packed {
+    logic [1:0]  frame;
+    logic [10:0] line;
+    logic [9:0]  col;
+  } position_t;
+
+  typedef struct packed {
+    logic        tuser;
+    logic        tlast;
+    logic [15:0] state;
+    logic [39:0] pair;
+  } beat_t;
+
+  // SKID FIFO
+  beat_t      entry [DEPTH];
+  logic [1:0] write_ptr;
+  logic [1:0] read_ptr;
+  logic [2:0] count;
+  logic       push;
+  logic       pop;
+  beat_t      head;
+  logic       head_valid;
+
+  assign push = ref_tvalid & ref_tready;
+  assign head = entry[read_ptr];
+  assign head_valid = (count != 3'd0);
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic gclk;
+
+    tnr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (push & (write_ptr == index)),
+      .test_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    beat_t word;
+
+    always_ff @(posedge gclk) begin
+      word <= {ref_tuser, ref_tlast, ref_tdata[55:0]};
+    end
+
+    assign entry[index] = word;
+  end
+
+  logic [2:0] count_next;
+
+  assign count_next = count + {2'd0, push} - {2'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= 2'd0;
+      read_ptr <= 2'd0;
+      count <= 3'd0;
+      ref_tready <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + {1'b0, push};
+      read_ptr <= read_ptr + {1'b0, pop};
+      count <= count_next;
+      ref_tready <= (count_next < 3'd4);
+    end
+  end
+
+  // POSITIONS
+  // beat_next is where the next beat stands unless it carries tuser.
+  position_t beat_next;
+  position_t pair_next;
+  logic      pair_open;
+  position_t head_pos;
+  position_t target;
+  logic      frame_start;
+
+  assign head_pos = head.tuser ? '{frame: beat_next.frame + 2'd1, line: 11'd0, col: 10'd0} : beat_next;
+  assign frame_start = s0_valid ? s0_sof : ~pair_open;
+  assign target = frame_start ? '{frame: pair_next.frame + 2'd1, line: 11'd0, col: 10'd0} : pair_next;
+
+  function automatic position_t advance(position_t pos, logic line_end);
+    position_t result;
+    result = pos;
+    if (line_end) begin
+      result.line = (pos.line == LINE_MAX) ? LINE_MAX : pos.line + 11'd1;
+      result.col = 10'd0;
+    end else begin
+      result.col = (pos.col == COL_MAX) ? COL_MAX : pos.col + 10'd1;
+    end
+    return result;
+  endfunction
+
+  // MATCHING
+  logic [1:0] frame_diff;
+  logic       same_place;
+  logic       earlier_place;
+  logic       behind;
+  logic       at_target;
+  logic       in_frame;
+  logic       matched;
+
+  assign frame_diff = head_pos.frame - target.frame;
+  assign same_place = ({head_pos.line, head_pos.col} == {target.line, target.col});
+  assign earlier_place = ({head_pos.line, head_pos.col} < {target.line, target.col});
+  assign behind = head_valid & (frame_diff[1] | ((frame_diff == 2'd0) & earlier_place));
+  assign at_target = head_valid & (frame_diff == 2'd0) & same_place;
+  assign in_frame = s0_valid & (s0_sof | pair_open);
+  assign matched = in_frame & at_target & (head.tlast == s0_eol);
+
+  always_comb begin
+    pop = 1'b0;
+    if (in_frame) begin
+      pop = behind | at_target;
+    end else if (~s0_valid) begin
+      pop = behind;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_next <= '0;
+      pair_next <= '0;
+      pair_open <= 1'b0;
+    end else begin
+      if (pop) begin
+        beat_next <= advance(head_pos, head.tlast);
+      end
+      if (in_frame) begin
+        pair_next <= advance(target, s0_eol);
+        pair_open <= ~s0_eof;
+      end
+    end
+  end
+
+  // SUBSTITUTION AND DIFFERENCES
+  logic        use_ref;
+  logic [39:0] diff;
+
+  assign use_ref = matched & enable_s1;
+
+  for (genvar comp = 0; comp < 4; comp++) begin : g_diff
+    logic [9:0]  cur;
+    logic [9:0]  beat;
+    logic [10:0] up;
+    logic [9:0]  down;
+
+    assign cur = s0_data[10*comp +: 10];
+    assign beat = head.pair[10*comp +: 10];
+    assign up = {1'b0, cur} - {1'b0, beat};
+    assign down = beat - cur;
+    assign diff[10*comp +: 10] = up[10] ? down : up[9:0];
+  end
+
+  logic stage_gclk;
+
+  tnr_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (s0_valid),
+    .test_en (scan_en),
+    .gclk    (stage_gclk)
+  );
+
+  always_ff @(posedge stage_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_cur <= '0;
+      s1_ref <= '0;
+      s1_state <= '0;
+      s1_diff <= '0;
+      s1_ref_ok <= 1'b0;
+    end else begin
+      s1_cur <= s0_data;
+      s1_ref <= use_ref ? head.pair : s0_data;
+      s1_state <= use_ref ? head.state : 16'd0;
+      s1_diff <= use_ref ? diff : 40'd0;
+      s1_ref_ok <= matched;
+    end
+  end
+
+endmodule
