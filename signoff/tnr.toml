@@ -21,6 +21,10 @@ lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd cell reaches (a buf_16 gives 0.061 ns into the bare pin at ss_100C_1v60), so the flow drives these pins from strong last stages beside the macros"
+
 # MODES
 [[mode]]
 name = "func"
@@ -29,10 +33,6 @@ sdc = ["constraints/tnr_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tnr_shift.sdc"]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd cell reaches (a buf_16 gives 0.061 ns into the bare pin at ss_100C_1v60), so the flow drives these pins from strong last stages beside the macros"
 
 # SCAN
 [[inserted]]
@@ -46,33 +46,27 @@ reason = "the RTL carries the scan ports with scan_out tied low, and the flow sw
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "in test mode every flip-flop takes the reset port directly, and the tester holds both resets released while shifting"
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in its own domain, and in shift the SDC holds both released"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_bridge*req*"]
+from = ["u_apb_bridge*req"]
 to = ["*u_req_sync*"]
 reason = "the bridge request enters the core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_regfile*ack*"]
+from = ["u_regfile*ack"]
 to = ["*u_ack_sync*"]
 reason = "the core acknowledge enters the APB domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_reset*stage2_q"]
 to = ["*u_core_rst_sync*"]
-from = ["*"]
-reason = "the core reset state enters the APB domain through a two-flop synchronizer"
+reason = "the core reset state enters the APB domain through a two-flop synchronizer, so the bridge can end a transfer while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*xfer_addr*", "*xfer_wdata*", "*xfer_write*", "*resp_rdata*", "*resp_error*"]
-reason = "the transfer registers have no reset, load only when a transfer starts and are held stable while the request or acknowledge is high, so they are sampled only after the synchronized handshake edge"
+from = ["u_apb_bridge*xfer_addr", "u_apb_bridge*xfer_wdata", "u_apb_bridge*xfer_write", "u_regfile*resp_rdata", "u_regfile*resp_error"]
+reason = "the transfer registers have no reset, load only when a transfer starts and are held stable while the request or acknowledge is high, and the other domain samples them only after the synchronized request or acknowledge"
