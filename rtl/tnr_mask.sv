@@ -94,10 +94,11 @@ module tnr_mask import tnr_pkg::*; (
 
   // BANKS
   logic [31:0] rdata [2];
-  logic [31:0] wdata_q;
+  logic [31:0] wdata;
 
   for (genvar j = 0; j < 4; j++) begin : g_assembly
-    logic assembly_clk;
+    logic [7:0] levels_q;
+    logic       assembly_clk;
 
     tnr_clock_gate u_assembly_gate (
       .clk     (clk),
@@ -107,8 +108,10 @@ module tnr_mask import tnr_pkg::*; (
     );
 
     always_ff @(posedge assembly_clk) begin
-      wdata_q[8 * j +: 8] <= s7_motion;
+      levels_q <= s7_motion;
     end
+
+    assign wdata[8 * j +: 8] = levels_q;
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_bank
@@ -119,7 +122,7 @@ module tnr_mask import tnr_pkg::*; (
       .cs      (cs_q[k]),
       .we      (we_q[k]),
       .addr    (addr_q),
-      .wdata   (wdata_q),
+      .wdata   (wdata),
       .rdata   (rdata[k])
     );
   end

@@ -78,6 +78,7 @@ module tnr_output import tnr_pkg::*; (
   logic       first_filler;
   logic       insert;
   logic       filler_last;
+  logic       to_filler;
 
   assign pop = wb_tvalid & wb_tready;
   assign count_after = count_q - 3'(pop);
@@ -85,10 +86,11 @@ module tnr_output import tnr_pkg::*; (
   assign push = present & ~pending & (count_after != 3'(DEPTH));
   assign first_filler = present & ~pending & (count_after == 3'(DEPTH));
   assign insert = pending & (count_after == 3'd0);
+  assign to_filler = present & ~push;
   assign filler_last = (filler_col_q == width_q);
 
   // FIFO
-  logic [DEPTH-1:0][BEAT_BITS-1:0] entry_q;
+  logic [DEPTH-1:0][BEAT_BITS-1:0] entry;
   logic [BEAT_BITS-1:0] beat;
   logic [BEAT_BITS-1:0] head;
 
@@ -96,7 +98,8 @@ module tnr_output import tnr_pkg::*; (
                        : {ctl_s12.out_sof, ctl_s12.out_eol, s12_state, s12_pair};
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic [BEAT_BITS-1:0] beat_q;
+    logic                 entry_clk;
 
     tnr_clock_gate u_entry_gate (
       .clk     (clk),
@@ -106,8 +109,10 @@ module tnr_output import tnr_pkg::*; (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[i] <= beat;
+      beat_q <= beat;
     end
+
+    assign entry[i] = beat_q;
   end
 
   logic fifo_clk;
@@ -131,7 +136,7 @@ module tnr_output import tnr_pkg::*; (
     end
   end
 
-  assign head = entry_q[read_ptr_q];
+  assign head = entry[read_ptr_q];
   assign wb_tvalid = (count_q != 3'd0);
   assign wb_tuser = wb_tvalid & head[57];
   assign wb_tlast = wb_tvalid & head[56];
@@ -154,7 +159,7 @@ module tnr_output import tnr_pkg::*; (
     if (!rst_n) begin
       fillers_q <= '0;
     end else begin
-      fillers_q <= (frame_start ? '0 : fillers_q) + FILLER_BITS'(present & ~push) - FILLER_BITS'(insert);
+      fillers_q <= (frame_start ? '0 : fillers_q) + FILLER_BITS'(to_filler) - FILLER_BITS'(insert);
     end
   end
 
