@@ -634,6 +634,13 @@ def writeback(segments):
             case.at(edge)["wb_ready"] = int(rng.random() < 0.6)
     absorbed = info
 
+    # An overflow in row 1 whose last filler is accepted at the edge that
+    # presents the first pair of row 2: that pair keeps its data.
+    info = normal(info["next"] + 40)
+    stall = presented(info, 1, 6)
+    case.fill("wb_ready", stall, presented(info, 2, 0) - width + 6, 0)
+    boundary = len(frames) - 1
+
     # an overflow in a line, then a stall through a line end
     info = normal(info["next"] + 40)
     stall = presented(info, 1, 6)
@@ -662,6 +669,9 @@ def writeback(segments):
     end = presented(absorbed, height - 1, width) + 30
     require(not flags_between(result, 0, end) & WB_OVERFLOW, "writeback: the absorbed stalls overflowed")
     require(len(result["wb"]) < len(frames) * width * height, "writeback: no fillers were dropped")
+    first = (boundary * height + 2) * width
+    require(result["wb"][first - 1][0] == 0 and result["wb"][first][0] != 0,
+            "writeback: the fillers of row 1 did not end at the first beat of row 2")
     return case
 
 

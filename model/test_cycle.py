@@ -292,23 +292,30 @@ class WriteBackTest(unittest.TestCase):
     def test_fifo_then_fillers(self):
         writeback = model.WriteBack()
         for index in range(4):
-            self.assertFalse(writeback.offer(100 + index, int(index == 0), 0, pending=False))
-        self.assertTrue(writeback.offer(104, 0, 0, pending=False))
-        self.assertFalse(writeback.offer(105, 0, 1, pending=True))
+            self.assertFalse(writeback.offer(100 + index, int(index == 0), 0))
+        self.assertTrue(writeback.offer(104, 0, 0))
+        self.assertFalse(writeback.offer(105, 0, 1))
         beats = [writeback.handshake(1) for _ in range(7)]
         self.assertEqual(beats, [(100, 1, 0), (101, 0, 0), (102, 0, 0), (103, 0, 0), (0, 0, 0), (0, 0, 1), None])
 
     def test_pending_fillers_take_new_beats(self):
         writeback = model.WriteBack()
         writeback.fillers.append((0, 0))
-        self.assertFalse(writeback.offer(5, 0, 1, pending=True))
+        self.assertFalse(writeback.offer(5, 0, 1))
         self.assertEqual(list(writeback.fifo), [])
         self.assertEqual(list(writeback.fillers), [(0, 0), (0, 1)])
+
+        # the last filler leaves at this edge, so the new beat keeps its data
+        writeback = model.WriteBack()
+        writeback.fillers.append((0, 1))
+        self.assertEqual(writeback.handshake(1), (0, 0, 1))
+        self.assertFalse(writeback.offer(6, 0, 0))
+        self.assertEqual(list(writeback.fifo), [(6, 0, 0)])
 
     def test_frame_start_drops_fillers(self):
         writeback = model.WriteBack()
         writeback.fillers.extend([(0, 0), (0, 1)])
-        self.assertFalse(writeback.offer(9, 1, 0, pending=True))
+        self.assertFalse(writeback.offer(9, 1, 0))
         self.assertEqual(list(writeback.fillers), [])
         self.assertEqual(list(writeback.fifo), [(9, 1, 0)])
 

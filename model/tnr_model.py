@@ -462,11 +462,10 @@ class WriteBack:
 
     # A beat from the output stage, after this edge's handshake. Returns True
     # when it starts a run of fillers.
-    def offer(self, tdata, tuser, tlast, pending):
+    def offer(self, tdata, tuser, tlast):
         if tuser:
             self.fillers.clear()
-            pending = False
-        if pending:
+        if self.fillers:
             self.fillers.append((tuser, tlast))
             return False
         if len(self.fifo) < WB_DEPTH:
@@ -674,7 +673,6 @@ class Model:
     def edge(self, edge, inputs, accepted, beats, sent, stream, resolved, accepted_sofs):
         events = 0
 
-        pending = bool(self.writeback.fillers)
         handshake = self.writeback.handshake(inputs["wb_ready"])
         if handshake is not None:
             stream.append(handshake)
@@ -710,7 +708,7 @@ class Model:
         else:
             data, state = self.output_stage(job)
             self.output_register = (job["below"], int(job["sof"]), int(job["eol"]), int(job["eof"]), data)
-            if self.writeback.offer(data | (state << 40), int(job["sof"]), int(job["eol"]), pending):
+            if self.writeback.offer(data | (state << 40), int(job["sof"]), int(job["eol"])):
                 events |= WB_OVERFLOW
 
         # input register
