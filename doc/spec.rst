@@ -218,13 +218,19 @@ Each of the following is a raster error:
   after an aborted frame;
 - ``sof`` while a frame is open, or ``sof`` less than 18 edges after the last
   pipeline input, or while the virtual row is pending;
+- a ``sof`` pair that also carries ``eol`` or ``eof``;
 - a cycle without ``pix_in_valid`` inside a line;
 - ``eol`` on the first line before pair 8, or no ``eol`` on pair 1024;
 - on later lines, ``eol`` on any pair other than pair W-1, or no ``eol`` on
   pair W-1;
 - the first pair of a line less than 9 edges after the previous ``eol``;
 - ``eof`` without ``eol``, or ``eof`` on the first line (H = 1);
-- a line period above 65,535 cycles.
+- a line period above 65,535 cycles, flagged at the first pair of the late
+  line, which is not taken.
+
+A stray pair or an early ``sof`` outside an open frame leaves a pending virtual
+row to complete. No rule limits H from above, and the unpacker's line count
+saturates at 2047.
 
 A raster error sets the sticky flag ``STATUS.RASTER_ERROR`` and aborts the
 frame. The pair that caused it and every pair after it are not taken, until a
@@ -280,15 +286,17 @@ any, is compared with the pair's position:
   reference.
 
 In a cycle without a pair, a head beat that is behind the expected position is
-discarded. A pair outside a frame (no ``sof`` while none is open) is not
-matched and takes nothing from the FIFO.
+discarded. A pair outside a frame (no ``sof`` while none is open) counts as a
+cycle without a pair. The unpacker matches and discards beats the same way
+whatever ``CTRL.ENABLE`` is, and the enable only selects the substitution.
 
 This realigns the stream at the next line end or frame start after any
 mismatch, and it never discards a ``tuser`` beat of a later frame or a beat of
 a later line. A late ``tuser`` beat of the current frame is behind the pairs
 that have already passed and is discarded with the other late beats. A short
 reference line costs the pairs from its end to the pixel line's end, a long
-one only its own extra beats, a short reference frame the pairs of the missing
+one its own extra beats and the pair at column W-1, whose beat has no
+``tlast``, a short reference frame the pairs of the missing
 lines, and a frame-size change only the pairs that lack their reference. Since
 the stream delivers at most one beat a cycle and a line takes one pair a
 cycle, beats that fall behind in a line are caught up only in the blanking.
@@ -393,9 +401,11 @@ stream must still carry exactly one beat for each output pair, or the frame
 store would shift the rest of the frame. At an edge that presents an output
 pair:
 
-- if fillers are pending, the beat becomes one more filler;
+- if fillers are still pending after this edge's handshake, the beat becomes
+  one more filler;
 - else if the FIFO, after this edge's handshake, has room, the beat enters it;
-- else the beat becomes the first filler, and ``STATUS.WB_OVERFLOW`` is set.
+- else the beat becomes the first filler of a run, and only the first filler
+  of a run sets ``STATUS.WB_OVERFLOW``.
 
 A filler is a beat with data, counts and confidences 0 and the ``tuser`` and
 ``tlast`` of the pair that it replaces. The FIFO beats leave first, then the
@@ -405,8 +415,10 @@ every cycle, so a stall that overflows the FIFO turns the rest of the line
 into fillers, and the fillers drain in the blanking. A pixel with count 0 is
 passed through in the next frame and its state restarts, so only the pairs
 written as fillers lose their history. Fillers still pending when the next
-output frame begins (pair (0, 0)) are dropped, since the DMA has then held
-``wb_tready`` low through the whole vertical blanking. While the core is in
+output frame begins are dropped after the handshake of the edge that presents
+pair (0, 0), since the DMA has then held ``wb_tready`` low through the whole
+vertical blanking. If the FIFO is still full at that edge, pair (0, 0) becomes
+the first filler of a new run. While the core is in
 reset the FIFO and the fillers are cleared.
 
 Register file
