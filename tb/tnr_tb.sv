@@ -780,7 +780,11 @@ module tnr_tb;
     repeat (4) @(posedge apb_pclk);
   endtask
 
+  // Both resets stay high for a few cycles first, so that the reset
+  // synchronizers rise and every asynchronous clear sees a falling edge, also
+  // from a zero start state.
   task automatic initial_reset();
+    repeat (4) @(posedge clk);
     core_reset_request = 16;
     fork
       begin
@@ -1515,6 +1519,7 @@ module tnr_tb;
     case (test_name)
       "workload": begin apb_period = 20.0; apb_phase = 3.3; end
       "raster": begin apb_period = 20.0; apb_phase = 7.9; end
+      "raster_period": begin apb_period = 20.03; apb_phase = 12.5; end
       "reference": begin apb_period = 20.07; apb_phase = 1.3; end
       "writeback": begin apb_period = 19.93; apb_phase = 5.5; end
       "tables": begin apb_period = 20.0; apb_phase = 11.2; end
@@ -1551,7 +1556,7 @@ module tnr_tb;
     initial_reset();
     run_started = 1'b1;
     case (test_name)
-      "workload", "raster", "reference", "writeback", "tables", "core_reset": begin
+      "workload", "raster", "raster_period", "reference", "writeback", "tables", "core_reset": begin
         play_case(test_name);
         finish_bench();
       end
