@@ -99,7 +99,7 @@ module tnr_ref_unpack (
   logic      frame_start;
 
   assign head_pos = head.tuser ? '{frame: beat_next.frame + 2'd1, line: 11'd0, col: 10'd0} : beat_next;
-  assign frame_start = s0_valid ? s0_sof : ~pair_open;
+  assign frame_start = s0_sof | ~pair_open;
   assign target = frame_start ? '{frame: pair_next.frame + 2'd1, line: 11'd0, col: 10'd0} : pair_next;
 
   function automatic position_t advance(position_t pos, logic line_end);
@@ -131,14 +131,8 @@ module tnr_ref_unpack (
   assign in_frame = s0_valid & (s0_sof | pair_open);
   assign matched = in_frame & at_target & (head.tlast == s0_eol);
 
-  always_comb begin
-    pop = 1'b0;
-    if (in_frame) begin
-      pop = behind | at_target;
-    end else if (~s0_valid) begin
-      pop = behind;
-    end
-  end
+  // A pair outside a frame counts as a cycle without a pair.
+  assign pop = behind | (in_frame & at_target);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
