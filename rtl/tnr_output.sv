@@ -59,20 +59,23 @@ module tnr_output import tnr_pkg::*; (
   end
 
   // WRITE-BACK DECISION
-  // At an edge that presents a pair: with fillers pending the beat becomes one more filler, else it
-  // enters the FIFO if there is room after this edge's handshake, else it is the first filler.
-  // Pending fillers enter the FIFO one at a time whenever it is empty, so a filler on the stream
-  // stays there until it is accepted even when the next frame drops the ones behind it.
+  // At an edge that presents a pair: with fillers pending after this edge's handshake the beat
+  // becomes one more filler, else it enters the FIFO if there is room, else it is the first filler.
+  // Pending fillers enter the FIFO one at a time whenever it is empty, and the one on the stream
+  // stays pending until it is accepted. A new frame drops the pending fillers, except that one,
+  // which stays on the stream until it is accepted because an AXI4-Stream beat can't be withdrawn.
   logic [2:0]             count_q;
   logic [1:0]             read_ptr_q;
   logic [1:0]             write_ptr_q;
-  logic [FILLER_BITS-1:0] fillers_q;
+  logic [FILLER_BITS-1:0] fillers_q;       // pending fillers not yet in the FIFO
+  logic                   waiting_q;       // a pending filler is in the FIFO
   logic [9:0]             filler_col_q;
   logic                   filler_first_q;
   logic [9:0]             width_q;
 
   logic       pop;
   logic [2:0] count_after;
+  logic       queued;
   logic       pending;
   logic       push;
   logic       first_filler;
@@ -82,10 +85,11 @@ module tnr_output import tnr_pkg::*; (
 
   assign pop = wb_tvalid & wb_tready;
   assign count_after = count_q - 3'(pop);
-  assign pending = (fillers_q != '0) & ~frame_start;
+  assign queued = (fillers_q != '0) & ~frame_start;
+  assign pending = queued | (waiting_q & ~pop & ~frame_start);
   assign push = present & ~pending & (count_after != 3'(DEPTH));
   assign first_filler = present & ~pending & (count_after == 3'(DEPTH));
-  assign insert = pending & (count_after == 3'd0);
+  assign insert = queued & (count_after == 3'd0);
   assign to_filler = present & ~push;
   assign filler_last = (filler_col_q == width_q);
 
@@ -133,6 +137,15 @@ module tnr_output import tnr_pkg::*; (
       count_q <= count_after + 3'(push | insert);
       read_ptr_q <= read_ptr_q + 2'(pop);
       write_ptr_q <= write_ptr_q + 2'(push | insert);
+    end
+  end
+
+  // While a pending filler is in the FIFO, nothing else is, so the next pop takes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_q <= 1'b0;
+    end else begin
+      waiting_q <= insert | (waiting_q & ~pop & ~frame_start);
     end
   end
 
