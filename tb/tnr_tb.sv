@@ -805,7 +805,7 @@ module tnr_tb;
   // Frames whose reference is the current pair with state 0, or missing, pass
   // exactly under any table: motion 0, gain 1, and the written-back state
   // restarts from a count of 0.
-  int line_start [2048];
+  int line_start [4096];
   logic [39:0] frame_data [PAIR_DEPTH];
   int last_pair_line = -1;
 
@@ -1071,6 +1071,7 @@ module tnr_tb;
     int sof_c;
     int sof_d;
     int sof_e;
+    int sof_f;
 
     // reset values
     apb_expect(CTRL, '0);
@@ -1157,6 +1158,8 @@ module tnr_tb;
     gen_idle_to(4000);
     sof_e = gen_frame(32, 2, 50, 50, 1'b1, 1'b0);
     gen_idle_to(4400);
+    sof_f = gen_frame(8, 2100, 17, 17, 1'b1, 1'b0);
+    gen_idle_to(n_cycles + 100);
     arm_watchdog(20000);
     @(posedge clk);
     play_segment(1'b1, -1);
@@ -1206,6 +1209,10 @@ module tnr_tb;
         apb_write(CTRL, 32'h3);
         poll_update(sof_e, sof_e + 150, sof_e - 150);
         wait_rel(sof_e + 250);
+        apb_expect(STATUS, '0);
+
+        // more lines than the line count holds, reference aligned throughout
+        wait_rel(sof_f + 2100 * 17 + 60);
         apb_expect(STATUS, '0);
       end
     join
