@@ -41,6 +41,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL carries the scan ports with scan_out tied low, and the flow swaps in scan flip-flops after floorplan and stitches the eight chains after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the lockup latch between the APB-domain flip-flops at the head of one scan chain and the core flip-flops behind them, so that the chain meets hold across the two clock trees in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["wb_tdata[56]", "wb_tdata[57]", "wb_tdata[58]", "wb_tdata[59]", "wb_tdata[60]", "wb_tdata[61]", "wb_tdata[62]", "wb_tdata[63]"]
+reason = "bits 63:56 of a write-back beat are 0 by the specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "ref_tdata[56]", "ref_tdata[57]", "ref_tdata[58]", "ref_tdata[59]", "ref_tdata[60]", "ref_tdata[61]", "ref_tdata[62]", "ref_tdata[63]"]
+reason = "by the specification registers are decoded on apb_paddr[11:2], the bridge starts a transfer on apb_psel whatever apb_penable shows, and bits 63:56 of a reference beat are ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
