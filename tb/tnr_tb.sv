@@ -230,6 +230,7 @@ module tnr_tb;
   bit  checks_armed = 1'b0;
   bit  pix_check = 1'b0;
   bit  wb_check = 1'b0;
+  bit  quiet = 1'b0;                     // no output may appear
   int  pix_ptr = 0;
   int  wb_ptr = 0;
   int  ref_ptr = 0;
@@ -280,6 +281,8 @@ module tnr_tb;
     logic [111:0] expected;
     logic [42:0] got;
     m = e - pix_base;
+    if (pix_out_valid && quiet)
+      mismatch($sformatf("edge %0d: output pair %010h while no input could produce one", m, pix_out_data));
     if (pix_out_valid) begin
       if (!line_open) begin
         line_open = 1'b1;
@@ -335,6 +338,8 @@ module tnr_tb;
     beat = {wb_tdata, wb_tlast, wb_tuser};
     if (!wb_tvalid && beat != '0)
       mismatch($sformatf("edge %0d: wb_tdata %016h or markers not 0 while wb_tvalid is 0", e - pix_base, wb_tdata));
+    if (wb_tvalid && quiet)
+      mismatch($sformatf("edge %0d: write-back beat %016h while none is due", e - pix_base, wb_tdata));
     if (wb_held && !core_in_reset && wb_held_beat[65:2] != '0) begin
       if (!wb_tvalid)
         mismatch($sformatf("edge %0d: wb_tvalid dropped before its handshake", e - pix_base));
@@ -439,8 +444,16 @@ module tnr_tb;
     pix_late_reported = 1'b0;
     pix_check = check;
     wb_check = check;
+    quiet = 1'b0;
     stim_on = 1'b1;
   endtask
+
+  // New expectations replace the old ones, so the checks of the last
+  // segment stop first.
+  function automatic void end_checks();
+    pix_check = 1'b0;
+    wb_check = 1'b0;
+  endfunction
 
   // Must be called right after a rising clk edge.
   task automatic stop_segment();
@@ -465,6 +478,7 @@ module tnr_tb;
       mismatch($sformatf("%0d of %0d write-back beats seen by edge %0d", wb_ptr, n_wb, next_edge - pix_base));
     repeat (TAIL_EDGES) @(posedge clk);
     stop_segment();
+    quiet = pix_check && wb_check;
   endtask
 
   // CASE FILES
@@ -503,6 +517,7 @@ module tnr_tb;
     string dir;
     logic [31:0] counts [6];
     dir = {"tests/cases/", name, "/"};
+    end_checks();
     check_file({dir, "count.memh"}, 6, 6);
     $readmemh({dir, "count.memh"}, counts);
     n_cycles = int'(counts[0]);
@@ -798,6 +813,7 @@ module tnr_tb;
       end
     join
     wait_core_idle();
+    quiet = 1'b1;
     repeat (8) @(posedge apb_pclk);
   endtask
 
@@ -815,6 +831,7 @@ module tnr_tb;
   endfunction
 
   function automatic void gen_clear();
+    end_checks();
     n_cycles = 0;
     n_ref = 0;
     n_pix = 0;
@@ -1361,6 +1378,7 @@ module tnr_tb;
           stop_segment();
           while (core_release_count == release_count)
             @(posedge clk);
+          quiet = 1'b1;
           model_core_reset();
         end
         if (kind == 1) begin
