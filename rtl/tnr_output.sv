@@ -176,7 +176,7 @@ module tnr_output import tnr_pkg::*; (
     end
   end
 
-  // Position of the oldest pending filler, from which its tuser and tlast are replayed
+  // Position of the next filler to enter the FIFO, from which its tuser and tlast are replayed
   tnr_clock_gate u_position_gate (
     .clk     (clk),
     .en      (first_filler | insert),
