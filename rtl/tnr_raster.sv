@@ -274,8 +274,12 @@ module tnr_raster import tnr_pkg::*; (
 
   // CONTROL PIPELINE
   // Each stage loads on a new word and once more to clear, so that every field is 0 while
-  // the stage holds no pair.
+  // the stage holds no pair. The row fields and virt are read up to the mask at stage 7 only,
+  // so later stages carry them as 0.
+  localparam int LAST_ROW_STAGE = 7;
+
   ctl_t ctl_stage [LAST_STAGE+1];
+  ctl_t ctl_trimmed [LAST_STAGE];
 
   assign ctl_stage[0] = ctl_next;
 
@@ -294,11 +298,24 @@ module tnr_raster import tnr_pkg::*; (
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= ctl_stage[stage-1];
+        word <= ctl_trimmed[stage-1];
       end
     end
 
     assign ctl_stage[stage] = word;
+  end
+
+  for (genvar stage = 0; stage < LAST_STAGE; stage++) begin : g_trim
+    always_comb begin
+      ctl_trimmed[stage] = ctl_stage[stage];
+      if (stage >= LAST_ROW_STAGE) begin
+        ctl_trimmed[stage].virt = 1'b0;
+        ctl_trimmed[stage].row_first = 1'b0;
+        ctl_trimmed[stage].row_second = 1'b0;
+        ctl_trimmed[stage].line_last = 1'b0;
+        ctl_trimmed[stage].parity = 1'b0;
+      end
+    end
   end
 
   assign ctl_s1 = ctl_stage[1];
