@@ -358,8 +358,10 @@ that the raster did not take. The dilated mask of output pixel (r-1, x) is
 
 The two mask banks hold eight levels of 4 bits per word (four pairs). The
 banks alternate by row: row r reads row r-1 from one and row r-2 from the
-other, and then overwrites the second with row r. Each bank is read and
-written at most once every four cycles.
+other, and then overwrites the second with row r. Within a line each bank is
+read and written at most once every four cycles. At a line end a bank can see
+the last word's write and the read of the next line's word 0 on consecutive
+edges.
 
 Blend and state update
 ----------------------
@@ -417,8 +419,10 @@ passed through in the next frame and its state restarts, so only the pairs
 written as fillers lose their history. Fillers still pending when the next
 output frame begins are dropped after the handshake of the edge that presents
 pair (0, 0), since the DMA has then held ``wb_tready`` low through the whole
-vertical blanking. If the FIFO is still full at that edge, pair (0, 0) becomes
-the first filler of a new run. While the core is in
+vertical blanking. A filler that is already on the stream and is not accepted
+at that edge stays there until it is accepted, because a stream beat cannot be
+withdrawn, and it no longer counts as pending. Pair (0, 0) then enters the FIFO
+if it has room, else it becomes the first filler of a new run. While the core is in
 reset the FIFO and the fillers are cleared.
 
 Register file
