@@ -810,10 +810,10 @@ module tnr_tb;
         while (core_low_cycles < 2)
           @(posedge clk);
         checks_armed = 1'b1;
+        quiet = 1'b1;
       end
     join
     wait_core_idle();
-    quiet = 1'b1;
     repeat (8) @(posedge apb_pclk);
   endtask
 
