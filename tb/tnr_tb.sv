@@ -1080,7 +1080,6 @@ module tnr_tb;
 
   task automatic test_registers();
     logic [31:0] data;
-    logic [31:0] value;
     bit error;
     logic [11:0] unmapped [$];
     int sof_a;
@@ -1424,7 +1423,6 @@ module tnr_tb;
     bit error;
     bit cut;
     int word;
-    int width;
     int release_count;
 
     init_tracked_words();
