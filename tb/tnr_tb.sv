@@ -331,8 +331,6 @@ module tnr_tb;
     end
   endtask
 
-  // A filler (data 0) that is still waiting at a frame start is dropped by the
-  // design, so only beats with data are held to the handshake rule.
   task automatic check_writeback(input int e, input bit ready);
     logic [65:0] beat;
     beat = {wb_tdata, wb_tlast, wb_tuser};
@@ -340,7 +338,7 @@ module tnr_tb;
       mismatch($sformatf("edge %0d: wb_tdata %016h or markers not 0 while wb_tvalid is 0", e - pix_base, wb_tdata));
     if (wb_tvalid && quiet)
       mismatch($sformatf("edge %0d: write-back beat %016h while none is due", e - pix_base, wb_tdata));
-    if (wb_held && !core_in_reset && wb_held_beat[65:2] != '0) begin
+    if (wb_held && !core_in_reset) begin
       if (!wb_tvalid)
         mismatch($sformatf("edge %0d: wb_tvalid dropped before its handshake", e - pix_base));
       else if (beat != wb_held_beat)
