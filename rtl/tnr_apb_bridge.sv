@@ -53,16 +53,18 @@ module tnr_apb_bridge (
   // gets an answer, and penable is not needed.
   state_t state;
   logic   start;
-  logic   finish;
+  logic   answered;
   logic   fail;
+  logic   finish;
   logic   read_ok;
 
   // The reset term keeps the transfer registers, which have no reset, from following the bus
   // during an APB reset while the core may still be carrying out the cut transfer.
   assign start = rst_n & (state == IDLE) & apb_psel & ~ack_sync;
+  assign answered = (state == WAIT) & ack_sync;
   assign fail = core_reset_seen & (start | ((state == WAIT) & ~ack_sync));
-  assign finish = fail | ((state == WAIT) & ack_sync);
-  assign read_ok = ~fail & ~resp_error & ~xfer_write;
+  assign finish = fail | answered;
+  assign read_ok = answered & ~resp_error & ~xfer_write;
 
   always_ff @(posedge apb_pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +91,7 @@ module tnr_apb_bridge (
         end
       endcase
       apb_pready <= finish;
-      apb_pslverr <= finish & (fail | resp_error);
+      apb_pslverr <= fail | (answered & resp_error);
     end
   end
 
@@ -125,7 +127,7 @@ module tnr_apb_bridge (
     if (!rst_n) begin
       apb_prdata <= 32'd0;
     end else begin
-      apb_prdata <= (finish & read_ok) ? resp_rdata : 32'd0;
+      apb_prdata <= read_ok ? resp_rdata : 32'd0;
     end
   end
 
