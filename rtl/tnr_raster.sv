@@ -71,10 +71,10 @@ module tnr_raster import tnr_pkg::*; (
   logic        sof_accept;      // sof_ok of the edge before: a sof in the input register is accepted
 
   // RULES
-  logic       pair_sof;
   logic       line_start;
   logic [9:0] pair_col;
   logic [1:0] pair_row;
+  logic [1:0] row_after;
   logic       pair_parity;
   logic       first_line;
   logic       col_error;
@@ -84,12 +84,12 @@ module tnr_raster import tnr_pkg::*; (
   logic       virt_done;
   logic       issue;
 
-  assign pair_sof = s0_sof;
-  assign line_start = pair_sof | ~in_line;
+  assign line_start = s0_sof | ~in_line;
   assign pair_col = line_start ? 10'd0 : col + 10'd1;
-  assign pair_row = pair_sof ? 2'd0 : row_index;
-  assign pair_parity = pair_sof ? 1'b0 : parity;
+  assign pair_row = s0_sof ? 2'd0 : row_index;
+  assign pair_parity = s0_sof ? 1'b0 : parity;
   assign first_line = (pair_row == 2'd0);
+  assign row_after = (pair_row == 2'd2) ? 2'd2 : pair_row + 2'd1;
 
   always_comb begin
     col_error = 1'b0;
@@ -168,16 +168,19 @@ module tnr_raster import tnr_pkg::*; (
   end
 
   // SOF LOOK-AHEAD
-  // sof_ok must hold, before edge n, whether a sof taken at edge n is accepted, and the pair on
-  // the pins now is judged in between. The next state and that pair decide it. A sof needs
-  // 17 idle edges after the pins' pair, so the frame is then between lines with its blanking
-  // counted out, and the pins' pair ends an open frame only by breaking a rule.
+  // Before edge n, sof_ok must say whether a sof taken at edge n will be accepted, while the
+  // pair on the pins is still to be judged, so it is formed from the next state and that pair.
+  // A sof needs 17 idle edges after the pins' pair. An open frame is then between lines with
+  // its blanking counted out, and the pins' pair can close it only by breaking a rule.
   logic sof_ok_next;
   logic pins_abort;
   logic pins_start;
+  logic pins_markers;
 
-  assign pins_abort = pix_in_valid & (pix_in_sof | pix_in_eol | pix_in_eof | (line_timer_next == PERIOD_OVER));
-  assign pins_start = pix_in_valid & pix_in_sof & ~pix_in_eol & ~pix_in_eof & (since_input_next >= SOF_GAP);
+  assign pins_markers = pix_in_sof | pix_in_eol | pix_in_eof;
+  assign pins_abort = pix_in_valid & (pins_markers | (line_timer_next == PERIOD_OVER));
+  assign pins_start = pix_in_valid & pix_in_sof & ~pix_in_eol & ~pix_in_eof
+                    & (since_input_next >= SOF_GAP);
   assign sof_ok_next = ~virt_wait_next & ~virt_run_next & (since_input_next >= SOF_GAP - 5'd1)
                      & (frame_open_next ? pins_abort : ~pins_start);
 
@@ -215,12 +218,8 @@ module tnr_raster import tnr_pkg::*; (
       end else if (take) begin
         in_line <= ~s0_eol;
         col <= pair_col;
-        row_index <= pair_row;
-        parity <= pair_parity;
-        if (s0_eol) begin
-          row_index <= (pair_row == 2'd2) ? 2'd2 : pair_row + 2'd1;
-          parity <= ~pair_parity;
-        end
+        row_index <= s0_eol ? row_after : pair_row;
+        parity <= pair_parity ^ s0_eol;
         if (s0_eol & first_line) begin
           width_m1 <= pair_col;
         end

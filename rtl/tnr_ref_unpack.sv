@@ -53,7 +53,8 @@ module tnr_ref_unpack (
   assign head_valid = (count != 3'd0);
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic gclk;
+    logic  gclk;
+    beat_t word;
 
     tnr_clock_gate u_gate (
       .clk     (clk),
@@ -61,8 +62,6 @@ module tnr_ref_unpack (
       .test_en (scan_en),
       .gclk    (gclk)
     );
-
-    beat_t word;
 
     always_ff @(posedge gclk) begin
       word <= {ref_tuser, ref_tlast, ref_tdata[55:0]};
@@ -98,9 +97,11 @@ module tnr_ref_unpack (
   position_t target;
   logic      frame_start;
 
-  assign head_pos = head.tuser ? '{frame: beat_next.frame + 2'd1, line: 11'd0, col: 10'd0} : beat_next;
   assign frame_start = s0_sof | ~pair_open;
-  assign target = frame_start ? '{frame: pair_next.frame + 2'd1, line: 11'd0, col: 10'd0} : pair_next;
+  assign head_pos = head.tuser ? '{frame: beat_next.frame + 2'd1, line: 11'd0, col: 10'd0}
+                               : beat_next;
+  assign target = frame_start ? '{frame: pair_next.frame + 2'd1, line: 11'd0, col: 10'd0}
+                              : pair_next;
 
   function automatic position_t advance(position_t pos, logic line_end);
     position_t result;
