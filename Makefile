@@ -1,0 +1,108 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 8
+SEGMENTS ?= 32
+WORK ?= build/tnr
+KIT_DIR ?= build/kit
+FUNC_SDC ?= constraints/tnr_func.sdc
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export FLOW_HOME PDK_ROOT SEGMENTS KIT_DIR FUNC_SDC RTL_FILES
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+RESULTS = $(WORK)/results/sky130hd/tnr/base
+LOGS = $(WORK)/logs/sky130hd/tnr/base
+
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_FILES = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master)_TT_1p8V_25C.lib $(KIT_DIR)/$(master).lef)
+SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
+SHARED = flow/config.mk $(KIT_FILES)
+
+.PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
+  layout-image cell-count model cases test clean-flow
+.DELETE_ON_ERROR:
+
+all: place
+
+# KIT
+kit: $(KIT_FILES)
+
+$(KIT_FILES) &: flow/kit.tcl
+	tclsh flow/kit.tcl $(KIT_DIR)
+
+# SYNTHESIS
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/synth.mk $(SHARED)
+	$(ORFS) clean_synth
+	$(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_FILES)
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# FLOORPLAN
+FLOORPLAN_HOOKS = flow/die.tcl flow/scan.tcl flow/macros.tcl flow/units.tcl flow/tapcell.tcl flow/pdn.tcl
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN_HOOKS) $(SHARED)
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/chains.tcl flow/pins.tcl flow/connect.tcl $(SHARED)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/legalize.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+place: $(RESULTS)/3_place.odb
+
+# CLOCK TREE, ROUTING, FINISH
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+# CHECKS
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=scripts/ci_flow.tcl RUN_LOG_NAME_STEM=ci_flow TNR_CHECK_DB=3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  TNR_FLOORPLAN_DB=2_floorplan.odb TNR_PLACED_DB=3_3_place_gp.odb
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  TNR_FLOORPLAN_DB=2_floorplan.odb TNR_PLACED_DB=3_3_place_gp.odb
+
+# REPORTS
+cell-count: $(RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=scripts/cell_count.tcl RUN_LOG_NAME_STEM=cell_count TNR_COUNT=$(WORK)/cell_count.txt
+
+timing-summary: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/timing_summary.tcl RUN_LOG_NAME_STEM=timing_summary \
+	  TNR_CHECK_DB=3_place.odb TNR_SUMMARY=$(WORK)/3_place_timing.txt
+
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach master,$(SRAM_MASTERS),$(abspath $(KIT_DIR)/$(master).lef))
+
+layout-image: $(RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$(WORK)/3_place.def openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -rd def_file=$(WORK)/3_place.def -rd "lef_files=$(LAYOUT_LEFS)" \
+	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/3_place.png \
+	  -r scripts/layout_image.py
+
+# OTHER PARTS
+model cases test:
+	@echo "make $@: not provided yet"
+	@false
+
+clean-flow:
+	rm -rf $(WORK)

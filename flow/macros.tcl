@@ -1,0 +1,66 @@
+# BANKS
+# Banks are found by master and ordered by the index in their generate block.
+proc tnr_banks {master expected} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![regexp {g_bank\W*(\d+)} [$inst getName] -> index]} {
+      utl::error FLW 911 "[$inst getName]: no bank index in the name"
+    }
+    lappend found [list $index $inst]
+  }
+  set found [lsort -integer -index 0 $found]
+  if {[llength $found] != $expected} {
+    utl::error FLW 912 "$master: [llength $found] instances, expected $expected"
+  }
+  return [lmap pair $found { lindex $pair 1 }]
+}
+
+set line [tnr_banks sky130_sram_2kbyte_1rw1r_32x512_8 6]
+set mask [tnr_banks sky130_sram_1kbyte_1rw1r_32x256_8 2]
+
+# ROWS
+# Port 0 has its data pins on the bottom edge and its address pins low on the west edge, so
+# the north row stays R0 and the south row is mirrored (MX) to face both towards the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set gap [expr {round($::env(TNR_MACRO_GAP) * $dbu)}]
+set rows [list \
+  R0 [list [lindex $mask 0] {*}[lrange $line 0 2]] \
+  MX [list [lindex $mask 1] {*}[lrange $line 3 5]]]
+
+foreach {orient banks} $rows {
+  set x [$core xMax]
+  foreach inst [lreverse $banks] {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {$x - $width}]
+    set y [expr {$orient eq "R0" ? [$core yMax] - $height : [$core yMin]}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "Macro %s %s at %.3f %.3f, top edge %.3f um above a 6.9 um line, bottom edge %.3f" \
+      [$inst getName] $orient [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {fmod([$box yMax] / double($dbu), 6.9)}] [expr {fmod([$box yMin] / double($dbu), 6.9)}]]
+    set x [expr {$x - $gap}]
+  }
+}
+
+# KEEP-OUTS
+# Soft blockages over the gaps between SRAMs of a row keep the global placer out, so the gaps
+# stay free for the macro wiring and the port-0 drivers that repair places there.
+foreach {orient banks} $rows {
+  foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] \
+      [expr {max([$west_box yMin], [$east_box yMin])}] [$east_box xMin] \
+      [expr {min([$west_box yMax], [$east_box yMax])}]]
+    $blockage setSoft
+  }
+}

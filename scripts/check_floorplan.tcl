@@ -1,0 +1,408 @@
+# TARGETS
+set utilization_target 46.0
+set utilization_tolerance 1.0
+set macro_gap 60.0
+set core_margin {16.0 24.0}
+set rows {
+  north R0 {mask 0 line 0 line 1 line 2}
+  south MX {mask 1 line 3 line 4 line 5}
+}
+set masters {line sky130_sram_2kbyte_1rw1r_32x512_8 mask sky130_sram_1kbyte_1rw1r_32x256_8}
+set sides {
+  west {clk rst_n pix_in_* ref_*}
+  east {pix_out_* wb_*}
+  north {apb_*}
+  south {scan_en test_mode scan_in* scan_out*}
+}
+set signal_layers {met1 met2 met3 met4}
+set supply_layers {met1 met4 met5}
+
+# LOAD
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TNR_PLACED_DB)
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(RESULTS_DIR)/$::env(TNR_FLOORPLAN_DB)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+  return [expr {$value / $::dbu}]
+}
+
+proc verdict {item ok detail} {
+  if {$ok} {
+    puts "FLOORPLAN PASS $item: $detail"
+  } else {
+    puts "FLOORPLAN FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+# UTILIZATION
+# Cells, taps and macros over the core, as report_design_area gives it on the floorplan.
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set used 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set floorplan_core [$floorplan_block getCoreArea]
+set utilization [expr {100.0 * $used / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
+verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.2f%% on %s, target %.0f +- %.0f" $utilization $::env(TNR_FLOORPLAN_DB) $utilization_target $utilization_tolerance]
+
+# OUTLINE
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - 2.0) < 0.002 && [$die xMin] == 0 && [$die yMin] == 0}] \
+  [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
+  [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set inside 1
+foreach margin $margins {
+  if {$margin < [lindex $core_margin 0] || $margin > [lindex $core_margin 1]} { set inside 0 }
+}
+verdict core_margin $inside "west, east, south, north [lmap margin $margins {format %.2f $margin}] um"
+
+# MACROS
+set found {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set kind ""
+  foreach {name master} $masters {
+    if {[[$inst getMaster] getName] eq $master} { set kind $name }
+  }
+  if {$kind eq "" || ![regexp {g_bank\W*(\d+)} [$inst getName] -> index]} {
+    verdict macro/[$inst getName] 0 "not a line or mask bank"
+    continue
+  }
+  dict set found $kind $index $inst
+}
+verdict macro_count [expr {[dict size [dict get $found line]] == 6 && [dict size [dict get $found mask]] == 2}] \
+  "[dict size [dict get $found line]] line banks, [dict size [dict get $found mask]] mask banks"
+
+set boxes {}
+foreach {row orient banks} $rows {
+  set previous ""
+  foreach {kind index} $banks {
+    set inst [dict get $found $kind $index]
+    set box [$inst getBBox]
+    set item macro/$kind$index
+    lappend boxes $box
+    verdict $item/orientation [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], $row row wants $orient"
+    verdict $item/status [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+    verdict $item/grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}] \
+      [format "lower left %.3f %.3f" [um [$box xMin]] [um [$box yMin]]]
+    set flush [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    verdict $item/flush_$row $flush [format "edge at %.3f, core edge at %.3f" \
+      [um [expr {$row eq "north" ? [$box yMax] : [$box yMin]}]] [um [expr {$row eq "north" ? [$core yMax] : [$core yMin]}]]]
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+      verdict $item/gap [expr {abs($gap - $macro_gap) < 0.01}] [format "%.3f um to its west neighbour" $gap]
+    }
+    set previous $box
+
+    # Port 0 must face the channel: data and mask pins on the channel edge, address and
+    # control pins there or on the west edge.
+    set channel_edge [expr {$row eq "north" ? [$box yMin] : [$box yMax]}]
+    set misplaced {}
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^(din0|dout0|wmask0|addr0|csb0|web0|clk0)} $pin -> group]} continue
+      set pin_box [$iterm getBBox]
+      set on_channel [expr {[$pin_box yMin] == $channel_edge || [$pin_box yMax] == $channel_edge}]
+      set on_west [expr {[$pin_box xMin] == [$box xMin]}]
+      if {!$on_channel && ($group in {din0 dout0 wmask0} || !$on_west)} {
+        lappend misplaced $pin
+      }
+    }
+    verdict $item/port0 [expr {![llength $misplaced]}] \
+      [expr {[llength $misplaced] ? "away from the channel: [lrange $misplaced 0 4]" : "data pins on the channel edge"}]
+  }
+  verdict macro/$row/east_flush [expr {[$previous xMax] == [$core xMax]}] \
+    [format "east edge %.3f, core %.3f" [um [$previous xMax]] [um [$core xMax]]]
+}
+
+# KEEP-OUTS
+foreach {row orient banks} $rows {
+  set previous ""
+  foreach {kind index} $banks {
+    set box [[dict get $found $kind $index] getBBox]
+    if {$previous ne ""} {
+      set covered 0
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$blockage isSoft] && [$area xMin] <= [$previous xMax] && [$area xMax] >= [$box xMin]
+            && [$area yMin] <= max([$previous yMin], [$box yMin]) && [$area yMax] >= min([$previous yMax], [$box yMax])} {
+          set covered 1
+        }
+      }
+      verdict keepout/$row/$kind$index $covered "soft blockage over the gap west of it"
+    }
+    set previous $box
+  }
+}
+
+# Rows must stop short of every macro by the halo, so that no cell can be legalized into it.
+set halo [expr {round($::env(TNR_MACRO_HALO) * $dbu)}]
+set intruders {}
+foreach row [$block getRows] {
+  set area [$row getBBox]
+  foreach box $boxes {
+    if {[$area xMax] > [$box xMin] - $halo && [$area xMin] < [$box xMax] + $halo
+        && [$area yMax] > [$box yMin] - $halo && [$area yMin] < [$box yMax] + $halo} {
+      lappend intruders [$row getName]
+    }
+  }
+}
+verdict keepout/halo [expr {![llength $intruders]}] \
+  [expr {[llength $intruders] ? "rows within the halo: [lrange $intruders 0 3]" : "no row within $::env(TNR_MACRO_HALO) um of a macro"}]
+
+# PINS
+set west_macro [$core xMax]
+set channel_south [$core yMin]
+set channel_north [$core yMax]
+foreach box $boxes {
+  set west_macro [expr {min($west_macro, [$box xMin])}]
+  if {[$box yMin] == [$core yMin]} {
+    set channel_south [expr {max($channel_south, [$box yMax])}]
+  } else {
+    set channel_north [expr {min($channel_north, [$box yMin])}]
+  }
+}
+
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  foreach {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {$side eq "" && [string match $pattern $name]} { set side $edge }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {$side eq "" || [llength $pins] != 1} {
+    lappend misplaced "$name (no side or [llength $pins] pins)"
+    continue
+  }
+  set pin [lindex $pins 0]
+  if {[$pin getPlacementStatus] ni {PLACED FIRM LOCKED FIXED}} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  switch $side {
+    west { set ok [expr {[$box xMin] == [$die xMin]}] }
+    east { set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $channel_south && [$box yMax] <= $channel_north}] }
+    north { set ok [expr {[$box yMax] == [$die yMax] && [$box xMax] <= $west_macro}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && [$box xMax] <= $west_macro}] }
+  }
+  if {!$ok || $layer ni $signal_layers} {
+    lappend misplaced "$name on $layer at [format {%.2f %.2f} [um [$box xMin]] [um [$box yMin]]], wants $side"
+  }
+  incr counted
+}
+verdict pins [expr {$counted > 0 && ![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [lrange $misplaced 0 3]" : "$counted ports on their sides"}]
+
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set good 0
+  set bad 0
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "met5" && ([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax])} {
+          incr good
+        } else {
+          incr bad
+        }
+      }
+    }
+  }
+  verdict supply_pins/$name [expr {$good > 0 && $bad == 0}] "$good on met5 at the west and east edges, $bad elsewhere"
+}
+
+# LAYERS
+set settings [list $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) $::env(MIN_CLK_ROUTING_LAYER) \
+  $::env(IO_PLACER_H) $::env(IO_PLACER_V)]
+set outside {}
+foreach layer $settings {
+  if {$layer ni $signal_layers} { lappend outside $layer }
+}
+verdict layers/settings [expr {$::env(MAX_ROUTING_LAYER) eq "met4" && ![llength $outside]}] \
+  "routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), clock from $::env(MIN_CLK_ROUTING_LAYER), pins $::env(IO_PLACER_H) $::env(IO_PLACER_V)"
+set wrong {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL" && [[$box getTechLayer] getName] ni $supply_layers} {
+          lappend wrong "[$net getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL" || [llength [$net getSWires]]} {
+    lappend wrong "signal [$net getName] is wired before routing"
+  }
+}
+set wrong [lsort -unique $wrong]
+verdict layers/wires [expr {![llength $wrong]}] \
+  [expr {[llength $wrong] ? [lrange $wrong 0 4] : "supply straps on $supply_layers only"}]
+
+# SCAN
+# Every flip-flop is a scan flop, and every clock gate has its test enable on scan_en.
+set plain {}
+set scan 0
+set gates 0
+set loose {}
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__(e?df|dlclkp)} $name]} {
+    lappend plain "[$inst getName] ($name)"
+  } elseif {[regexp {^sky130_fd_sc_hd__s(e?df)} $name]} {
+    incr scan
+  } elseif {[regexp {^sky130_fd_sc_hd__sdlclkp} $name]} {
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    while {$net ne "NULL" && $net ne $scan_enable} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+        set net NULL
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL"} { lappend loose [$inst getName] }
+  }
+}
+verdict scan/flops [expr {$scan > 0 && ![llength $plain]}] \
+  [expr {[llength $plain] ? "[llength $plain] plain: [lrange $plain 0 3]" : "$scan scan flops, none plain"}]
+verdict scan/clock_gates [expr {![llength $loose]}] \
+  [expr {[llength $loose] ? "[llength $loose] without scan_en: [lrange $loose 0 3]" : "$gates gates on scan_en"}]
+
+# CHAINS
+# Each chain runs from scan_in[k] to scan_out[k] through SCD pins, with buffers allowed between
+# stages. The APB flops head chain 0 and hand over to the core flops through a lockup latch.
+proc sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master] && $pin eq "A"} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+set visited {}
+set lengths {}
+set problems {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set sequence {}
+  while 1 {
+    if {$net eq "NULL"} {
+      lappend problems "chain $chain is open after $length flops"
+      break
+    }
+    set next [sinks $net]
+    if {[llength $next] != 1} {
+      lappend problems "chain $chain has [llength $next] successors after $length flops, at [$net getName]"
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match *BTerm* $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain ends at [$next getName]"
+      }
+      break
+    }
+    set inst [$next getInst]
+    if {[dict exists $visited [$inst getName]]} {
+      lappend problems "[$inst getName] is in two chains"
+      break
+    }
+    dict set visited [$inst getName] $chain
+    if {[regexp {__dlxtn_} [[$inst getMaster] getName]]} {
+      lappend sequence latch
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+      lappend problems "[$inst getName] has SCE off scan_en"
+    }
+    lappend sequence [clock_port [[$inst findITerm CLK] getNet]]
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend lengths $length
+  if {$length && [regexp {stage1_q} $last]} {
+    lappend problems "chain $chain ends on the synchronizer stage $last"
+  }
+  set pattern [regsub -all {(\S+)( \1)+} $sequence {\1}]
+  if {$chain == 0 && [lsearch $sequence apb_pclk] >= 0 && $pattern ne "apb_pclk latch clk"} {
+    lappend problems "chain 0 runs $pattern, wants apb_pclk latch clk"
+  }
+  if {$chain != 0 && $pattern ne "clk"} {
+    lappend problems "chain $chain runs $pattern"
+  }
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__s(e?df)} [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
+    incr unchained
+  }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+verdict scan/chains [expr {![llength $problems] && $unchained == 0 && $spread <= 1}] \
+  [expr {[llength $problems] || $unchained ? "[lrange $problems 0 3], $unchained flops in no chain" : "lengths $lengths"}]
+
+# VERDICT
+if {$failures} {
+  error "check_floorplan: $failures failures"
+}
+puts "FLOORPLAN PASS all"
