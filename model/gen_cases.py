@@ -5,8 +5,8 @@ import random
 import sys
 
 from tnr_model import (APB_SPACING, BLEND, CHROMA, CTRL, ENABLE, IDLE_WORD, INFO, LATENCY, LUMA, MOTION,
-                       RASTER_ERROR, SOF_SPACING, STATUS, UPDATE, WB_OVERFLOW, Model, ModelError,
-                       join_pair, join_state, split_pair, stim_word)
+                       RASTER_ERROR, REF_MISSING, SOF_SPACING, STATUS, UPDATE, WB_OVERFLOW, Model, ModelError,
+                       join_pair, join_state, sigma_lookup, split_pair, stim_word)
 
 # Four apb_pclk cycles (80 ns) are the longer of the two minimum lengths.
 RESET_CYCLES = 6
@@ -448,11 +448,38 @@ def raster(segments):
     send(rows)
     late = case.frame(open_frame["eof"] + 30, rows, [30])
     edge = case.status_check(late["eof"] + 40)
+    info = good(edge, 16, 3, [30])
 
-    info = good(edge, 16, 4, [31, 30])
+    # A sof pair with eol, then one with eof but no eol, each while an update
+    # is pending. Neither makes a copy, so the next frame takes the shadow
+    # words written after it, and a wrong copy would leave that frame with
+    # the gain and BLEND written before.
+    refused = []
+    for marker, before, after in (("eol", (0x40, (0x80, 3, 5)), (0x0C, (0x18, 14, 13))),
+                                  ("eof", (0x60, (0xC0, 2, 4)), (0x18, (0x30, 12, 10)))):
+        gain, blend = before
+        edge = case.program(info["next"] + 20, gain=gain, blend=blend, ctrl=ENABLE | UPDATE)
+        rows = image(16, 3)
+        send(rows)
+        bad = case.frame(edge + 100, rows, [30])
+        case.at(bad["starts"][0])[marker] = 1
+        refused.append(bad)
+        edge = case.read(bad["eof"] + 100, CTRL)
+        gain, blend = after
+        edge = case.program(edge, gain=gain, blend=blend)
+        edge = case.status_check(edge)
+        info = good(edge + 70, 16, 3, [30])
+
+    info = good(info["next"] + 20, 16, 4, [31, 30])
     case.read(info["next"] + 40, STATUS)
     result = case.build()
-    require(len(result["sofs"]) == 22, f"raster accepted {len(result['sofs'])} frames")
+    require(len(result["sofs"]) == 25, f"raster accepted {len(result['sofs'])} frames")
+    for bad in refused:
+        sof = bad["starts"][0]
+        require(sof not in result["sofs"] and flags_between(result, sof + 1, sof + 2) == RASTER_ERROR,
+                f"raster: the sof pair at edge {sof} with eol or eof was not refused")
+        reads = [operation for operation in result["apb"] if operation["start"] == bad["eof"] + 100]
+        require(reads[0]["data"] & UPDATE, f"raster: the update did not stay pending over the sof at edge {sof}")
     return case
 
 
@@ -582,6 +609,29 @@ def reference(segments):
     disabled = normal(edge + 70)
     edge = case.write(disabled["next"] + 20, CTRL, ENABLE | UPDATE)
     info = normal(edge + 70)
+
+    # A core reset in line 2 with the DMA mid-line. The DMA pauses for three
+    # short frames and then sends the rest of its frame without a tuser beat.
+    # Those beats count from line 0 of frame 0, so they wait ahead of frame 3
+    # and serve frame 4 (frame number 0 again) from its line 0.
+    rows = image()
+    case.reference(beats_of(rows))
+    stale = case.frame(info["next"] + 30, rows, period)
+    second_reset = stale["starts"][2] + 5
+    for edge in range(second_reset, stale["eof"] + 1):
+        case.at(edge).update(valid=0, sof=0, eol=0, eof=0, data=0)
+    case.fill("wb_ready", second_reset, second_reset + RESET_CYCLES, 0)
+    first = case.reset(second_reset)
+    short = case.frame(first, image(8, 2), [20])
+    short = case.frame(short["next"], image(8, 2), [20])
+    resume = short["next"]
+    case.fill("ref_en", second_reset - 1, resume, 0)
+    short = case.frame(resume + 10, image(8, 2), [20])
+    edge = case.program(short["next"] + 20, ctrl=ENABLE | UPDATE,
+                        **{key: settings[key] for key in ("gain", "blend")})
+    wrapped = case.frame(edge + 70, image(), period)
+    info = normal(wrapped["next"] + 30)
+    marks["wrapped"] = wrapped
     case.read(info["next"] + 40, STATUS)
 
     # The DMA timing of two frames depends on what the model accepts: offer
@@ -597,6 +647,10 @@ def reference(segments):
     result = case.build()
     require(result["accepted"][marks["late_before"]] == late["starts"][0] + 1,
             "reference: the late tuser beat is not accepted one edge after sof")
+    starts = marks["wrapped"]["starts"]
+    missing = flags_between(result, starts[0], starts[0] + 2) | flags_between(result, starts[1], starts[3])
+    require(not missing & REF_MISSING,
+            "reference: the beats sent after the second reset do not serve lines 0 to 2 of the fourth frame")
     return case
 
 
@@ -662,6 +716,18 @@ def writeback(segments):
     following = normal(info["next"] + 120)
     stall = presented(info, height - 1, 5)
     case.fill("wb_ready", stall, presented(following, 0, 0), 0)
+
+    # A stall in the last row leaves fillers (H-1, 17) to (H-1, 23). A second
+    # stall holds one of them on the stream over the first pair of the next
+    # frame: first with fillers behind it, released before the FIFO fills,
+    # then the last one, released after the new frame has overflowed.
+    for hold, resume in ((2, 2), (5, 5)):
+        info = normal(following["next"] + 40)
+        following = normal(info["next"] + 120)
+        stall = presented(info, height - 1, 14)
+        case.fill("wb_ready", stall, stall + 4, 0)
+        end = presented(info, height - 1, width - 1)
+        case.fill("wb_ready", end + hold, presented(following, 0, 0) + resume, 0)
     info = normal(following["next"] + 40)
     case.read(info["next"] + 40, STATUS)
 
@@ -672,6 +738,7 @@ def writeback(segments):
     first = (boundary * height + 2) * width
     require(result["wb"][first - 1][0] == 0 and result["wb"][first][0] != 0,
             "writeback: the fillers of row 1 did not end at the first beat of row 2")
+    require(result["kept_fillers"] >= 2, f"writeback: {result['kept_fillers']} fillers held over a frame start")
     return case
 
 
@@ -723,6 +790,45 @@ def tables(segments):
     edge = case.write(edge, CHROMA + 4 * segments, 0x12345678)
     edge = case.read(edge, LUMA + 4 * segments)
     info = frame(edge + 70)
+
+    # Sigma of 40 to 250 codes with gains of 128 and above. Each probe pair
+    # differs from its reference in one component by an amount that puts
+    # d x gain / sigma between 1 and 16 over a quiet picture, so the level of
+    # that component alone sets the mask around it and every bit of the
+    # product and the division reaches the written-back confidence.
+    luma = [table_word(rng.randint(640, 4000), rng.randint(-300, 300)) for _ in range(segments)]
+    chroma = [table_word(rng.randint(640, 4000), rng.randint(-300, 300)) for _ in range(segments)]
+
+    def probe_frame(start, gain):
+        rows = []
+        references = []
+        for row in range(height):
+            pairs = []
+            beats = []
+            for column in range(width):
+                reference = [rng.randint(0, 1023) for _ in range(4)]
+                current = [clip(value + rng.randint(-1, 1)) for value in reference]
+                if column % 3 == row % 3:
+                    component = rng.choice((0, 1, 1, 2, 3, 3))
+                    level = reference[component]
+                    sigma = sigma_lookup(level, luma if component < 2 else chroma, segments)
+                    low = -(-sigma // gain)
+                    high = max(low, min(16 * sigma // gain, max(level, 1023 - level)))
+                    difference = rng.randint(low, high)
+                    current[component] = level + difference if level + difference <= 1023 else level - difference
+                state = join_state(rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15), rng.randint(0, 15))
+                pairs.append(join_pair(current))
+                beats.append(join_pair(reference) | (state << 40))
+            rows.append(pairs)
+            references.append(beats)
+        case.reference(references)
+        return case.frame(start, rows, period)
+
+    edge = case.program(info["next"] + 20, luma=luma, chroma=chroma, gain=255, blend=(0x18, 15, 15),
+                        ctrl=ENABLE | UPDATE)
+    info = probe_frame(edge + 70, 255)
+    edge = case.program(info["next"] + 20, gain=0x9C, ctrl=ENABLE | UPDATE)
+    info = probe_frame(edge + 70, 0x9C)
 
     # smooth tables again, with a mid-range gain and weight
     edge = info["next"] + 20

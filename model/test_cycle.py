@@ -319,6 +319,36 @@ class WriteBackTest(unittest.TestCase):
         self.assertEqual(list(writeback.fillers), [])
         self.assertEqual(list(writeback.fifo), [(9, 1, 0)])
 
+    def test_frame_start_keeps_filler_on_stream(self):
+        writeback = model.WriteBack()
+        writeback.fillers.extend([(0, 0), (0, 1)])
+        self.assertIsNone(writeback.handshake(0))
+        self.assertFalse(writeback.offer(9, 1, 0))
+        self.assertEqual(list(writeback.fillers), [])
+        self.assertEqual(list(writeback.fifo), [(0, 0, 0), (9, 1, 0)])
+
+        # accepted at the frame start edge: the filler behind it is dropped
+        writeback = model.WriteBack()
+        writeback.fillers.extend([(0, 0), (0, 1)])
+        self.assertEqual(writeback.handshake(1), (0, 0, 0))
+        self.assertFalse(writeback.offer(9, 1, 0))
+        self.assertEqual(list(writeback.fifo), [(9, 1, 0)])
+
+        # the last filler on the stream no longer counts as pending
+        writeback = model.WriteBack()
+        writeback.fillers.append((0, 1))
+        self.assertIsNone(writeback.handshake(0))
+        self.assertFalse(writeback.offer(9, 1, 0))
+        self.assertEqual(list(writeback.fifo), [(0, 0, 1), (9, 1, 0)])
+
+        # a FIFO beat on the stream leaves the pending fillers to be dropped
+        writeback = model.WriteBack()
+        writeback.fifo.append((7, 0, 1))
+        writeback.fillers.append((0, 1))
+        self.assertIsNone(writeback.handshake(0))
+        self.assertFalse(writeback.offer(9, 1, 0))
+        self.assertEqual(list(writeback.fifo), [(7, 0, 1), (9, 1, 0)])
+
     def presented(self, info, row, column):
         return info["starts"][row + 1] + column + model.LATENCY - 1
 
@@ -351,6 +381,34 @@ class WriteBackTest(unittest.TestCase):
         first_of_second = [index for index, beat in enumerate(stream) if beat[1]][1]
         self.assertEqual(len(stream) - first_of_second, 16)
         self.assertNotEqual(stream[first_of_second][0], 0)
+
+    def test_filler_held_across_output_frame_start(self):
+        # The first stall makes fillers (1, 4) to (1, 7), the second holds one
+        # of them on the stream over the frame start and releases it later.
+        for hold, resume, dropped, overflow in ((10, 3, 2, False), (12, 4, 0, True)):
+            case = new_case()
+            first = case.frame(10, picture(case, 8, 2), [30])
+            second = case.frame(first["next"] + 60, picture(case, 8, 2), [30])
+            last_row = first["virtual_end"] - 8 + 1 + model.LATENCY - 1
+            frame_start = self.presented(second, 0, 0)
+            case.fill("wb_ready", last_row + 1, last_row + 5, 0)
+            case.fill("wb_ready", last_row + hold, frame_start + resume, 0)
+            result = case.build()
+            stream = result["wb"]
+            self.assertEqual(len(stream), 32 - dropped)
+            starts = [index for index, beat in enumerate(stream) if beat[1]]
+            self.assertEqual(len(starts), 2)
+            self.assertEqual(stream[starts[1] - 1], (0, 0, int(dropped == 0)))
+            self.assertEqual(result["wb_edges"][starts[1] - 1], frame_start + resume)
+            fillers = [index for index, beat in enumerate(stream[starts[1]:]) if beat[0] == 0]
+            overflows = [edge for edge in flag_edges(result, model.WB_OVERFLOW) if edge >= frame_start]
+            if overflow:
+                # the held filler takes one FIFO entry, so pair (0, 3) starts the run
+                self.assertEqual(fillers, list(range(3, 8)))
+                self.assertEqual(overflows, [frame_start + 3])
+            else:
+                self.assertEqual(fillers, [])
+                self.assertEqual(overflows, [])
 
 
 # REGISTER FILE

@@ -433,11 +433,13 @@ class Raster:
 
 class WriteBack:
     def __init__(self):
+        self.kept = 0          # fillers kept on the stream over a frame start
         self.reset()
 
     def reset(self):
         self.fifo = deque()
         self.fillers = deque()
+        self.held = False      # a filler on the stream was not accepted at this edge
 
     def valid(self):
         return bool(self.fifo or self.fillers)
@@ -451,6 +453,7 @@ class WriteBack:
         return None
 
     def handshake(self, ready):
+        self.held = not ready and not self.fifo and bool(self.fillers)
         if not (ready and self.valid()):
             return None
         beat = self.head()
@@ -463,7 +466,12 @@ class WriteBack:
     # A beat from the output stage, after this edge's handshake. Returns True
     # when it starts a run of fillers.
     def offer(self, tdata, tuser, tlast):
+        # A new frame drops the pending fillers. One already on the stream
+        # cannot be withdrawn, so it stays in the FIFO ahead of the new beat.
         if tuser:
+            if self.held:
+                self.fifo.append((0,) + self.fillers[0])
+                self.kept += 1
             self.fillers.clear()
         if self.fillers:
             self.fillers.append((tuser, tlast))
@@ -570,6 +578,7 @@ class Model:
             if strict and second["start"] - first["start"] < APB_SPACING:
                 raise ModelError(f"APB operations at edges {first['start']} and {second['start']} too close")
         queue = deque(timed)
+        self.stream_edges = []
 
         pix = []
         stream = []
@@ -655,9 +664,10 @@ class Model:
             for event_edge, flags in flag_events:
                 if sensitive & flags and start <= event_edge <= stop:
                     raise ModelError(f"STATUS access at {start} may race a flag event at {event_edge}")
-        return {"pix": pix, "wb": stream, "ref": resolved, "apb": operations, "edges": edge,
-                "sofs": accepted_sofs, "resets": resets, "flags": flag_events,
-                "accepted": accepted_edges, "histogram": list(self.histogram)}
+        return {"pix": pix, "wb": stream, "wb_edges": self.stream_edges, "ref": resolved, "apb": operations,
+                "edges": edge, "sofs": accepted_sofs, "resets": resets, "flags": flag_events,
+                "accepted": accepted_edges, "histogram": list(self.histogram),
+                "kept_fillers": self.writeback.kept}
 
     def resolve(self, entry, stream):
         if entry[0] == "wb":
@@ -676,6 +686,7 @@ class Model:
         handshake = self.writeback.handshake(inputs["wb_ready"])
         if handshake is not None:
             stream.append(handshake)
+            self.stream_edges.append(edge)
 
         # stage 1 of the pair in the input register
         pair = self.input_register
