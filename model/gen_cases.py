@@ -450,6 +450,18 @@ def raster(segments):
     edge = case.status_check(late["eof"] + 40)
     info = good(edge, 16, 3, [30])
 
+    # Pair 1 carries sof too, at the first edge at which the frame is open.
+    # The unpacker counts it as a frame of its own, so the DMA marks its beat
+    # with tuser as well to keep the next frame on its own reference.
+    rows = image(16, 3)
+    send(rows)
+    tdata, _, tlast = case.beats[-47]
+    case.beats[-47] = (tdata, 1, tlast)
+    double = case.frame(info["next"] + 20, rows, [30])
+    case.at(double["starts"][0] + 1)["sof"] = 1
+    edge = case.status_check(double["eof"] + 40)
+    info = good(edge, 16, 3, [30])
+
     # A sof pair with eol, then one with eof but no eol, each while an update
     # is pending. Neither makes a copy, so the next frame takes the shadow
     # words written after it, and a wrong copy would leave that frame with
@@ -473,7 +485,9 @@ def raster(segments):
     info = good(info["next"] + 20, 16, 4, [31, 30])
     case.read(info["next"] + 40, STATUS)
     result = case.build()
-    require(len(result["sofs"]) == 25, f"raster accepted {len(result['sofs'])} frames")
+    require(len(result["sofs"]) == 27, f"raster accepted {len(result['sofs'])} frames")
+    require(not flags_between(result, double["starts"][0] + 2, result["edges"]) & REF_MISSING,
+            "raster: the frames after the second sof lost their reference")
     for bad in refused:
         sof = bad["starts"][0]
         require(sof not in result["sofs"] and flags_between(result, sof + 1, sof + 2) == RASTER_ERROR,
