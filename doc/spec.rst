@@ -243,7 +243,12 @@ is itself not taken, so the virtual row of the previous frame completes.
 
 The reference unpacker follows the markers of every pair in a frame whether or
 not the raster takes it, so that the reference stream stays aligned through an
-aborted or ignored frame.
+aborted or ignored frame. Note that a ``sof`` inside an open frame also starts
+a new frame in the unpacker. A DMA that sends one ``tuser`` beat for each frame
+of the frame store sends none for it, so the following frames are compared
+one frame number apart until the numbers meet again. Their pairs then lose
+their reference or take the next frame's, until the frame store is restarted
+with the block (a core reset clears both frame numbers).
 
 Reference unpacker
 ------------------
@@ -421,8 +426,9 @@ output frame begins are dropped after the handshake of the edge that presents
 pair (0, 0), since the DMA has then held ``wb_tready`` low through the whole
 vertical blanking. A filler that is already on the stream and is not accepted
 at that edge stays there until it is accepted, because a stream beat cannot be
-withdrawn, and it no longer counts as pending. Pair (0, 0) then enters the FIFO
-if it has room, else it becomes the first filler of a new run. While the core is in
+withdrawn, and it no longer counts as pending. The held filler takes one of the
+four entries. Pair (0, 0) then enters the FIFO if it has room, else it becomes
+the first filler of a new run. While the core is in
 reset the FIFO and the fillers are cleared.
 
 Register file
