@@ -42,7 +42,7 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_FILES)
 synth: $(RESULTS)/1_synth.odb
 
 # FLOORPLAN
-FLOORPLAN_HOOKS = flow/die.tcl flow/scan.tcl flow/macros.tcl flow/units.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_HOOKS = flow/die.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN_HOOKS) $(SHARED)
 	$(ORFS) do-floorplan

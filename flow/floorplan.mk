@@ -1,7 +1,6 @@
 export PRE_FLOORPLAN_TCL = flow/die.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
-export POST_MACRO_PLACE_TCL = flow/units.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 

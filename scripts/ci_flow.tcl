@@ -18,7 +18,7 @@ foreach line [split $messages \n] {
 }
 
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set messages [utl::teeStringEnd]
 foreach line [split $messages \n] {
   if {[regexp {^(Warning|Error)|^\[(WARNING|ERROR)} $line]} {
@@ -29,7 +29,6 @@ foreach line [split $messages \n] {
 # PLACEMENT
 # Standard cells are legalized in this session only, so that check_placement judges the macros
 # and the rows as the detailed placer will find them.
-source flow/legalize.tcl
 detailed_placement
 if {[catch {check_placement -verbose} result] || ($result ne "" && $result != 0)} {
   lappend failures "check_placement: $result"

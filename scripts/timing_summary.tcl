@@ -13,6 +13,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 puts "\n# Worst setup endpoints at the slow corner"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 puts "\n# Worst setup path at the slow corner"
@@ -20,5 +21,7 @@ report_checks -path_delay max -scenes slow -format full -fields {fanout} -digits
 puts "\n# Worst hold endpoints at the fast corner"
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 puts "\n# Electrical"
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 10
+puts "max slew violations [sta::max_slew_violation_count], max capacitance violations\
+  [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
 utl::teeFileEnd
