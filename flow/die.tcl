@@ -58,6 +58,8 @@ puts [format "Floorplan area: macros %.0f um2, cells %.0f um2, scan twins +%.0f 
 # Global routing cells are 6.9 um (15 met2 pitches), also from the die origin. An SRAM edge with
 # port-0 pins routed when it covered about 0.8 um of its routing cell and overflowed at 2.5 um, so
 # the south row's top edge and the north row's bottom edge are set 0.5 to 1.6 um into a cell.
+# That leaves a row count every few rows, and the north margin may move by 1 um to come nearest
+# the utilization.
 set gcell 6.9
 set margin $::env(TNR_CORE_MARGIN)
 
@@ -81,7 +83,7 @@ for {set rows [expr {$rows_guess - 30}]} {$rows <= $rows_guess + 30} {incr rows}
   set core_y1 [expr {$core_y0 + $rows * $site_height}]
   set cover [expr {$gcell - fmod($core_y1 - $line_height, $gcell)}]
   if {$cover < 0.5 || $cover > 1.6} continue
-  for {set top -4.0} {$top <= 4.0} {set top [expr {$top + 0.25}]} {
+  for {set top -1.0} {$top <= 1.0} {set top [expr {$top + 0.25}]} {
     set die_height [expr {0.01 * round(100.0 * ($core_y1 + $margin + $top))}]
     set die_width [expr {2.0 * $die_height}]
     set core_x1 [expr {$site_width * floor(($die_width - $margin) / $site_width)}]

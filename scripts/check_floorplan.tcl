@@ -2,7 +2,7 @@
 set utilization_target 46.0
 set utilization_tolerance 1.0
 set macro_gap 60.0
-set core_margin {16.0 24.0}
+set core_margin {18.0 22.0}
 set rows {
   north R0 {mask 0 line 0 line 1 line 2}
   south MX {mask 1 line 3 line 4 line 5}
