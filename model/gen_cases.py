@@ -923,7 +923,7 @@ CASES = {"workload": workload, "raster": raster, "raster_period": raster_period,
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--segments", type=int, default=64)
+    parser.add_argument("--segments", type=int, default=32)
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     arguments = parser.parse_args()

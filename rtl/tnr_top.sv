@@ -1,6 +1,6 @@
 // Jordanite-TNR temporal noise filter, level tnr.
 module tnr_top import tnr_pkg::*; #(
-  parameter int SEGMENTS = 64
+  parameter int SEGMENTS = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
