@@ -20,7 +20,9 @@ module tnr_output import tnr_pkg::*; (
   output logic        ev_wb_overflow
 );
 
+  // The head register is one of the four FIFO places, and the tail holds the other three.
   localparam int DEPTH = 4;
+  localparam int TAIL = DEPTH - 1;
   localparam int BEAT_BITS = 58;   // {tuser, tlast, state, pair}
 
   // A frame has at most 1024 x 2047 output pairs, and every one of them can become a filler.
@@ -58,56 +60,68 @@ module tnr_output import tnr_pkg::*; (
     end
   end
 
-  // WRITE-BACK DECISION
-  // At an edge that presents a pair: with fillers pending after this edge's handshake the beat
-  // becomes one more filler, else it enters the FIFO if there is room, else it is the first filler.
-  // Pending fillers enter the FIFO one at a time whenever it is empty, and the one on the stream
-  // stays pending until it is accepted. A new frame drops the pending fillers, except that one,
-  // which stays on the stream until it is accepted because an AXI4-Stream beat can't be withdrawn.
-  logic [2:0]             count_q;
+  // WRITE-BACK STATE
+  logic [BEAT_BITS-1:0]   head_q;          // beat on the stream, 0 while invalid
+  logic                   head_valid_q;
+  logic                   waiting_q;       // the head is a pending filler
+  logic [1:0]             tail_count_q;
   logic [1:0]             read_ptr_q;
   logic [1:0]             write_ptr_q;
-  logic [FILLER_BITS-1:0] fillers_q;       // pending fillers not yet in the FIFO
-  logic                   waiting_q;       // a pending filler is in the FIFO
+  logic [FILLER_BITS-1:0] fillers_q;       // pending fillers behind the head
+  logic                   some_fillers_q;  // fillers_q is not 0
   logic [9:0]             filler_col_q;
   logic                   filler_first_q;
   logic [9:0]             width_q;
 
-  logic       pop;
-  logic [2:0] count_after;
-  logic       queued;
-  logic       pending;
-  logic       push;
-  logic       first_filler;
-  logic       insert;
-  logic       filler_last;
-  logic       to_filler;
+  // WRITE-BACK DECISION
+  // A presented beat becomes a filler while fillers are pending after this edge's handshake or the
+  // FIFO is full, else it enters the FIFO. Pending fillers reach the head one at a time from the
+  // replay registers once the FIFO beats have left. A new frame drops the fillers behind the head,
+  // but a filler in the head stays until it is accepted, because an AXI4-Stream beat can't be
+  // withdrawn, and from then on it counts as a FIFO beat.
+  logic tail_empty;
+  logic queued;
+  logic pop;
+  logic pending;
+  logic full;
+  logic push;
+  logic first_filler;
+  logic to_filler;
+  logic insert;
+  logic take;
+  logic head_load;
+  logic to_head;
+  logic to_tail;
 
-  assign pop = wb_tvalid & wb_tready;
-  assign count_after = count_q - 3'(pop);
-  assign queued = (fillers_q != '0) & ~frame_start;
+  assign tail_empty = (tail_count_q == 2'd0);
+  assign queued = some_fillers_q & ~frame_start;
+  assign pop = head_valid_q & wb_tready;
   assign pending = queued | (waiting_q & ~pop & ~frame_start);
-  assign push = present & ~pending & (count_after != 3'(DEPTH));
-  assign first_filler = present & ~pending & (count_after == 3'(DEPTH));
-  assign insert = queued & (count_after == 3'd0);
+  assign full = (tail_count_q == 2'(TAIL)) & ~pop;
+  assign push = present & ~pending & ~full;
+  assign first_filler = present & ~pending & full;
   assign to_filler = present & ~push;
-  assign filler_last = (filler_col_q == width_q);
+  assign insert = pop & tail_empty & queued;
+  assign take = pop & ~tail_empty;
+  assign head_load = pop | (present & ~head_valid_q);
+  assign to_head = push & tail_empty & (pop | ~head_valid_q);
+  assign to_tail = push & ~to_head;
 
-  // FIFO
-  logic [DEPTH-1:0][BEAT_BITS-1:0] entry;
+  // TAIL ENTRIES
+  // Each entry loads the stage-12 beat alone, so wb_tready reaches only the entry clock gates.
   logic [BEAT_BITS-1:0] beat;
-  logic [BEAT_BITS-1:0] head;
+  logic [BEAT_BITS-1:0] tail_beat;
+  logic [TAIL-1:0][BEAT_BITS-1:0] entry;
 
-  assign beat = insert ? {filler_first_q, filler_last, 56'd0}
-                       : {ctl_s12.out_sof, ctl_s12.out_eol, s12_state, s12_pair};
+  assign beat = {ctl_s12.out_sof, ctl_s12.out_eol, s12_state, s12_pair};
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < TAIL; i++) begin : g_entry
     logic [BEAT_BITS-1:0] beat_q;
     logic                 entry_clk;
 
     tnr_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      ((push | insert) & (write_ptr_q == 2'(i))),
+      .en      (to_tail & (write_ptr_q == 2'(i))),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -119,64 +133,119 @@ module tnr_output import tnr_pkg::*; (
     assign entry[i] = beat_q;
   end
 
-  logic fifo_clk;
+  always_comb begin
+    case (read_ptr_q)
+      2'd0:    tail_beat = entry[0];
+      2'd1:    tail_beat = entry[1];
+      default: tail_beat = entry[2];
+    endcase
+  end
 
-  tnr_clock_gate u_fifo_gate (
+  // HEAD REGISTER
+  // The next beat is chosen from registered state and the stage-12 control alone, and wb_tready
+  // only opens the clock gate. The ports are then flip-flop outputs.
+  logic                 filler_last;
+  logic [BEAT_BITS-1:0] head_next;
+  logic                 head_clk;
+
+  assign filler_last = (filler_col_q == width_q);
+
+  always_comb begin
+    if (!tail_empty) begin
+      head_next = tail_beat;
+    end else if (queued) begin
+      head_next = {filler_first_q, filler_last, 56'd0};
+    end else if (present) begin
+      head_next = beat;
+    end else begin
+      head_next = '0;
+    end
+  end
+
+  tnr_clock_gate u_head_gate (
     .clk     (clk),
-    .en      (pop | push | insert),
+    .en      (head_load),
     .test_en (scan_en),
-    .gclk    (fifo_clk)
+    .gclk    (head_clk)
   );
 
-  always_ff @(posedge fifo_clk or negedge rst_n) begin
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= '0;
+      head_valid_q <= 1'b0;
+      head_q <= '0;
+    end else begin
+      head_valid_q <= ~tail_empty | queued | present;
+      head_q <= head_next;
+    end
+  end
+
+  assign wb_tvalid = head_valid_q;
+  assign wb_tuser = head_q[57];
+  assign wb_tlast = head_q[56];
+  assign wb_tdata = {8'd0, head_q[55:0]};
+
+  // FIFO AND FILLER COUNTS
+  // The filler count is stepped both ways ahead of the handshake, which then only selects, to keep
+  // wb_tready out of the carry chain. Its zero test is kept in a register of its own for the same
+  // reason, because it selects the head register's next beat.
+  logic [FILLER_BITS-1:0] fillers_kept;
+  logic [FILLER_BITS-1:0] fillers_more;
+  logic [FILLER_BITS-1:0] fillers_less;
+  logic [FILLER_BITS-1:0] fillers_next;
+  logic                   some_fillers_next;
+  logic                   control_clk;
+
+  assign fillers_kept = frame_start ? '0 : fillers_q;
+  assign fillers_more = fillers_kept + FILLER_BITS'(1);
+  assign fillers_less = fillers_q - FILLER_BITS'(1);
+
+  always_comb begin
+    case ({to_filler, insert})
+      2'b10: begin
+        fillers_next = fillers_more;
+        some_fillers_next = 1'b1;
+      end
+      2'b01: begin
+        fillers_next = fillers_less;
+        some_fillers_next = (fillers_q != FILLER_BITS'(1));
+      end
+      default: begin
+        fillers_next = fillers_kept;
+        some_fillers_next = some_fillers_q & ~frame_start;
+      end
+    endcase
+  end
+
+  tnr_clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (pop | present),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count_q <= '0;
       read_ptr_q <= '0;
       write_ptr_q <= '0;
-    end else begin
-      count_q <= count_after + 3'(push | insert);
-      read_ptr_q <= read_ptr_q + 2'(pop);
-      write_ptr_q <= write_ptr_q + 2'(push | insert);
-    end
-  end
-
-  // While a pending filler is in the FIFO, nothing else is, so the next pop takes it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       waiting_q <= 1'b0;
-    end else begin
-      waiting_q <= insert | (waiting_q & ~pop & ~frame_start);
-    end
-  end
-
-  assign head = entry[read_ptr_q];
-  assign wb_tvalid = (count_q != 3'd0);
-  assign wb_tuser = wb_tvalid & head[57];
-  assign wb_tlast = wb_tvalid & head[56];
-  assign wb_tdata = {8'd0, wb_tvalid ? head[55:0] : 56'd0};
-
-  // FILLERS
-  logic filler_clk;
-  logic position_clk;
-  logic width_clk;
-
-  tnr_clock_gate u_filler_gate (
-    .clk     (clk),
-    .en      (present | insert),
-    .test_en (scan_en),
-    .gclk    (filler_clk)
-  );
-
-  // A new frame drops the pending fillers of the one before.
-  always_ff @(posedge filler_clk or negedge rst_n) begin
-    if (!rst_n) begin
       fillers_q <= '0;
+      some_fillers_q <= 1'b0;
     end else begin
-      fillers_q <= (frame_start ? '0 : fillers_q) + FILLER_BITS'(to_filler) - FILLER_BITS'(insert);
+      tail_count_q <= tail_count_q + 2'(to_tail) - 2'(take);
+      read_ptr_q <= take ? ((read_ptr_q == 2'(TAIL - 1)) ? 2'd0 : read_ptr_q + 2'd1) : read_ptr_q;
+      write_ptr_q <= to_tail ? ((write_ptr_q == 2'(TAIL - 1)) ? 2'd0 : write_ptr_q + 2'd1) : write_ptr_q;
+      waiting_q <= head_load ? insert : (waiting_q & ~frame_start);
+      fillers_q <= fillers_next;
+      some_fillers_q <= some_fillers_next;
     end
   end
 
-  // Position of the next filler to enter the FIFO, from which its tuser and tlast are replayed
+  // FILLER POSITION
+  // Position of the next filler to reach the head, from which its tuser and tlast are replayed.
+  // The first filler of a run and a filler leaving for the head never meet at one edge.
+  logic position_clk;
+
   tnr_clock_gate u_position_gate (
     .clk     (clk),
     .en      (first_filler | insert),
@@ -188,16 +257,18 @@ module tnr_output import tnr_pkg::*; (
     if (!rst_n) begin
       filler_col_q <= '0;
       filler_first_q <= 1'b0;
-    end else if (first_filler) begin
-      filler_col_q <= ctl_s12.col;
-      filler_first_q <= ctl_s12.out_sof;
-    end else begin
+    end else if (queued) begin
       filler_col_q <= filler_last ? 10'd0 : filler_col_q + 10'd1;
       filler_first_q <= 1'b0;
+    end else begin
+      filler_col_q <= ctl_s12.col;
+      filler_first_q <= ctl_s12.out_sof;
     end
   end
 
   // Width of the output frame, taken at its first pair
+  logic width_clk;
+
   tnr_clock_gate u_width_gate (
     .clk     (clk),
     .en      (frame_start),
@@ -214,7 +285,16 @@ module tnr_output import tnr_pkg::*; (
   end
 
   // OVERFLOW EVENT
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic event_clk;
+
+  tnr_clock_gate u_event_gate (
+    .clk     (clk),
+    .en      (first_filler | ev_wb_overflow),
+    .test_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_wb_overflow <= 1'b0;
     end else begin
