@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
-SEGMENTS ?= 32
+SEGMENTS ?= $(shell sed -n 's/^ *parameter int SEGMENTS = \([0-9]*\).*/\1/p' rtl/tnr_top.sv)
 WORK ?= build/tnr
 KIT_DIR ?= build/kit
 FUNC_SDC ?= constraints/tnr_func.sdc
@@ -19,7 +19,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 SHARED = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count model cases test clean-flow
+  layout-image cell-count model cases cases-check function early test clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -99,10 +99,41 @@ layout-image: $(RESULTS)/3_place.odb
 	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/3_place.png \
 	  -r scripts/layout_image.py
 
-# OTHER PARTS
-model cases test:
-	@echo "make $@: not provided yet"
-	@false
+# MODEL AND CASES
+PYTHON ?= python3
+CI ?= build/ci
+
+model:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py --segments $(SEGMENTS) --out tests/cases
+
+# The committed cases must equal what the generator writes now.
+cases-check:
+	rm -rf $(CI)/cases
+	$(PYTHON) model/gen_cases.py --segments $(SEGMENTS) --out $(CI)/cases
+	diff -r -q tests/cases $(CI)/cases
+
+# SIGN-OFF BY THE INSTALLED COMMAND
+function:
+	signoff run signoff/tnr.toml --only lock,design,bench,mutants --out $(CI)/function
+
+early: ci-flow
+	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI)/early
+
+# CONTINUOUS INTEGRATION
+TEST_STEPS = model cases-check function ci-flow early
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(WORK)

@@ -927,7 +927,7 @@ def main():
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
     arguments = parser.parse_args()
-    text = f"--segments {arguments.segments} --out {arguments.out}"
+    text = f"--segments {arguments.segments}"
     for name in arguments.case or CASES:
         try:
             case = CASES[name](arguments.segments)
