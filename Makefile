@@ -19,7 +19,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 SHARED = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count model cases cases-check function early test clean-flow
+  layout-image cell-count ihp-netlist model cases cases-check function early test clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -98,6 +98,17 @@ layout-image: $(RESULTS)/3_place.odb
 	klayout -zz -rd def_file=$(WORK)/3_place.def -rd "lef_files=$(LAYOUT_LEFS)" \
 	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/3_place.png \
 	  -r scripts/layout_image.py
+
+# IHP REFERENCE NETLIST
+# The same RTL with the IHP wrappers, synthesized for SG13G2 and not laid out.
+IHP_WORK ?= build/ihp
+IHP_RESULTS = $(IHP_WORK)/results/ihp-sg13g2/tnr_ihp/base
+
+$(IHP_RESULTS)/1_synth.odb: $(RTL_FILES) $(subst rtl/sky130/,rtl/ihp/,$(filter rtl/sky130/%,$(RTL_FILES))) ihp/config.mk ihp/tnr_ihp.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=ihp/config.mk \
+	  WORK_HOME=$(IHP_WORK) NUM_CORES=$(NUM_CORES) clean_synth synth
+
+ihp-netlist: $(IHP_RESULTS)/1_synth.odb
 
 # MODEL AND CASES
 PYTHON ?= python3
