@@ -6,9 +6,9 @@ design = "design.json"
 related_clocks = [["clk", "apb_pclk"]]
 
 [files]
-synth = "build/tnr/synth.v"
-odb = "build/tnr/final.odb"
-gds = "build/tnr/final.gds"
+synth = "build/tnr/results/sky130hd/tnr/base/1_2_yosys.v"
+odb = "build/tnr/results/sky130hd/tnr/base/6_final.odb"
+gds = "build/tnr/results/sky130hd/tnr/base/6_final.gds"
 
 # SRAMS
 # The LEFs are run-time copies with an antenna gate area on every input pin, because the kit's
