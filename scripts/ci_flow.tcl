@@ -29,8 +29,9 @@ foreach line [split $messages \n] {
 # PLACEMENT
 # Standard cells are legalized in this session only, so that check_placement judges the macros
 # and the rows as the detailed placer will find them.
-detailed_placement
-if {[catch {check_placement -verbose} result] || ($result ne "" && $result != 0)} {
+if {[catch {detailed_placement} result]} {
+  lappend failures "detailed_placement: $result"
+} elseif {[catch {check_placement -verbose} result] || ($result ne "" && $result != 0)} {
   lappend failures "check_placement: $result"
 }
 

@@ -1,0 +1,57 @@
+Runs
+====
+
+All runs are of the full design on sky130hd with ``SEGMENTS`` = 32, timed in
+``func`` with the project's SDC: setup at ss_100C_1v60, hold at ff_n40C_1v95,
+ideal clocks and placement parasitics. The SRAMs have a typical view only, so
+every figure on a path through a macro is an estimate. Area is the design area
+that ``report_design_area`` gives after detailed placement (cells, taps and
+macros). Overflow is the global placer's final density overflow. Nothing has
+been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r1
+     - before 19a189e
+     - detailed placement
+     - -0.48
+     - -49.85
+     - 0.16
+     - 0.10
+     - not routed
+     - 2,524,415
+     - ``r1_placement.rst``
+   * - r2
+     - 19a189e
+     - detailed placement
+     - -0.97
+     - -107.63
+     - 0.14
+     - 0.10
+     - not routed
+     - 2,550,399
+     - ``r2_unit_regions.rst``
+   * - r3
+     - 19a189e
+     - detailed placement
+     - 0 (slack 0.57)
+     - 0
+     - 0.11
+     - 0.10
+     - not routed
+     - 2,532,084
+     - ``r3_placement.rst``
+
+``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
+``checks.rst`` the flow's own checks on bad inputs.
