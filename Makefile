@@ -112,7 +112,7 @@ ihp-netlist: $(IHP_RESULTS)/1_synth.odb
 
 # MODEL AND CASES
 PYTHON ?= python3
-CI ?= build/ci
+CI_DIR ?= build/ci
 
 model:
 	$(PYTHON) -m pytest -q model
@@ -122,16 +122,16 @@ cases:
 
 # The committed cases must equal what the generator writes now.
 cases-check:
-	rm -rf $(CI)/cases
-	$(PYTHON) model/gen_cases.py --segments $(SEGMENTS) --out $(CI)/cases
-	diff -r -q tests/cases $(CI)/cases
+	rm -rf $(CI_DIR)/cases
+	$(PYTHON) model/gen_cases.py --segments $(SEGMENTS) --out $(CI_DIR)/cases
+	diff -r -q tests/cases $(CI_DIR)/cases
 
 # SIGN-OFF BY THE INSTALLED COMMAND
 function:
-	signoff run signoff/tnr.toml --only lock,design,bench,mutants --out $(CI)/function
+	signoff run signoff/tnr.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
 
 early: ci-flow
-	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI)/early
+	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI_DIR)/early
 
 # CONTINUOUS INTEGRATION
 TEST_STEPS = model cases-check function ci-flow early
