@@ -39,7 +39,10 @@ check stopped with 12 failures, among them::
     FLOORPLAN FAIL layers/settings: routing met1 to met5, clock from met3, pins met3 met2
     Error: check_floorplan.tcl, 407 check_floorplan: 12 failures
 
-The same script passed on the unchanged database.
+The same script passed on the unchanged database. A copy of the r3 global
+placement with the SCD pin of ``u_blend/gain_s10[0]`` left open broke chain 6::
+
+    FLOORPLAN FAIL scan/chains: {chain 6 does not end at scan_out[6] after 892 flops}, 31 stages in no chain
 
 ci_flow
 -------

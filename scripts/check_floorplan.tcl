@@ -293,28 +293,23 @@ verdict scan/clock_gates [expr {![llength $loose]}] \
 # CHAINS
 # Each chain runs from scan_in[k] to scan_out[k] through SCD pins, with buffers allowed between
 # stages. The APB flops head chain 0 and hand over to the core flops through a lockup latch.
-proc sinks {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+# Every stage is traced back from its scan input to the stage that drives it.
+proc is_buffer {inst} {
+  return [regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc source_of {net} {
+  while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master] && $pin eq "A"} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")} {
-        lappend found $iterm
-      }
-    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
   }
-  return $found
+  return ""
 }
 
 proc clock_port {net} {
@@ -323,10 +318,9 @@ proc clock_port {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__s?dlclkp_} $master]} {
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(bufbuf|buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+$} $master]} {
+    } elseif {[is_buffer $inst]} {
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -335,71 +329,68 @@ proc clock_port {net} {
   return ""
 }
 
-set visited {}
-set lengths {}
+set next {}
+set stages {}
 set problems {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  set length 0
-  set sequence {}
-  while 1 {
-    if {$net eq "NULL"} {
-      lappend problems "chain $chain is open after $length flops"
-      break
-    }
-    set next [sinks $net]
-    if {[llength $next] != 1} {
-      lappend problems "chain $chain has [llength $next] successors after $length flops, at [$net getName]"
-      break
-    }
-    set next [lindex $next 0]
-    if {[string match *BTerm* $next]} {
-      if {[$next getName] ne "scan_out\[$chain\]"} {
-        lappend problems "chain $chain ends at [$next getName]"
-      }
-      break
-    }
-    set inst [$next getInst]
-    if {[dict exists $visited [$inst getName]]} {
-      lappend problems "[$inst getName] is in two chains"
-      break
-    }
-    dict set visited [$inst getName] $chain
-    if {[regexp {__dlxtn_} [[$inst getMaster] getName]]} {
-      lappend sequence latch
-      set net [[$inst findITerm Q] getNet]
-      continue
-    }
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__s(e?df)} $master]} {
+    set input SCD
+    set kind [clock_port [[$inst findITerm CLK] getNet]]
     if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
       lappend problems "[$inst getName] has SCE off scan_en"
     }
-    lappend sequence [clock_port [[$inst findITerm CLK] getNet]]
-    set last [$inst getName]
-    incr length
-    set net [[$inst findITerm Q] getNet]
+  } elseif {[regexp {__dlxtn_} $master]} {
+    set input D
+    set kind latch
+  } else {
+    continue
   }
+  set name [$inst getName]
+  set previous [source_of [[$inst findITerm $input] getNet]]
+  if {[dict exists $next $previous]} {
+    lappend problems "$previous drives the scan input of two stages"
+  }
+  dict set next $previous $name
+  dict set stages $name $kind
+}
+
+set lengths {}
+set visited {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set stage "scan_in\[$chain\]"
+  set sequence {}
+  set last ""
+  while {[dict exists $next $stage] && ![dict exists $visited [dict get $next $stage]]} {
+    set stage [dict get $next $stage]
+    dict set visited $stage $chain
+    lappend sequence [dict get $stages $stage]
+    if {[dict get $stages $stage] ne "latch"} { set last $stage }
+  }
+  set length [llength [lsearch -all -not -exact $sequence latch]]
   lappend lengths $length
-  if {$length && [regexp {stage1_q} $last]} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL" || [source_of [$bterm getNet]] ne $stage} {
+    lappend problems "chain $chain does not end at scan_out\[$chain\] after $length flops"
+  }
+  if {[regexp {stage1_q} $last]} {
     lappend problems "chain $chain ends on the synchronizer stage $last"
   }
-  set pattern [regsub -all {(\S+)( \1)+} $sequence {\1}]
-  if {$chain == 0 && [lsearch $sequence apb_pclk] >= 0 && $pattern ne "apb_pclk latch clk"} {
+  set pattern {}
+  foreach kind $sequence {
+    if {[lindex $pattern end] ne $kind} { lappend pattern $kind }
+  }
+  if {$chain == 0 && "apb_pclk" in $sequence && $pattern ne "apb_pclk latch clk"} {
     lappend problems "chain 0 runs $pattern, wants apb_pclk latch clk"
   }
   if {$chain != 0 && $pattern ne "clk"} {
     lappend problems "chain $chain runs $pattern"
   }
 }
-set unchained 0
-foreach inst [$block getInsts] {
-  if {[regexp {^sky130_fd_sc_hd__s(e?df)} [[$inst getMaster] getName]] && ![dict exists $visited [$inst getName]]} {
-    incr unchained
-  }
-}
+set unchained [expr {[dict size $stages] - [dict size $visited]}]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict scan/chains [expr {![llength $problems] && $unchained == 0 && $spread <= 1}] \
-  [expr {[llength $problems] || $unchained ? "[lrange $problems 0 3], $unchained flops in no chain" : "lengths $lengths"}]
+  [expr {[llength $problems] || $unchained ? "[lrange $problems 0 3], $unchained stages in no chain" : "lengths $lengths"}]
 
 # VERDICT
 if {$failures} {
