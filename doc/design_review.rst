@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, and a
 second reading of the plan added three more cases (R12 to R14). Each row gives
 the failing case, the fix that is now in the specification, and the test or
 run that covers it. The status column says whether that test or run has been
-carried out on the current design, and with what result.
+carried out on the current design, and with what result. "Passed" means
+that the named bench runs pass on the RTL at the commit that the README's
+figures come from.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ carried out on the current design, and with what result.
      - model unit test of the quotient against exact division over every
        level and segment; bench runs ``workload`` and ``tables`` with random
        and extreme tables
-     - open
+     - passed: model unit tests and both bench runs
    * - R2
      - serious
      - The port-1 pins of the macros lie on their outer edges, which were
@@ -38,7 +40,7 @@ carried out on the current design, and with what result.
        its nets route in the margin.
      - floorplan check script; routing and structure checks on the routed
        layout
-     - open
+     - floorplan check passed; routed checks not run
    * - R3
      - serious
      - A constant line period was assumed, but 1080p60 gives 1111.1 cycles a
@@ -48,7 +50,7 @@ carried out on the current design, and with what result.
        period.
      - bench runs ``workload`` (1111 and 1112 alternating) and ``raster``,
        latency checked on every pair
-     - open
+     - passed
    * - R4
      - minor
      - The line-delay word has no bit to mark a missing reference one line
@@ -56,7 +58,7 @@ carried out on the current design, and with what result.
      - The unpacker substitutes the current pair with count and confidence
        0, so the pair passes exactly, its motion is 0 and its state restarts.
      - bench run ``reference`` (DMA underflow)
-     - open
+     - passed
    * - R5
      - serious
      - Blind beat counting with realignment only at ``tuser`` shifts every
@@ -66,7 +68,7 @@ carried out on the current design, and with what result.
        missing, and the stream realigns at the next line end or frame start.
      - bench run ``reference`` (size change, short and long reference lines,
        beats dropped at a line end and a frame end)
-     - open
+     - passed
    * - R6
      - serious
      - A reset of one domain cleared registers that the other domain was
@@ -76,7 +78,7 @@ carried out on the current design, and with what result.
        and load only at transfer start.
      - bench runs ``core_reset``, ``apb_reset`` and ``both_resets`` (each
        reset in each cycle of a write and a read)
-     - open
+     - passed
    * - R7
      - minor
      - A setup phase in the first APB cycle after reset falls inside the
@@ -86,7 +88,7 @@ carried out on the current design, and with what result.
        shows.
      - bench runs ``apb_reset`` and ``both_resets`` (access in the first
        cycle after each reset)
-     - open
+     - passed
    * - R8
      - minor
      - With one line period of vertical blanking and short lines, the
@@ -94,14 +96,14 @@ carried out on the current design, and with what result.
      - The next ``sof`` must come at least one line period plus 18 cycles
        after ``eof``. An earlier one is ignored with the raster flag set.
      - bench run ``raster`` (minimum blanking and one cycle below)
-     - open
+     - passed
    * - R9
      - minor
      - A one-line frame leaves the line period unmeasured.
      - H of at least 2 is a raster rule, and a one-line frame is aborted
        with the raster flag set.
      - bench run ``raster`` (one-line frame)
-     - open
+     - passed
    * - R10
      - serious
      - The SRAM address and write-mask pins carry a 0.04 ns slew limit that
@@ -111,13 +113,14 @@ carried out on the current design, and with what result.
        under ``[[timing.macro_pin]]``.
      - sign-off electrical check at every corner; measured slew in the run
        record
-     - open
+     - open: OpenSTA takes no slew limit on a pin (STA-0100), so this
+       needs a whole sign-off run
    * - R11
      - minor
      - Taps were left out of the utilization arithmetic.
      - The core is sized with taps, about 5.75 mm2.
      - floorplan check script (cells, taps and macros over the core)
-     - open
+     - passed: 45.9% at floorplan
    * - R12
      - serious
      - The first reference beat of a frame arrives one cycle after ``sof``.
@@ -128,7 +131,7 @@ carried out on the current design, and with what result.
        pairs lose their reference.
      - bench run ``reference`` (late ``tuser`` beat, short reference frame,
        core reset in mid-frame)
-     - open
+     - passed
    * - R13
      - serious
      - A write-back stall overflows the 4-beat FIFO, about two beats are
@@ -139,7 +142,7 @@ carried out on the current design, and with what result.
        and its own ``tuser`` and ``tlast``. Fillers drain in the blanking.
      - bench run ``writeback`` (overflow in a line, through a line end, at
        a frame start and through the vertical blanking)
-     - open
+     - passed
    * - R14
      - serious
      - An asynchronous core reset near the edge that loads a table word or
@@ -151,4 +154,6 @@ carried out on the current design, and with what result.
        that has been registered always loads whole.
      - bench runs ``core_reset`` and ``both_resets`` (reset in each cycle of
        a table write, table read back whole)
-     - open
+     - passed in RTL simulation; the clock-gate glitch itself cannot be
+       simulated, so the fix rests on the structure in
+       ``rtl/tnr_regfile.sv``

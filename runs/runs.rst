@@ -52,6 +52,16 @@ been routed yet.
      - not routed
      - 2,532,084
      - ``r3_placement.rst``
+   * - r4
+     - 89faf89
+     - detailed placement
+     - 0 (slack 0.31)
+     - 0
+     - 0.16
+     - 0.10
+     - not routed
+     - 2,530,492
+     - ``r4_placement.rst``
 
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.
