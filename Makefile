@@ -128,7 +128,7 @@ cases-check:
 
 # SIGN-OFF BY THE INSTALLED COMMAND
 function:
-	signoff run signoff/tnr.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 early: ci-flow
 	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI_DIR)/early

@@ -30,6 +30,7 @@ those figures are estimates.
 | hold at ff_n40C_1v95, 50 ps uncertainty | hold slack >= 0 | +0.16 ns (ideal clocks) | placement |
 | APB clock | 50 MHz, asynchronous | met at placement, crossings bounded at 13.333 ns | placement |
 | port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC through `at_mean_arrival` | `signoff --early`: sdc, constrained, exceptions pass | CI |
+| coverage | 90% of RTL lines and branches | passed: every line, every branch but the `test_mode` arm of the reset synchronizer | `make test` (signoff coverage) |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on every pair of every run (spread 0) | bench, 10 runs |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle, 2,048-pixel lines | bench run `workload` |
 | modes | `func`, and scan shift at 25 MHz | SDC for both; shift not yet timed on a tree | `constraints/` |
@@ -48,8 +49,8 @@ Closed:
 - Bit-exact, cycle-exact Python model with its unit tests, and the generated
   test cases in `tests/cases/`.
 - Full RTL of every unit and the kit wrappers for sky130 and IHP.
-- Self-checking testbench, ten runs, all passing; mutants (`signoff` draw)
-  all caught.
+- Self-checking testbench, ten runs, all passing; coverage above the bar;
+  mutants of the `signoff` draw all caught. All three run in CI.
 - Constraints for `func` and `shift`, the sign-off configuration, the flow
   through detailed placement with its floorplan, power grid, pin and scan
   scripts, and the cell count with the choice of `SEGMENTS`.
@@ -84,7 +85,7 @@ Tools: the `signoff` command (the project's sign-off, installed at
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/tnr` |
 | `make timing-summary layout-image` | the placed timing summary and picture |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
