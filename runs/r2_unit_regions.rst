@@ -31,7 +31,7 @@ Result
      - 2,550,399 um2
    * - worst slew
      - 182.9 ns on ``scan_en``
-     - 1.57 ns against 1.50
+     - 1.57 ns against 1.50 (11 pins)
 
 The violations by start and end unit:
 

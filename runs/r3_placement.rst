@@ -14,8 +14,9 @@ Floorplan
 - Die 3367.28 x 1683.64 um (2:1), core (20.24, 19.04) to (3346.96, 1664.64),
   margins of 20.24, 20.32, 19.04 and 19.00 um (west, east, south, north). The
   front end west of the SRAM rows is 618 um wide.
-- 45.82% utilization on ``2_floorplan.odb``: 2,508,630 um2 of macros (2,088,656),
-  scan-swapped cells and 44,740 taps over 5,474,450 um2 of core.
+- 45.82% utilization on ``2_floorplan.odb``: the macros (2,088,656 um2), the
+  cells after the scan swap and 44,740 taps come to 2,508,630 um2 of the
+  5,474,450 um2 core.
 - The line banks' port-0 edges cover 0.88 um (south row) and 0.80 um (north
   row) of their 6.9 um routing cell. The mask banks are 19.04 um shorter and
   flush with the core edge as well, so theirs cover 2.54 and 2.46 um.
@@ -49,7 +50,7 @@ parasitics:
      - 0.11 ns
    * - slew and capacitance violations
      - ``scan_en`` at 182.9 ns
-     - 11 slew, 10 capacitance
+     - 11 slew, 12 capacitance
      - 0 slew, 4 capacitance
    * - design area after detailed placement
      - 2,524,415 um2
@@ -113,9 +114,29 @@ Diagnosis and notes
   in its east half (``r3_place.png``). The front end west of the SRAM rows is
   left to taps and wiring, unlike the plan's drawing (see ``r2_unit_regions.rst``).
 
+Congestion probe
+----------------
+
+``global_route -allow_congestion -congestion_iterations 5`` on
+``3_place.odb``, in a session of its own with the platform's layer
+adjustments and no clock tree, finished in 24 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            868334        136814           15.76%             2 /  0 / 24
+    met2            733677        129753           17.69%             0 /  1 / 22
+    met3            554730         82032           14.79%             1 /  1 / 16
+    met4            345201         38086           11.03%             0 /  1 /  6
+    Total          2501942        386685           15.46%             3 /  3 / 68
+
+Of the 64 congested routing cells, 35 lie where the register file meets the
+sigma lookups (x = 1200 to 1400 um, y = 800 to 1250 um), with one or two tracks
+over. Most others sit on the port-0 pin edges of the south row, where a routing
+cell that the macro covers by 0.88 um (line banks) or 2.54 um (mask bank 1)
+keeps only one or two vertical tracks for the data pins.
+
 Not run
 -------
 
-No clock tree, routing or extraction, so no congestion figure, DRC count or
-sign-off slack. Hold before the tree says little. The SRAM figures rest on the
+No clock tree, detailed routing or extraction, so no DRC count or sign-off
+slack. Hold before the tree says little. The SRAM figures rest on the
 typical-only model with its 10% derate and are estimates.

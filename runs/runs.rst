@@ -6,8 +6,9 @@ All runs are of the full design on sky130hd with ``SEGMENTS`` = 32, timed in
 ideal clocks and placement parasitics. The SRAMs have a typical view only, so
 every figure on a path through a macro is an estimate. Area is the design area
 that ``report_design_area`` gives after detailed placement (cells, taps and
-macros). Overflow is the global placer's final density overflow. Nothing has
-been routed yet.
+macros). Overflow is the global placer's final density overflow, and for r3
+also the edge overflow of a global route probe. Nothing has been routed in
+detail yet.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +49,7 @@ been routed yet.
      - 0 (slack 0.57)
      - 0
      - 0.11
-     - 0.10
+     - 0.10, probe 68
      - not routed
      - 2,532,084
      - ``r3_placement.rst``
