@@ -64,5 +64,6 @@ detail yet.
      - 2,530,492
      - ``r4_placement.rst``
 
+``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.
