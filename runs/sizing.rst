@@ -58,8 +58,8 @@ therefore use the lower bound, ``SEGMENTS`` = 32, which gives 40,634 logic
 cells, 9.8% above the requirement's estimate. The excess is the fixed
 datapath, and no function was added or cut to move the figure.
 
-- The Makefile and ``flow/config.mk`` pass ``SEGMENTS=32`` to synthesis.
-- The RTL default of ``tnr_top`` is still 64. The bench, the equivalence check
-  and the flow must see the same design, so the default has to follow.
+- The RTL default of ``tnr_top`` is 32, and the Makefile passes that default
+  to synthesis, so the bench, the equivalence check and the flow see the same
+  design.
 - A first count on an earlier state of the RTL (before commit 19a189e) gave
   40,194 and 54,067 cells, the same choice.
