@@ -16,7 +16,7 @@ LOGS = $(WORK)/logs/sky130hd/tnr/base
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 KIT_FILES = $(foreach master,$(SRAM_MASTERS),$(KIT_DIR)/$(master)_TT_1p8V_25C.lib $(KIT_DIR)/$(master).lef)
 SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
-SHARED = flow/config.mk $(KIT_FILES)
+COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
   layout-image cell-count ihp-netlist model cases cases-check function early test clean-flow
@@ -31,7 +31,7 @@ $(KIT_FILES) &: flow/kit.tcl
 	tclsh flow/kit.tcl $(KIT_DIR)
 
 # SYNTHESIS
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/synth.mk $(SHARED)
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/synth.mk $(COMMON)
 	$(ORFS) clean_synth
 	$(ORFS) yosys-dependencies do-yosys-canonicalize do-yosys
 
@@ -44,13 +44,13 @@ synth: $(RESULTS)/1_synth.odb
 # FLOORPLAN
 FLOORPLAN_HOOKS = flow/die.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN_HOOKS) $(SHARED)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN_HOOKS) $(COMMON)
 	$(ORFS) do-floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/chains.tcl flow/pins.tcl flow/connect.tcl $(SHARED)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/chains.tcl flow/pins.tcl flow/connect.tcl $(COMMON)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/legalize.tcl

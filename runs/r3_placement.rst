@@ -1,7 +1,7 @@
 r3: placement with buf_4 port buffers
 =====================================
 
-The reference placement of this milestone: RTL of commit 19a189e,
+The reference placement before the clock tree: RTL of commit 19a189e,
 ``SEGMENTS`` = 32, flow of commit a64993b, run with ``make place
 timing-summary layout-image ci-flow check-floorplan`` from a clean checkout.
 ``r3_place_timing.txt`` and ``r3_place.png`` come from this run. A first pass
