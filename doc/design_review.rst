@@ -120,7 +120,7 @@ figures come from.
      - Taps were left out of the utilization arithmetic.
      - The core is sized with taps, about 5.75 mm2.
      - floorplan check script (cells, taps and macros over the core)
-     - passed: 45.9% at floorplan
+     - passed: 45.8% at floorplan
    * - R12
      - serious
      - The first reference beat of a frame arrives one cycle after ``sof``.

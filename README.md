@@ -35,7 +35,7 @@ those figures are estimates.
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle, 2,048-pixel lines | bench run `workload` |
 | modes | `func`, and scan shift at 25 MHz | SDC for both; shift not yet timed on a tree | `constraints/` |
 | scan | 8 chains, clock gating throughout | 8 chains of 923 and 924 flops stitched at placement; every flop a scan flop; 218 clock gates on `scan_en` | floorplan check |
-| outline | 2:1, 46% starting utilization | 3,361.28 x 1,680.64 um die, 45.9% at floorplan | floorplan check, `runs/r1_placement.rst` |
+| outline | 2:1, 46% starting utilization | 3,367.28 x 1,683.64 um die, 45.8% at floorplan | floorplan check in `make test` at 0b3032c |
 | layers | signals met1 to met4, power met4 and met5 | as set in the flow and checked | floorplan check |
 | static IR drop | under 3% per rail | not run (no routed grid yet) | open |
 | bit-identical to the IHP reference | on the sustained workload | IHP netlist synthesizes (`make ihp-netlist`); comparison not run | open |
@@ -57,6 +57,12 @@ Closed:
 
 Open:
 - Clock trees, routing, antenna repair, fill, GDS and the hand-off views.
+  The `cts`, `route` and `final` targets still run the stock ORFS steps; the
+  hooks that source the SDC again after the tree are not written. A global
+  route of an r3-era placement without a tree overflowed in 64 routing cells,
+  where the register file meets the sigma lookups and at the SRAM pin edges,
+  and a second probe after a stock tree reached zero overflow only after 14
+  minutes of extra iterations.
 - The whole `signoff run signoff/tnr.toml` (gate-level simulation,
   equivalence, crossings and structure on the final netlist, timing with
   extracted parasitics, electrical, power, IR drop, DRC and LVS).
