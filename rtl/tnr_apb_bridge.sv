@@ -76,7 +76,11 @@ module tnr_apb_bridge (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= fail ? DONE : WAIT;
+            if (fail) begin
+              state <= DONE;
+            end else begin
+              state <= WAIT;
+            end
             req <= ~fail;
           end
         end

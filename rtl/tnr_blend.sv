@@ -18,18 +18,16 @@ module tnr_blend (
   // Gains are in 1/256. Gain 0 serves Y0, gain 1 serves Y1 and gain 2 serves Cb and Cr.
   localparam int GAINS = 3;
 
-  typedef logic [8:0] gain_table_t [16];
-
-  // 256 / (count + 1), rounded
-  function automatic gain_table_t base_gains();
-    gain_table_t table_values;
+  // 256 / (count + 1), rounded, nine bits for each count
+  function automatic logic [143:0] base_gains();
+    logic [143:0] table_values;
     for (int count = 0; count < 16; count++) begin
-      table_values[count] = 9'((256 + (count + 1) / 2) / (count + 1));
+      table_values[9 * count +: 9] = 9'((256 + (count + 1) / 2) / (count + 1));
     end
     return table_values;
   endfunction
 
-  localparam gain_table_t BASE_GAIN = base_gains();
+  localparam logic [143:0] BASE_GAIN = base_gains();
 
   function automatic logic [3:0] level_min(input logic [3:0] a, input logic [3:0] b);
     return (a < b) ? a : b;
@@ -64,7 +62,7 @@ module tnr_blend (
     logic [11:0] pull;      // motion pull before the limit at 256
     logic [16:0] weighted;
 
-    assign base = BASE_GAIN[gain_count[g]];
+    assign base = BASE_GAIN[9 * gain_count[g] +: 9];
     assign room = 8'(9'd256 - base);
     assign pull = gain_mask[g] * motion_weight;
 

@@ -115,14 +115,17 @@ module tnr_line_delay import tnr_pkg::*; (
     logic [31:0] rdata;
     logic [31:0] first_q;
     logic [31:0] second_q;
+    logic        load;
     logic        assembly_clk;
     logic        first_clk;
     logic        second_clk;
 
     // Write word assembly
+    assign load = (k < BANKS / 2) ? low_load : high_load;
+
     tnr_clock_gate u_assembly_gate (
       .clk     (clk),
-      .en      (k < BANKS / 2 ? low_load : high_load),
+      .en      (load),
       .test_en (scan_en),
       .gclk    (assembly_clk)
     );

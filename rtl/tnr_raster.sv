@@ -278,17 +278,28 @@ module tnr_raster import tnr_pkg::*; (
   localparam int LAST_ROW_STAGE = 7;
 
   ctl_t ctl_stage [LAST_STAGE+1];
-  ctl_t ctl_trimmed [LAST_STAGE];
 
   assign ctl_stage[0] = ctl_next;
 
   for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : g_stage
+    ctl_t trimmed;
     logic gclk;
     ctl_t word;
 
+    always_comb begin
+      trimmed = ctl_stage[stage-1];
+      if (stage > LAST_ROW_STAGE) begin
+        trimmed.virt = 1'b0;
+        trimmed.row_first = 1'b0;
+        trimmed.row_second = 1'b0;
+        trimmed.line_last = 1'b0;
+        trimmed.parity = 1'b0;
+      end
+    end
+
     tnr_clock_gate u_gate (
       .clk     (clk),
-      .en      (ctl_stage[stage-1].valid | word.valid),
+      .en      (trimmed.valid | word.valid),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -297,24 +308,11 @@ module tnr_raster import tnr_pkg::*; (
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= ctl_trimmed[stage-1];
+        word <= trimmed;
       end
     end
 
     assign ctl_stage[stage] = word;
-  end
-
-  for (genvar stage = 0; stage < LAST_STAGE; stage++) begin : g_trim
-    always_comb begin
-      ctl_trimmed[stage] = ctl_stage[stage];
-      if (stage >= LAST_ROW_STAGE) begin
-        ctl_trimmed[stage].virt = 1'b0;
-        ctl_trimmed[stage].row_first = 1'b0;
-        ctl_trimmed[stage].row_second = 1'b0;
-        ctl_trimmed[stage].line_last = 1'b0;
-        ctl_trimmed[stage].parity = 1'b0;
-      end
-    end
   end
 
   assign ctl_s1 = ctl_stage[1];

@@ -53,12 +53,15 @@ module tnr_ref_unpack (
   assign head_valid = (count != 3'd0);
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic  load;
     logic  gclk;
     beat_t word;
 
+    assign load = push & (write_ptr == index);
+
     tnr_clock_gate u_gate (
       .clk     (clk),
-      .en      (push & (write_ptr == index)),
+      .en      (load),
       .test_en (scan_en),
       .gclk    (gclk)
     );
@@ -98,10 +101,8 @@ module tnr_ref_unpack (
   logic      frame_start;
 
   assign frame_start = s0_sof | ~pair_open;
-  assign head_pos = head.tuser ? '{frame: beat_next.frame + 2'd1, line: 11'd0, col: 10'd0}
-                               : beat_next;
-  assign target = frame_start ? '{frame: pair_next.frame + 2'd1, line: 11'd0, col: 10'd0}
-                              : pair_next;
+  assign head_pos = head.tuser ? {beat_next.frame + 2'd1, 11'd0, 10'd0} : beat_next;
+  assign target = frame_start ? {pair_next.frame + 2'd1, 11'd0, 10'd0} : pair_next;
 
   function automatic position_t advance(position_t pos, logic line_end);
     position_t result;
