@@ -19,7 +19,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count ihp-netlist model cases cases-check function early test clean-flow
+  layout-image cell-count ihp-netlist model cases cases-check function fourstate early test clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -133,8 +133,12 @@ function:
 early: ci-flow
 	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI_DIR)/early
 
+# PROJECT CHECKS
+fourstate:
+	scripts/fourstate.sh
+
 # CONTINUOUS INTEGRATION
-TEST_STEPS = model cases-check function ci-flow early
+TEST_STEPS = model cases-check function fourstate ci-flow early
 
 test:
 	@passed=0; failed=0; \

@@ -30,6 +30,7 @@ those figures are estimates.
 | hold at ff_n40C_1v95, 50 ps uncertainty | hold slack >= 0 | +0.16 ns (ideal clocks) | placement |
 | APB clock | 50 MHz, asynchronous | met at placement, crossings bounded at 13.333 ns | placement |
 | port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC through `at_mean_arrival` | `signoff --early`: sdc, constrained, exceptions pass | CI |
+| no control output unknown after reset | four-state Icarus run | passed: 11 control outputs known at every edge from reset on (`scripts/fourstate.sh`) | `make test` |
 | coverage | 90% of RTL lines and branches | passed: every line, every branch but the `test_mode` arm of the reset synchronizer | `make test` (signoff coverage) |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on every pair of every run (spread 0) | bench, 10 runs |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle, 2,048-pixel lines | bench run `workload` |
@@ -49,8 +50,8 @@ Closed:
 - Bit-exact, cycle-exact Python model with its unit tests, and the generated
   test cases in `tests/cases/`.
 - Full RTL of every unit and the kit wrappers for sky130 and IHP.
-- Self-checking testbench, ten runs, all passing; coverage above the bar;
-  mutants of the `signoff` draw all caught. All three run in CI.
+- Self-checking testbench, ten runs, all passing; coverage and mutants above
+  their bars (29 of 30 mutants caught). All three run in CI.
 - Constraints for `func` and `shift`, the sign-off configuration, the flow
   through detailed placement with its floorplan, power grid, pin and scan
   scripts, and the cell count with the choice of `SEGMENTS`.
@@ -70,10 +71,20 @@ Open:
   `set_max_transition` on pins (STA-0100), so the SDC sets no limit there;
   whether sign-off's electrical check accepts them must be seen in a whole
   run (review R10).
-- The IHP netlist against the sky130 netlist on the workload, the four-state
-  Icarus run, the scan shift simulation and the IR-drop figure.
+- The IHP netlist against the sky130 netlist on the workload, the scan shift
+  simulation and the IR-drop figure.
 - The locked limits plan 74,000 cells, twice the requirements' figure; this
   is listed in `signoff/pending` as `limits-cells`.
+
+One mutant of the signoff draw survives (29 of 30 caught, above the bar):
+`u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
+for the last row's flush, whose 3x3 maximum is symmetric in them and whose
+two rows always exist (H is at least 2), so we know of no input that shows it.
+
+The four-state run needs the kit's OpenRAM models, which Icarus 13 rejects as
+shipped (a variable used before its declaration), so `scripts/fourstate.sh`
+moves that one declaration in run-time copies under `build/` and fails if the
+copies differ from the kit in anything else.
 
 Known weaknesses, found by reasoning and written into the specification:
 - A `sof` inside an open frame starts a new frame in the reference unpacker,
@@ -91,7 +102,7 @@ Tools: the `signoff` command (the project's sign-off, installed at
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/tnr` |
 | `make timing-summary layout-image` | the placed timing summary and picture |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
