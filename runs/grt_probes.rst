@@ -33,7 +33,7 @@ g2: r4 placement
 The r4 databases (``make cts route`` on ``build/tnr``). Global routing again
 went into extra iterations, in rounds of up to 30 that restarted several
 times (102 extra iterations in all), without reaching zero overflow. It was
-stopped after about 25 minutes to free the cores for CI.
+stopped after about 11 minutes to free the cores for CI.
 
 What follows
 ------------
