@@ -63,6 +63,26 @@ detail yet.
      - not routed
      - 2,530,492
      - ``r4_placement.rst``
+   * - g1
+     - 19a189e
+     - global route after a stock tree, stopped in repair
+     - not timed
+     - not timed
+     - not timed
+     - 0 after extra iterations
+     - not routed
+     - as r3
+     - ``grt_probes.rst``
+   * - g2
+     - 89faf89
+     - global route after a stock tree, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not zero when stopped
+     - not routed
+     - as r4
+     - ``grt_probes.rst``
 
 ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
