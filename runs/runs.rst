@@ -6,9 +6,9 @@ All runs are of the full design on sky130hd with ``SEGMENTS`` = 32, timed in
 ideal clocks and placement parasitics. The SRAMs have a typical view only, so
 every figure on a path through a macro is an estimate. Area is the design area
 that ``report_design_area`` gives after detailed placement (cells, taps and
-macros). Overflow is the global placer's final density overflow, and for r3
-also the edge overflow of a global route probe. Nothing has been routed in
-detail yet.
+macros). Overflow is the global placer's final density overflow, for r3 also
+the edge overflow of the flow's global-route probe, and for g1 and g2 that of
+the global router after a stock tree. Nothing has been routed in detail yet.
 
 .. list-table::
    :header-rows: 1
