@@ -89,6 +89,11 @@ has already answered. Three ``apb_pclk`` cycles cover this. The core side
 also needs its own reset synchronizer and the table-load blocking stage
 (two ``clk`` cycles), and the pipelines are cleared asynchronously.
 
+The synchronizer that carries the core's in-reset state into the APB domain
+has no reset of its own. Cleared by an APB reset, it would tell the bridge
+that the core is out of reset while it is not, and the bridge could raise a
+request that the core then never answers.
+
 An APB reset in the middle of a transfer drops the request at once. The core
 sees the request fall after two ``clk`` edges and drops its acknowledge at the
 third. The bridge starts a new transfer only when its synchronized acknowledge
