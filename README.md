@@ -18,9 +18,12 @@ listed in `signoff/pending`.
 ## Targets and results
 
 Placement figures come from run r4 (RTL of commit 89faf89, flow of commit
-f15f935, `runs/r4_placement.rst`). Bench, mutant and early sign-off figures
-come from `make test` on a clean checkout of commit 0b3032c, which has the
-same RTL and cases. Timing before routing uses ideal clocks and placement
+f15f935, `runs/r4_placement.rst`). The only later RTL change (affe801)
+rewrites five constructs into forms that Icarus accepts, and a Yosys
+equivalence proof of the old against the new RTL (run outside the repository)
+found them equal. Bench, coverage, mutant, four-state and early sign-off
+figures come from `make test` on a clean checkout of commit a5b2a82.
+Timing before routing uses ideal clocks and placement
 parasitics. Every path through an SRAM rests on its typical-only Liberty, so
 those figures are estimates.
 
@@ -36,7 +39,7 @@ those figures are estimates.
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle, 2,048-pixel lines | bench run `workload` |
 | modes | `func`, and scan shift at 25 MHz | SDC for both; shift not yet timed on a tree | `constraints/` |
 | scan | 8 chains, clock gating throughout | 8 chains of 923 and 924 flops stitched at placement; every flop a scan flop; 218 clock gates on `scan_en` | floorplan check |
-| outline | 2:1, 46% starting utilization | 3,367.28 x 1,683.64 um die, 45.8% at floorplan | floorplan check in `make test` at 0b3032c |
+| outline | 2:1, 46% starting utilization | 3,367.28 x 1,683.64 um die, 45.8% at floorplan | floorplan check in `make test` at a5b2a82 |
 | layers | signals met1 to met4, power met4 and met5 | as set in the flow and checked | floorplan check |
 | static IR drop | under 3% per rail | not run (no routed grid yet) | open |
 | bit-identical to the IHP reference | on the sustained workload | IHP netlist synthesizes (`make ihp-netlist`); comparison not run | open |
@@ -73,6 +76,11 @@ Open:
   run (review R10).
 - The IHP netlist against the sky130 netlist on the workload, the scan shift
   simulation and the IR-drop figure.
+- The placer keeps the logic along the channel and leaves the strip west of
+  the SRAM rows to taps, unlike the plan's drawing of a front end there.
+  Holding the front end in that strip cost 0.5 ns of setup slack
+  (`runs/r2_unit_regions.rst`), so the floorplan is to be revisited with the
+  routing.
 - The locked limits plan 74,000 cells, twice the requirements' figure; this
   is listed in `signoff/pending` as `limits-cells`.
 
