@@ -19,7 +19,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count ihp-netlist model cases cases-check function fourstate early test clean-flow
+  layout-image cell-count clock-report ihp-netlist views ihp-timing scan-shift model cases cases-check function fourstate early test clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,19 +58,33 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/le
 
 place: $(RESULTS)/3_place.odb
 
-# CLOCK TREE, ROUTING, FINISH
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+# CLOCK TREE
+CTS_HOOKS = flow/cts.mk flow/post_cts.tcl flow/clock_root.tcl flow/legalize.tcl
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+cts: $(RESULTS)/4_cts.odb
 
+# ROUTING
+ROUTE_HOOKS = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# FINISH
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+final: $(RESULTS)/6_final.gds
 
 # CHECKS
 ci-flow: $(RESULTS)/3_3_place_gp.odb
@@ -89,6 +103,14 @@ cell-count: $(RESULTS)/1_synth.odb
 timing-summary: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/timing_summary.tcl RUN_LOG_NAME_STEM=timing_summary \
 	  TNR_CHECK_DB=3_place.odb TNR_SUMMARY=$(WORK)/3_place_timing.txt
+
+# Skew and insertion delay of both clocks, in each mode, from the final database.
+clock-report: $(RESULTS)/6_final.odb
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
+	    TNR_CLOCK_DB=$(RESULTS)/6_final.odb TNR_SDC=constraints/tnr_$$mode.sdc \
+	    TNR_CLOCK_REPORT=$(WORK)/clock_report_$$mode.txt || exit 1; \
+	done
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach master,$(SRAM_MASTERS),$(abspath $(KIT_DIR)/$(master).lef))
@@ -109,6 +131,28 @@ $(IHP_RESULTS)/1_synth.odb: $(RTL_FILES) $(subst rtl/sky130/,rtl/ihp/,$(filter r
 	  WORK_HOME=$(IHP_WORK) NUM_CORES=$(NUM_CORES) clean_synth synth
 
 ihp-netlist: $(IHP_RESULTS)/1_synth.odb
+
+# HAND-OFF VIEWS
+VIEWS ?= $(WORK)/views
+
+views: $(RESULTS)/6_final.gds $(IHP_RESULTS)/1_synth.odb $(KIT_FILES) scripts/write_views.sh
+	IHP_RESULTS=$(IHP_RESULTS) KIT_DIR=$(KIT_DIR) THREADS=$(NUM_CORES) scripts/write_views.sh $(RESULTS) $(VIEWS)
+
+# TIMING AT SYNTHESIS ON BOTH KITS
+IHP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+IHP_SRAM_LIBS = $(foreach master,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master))
+SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+ihp-timing: $(IHP_RESULTS)/1_synth.odb $(RESULTS)/1_synth.odb $(KIT_FILES)
+	TNR_TIMING_DB=$(IHP_RESULTS)/1_synth.odb TNR_TIMING_SDC=ihp/tnr_ihp.sdc TNR_TIMING_REPORT=$(IHP_WORK)/synth_timing.txt \
+	  TNR_TIMING_SLOW="$(IHP_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib $(addsuffix _slow_1p08V_125C.lib,$(IHP_SRAM_LIBS))" \
+	  TNR_TIMING_FAST="$(IHP_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(IHP_SRAM_LIBS))" \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/ihp_timing.tcl
+	TNR_TIMING_DB=$(RESULTS)/1_synth.odb TNR_TIMING_SDC=$(FUNC_SDC) TNR_TIMING_REPORT=$(WORK)/synth_timing.txt \
+	  TNR_TIMING_SLOW="$(SKY130_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(KIT_FILES))" \
+	  TNR_TIMING_FAST="$(SKY130_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(KIT_FILES))" \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/ihp_timing.tcl
 
 # MODEL AND CASES
 PYTHON ?= python3
@@ -134,6 +178,12 @@ early: ci-flow
 	signoff run signoff/tnr.toml --early $(abspath $(RESULTS)/3_3_place_gp.odb) --out $(CI_DIR)/early
 
 # PROJECT CHECKS
+# Shift through all eight chains of the final netlist at 25 MHz.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
+scan-shift: $(RESULTS)/6_final.odb
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
 fourstate:
 	scripts/fourstate.sh
 

@@ -40,3 +40,5 @@ export IO_PLACER_V = met2
 include flow/synth.mk
 include flow/floorplan.mk
 include flow/place.mk
+include flow/cts.mk
+include flow/route.mk

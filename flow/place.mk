@@ -9,4 +9,7 @@ export POST_DETAIL_PLACE_TCL = flow/connect.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+# The table registers and the four sigma lookups that read them form one dense cluster, where
+# global routing overflowed after a placement without routability. The routability mode spreads
+# that cluster, inflating cells by 40% of the cell area in total (run p2).
+export GPL_ROUTABILITY_DRIVEN = 1

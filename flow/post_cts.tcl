@@ -1,0 +1,44 @@
+# CLOCK NETS
+# The tree builder gives every clock net a double-spacing rule. On the short gated nets of the
+# register file that rule blocks global routing around the table flops, so only the nets of the
+# two root trees keep it.
+set block [ord::get_db_block]
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[regexp {^(clk|apb_pclk|clknet_.*_(clk|apb_pclk))$} [$net getName]]} continue
+  $net setNonDefaultRule NULL
+  incr released
+}
+puts "Non-default rule taken off $released gated clock nets"
+
+source flow/clock_root.tcl
+
+# FUNCTIONAL REPAIR
+# The port budgets follow the tree, so the SDC is read again with propagated clocks.
+set ::clock_tree_built 1
+source $::env(TNR_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design_helper
+repair_timing_helper
+detailed_placement
+
+# SHIFT HOLD
+# Functional mode holds scan_en low, which disables every scan input. The scan inputs get their
+# hold repair with scan_en and test_mode held high instead, and only hold is repaired because
+# the shift clock has three times the period.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# RESULT
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
