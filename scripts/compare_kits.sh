@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Sustained workload on the sky130 and IHP SG13G2 netlists: both output streams must be identical.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
