@@ -19,7 +19,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count clock-report ihp-netlist views ihp-timing scan-shift model cases cases-check function fourstate early test clean-flow
+  layout-image cell-count clock-report ihp-netlist views ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,7 +59,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/le
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
-CTS_HOOKS = flow/cts.mk flow/post_cts.tcl flow/clock_root.tcl flow/legalize.tcl
+CTS_HOOKS = flow/cts.mk flow/post_cts.tcl flow/clock_root.tcl flow/clock_balance.tcl flow/legalize.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts
@@ -72,8 +72,14 @@ ROUTE_HOOKS = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO
+# Repairs what the routed database still misses, on extracted parasitics, or passes it on unchanged.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb
 
@@ -184,6 +190,10 @@ SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-shift: $(RESULTS)/6_final.odb
 	scripts/scan_shift.sh $(SCAN_NETLIST)
 
+# The IHP reference netlist against the final netlist on the sustained workload.
+compare-kits: $(RESULTS)/6_final.odb $(IHP_RESULTS)/1_synth.odb
+	scripts/compare_kits.sh $(RESULTS)/6_final.v $(IHP_RESULTS)/1_2_yosys.v
+
 fourstate:
 	scripts/fourstate.sh
 
@@ -197,6 +207,25 @@ test:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SIGN-OFF
+# The layout to GDS and the hand-off views, the project's own scripts, then every check of the
+# installed sign-off command. Each step runs whatever the others give.
+SIGNOFF_STEPS = final views check-floorplan clock-report scan-shift compare-kits fourstate ihp-timing
+SIGNOFF_ARGS ?=
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$step"; fi; \
+	done; \
+	echo "== signoff run signoff/tnr.toml $(SIGNOFF_ARGS)"; \
+	if signoff run signoff/tnr.toml $(SIGNOFF_ARGS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAILED: signoff run"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

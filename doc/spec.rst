@@ -532,7 +532,9 @@ measured ones.
      south: scan and test pins over the front end
 
 - Two macro rows, flush with the north and south core edges and the east core
-  edge, so no short rows without taps are left beside them. The north row is
+  edge, so no short rows without taps are left beside them. A line bank may
+  overhang the north or south core edge by up to 1.6 um so that its pin edge
+  lies just inside a global routing cell. The north row is
   R0 and the south row MX, so every port-0 pin edge faces the channel. The
   macros in a row are 60 um apart, for the west-edge address and control pins
   and for power.

@@ -26,6 +26,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set gap [expr {round($::env(TNR_MACRO_GAP) * $dbu)}]
+set gcell [expr {round(6.9 * $dbu)}]
+set cover_target [expr {round(0.2 * $dbu)}]
+set cover_limit [expr {round(0.6 * $dbu)}]
+set overhang_limit [expr {round(1.6 * $dbu)}]
 set rows [list \
   R0 [list [lindex $mask 0] {*}[lrange $line 0 2]] \
   MX [list [lindex $mask 1] {*}[lrange $line 3 5]]]
@@ -42,8 +46,22 @@ foreach {orient banks} $rows {
     $inst setLocation $x $y
     set box [$inst getBBox]
     $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
-    $inst setPlacementStatus FIRM
     set box [$inst getBBox]
+
+    # The global router takes a routing cell that a bank covers in part as blocked for vertical
+    # wires, and the port-0 pins are reached through the cell at the pin edge. An edge 0.88 um
+    # into a cell left a few cells overflowing, so a bank whose pin edge covers more than 0.6 um
+    # moves outwards, past the core edge, until it covers 0.2 um. Rows still end at the bank.
+    set pin_edge [expr {$orient eq "R0" ? [$box yMin] : [$box yMax]}]
+    set cover [expr {$orient eq "R0" ? $gcell - fmod($pin_edge, $gcell) : fmod($pin_edge, $gcell)}]
+    set shift [expr {5 * round(($cover - $cover_target) / 5.0)}]
+    if {$cover > $cover_limit && $shift <= $overhang_limit} {
+      set dy [expr {$orient eq "R0" ? $shift : -$shift}]
+      lassign [$inst getLocation] location_x location_y
+      $inst setLocation $location_x [expr {$location_y + $dy}]
+      set box [$inst getBBox]
+    }
+    $inst setPlacementStatus FIRM
     puts [format "Macro %s %s at %.3f %.3f, top edge %.3f um above a 6.9 um line, bottom edge %.3f" \
       [$inst getName] $orient [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [expr {fmod([$box yMax] / double($dbu), 6.9)}] [expr {fmod([$box yMin] / double($dbu), 6.9)}]]

@@ -10,7 +10,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set front_end_east [expr {min($front_end_east, [$box xMin])}]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
     set channel_south [expr {max($channel_south, [$box yMax])}]
   } else {
     set channel_north [expr {min($channel_north, [$box yMin])}]

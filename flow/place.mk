@@ -11,5 +11,5 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 # The table registers and the four sigma lookups that read them form one dense cluster, where
 # global routing overflowed after a placement without routability. The routability mode spreads
-# that cluster, inflating cells by 40% of the cell area in total (run p2).
+# that cluster, inflating cells by 40% of the cell area in total (run r5).
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,23 +1,10 @@
-# CLOCK NETS
-# The tree builder gives every clock net a double-spacing rule. On the short gated nets of the
-# register file that rule blocks global routing around the table flops, so only the nets of the
-# two root trees keep it.
-set block [ord::get_db_block]
-set released 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  if {[regexp {^(clk|apb_pclk|clknet_.*_(clk|apb_pclk))$} [$net getName]]} continue
-  $net setNonDefaultRule NULL
-  incr released
-}
-puts "Non-default rule taken off $released gated clock nets"
-
 source flow/clock_root.tcl
 
 # FUNCTIONAL REPAIR
 # The port budgets follow the tree, so the SDC is read again with propagated clocks.
 set ::clock_tree_built 1
 source $::env(TNR_SDC)
+source flow/clock_balance.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -1,22 +1,13 @@
+# ANTENNAS
+# Long nets into the SRAMs carry the antenna gate area of the run-time LEF copies, and a margin
+# of 30% leaves room for the detailed router's detours. The stock step has already repaired
+# without a margin.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 # TIMING
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# REPAIR
-global_route -start_incremental
-repair_timing_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ANTENNAS
-# Long nets into the SRAMs carry the antenna gate area of the run-time LEF copies, and a margin
-# of 30% leaves room for the detailed router's detours.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -55,11 +55,19 @@ Outline
 - Rows are 2.72 um and sites 0.46 um, both counted from the die origin, so
   the core edges lie on those grids.
 - Global routing cells are 6.9 um from the die origin. The south row's top
-  edge and the north row's bottom edge are set 0.5 to 1.6 um into a routing
-  cell. The south core edge at 19.04 um (7 rows) puts the south line banks'
-  top edge at 435.58 um, 0.88 um above 434.7. 605 rows put the core top at
-  1664.64 um and the north line banks' bottom edge at 1248.10 um, 0.80 um
-  below 1248.9.
+  edge and the north row's bottom edge are first set 0.5 to 1.6 um into a
+  routing cell. The south core edge at 19.04 um (7 rows) puts the south line
+  banks' top edge at 435.58 um, 0.88 um above 434.7. 605 rows put the core
+  top at 1664.64 um and the north line banks' bottom edge at 1248.10 um, 0.80
+  um below 1248.9.
+- The global router treats a routing cell that a bank covers in part as
+  blocked for vertical wires, and 0.88 um left a few cells at the south pin
+  edge overflowing (r5). ``flow/macros.tcl`` therefore moves each line bank
+  outwards until its pin edge covers 0.2 um of a cell: the south banks by
+  0.68 um to y = 18.36 um (top edge 434.90 um) and the north banks by 0.60 um
+  (bottom edge 1248.70 um). They overhang the core edge by that much, so no
+  row is left beside them. The mask banks would have to move 2.3 um and stay
+  flush.
 - The die is 2:1: 3367.28 x 1683.64 um, with margins of 20.24 (west), 20.32
   (east), 19.04 (south) and 19.00 um (north). The core, 3326.72 x 1645.6 um =
   5,474,450 um2, is 0.4% over the target area, and the floorplan measures

@@ -3,6 +3,7 @@ set utilization_target 46.0
 set utilization_tolerance 1.0
 set macro_gap 60.0
 set core_margin {18.0 22.0}
+set overhang_limit 1.6
 set rows {
   north R0 {mask 0 line 0 line 1 line 2}
   south MX {mask 1 line 3 line 4 line 5}
@@ -98,7 +99,8 @@ foreach {row orient banks} $rows {
     verdict $item/status [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
     verdict $item/grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}] \
       [format "lower left %.3f %.3f" [um [$box xMin]] [um [$box yMin]]]
-    set flush [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    set overhang [expr {$row eq "north" ? [$box yMax] - [$core yMax] : [$core yMin] - [$box yMin]}]
+    set flush [expr {$overhang >= 0 && $overhang <= $overhang_limit * $dbu}]
     verdict $item/flush_$row $flush [format "edge at %.3f, core edge at %.3f" \
       [um [expr {$row eq "north" ? [$box yMax] : [$box yMin]}]] [um [expr {$row eq "north" ? [$core yMax] : [$core yMin]}]]]
     if {$previous ne ""} {
@@ -169,7 +171,7 @@ set channel_south [$core yMin]
 set channel_north [$core yMax]
 foreach box $boxes {
   set west_macro [expr {min($west_macro, [$box xMin])}]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
     set channel_south [expr {max($channel_south, [$box yMax])}]
   } else {
     set channel_north [expr {min($channel_north, [$box yMin])}]

@@ -1,0 +1,84 @@
+Clock tree trials on the r4 placement (c1)
+==========================================
+
+The first clock-tree stage ran on the r4 placement (RTL 89faf89) with the
+stock ``clock_tree_synthesis -sink_clustering_enable -repair_clock_nets`` and
+our own repair after it. Three problems showed up, and each led to a change
+in ``flow/post_cts.tcl`` or ``flow/clock_root.tcl``. Timing below is ``func``
+with placement parasitics, setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+
+Scan enable left free
+---------------------
+
+The first hook lifted the case analysis on ``scan_en`` and ``test_mode`` for
+the whole repair, so that the scan inputs would get hold repair. In ``func``
+the scan enable then carries a 6.0 ns input budget into 7,400 scan flops and
+218 clock gates at 13.333 ns::
+
+    worst slack max -9.93
+    [INFO RSZ-0094] Found 6034 endpoints with setup violations.
+         0* | ... |   -9.934 | ... | u_line_delay/g_bank\[5\].u_assembly_gate/u_icg/SCE
+
+That repair was stopped. The hook now repairs ``func`` with the SDC as it
+stands (scan enable low) and then repairs hold only with ``scan_en`` and
+``test_mode`` held high.
+
+Clock port and tree
+-------------------
+
+With that fixed, repair left setup at -1.035 ns (TNS -1.94 ns, 8 endpoints)
+and hold at +0.05 ns after 1,058 hold buffers. The worst path showed the
+clock port itself::
+
+    Fanout      Cap     Slew    Delay     Time   Description
+         2    0.499    2.108    1.641    1.641 ^ clk (in)
+         2    0.093    0.198    0.956    2.597 ^ clkbuf_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+
+The port's ``buf_4`` drove the 1.5 mm wire from the west edge to the first
+tree buffer. ``scripts/clock_report.tcl`` gave the spread of the rising-edge
+arrivals at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - flops min / max (ns)
+     - clock gates min / max (ns)
+     - worst setup before repair (ns)
+   * - stock tree
+     - 5.405 / 7.220
+     - 3.811 / 6.552
+     - -6.06
+   * - cx1: clkbuf_16 at the pin after the tree
+     - 4.288 / 6.101
+     - 2.694 / 5.435
+     - -5.94
+   * - cx2: cx1 and ``-no_insertion_delay``
+     - 3.050 / 5.116
+     - 2.815 / 3.481
+     - -5.08
+   * - cx3: cx1 and ``-balance_levels``
+     - same as cx1
+     - same as cx1
+     - -5.94
+
+A buffer inserted before the tree is refused by the tree builder
+(``CTS-0105 Net "clk" already has clock buffer``), so the root buffer goes in
+after it, where it adds the same delay to every sink. It took 1.1 ns off the
+insertion delay and the 2.1 ns slew off the port. ``-no_insertion_delay``
+balanced the clock gates against the ungated flops but left the flops behind
+the gates later, so the flop spread grew from 1.81 to 2.07 ns. We kept the
+stock tree with the root buffer.
+
+Remaining path
+--------------
+
+The worst path after repair ended at a clock gate of the output FIFO::
+
+    u_output/g_entry[2].u_entry_gate/u_icg/GATE   16.27   17.25   -0.98 (VIOLATED)
+
+Its enable comes from ``wb_tready`` through a ``nor4_4`` that drove a long
+wire with 1.86 ns of slew. The hook ran only ``repair_timing`` at that point,
+so ``repair_design`` was added ahead of it. A clock gate's own clock pin comes
+1 to 2 ns before the flops that it serves, and that difference is taken from
+every enable path.
