@@ -5,10 +5,15 @@ design = "design.json"
 # together, so they stay unrelated there.
 related_clocks = [["clk", "apb_pclk"]]
 
+# A database of another work folder or stage can be judged with -D work=... -D final=...
+[vars]
+work = "build/tnr"
+final = "6_final"
+
 [files]
-synth = "build/tnr/results/sky130hd/tnr/base/1_2_yosys.v"
-odb = "build/tnr/results/sky130hd/tnr/base/6_final.odb"
-gds = "build/tnr/results/sky130hd/tnr/base/6_final.gds"
+synth = "$work/results/sky130hd/tnr/base/1_2_yosys.v"
+odb = "$work/results/sky130hd/tnr/base/$final.odb"
+gds = "$work/results/sky130hd/tnr/base/$final.gds"
 
 # SRAMS
 # The LEFs are run-time copies with an antenna gate area on every input pin, because the kit's
