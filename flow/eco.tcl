@@ -1,13 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
 source flow/legalize.tcl
 set block [ord::get_db_block]
 
 # TIMING
 # The routed wires are extracted with the platform's rules, so slack is near sign-off's.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts [format "ECO before: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
@@ -74,7 +78,9 @@ check_placement -verbose
 
 # RESULT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 puts [format "ECO after: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
-  [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

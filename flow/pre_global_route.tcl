@@ -20,12 +20,3 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# LEGALIZATION
-# The stock step legalizes the buffers of its repair with the default search window, which left
-# one wire buffer unplaced (DPL-0036). Its calls get a wider window.
-if {[info commands ::tnr_stock_detailed_placement] eq ""} {
-  rename ::detailed_placement ::tnr_stock_detailed_placement
-  proc ::detailed_placement {args} {
-    ::tnr_stock_detailed_placement -max_displacement {1000 1000} {*}$args
-  }
-}

@@ -15,7 +15,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set routed [expr {[llength [lsearch -all -inline -not [lmap net [$block getNets] {$net getWire}] NULL]] > 0}]
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [file rootname $::env(TNR_CLOCK_REPORT)].spef
+  read_spef [file rootname $::env(TNR_CLOCK_REPORT)].spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
