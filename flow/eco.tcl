@@ -4,12 +4,12 @@ set_propagated_clock [all_clocks]
 source flow/legalize.tcl
 set block [ord::get_db_block]
 
+# PARASITICS
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
+}
+
 # TIMING
-# The routed wires are extracted with the platform's rules, so slack is near sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_misses [sta::max_slew_violation_count]
@@ -23,10 +23,21 @@ if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
 }
 
 # REPAIR
-# Only new and resized cells may move, so every placed cell is locked around legalization.
-set masters {}
+# Cells that keep their master stay where they are, so only new and resized cells move.
+set before {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc tnr_terminals {net} {
+  set names [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $names]
+}
+set terminals {}
+foreach net [$block getNets] {
+  dict set terminals [$net getName] [tnr_terminals $net]
 }
 remove_fillers
 global_route -start_incremental
@@ -37,10 +48,12 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 detailed_placement
 foreach inst $locked {
@@ -48,25 +61,34 @@ foreach inst $locked {
 }
 
 # REROUTE
-# Nets on a new or resized cell lose their wires, and the router connects them again.
+# A net loses its wires when it is new, when its terminals changed (buffers removed, pins swapped),
+# or when it reaches a cell that is new, resized or moved. The router connects them again.
 set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $terminals $name] || [dict get $terminals $name] ne [tnr_terminals $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
+puts "ECO: [dict size $touched] nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 repair_antennas
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -77,10 +99,4 @@ global_connect
 check_placement -verbose
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-puts [format "ECO after: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

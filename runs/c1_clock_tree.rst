@@ -82,3 +82,62 @@ wire with 1.86 ns of slew. The hook ran only ``repair_timing`` at that point,
 so ``repair_design`` was added ahead of it. A clock gate's own clock pin comes
 1 to 2 ns before the flops that it serves, and that difference is taken from
 every enable path.
+
+Clock gate balance (r7)
+-----------------------
+
+On the r6 tree the flops behind each gate sat within 0.1 to 0.3 ns of each
+other, but the gates' means ranged from 4.5 to 6.4 ns. ``flow/clock_balance.tcl``
+now puts ``clkbuf_2`` cells in series ahead of each gate whose flops come
+early, one a pass, until they are within half a buffer delay (0.16 ns) of the
+ungated flops. On the r6 placement it took ten passes and 594 buffers::
+
+    Clock balance pass 1: ungated flops at 5.634 ns, gate means spread 2.108 ns, step 0.250 ns, 175 gates delayed
+    Clock balance pass 10: ungated flops at 5.634 ns, gate means spread 0.754 ns, step 0.160 ns, 0 gates delayed
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, after repair
+     - gated flops min / max (ns)
+     - hold buffers
+     - worst setup, placement parasitics (ns)
+   * - r6, stock tree
+     - 4.169 / 6.357
+     - 1,193
+     - -0.26
+   * - r7, balanced gates
+     - 5.537 / 6.322
+     - 504
+     - -0.47
+
+The gates with late flops cannot be moved earlier this way, so the spread
+that is left (0.79 ns) comes from them.
+
+Gates driving their groups (c2)
+-------------------------------
+
+A gate's clock pin still comes 1.1 to 1.7 ns ahead of its flops, through the
+two buffer levels that the tree builder puts under each gate, and that time
+is lost on every enable path. c2 upsized every gate to ``sdlclkp_4`` and
+stopped the tree at the gates (``set_cts_config -skip_nets``), on the r7
+placement. The gates then drove flops spread over the routability-inflated
+area on long wires, and the result was worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - r7
+     - c2
+   * - gated flops min / max (ns)
+     - 5.537 / 6.322
+     - 4.849 / 7.060
+   * - clock gates mean (ns)
+     - 4.581
+     - 3.761
+   * - worst setup after repair (ns)
+     - -0.47
+     - -0.59
+
+c2 was not kept.
