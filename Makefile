@@ -122,11 +122,13 @@ clock-report: $(RESULTS)/6_final.odb
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach master,$(SRAM_MASTERS),$(abspath $(KIT_DIR)/$(master).lef))
 
-layout-image: $(RESULTS)/3_place.odb
-	ODB_FILE=$< DEF_FILE=$(WORK)/3_place.def openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
-	klayout -zz -rd def_file=$(WORK)/3_place.def -rd "lef_files=$(LAYOUT_LEFS)" \
-	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/3_place.png \
-	  -r scripts/layout_image.py
+IMAGE_STAGE ?= 6_final
+
+layout-image: $(RESULTS)/$(IMAGE_STAGE).odb
+	ODB_FILE=$< DEF_FILE=$(WORK)/$(IMAGE_STAGE).def openroad -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+	klayout -zz -rd def_file=$(WORK)/$(IMAGE_STAGE).def -rd "lef_files=$(LAYOUT_LEFS)" \
+	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
+  -r scripts/layout_image.py
 
 # IHP REFERENCE NETLIST
 # The same RTL with the IHP wrappers, synthesized for SG13G2 and not laid out.

@@ -94,6 +94,9 @@ repair_antennas
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL
+# The tie cells' padding applies to legalization only, and fill may abut them as in the flow's own
+# fill step.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
