@@ -74,3 +74,17 @@ Not covered
 ``check_setup`` also reports the eight SRAM ``clk1`` pins, which the RTL ties
 low, as unclocked register pins. Sign-off's early run passes the same
 constraints, so ``ci_flow.tcl`` does not ask for that category.
+
+clock_report
+------------
+
+``scripts/clock_report.tcl`` (``make clock-report``) gives the arrival of
+the rising edge at every flop, latch, SRAM and clock-gate clock pin of both
+clocks, at the slow and fast corners, in each mode, and OpenSTA's own latency
+and skew reports. It fails when the database is missing or a sink has no
+arrival. With the name of a database that does not exist::
+
+    Error: clock_report.tcl, 7 CLOCK-REPORT FAIL no database build/tnr/results/sky130hd/tnr/base/6_missing.odb
+
+The floorplan check now takes a line bank as flush when it overhangs the
+core edge by 0 to 1.6 um (``runs/floorplan.rst``).

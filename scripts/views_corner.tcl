@@ -56,11 +56,14 @@ if {[info exists ::env(VIEWS_PARASITICS)] && $::env(VIEWS_PARASITICS) eq "placem
     set name [string trim $name]
     if {$name eq ""} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       lappend missing $name
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
       incr unloaded
       continue
