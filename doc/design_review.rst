@@ -40,7 +40,8 @@ figures come from.
        its nets route in the margin.
      - floorplan check script; routing and structure checks on the routed
        layout
-     - floorplan check passed; routed checks not run
+     - passed: floorplan check, and sign-off ``routing``, ``structure`` and
+       ``macros`` on the routed r7 layout
    * - R3
      - serious
      - A constant line period was assumed, but 1080p60 gives 1111.1 cycles a
@@ -108,13 +109,15 @@ figures come from.
      - serious
      - The SRAM address and write-mask pins carry a 0.04 ns slew limit that
        no sky130hd cell meets, so repair stops (RSZ-0090).
-     - The flow uses a run-time Liberty copy without the limit, the SDC sets
-       the tightest slew that strong drivers reach, and the pins are listed
-       under ``[[timing.macro_pin]]``.
+     - The flow uses a run-time Liberty copy without the limit, and the pins
+       are listed under ``[[timing.macro_pin]]``. OpenSTA takes no
+       ``set_max_transition`` on a pin (STA-0100), and sign-off holds listed
+       pins to a limit set on the design, which the SDC does not set yet.
      - sign-off electrical check at every corner; measured slew in the run
        record
-     - open: OpenSTA takes no slew limit on a pin (STA-0100), so this
-       needs a whole sign-off run
+     - open: in the whole sign-off run of r7 the address pins of line bank
+       5 reach 2.56 ns of slew at tt_025C_1v80, because the ECO left long
+       nets into them, so ``electrical`` fails (``signoff/pending``)
    * - R11
      - minor
      - Taps were left out of the utilization arithmetic.

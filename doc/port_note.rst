@@ -10,8 +10,10 @@ The cycle latency is identical by design. Both SRAM wrappers return read data
 in their capture register at edge n+1 for an access at edge n, so the pipeline
 and K = 14 are the same on both kits. On the RTL, the testbench measured one
 input line plus 14 cycles on every pair of its ten runs (``make test`` at
-commit a5b2a82). The IHP netlist has not yet been simulated against the
-sky130 netlist.
+commit a5b2a82). On the sustained workload the IHP reference netlist and the
+final sky130 netlist of r7 give identical pixel output and write-back streams
+(18,432 pairs and 18,432 beats) at one line plus 14 cycles on both
+(``make compare-kits``).
 
 How the figures were made
 -------------------------
@@ -40,15 +42,15 @@ Area
    * - standard cells
      - 34,997
      - 42,399
-     - not yet measured
+     - 59,706 (placed, without fill, decap and taps)
    * - standard cells without buffers
      - 32,888
      - 40,586
-     - not yet measured
+     - not counted
    * - standard-cell area (um2)
      - 620,652
      - 317,224
-     - not yet measured
+     - 473,714
    * - macros
      - 8
      - 8
@@ -58,8 +60,9 @@ Area
      - 2,088,656
      - 2,088,656
 
-The sky130 layout column is not yet measured because the routed database
-does not exist yet.
+The sky130 layout column comes from the whole sign-off run of r7
+(``runs/r7_first_pass.rst``), after clock tree, hold repair, antenna diodes and
+the ECO.
 
 - An SG13G2 cell is about twice the area of the sky130hd cell of the same
   function (``nand2_1`` 7.26 against 3.75 um2, a flip-flop with reset 49.0
@@ -88,31 +91,31 @@ ff_n40C_1v95 on sky130 and fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
    * - setup, slow corner
      - 4.411
      - 3.886
-     - not yet measured
+     - -2.215
    * - setup, fast corner
      - 5.123
      - 5.129
-     - not yet measured
+     - 3.296
    * - hold, slow corner
      - -0.781
      - 0.034
-     - not yet measured
+     - 0.057
    * - hold, fast corner
      - -0.318
      - -0.029
-     - not yet measured
+     - -0.034
    * - setup into the SRAMs, slow corner
      - 11.564
      - 11.503 (estimate)
-     - not yet measured
+     - not split out
    * - setup from the SRAMs, slow corner
      - 6.172
      - 5.587 (estimate)
-     - not yet measured
+     - not split out
    * - hold into the SRAMs, fast corner
      - -0.318
      - 0.184 (estimate)
-     - not yet measured
+     - not split out
 
 The sky130 SRAMs have a typical Liberty view only, so every sky130 figure on a
 path through a macro is an estimate. The IHP macros have slow and fast views.
@@ -129,10 +132,11 @@ path through a macro is an estimate. The IHP macros have slow and fast views.
   the bounded crossings on sky130 are therefore left out here, because at
   this stage they measure only the fanout of the reset synchronizers.
 
-Not yet run
------------
+Layout timing
+-------------
 
-- Every sky130 layout figure. They will come from the routed database and
-  sign-off's timing with extracted parasitics.
-- The IHP netlist against the sky130 netlist on the sustained workload, which
-  also confirms the equal latency at netlist level.
+The layout column is timed with extracted parasitics at ss_100C_1v60 and
+ff_n40C_1v95 and is not signed off: setup at the slow corner misses on the
+``wb_tready`` paths into the output FIFO's clock gates, and one hold endpoint
+misses at the fast corner (``signoff/pending``). Sign-off does not report the
+paths into and out of the SRAMs apart.

@@ -2,13 +2,15 @@ Runs
 ====
 
 All runs are of the full design on sky130hd with ``SEGMENTS`` = 32, timed in
-``func`` with the project's SDC: setup at ss_100C_1v60, hold at ff_n40C_1v95,
-ideal clocks and placement parasitics. The SRAMs have a typical view only, so
-every figure on a path through a macro is an estimate. Area is the design area
-that ``report_design_area`` gives after detailed placement (cells, taps and
-macros). Overflow is the global placer's final density overflow, for r3 also
-the edge overflow of the flow's global-route probe, and for g1 and g2 that of
-the global router after a stock tree. Nothing has been routed in detail yet.
+``func`` with the project's SDC: setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. Up to r4, clocks are ideal and parasitics come from placement.
+From r5 on, the figures after the clock tree use propagated clocks, and the
+stage named says which parasitics they use. The SRAMs have a typical view
+only, so every figure on a path through a macro is an estimate. Area is the
+design area that ``report_design_area`` gives at the stage reached (cells,
+taps and macros). Overflow is the global placer's final density overflow up
+to r4, for r3 also the edge overflow of the flow's global-route probe, and
+from g1 on that of the global router. DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,38 @@ the global router after a stock tree. Nothing has been routed in detail yet.
      - not routed
      - as r4
      - ``grt_probes.rst``
+   * - r5
+     - 89faf89
+     - global route (routability placement), stopped
+     - 0 (slack 0.17) after the tree
+     - 0 after the tree
+     - 0.05 after the tree
+     - 275 at the SRAM pin edges
+     - not routed
+     - 2,577,662
+     - ``r5_routability.rst``
+   * - r6
+     - 89faf89
+     - global route with repair (banks at a 0.2 um cover)
+     - -1.47 at global route
+     - -15.70
+     - -0.01
+     - 0
+     - not routed
+     - 2,609,938
+     - ``r6_first_route.rst``
+   * - r7
+     - 89faf89
+     - GDS and the whole sign-off (balanced clock gates, ECO)
+     - -2.215 (sign-off, extracted)
+     - -51.61
+     - -0.061 func, -3.123 shift
+     - 0
+     - 0 (router and KLayout deck)
+     - 2,618,535
+     - ``r7_first_pass.rst``
 
-``floorplan.rst`` derives the outline, macro positions, grid and pins,
+``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
+balance of r7). ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.
