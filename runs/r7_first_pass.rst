@@ -2,13 +2,14 @@ First full pass (r7)
 ====================
 
 r7 is the first run of ``tnr`` from synthesis to GDS and through the whole
-sign-off. It uses the synthesis and floorplan of r6 (RTL 89faf89; the RTL has
-not changed since, apart from affe801, which the README explains), the
-routability-driven placement, the clock tree with the root buffer and the
-gate balance, global route without timing repair, detailed routing with
-three antenna rounds, and the scripted ECO on the routed database. Flow
-scripts are those of commit b4623f3. Threads: 4 for placement to global
-route, 8 for detailed routing and the ECO.
+sign-off. It uses the synthesis, floorplan and placement of r6 (RTL 89faf89; the RTL
+has not changed since, apart from affe801, which the README explains), the
+clock tree with the root buffer and the gate balance, global route without
+timing repair, detailed routing with three antenna rounds, and the scripted
+ECO on the routed database. Flow scripts are those of commit b4623f3.
+Threads: 7 for placement, 4 for the clock tree and global route, 8 for
+detailed routing and the ECO. ``make route`` from a clean checkout runs every
+stage at 8 threads, so its database need not equal this one to the bit.
 
 Stages
 ------
