@@ -141,3 +141,25 @@ area on long wires, and the result was worse:
      - -0.59
 
 c2 was not kept.
+
+APB tree against the core tree (c3)
+-----------------------------------
+
+Sign-off of r7 found 2,083 hold misses in ``shift``, down to -3.123 ns, on
+functional paths from the APB flops to the core flops. In shift one source
+drives both clocks, and the ``apb_pclk`` tree reached its flops at 2.12 ns
+against 5.70 ns for ``clk`` at the slow corner. c3 took the r7 clock-tree
+database, read ``constraints/tnr_shift.sdc`` alone with placement parasitics,
+and put ``clkdlybuf4s50_1`` cells in series after the ``apb_pclk`` pin until
+the two means were within 0.2 ns::
+
+    before: clk 5.699 apb_pclk 2.122
+    worst slack min -2.76
+    after 3 buffers: clk 5.699 apb_pclk 5.859
+    worst slack min -0.10
+
+What is left are port inputs into the bridge's transfer registers, which hold
+repair covers. The functional mode keeps its budgets, because the APB port
+delays count from the mean arrival and the crossings are bounded without
+clock latency. This goes into the clock-tree stage of the next pass; it was
+not routed in this session.

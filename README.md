@@ -104,7 +104,8 @@ Open (each stands in `signoff/pending`):
   (`limits-cells`).
 
 The next pass, from these reports: balance the `apb_pclk` tree against the
-`clk` tree at its root, lighten the leaf nets of the gated branches, bring the
+`clk` tree at its root (three delay cells took the shift hold from -2.76 to
+-0.10 ns on the r7 tree, trial c3 in `runs/c1_clock_tree.rst`), lighten the leaf nets of the gated branches, bring the
 output FIFO's enable logic and clock gates nearer the east edge or give their
 clock pins useful skew, and set a design-wide slew limit with strong last
 stages at the SRAM pins. The clock report extracts with the platform's one RC
