@@ -163,3 +163,17 @@ repair covers. The functional mode keeps its budgets, because the APB port
 delays count from the mean arrival and the crossings are bounded without
 clock latency. This goes into the clock-tree stage of the next pass; it was
 not routed in this session.
+
+Leaf clustering (c4)
+--------------------
+
+Sign-off's clock-pin slew bar (150 ps at tt_025C_1v80) fails on 928 pins of
+r7. With placement parasitics the r7 tree's clock pins had a median slew of
+150 ps and a 90th percentile of 208 ps at the slow corner. Two runs of the
+clock-tree stage on the r7 placement, one with
+``-sink_clustering_size 10 -sink_clustering_max_diameter 50`` and one with
+``-sink_buffer_max_cap_derate 0.005``, built the same tree as r7: the same 449
+and 55 hold buffers and the same worst setup (-0.47 ns). The gated branches
+are clustered by the buffer's maximum capacitance (``CTS-0090``), which these
+settings do not reach, so the leaf loads need a limit of their own in the
+next pass.
