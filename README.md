@@ -19,6 +19,9 @@ hold in shift mode between the two clock trees, clock-pin slew and
 port-register skew, slew and capacitance on long nets, and 18 antenna nets at
 SRAM pins (`runs/r7_first_pass.rst`).
 
+`make test` (CI) passed on a clean checkout of commit ba0df7b: 6 passed, 0
+failed. Later commits change run records and this file only.
+
 The RTL is frozen at commit affe801. From here on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message.
