@@ -103,3 +103,8 @@ max = 17
 figure = "latency_spread_cycles"
 value = "bench_max_latency_extra_cycles - bench_min_latency_extra_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 5530000
+max = 5770000
