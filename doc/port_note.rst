@@ -1,33 +1,15 @@
 Port note on sky130hd and IHP SG13G2
 ====================================
 
-The block ``tnr_top`` is built from one RTL source on both kits, with
-``SEGMENTS`` = 32. Only the kit wrappers differ: the SRAMs, the clock gate and
-the synchronizer cell. On sky130hd the block is laid out and handed over. On
-IHP SG13G2 it is synthesized as the reference netlist and not laid out.
-
-The cycle latency is identical by design. Both SRAM wrappers return read data
-in their capture register at edge n+1 for an access at edge n, so the pipeline
-and K = 14 are the same on both kits. On the RTL, the testbench measured one
-input line plus 14 cycles on every pair of its ten runs (``make test`` at
-commit a5b2a82). On the sustained workload the IHP reference netlist and the
-final sky130 netlist of r7 give identical pixel output and write-back streams
-(18,432 pairs and 18,432 beats) at one line plus 14 cycles on both
-(``make compare-kits``).
-
-How the figures were made
--------------------------
-
-``make ihp-timing`` runs ``scripts/ihp_timing.tcl`` on each kit's
-``1_synth.odb``. Clocks are ideal and no wire parasitics are read, so each net
-carries only its pin loads. Each kit is timed with its own constraints as
-they stand: ``ihp/tnr_ihp.sdc`` on IHP and ``constraints/tnr_func.sdc`` on
-sky130. The sky130 SDC adds 5% derates, a 10% derate on the SRAMs, port
-drivers and loads, none of which the IHP SDC has, so the sky130 slack is the
-more pessimistic of the two. Cell area is the sum of the cell outlines.
-
-Both netlists were synthesized from the RTL of commit affe801 in run v1
-(``runs/views.rst``).
+``tnr_top`` is built from one RTL source on both kits with ``SEGMENTS`` = 32,
+and only the kit wrappers differ. On sky130hd the block is laid out and handed
+over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
+out. The sky130 layout figures come from run r7 and its whole sign-off run
+(``runs/r7_first_pass.rst``). The synthesis figures of both kits come from
+``make ihp-timing`` in run v1 on the RTL of commit affe801
+(``runs/views.rst``), with ideal clocks and no wire parasitics. The sky130
+SRAMs have a typical Liberty view only, so every sky130 figure through a macro
+is an estimate. The IHP macros have slow and fast views.
 
 Area
 ----
@@ -36,107 +18,133 @@ Area
    :header-rows: 1
 
    * - figure
-     - IHP SG13G2, synthesis
-     - sky130hd, synthesis
-     - sky130hd, layout
-   * - standard cells
-     - 34,997
-     - 42,399
-     - 59,706 (placed, without fill, decap and taps)
-   * - standard cells without buffers
-     - 32,888
-     - 40,586
-     - not counted
+     - IHP SG13G2, synthesis (v1)
+     - sky130hd, synthesis (v1)
+     - sky130hd, layout (r7)
    * - standard-cell area (um2)
      - 620,652
      - 317,224
      - 473,714
-   * - macros
-     - 8
-     - 8
-     - 8
-   * - macro area (um2)
-     - 1,096,434
-     - 2,088,656
-     - 2,088,656
+   * - macros, area (um2)
+     - 8, 1,096,434
+     - 8, 2,088,656
+     - 8, 2,088,656
+   * - die
+     - not laid out
+     -
+     - 3,367.28 x 1,683.64 um (5.669 mm2), 47.8% utilization at sign-off
 
-The sky130 layout column comes from the whole sign-off run of r7
-(``runs/r7_first_pass.rst``), after clock tree, hold repair, antenna diodes and
-the ECO.
+Cell area is the sum of the cell outlines. An SG13G2 cell is about twice the area of the sky130hd cell of the same
+function (``nand2_1`` 7.26 against 3.75 um2, a flip-flop with reset 49.0
+against 25.0 um2). The IHP two-port macros take about half the area of the
+sky130 1RW+1R macros (150,650 against 284,540 um2 for 512x32, and 96,267
+against 190,713 um2 for 256x32).
 
-- An SG13G2 cell is about twice the area of the sky130hd cell of the same
-  function (``nand2_1`` 7.26 against 3.75 um2, a flip-flop with reset 49.0
-  against 25.0 um2), which accounts for the cell area.
-- The cell counts differ because the two syntheses map differently. The
-  sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
-  platform's ABC area script.
-- The IHP two-port macros take about half the area of the sky130 1RW+1R
-  macros (150,650 against 284,540 um2 for 512x32, and 96,267 against 190,713
-  um2 for 256x32).
+Timing at the slow corner
+-------------------------
 
-Timing
-------
-
-Worst slack in ns for the core clock ``clk`` at 13.333 ns. The slow corner
-is ss_100C_1v60 on sky130 and slow_1p08V_125C on IHP. The fast corner is
-ff_n40C_1v95 on sky130 and fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
+Worst slack of the core clock ``clk`` at 13.333 ns, in ns. Each kit is
+timed with its own constraints. The slow corner is ss_100C_1v60 on sky130 and
+slow_1p08V_125C on IHP, and the fast corner ff_n40C_1v95 on sky130 and
+fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - IHP SG13G2, synthesis
-     - sky130hd, synthesis
-     - sky130hd, layout
-   * - setup, slow corner
-     - 4.411
-     - 3.886
-     - -2.215
-   * - setup, fast corner
-     - 5.123
-     - 5.129
-     - 3.296
-   * - hold, slow corner
-     - -0.781
-     - 0.034
+   * - build
+     - setup, slow
+     - hold, slow
+     - hold, fast
+     - what the figure includes
+   * - sky130hd, layout (r7)
+     - -2.215 (101 endpoints, TNS -51.6)
      - 0.057
-   * - hold, fast corner
-     - -0.318
-     - -0.029
      - -0.034
-   * - setup into the SRAMs, slow corner
-     - 11.564
-     - 11.503 (estimate)
-     - not split out
-   * - setup from the SRAMs, slow corner
-     - 6.172
-     - 5.587 (estimate)
-     - not split out
-   * - hold into the SRAMs, fast corner
+     - propagated clocks, extracted parasitics (maximum RC at the slow
+       corner), 5% OCV, 10% derate on the SRAMs, port budgets from the mean
+       clock arrival, port drivers and loads
+   * - sky130hd, synthesis (v1)
+     - 3.886
+     - 0.034
+     - -0.029
+     - ideal clocks, pin loads only, the same SDC with its derates, drivers
+       and loads
+   * - IHP SG13G2, synthesis (v1)
+     - 4.411
+     - -0.781
      - -0.318
-     - 0.184 (estimate)
-     - not split out
+     - ideal clocks, pin loads only, ``ihp/tnr_ihp.sdc``, which has no
+       derates, drivers or loads, so the sky130 slack is the more
+       pessimistic
 
-The sky130 SRAMs have a typical Liberty view only, so every sky130 figure on a
-path through a macro is an estimate. The IHP macros have slow and fast views.
+The sky130 setup miss of r7 runs from ``wb_tready`` to the enables of the
+output FIFO's clock gates and is open. Setup at tt_025C_1v80 (+1.675 ns) and
+ff_n40C_1v95 (+3.296 ns) is met, and one hold endpoint misses by 0.061 ns at
+tt_025C_1v80. Sign-off does not report the paths through the SRAMs apart.
 
-- The SRAM read binds the paths out of the macros. On sky130 the data leave
-  the macro after the falling edge and have half a period to the capture
-  register, while on IHP the read has the full period. Both leave over 5 ns
-  at the slow corner before wires.
-- The hold misses at synthesis are all at the IHP macro inputs, whose hold
-  requirement is larger than a register's. Hold is not repaired at
-  synthesis, so these figures show where the repair will fall, not a
-  failure. The reference netlist is not laid out, so it is never repaired.
-- The reset nets carry no buffer tree at synthesis. Their recovery checks and
-  the bounded crossings on sky130 are therefore left out here, because at
-  this stage they measure only the fanout of the reset synchronizers.
+At synthesis the SRAM read binds the paths out of the macros, with 5.587 ns of
+setup slack on sky130 (estimate) and 6.172 ns on IHP, because the sky130 read
+has half a period and the IHP read the full period. Paths into the macros
+leave 11.503 ns on sky130 (estimate) and 11.564 ns on IHP. The IHP hold misses
+at synthesis (-0.318 ns at the fast corner, against +0.184 ns into the sky130
+macros, estimate) are all at the macro inputs, whose hold requirement is
+larger than a register's. Hold is not repaired at synthesis, and the
+reference netlist is never repaired. The reset nets have no buffer tree at
+synthesis, so their recovery checks and the bounded crossings on sky130 are
+left out of the synthesis figures.
 
-Layout timing
--------------
+Cells
+-----
 
-The layout column is timed with extracted parasitics at ss_100C_1v60 and
-ff_n40C_1v95 and is not signed off: setup at the slow corner misses on the
-``wb_tready`` paths into the output FIFO's clock gates, and one hold endpoint
-misses at the fast corner (``signoff/pending``). Sign-off does not report the
-paths into and out of the SRAMs apart.
+IHP synthesis gives 34,997 cells (32,888 without buffers), and sky130
+synthesis 42,399 (40,586 without buffers). The two syntheses map differently.
+The sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
+platform's ABC area script. The r7 layout places 59,706 cells without fill,
+decap and taps, and sign-off counts 40,554 logic cells without buffers and
+ties.
+
+Power on the workload
+---------------------
+
+On the testbench's sustained workload the r7 layout draws 103.0 mW at
+tt_025C_1v80, of which 73.6 mW are in the SRAMs (estimate) and 16.8 mW in
+the clock network. The IHP netlist is not laid out, and its power was not
+measured.
+
+Kit wrappers
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - sky130hd
+     - IHP SG13G2
+   * - ``tnr_sram_512x32``, ``tnr_sram_256x32``
+     - OpenRAM 1RW+1R macro, port 0 alone, port 1 tied off. Read data leave
+       the macro after the falling edge (0.38 to 0.53 ns at typical,
+       estimate), so the read has half a period.
+     - two-port macro, port A alone, port B and BIST held inactive,
+       ``A_DLY`` and ``B_DLY`` tied to 1. The read takes the full period.
+   * - ``tnr_clock_gate``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+   * - ``tnr_sync``, ``tnr_reset_sync``
+     - two flip-flops of the kit's library
+     - the same RTL, two flip-flops of the kit's library
+
+On both kits the SRAM wrapper captures the read data in a register at the
+rising edge after the access, gated by the registered read, so an access at
+edge n returns its data at edge n+1. The test enable of every clock gate is
+on ``scan_en``. We use no dedicated synchronizer cell on either kit.
+
+Latency
+-------
+
+The cycle latency is one input line plus K = 14 on both kits, because both
+SRAM wrappers return their data at the same edge. ``make compare-kits`` ran
+the sustained workload on the final r7 netlist and on the IHP netlist, built
+again from the same RTL, and found 18,432 pixel pairs and 18,432 write-back
+beats identical, at one line plus 14 cycles on every pair of both. The
+testbench also measured one line plus 14 on every pair of its ten runs on the
+RTL (``make test`` at commit a5b2a82).
