@@ -138,7 +138,7 @@ from the clock pin. The top must therefore treat each clock pin of the block
 as a sink that already carries this insertion delay, and balance the registers
 of its own that talk to the block's ports to the same arrival. At
 ss_100C_1v60 that is 5.69 ns after the edge reaches ``clk`` and 1.99 ns after
-it reaches ``apb_pclk``, and the table gives the other corners. The block's delay shrinks by a factor of 2.7 from the slow to
+it reaches ``apb_pclk`` in r7, and the table gives the other corners. The block's delay shrinks by a factor of 2.7 from the slow to
 the fast corner, which a short tree at the top will not follow exactly, so the
 balance must be checked at all three corners, hold at ff_n40C_1v95 in
 particular. Skew left between those registers and the mean comes out of the
@@ -213,7 +213,7 @@ the lower left corner of the die.
 
    * - group
      - ports
-     - edge, layer, span
+     - edge, layer, span (r7)
      - clock
      - input delay
      - output delay
@@ -292,7 +292,7 @@ the power of the sustained workload (103.0 mW at tt_025C_1v80, estimate).
    :header-rows: 1
 
    * - rail
-     - worst drop
+     - worst drop (r7)
      - at
      - share of the 3% budget
    * - ``VDD``
