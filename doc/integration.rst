@@ -133,16 +133,16 @@ corner (r7 clock report, which extracts with the platform's single RC corner).
 The port-register offsets of ``clk`` exceed the 0.5 ns that sign-off allows on
 the unpacker FIFO, and this is open in r7.
 
-Every port budget counts from the mean arrival at the port registers, not
-from the clock pin. The top must therefore treat each clock pin of the block
-as a sink that already carries this insertion delay, and balance the registers
-of its own that talk to the block's ports to the same arrival. At
-ss_100C_1v60 that is 5.69 ns after the edge reaches ``clk`` and 1.99 ns after
-it reaches ``apb_pclk`` in r7, and the table gives the other corners. The block's delay shrinks by a factor of 2.7 from the slow to
-the fast corner, which a short tree at the top will not follow exactly, so the
-balance must be checked at all three corners, hold at ff_n40C_1v95 in
-particular. Skew left between those registers and the mean comes out of the
-top's side of the budget.
+Every port budget counts from the mean arrival at the port registers, not from
+the clock pin. The top must therefore treat each clock pin of the block as a
+sink that already carries this insertion delay, and balance the registers of
+its own that talk to the block's ports to the same arrival. At ss_100C_1v60
+that is 5.69 ns after the edge reaches ``clk`` and 1.99 ns after it reaches
+``apb_pclk`` in r7, and the table gives the other corners. The block's delay
+shrinks by a factor of 2.7 from the slow to the fast corner, which a short
+tree at the top will not follow exactly, so the balance must be checked at all
+three corners, hold at ff_n40C_1v95 in particular. Skew left between those
+registers and the mean comes out of the top's side of the budget.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
 pins. For ``apb_pclk`` these give 1.33 to 1.43 ns at ss_100C_1v60, below the
@@ -179,11 +179,12 @@ handshake between the domains. The two resets may be asserted and released
 in any order and may overlap in any way.
 
 After ``rst_n`` rises, the pairs sampled at the first two ``clk`` edges are
-ignored. The first pair that the block can take is sampled at the third
-edge, and a ``sof`` there is accepted. ``ref_tready`` can first be 1 after that edge. On
-the APB side the first setup or access phase that the bridge sees is the one
-sampled at the third ``apb_pclk`` edge after ``apb_presetn`` rises. Until the
-bridge sees the core out of reset, transfers end with ``apb_pslverr`` = 1.
+ignored. The first pair that the block can take is sampled at the third edge,
+and a ``sof`` there is accepted. ``ref_tready`` can first be 1 after that
+edge. On the APB side the first setup or access phase that the bridge sees is
+the one sampled at the third ``apb_pclk`` edge after ``apb_presetn`` rises.
+Until the bridge sees the core out of reset, transfers end with
+``apb_pslverr`` = 1.
 
 A core reset alone clears the pixel pipeline, both FIFOs and every register
 except the luma and chroma tables, and it holds ``ref_tready`` and every

@@ -34,11 +34,11 @@ Area
      -
      - 3,367.28 x 1,683.64 um (5.669 mm2), 47.8% utilization at sign-off
 
-Cell area is the sum of the cell outlines. An SG13G2 cell is about twice the area of the sky130hd cell of the same
-function (``nand2_1`` 7.26 against 3.75 um2, a flip-flop with reset 49.0
-against 25.0 um2). The IHP two-port macros take about half the area of the
-sky130 1RW+1R macros (150,650 against 284,540 um2 for 512x32, and 96,267
-against 190,713 um2 for 256x32).
+Cell area is the sum of the cell outlines. An SG13G2 cell is about twice the
+area of the sky130hd cell of the same function (``nand2_1`` 7.26 against 3.75
+um2, a flip-flop with reset 49.0 against 25.0 um2). The IHP two-port macros
+take about half the area of the sky130 1RW+1R macros (150,650 against 284,540
+um2 for 512x32, and 96,267 against 190,713 um2 for 256x32).
 
 Timing at the slow corner
 -------------------------
