@@ -20,9 +20,11 @@ module tnr_output import tnr_pkg::*; (
   output logic        ev_wb_overflow
 );
 
-  // The head register is one of the four FIFO places, and the tail holds the other three.
+  // The head register is one of the four FIFO places, and the tail holds the other three. The tail
+  // has a fourth, spare entry, so the entry at the write pointer is always free.
   localparam int DEPTH = 4;
   localparam int TAIL = DEPTH - 1;
+  localparam int ENTRIES = TAIL + 1;
   localparam int BEAT_BITS = 58;   // {tuser, tlast, state, pair}
 
   // A frame has at most 1024 x 2047 output pairs, and every one of them can become a filler.
@@ -108,20 +110,22 @@ module tnr_output import tnr_pkg::*; (
   assign to_tail = push & ~to_head;
 
   // TAIL ENTRIES
-  // Each entry loads the stage-12 beat alone, so wb_tready reaches only the entry clock gates.
+  // Every presented beat is written into the free entry at the write pointer before the handshake
+  // is known, and only the pointer and count take it into the FIFO. This keeps wb_tready off the
+  // entry clock gates, whose clock arrives ahead of the flip-flops' clock.
   logic [BEAT_BITS-1:0] beat;
   logic [BEAT_BITS-1:0] tail_beat;
-  logic [TAIL-1:0][BEAT_BITS-1:0] entry;
+  logic [ENTRIES-1:0][BEAT_BITS-1:0] entry;
 
   assign beat = {ctl_s12.out_sof, ctl_s12.out_eol, s12_state, s12_pair};
 
-  for (genvar i = 0; i < TAIL; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic [BEAT_BITS-1:0] beat_q;
     logic                 entry_clk;
 
     tnr_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      (to_tail & (write_ptr_q == 2'(i))),
+      .en      (present & ~queued & (write_ptr_q == 2'(i))),
       .test_en (scan_en),
       .gclk    (entry_clk)
     );
@@ -133,20 +137,13 @@ module tnr_output import tnr_pkg::*; (
     assign entry[i] = beat_q;
   end
 
-  always_comb begin
-    case (read_ptr_q)
-      2'd0:    tail_beat = entry[0];
-      2'd1:    tail_beat = entry[1];
-      default: tail_beat = entry[2];
-    endcase
-  end
+  assign tail_beat = entry[read_ptr_q];
 
   // HEAD REGISTER
   // The next beat is chosen from registered state and the stage-12 control alone, and wb_tready
-  // only opens the clock gate. The ports are then flip-flop outputs.
+  // only selects it at the D inputs. The head has no clock gate, and the ports are flip-flop outputs.
   logic                 filler_last;
   logic [BEAT_BITS-1:0] head_next;
-  logic                 head_clk;
 
   assign filler_last = (filler_col_q == width_q);
 
@@ -162,18 +159,11 @@ module tnr_output import tnr_pkg::*; (
     end
   end
 
-  tnr_clock_gate u_head_gate (
-    .clk     (clk),
-    .en      (head_load),
-    .test_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       head_q <= '0;
-    end else begin
+    end else if (head_load) begin
       head_valid_q <= ~tail_empty | queued | present;
       head_q <= head_next;
     end
@@ -187,13 +177,13 @@ module tnr_output import tnr_pkg::*; (
   // FIFO AND FILLER COUNTS
   // The filler count is stepped both ways ahead of the handshake, which then only selects, to keep
   // wb_tready out of the carry chain. Its zero test is kept in a register of its own for the same
-  // reason, because it selects the head register's next beat.
+  // reason, because it selects the head register's next beat. These registers depend on wb_tready
+  // and have no clock gate. Their own logic holds them while no beat is presented or taken.
   logic [FILLER_BITS-1:0] fillers_kept;
   logic [FILLER_BITS-1:0] fillers_more;
   logic [FILLER_BITS-1:0] fillers_less;
   logic [FILLER_BITS-1:0] fillers_next;
   logic                   some_fillers_next;
-  logic                   control_clk;
 
   assign fillers_kept = frame_start ? '0 : fillers_q;
   assign fillers_more = fillers_kept + FILLER_BITS'(1);
@@ -216,14 +206,7 @@ module tnr_output import tnr_pkg::*; (
     endcase
   end
 
-  tnr_clock_gate u_control_gate (
-    .clk     (clk),
-    .en      (pop | present),
-    .test_en (scan_en),
-    .gclk    (control_clk)
-  );
-
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_count_q <= '0;
       read_ptr_q <= '0;
@@ -233,8 +216,8 @@ module tnr_output import tnr_pkg::*; (
       some_fillers_q <= 1'b0;
     end else begin
       tail_count_q <= tail_count_q + 2'(to_tail) - 2'(take);
-      read_ptr_q <= take ? ((read_ptr_q == 2'(TAIL - 1)) ? 2'd0 : read_ptr_q + 2'd1) : read_ptr_q;
-      write_ptr_q <= to_tail ? ((write_ptr_q == 2'(TAIL - 1)) ? 2'd0 : write_ptr_q + 2'd1) : write_ptr_q;
+      read_ptr_q <= read_ptr_q + 2'(take);
+      write_ptr_q <= write_ptr_q + 2'(to_tail);
       waiting_q <= head_load ? insert : (waiting_q & ~frame_start);
       fillers_q <= fillers_next;
       some_fillers_q <= some_fillers_next;
@@ -243,24 +226,16 @@ module tnr_output import tnr_pkg::*; (
 
   // FILLER POSITION
   // Position of the next filler to reach the head, from which its tuser and tlast are replayed.
-  // The first filler of a run and a filler leaving for the head never meet at one edge.
-  logic position_clk;
-
-  tnr_clock_gate u_position_gate (
-    .clk     (clk),
-    .en      (first_filler | insert),
-    .test_en (scan_en),
-    .gclk    (position_clk)
-  );
-
-  always_ff @(posedge position_clk or negedge rst_n) begin
+  // The first filler of a run and a filler leaving for the head never meet at one edge. Both
+  // depend on wb_tready, so the register has no clock gate.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filler_col_q <= '0;
       filler_first_q <= 1'b0;
-    end else if (queued) begin
+    end else if (insert) begin
       filler_col_q <= filler_last ? 10'd0 : filler_col_q + 10'd1;
       filler_first_q <= 1'b0;
-    end else begin
+    end else if (first_filler) begin
       filler_col_q <= ctl_s12.col;
       filler_first_q <= ctl_s12.out_sof;
     end
@@ -285,16 +260,7 @@ module tnr_output import tnr_pkg::*; (
   end
 
   // OVERFLOW EVENT
-  logic event_clk;
-
-  tnr_clock_gate u_event_gate (
-    .clk     (clk),
-    .en      (first_filler | ev_wb_overflow),
-    .test_en (scan_en),
-    .gclk    (event_clk)
-  );
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_wb_overflow <= 1'b0;
     end else begin
