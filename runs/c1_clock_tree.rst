@@ -177,3 +177,130 @@ and 55 hold buffers and the same worst setup (-0.47 ns). The gated branches
 are clustered by the buffer's maximum capacitance (``CTS-0090``), which these
 settings do not reach, so the leaf loads need a limit of their own in the
 next pass.
+
+Clock figures of r7 on the kit's RC rules
+-----------------------------------------
+
+``scripts/clock_report.tcl`` now reads the hand-off SPEF of each corner
+(``build/tnr/views``, extracted from the r7 ``6_final.odb`` with the kit's
+``max`` rules for ss_100C_1v60, ``nom`` for tt_025C_1v80 and ``min`` for
+ff_n40C_1v95), one corner a session, with the cell Liberty of that corner and
+the typical SRAM Liberty. Arrivals are late at ss and tt and early at ff, in ns
+from the clock port, with the 5% derates of the SDC. ``func`` and ``shift``
+give the same figures to the last digit, so one table serves both. These are
+the figures before the next clock-tree pass.
+
+.. list-table:: rising-edge arrival at the sinks of r7, min / max / mean (ns)
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - count
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - flop ungated
+     - 186
+     - 5.534 / 5.844 / 5.709
+     - 3.076 / 3.267 / 3.184
+     - 1.834 / 1.952 / 1.900
+   * - ``clk``
+     - flop gated
+     - 7,116
+     - 5.380 / 7.197 / 5.974
+     - 3.022 / 4.182 / 3.339
+     - 1.791 / 2.492 / 1.973
+   * - ``clk``
+     - SRAM (estimate)
+     - 8
+     - 4.682 / 5.784 / 5.329
+     - 2.644 / 3.267 / 3.004
+     - 1.573 / 1.938 / 1.783
+   * - ``clk``
+     - clock gate
+     - 216
+     - 3.992 / 5.784 / 4.816
+     - 2.234 / 3.235 / 2.699
+     - 1.321 / 1.914 / 1.589
+   * - ``apb_pclk``
+     - flop ungated
+     - 12
+     - 2.065 / 2.067 / 2.066
+     - 1.144 / 1.145 / 1.145
+     - 0.683 / 0.683 / 0.683
+   * - ``apb_pclk``
+     - flop gated
+     - 75
+     - 2.041 / 2.151 / 2.097
+     - 1.117 / 1.185 / 1.152
+     - 0.662 / 0.701 / 0.682
+   * - ``apb_pclk``
+     - latch
+     - 1
+     - 2.131
+     - 1.173
+     - 0.694
+   * - ``apb_pclk``
+     - clock gate
+     - 2
+     - 1.127 / 1.128 / 1.128
+     - 0.618
+     - 0.359 / 0.360 / 0.359
+
+The insertion delay (``report_clock_latency``, rising edge, early / late) and
+the skew (``report_clock_skew``, with uncertainty and CRPR) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion
+     - ``clk`` setup / hold skew
+     - ``apb_pclk`` insertion
+     - ``apb_pclk`` setup / hold skew
+   * - ss_100C_1v60
+     - 4.236 / 7.197
+     - 2.844 / -2.034
+     - 1.846 / 2.151
+     - 1.447 / 0.693
+   * - tt_025C_1v80
+     - 2.392 / 4.182
+     - 1.858 / -1.316
+     - 1.011 / 1.185
+     - 0.986 / 0.368
+   * - ff_n40C_1v95
+     - 1.573 / 2.754
+     - 1.386 / -0.899
+     - 0.662 / 0.775
+     - 0.796 / 0.236
+
+The earliest ``clk`` sink is an SRAM clock pin and the latest a flop of the
+unpacker FIFO (``u_ref_unpack/entry[27]``), at every corner. The worst slew at
+a register or SRAM clock pin is at that same flop: 2,199.5 ps at ss, 1,543.7 ps
+at tt and 1,056.6 ps at ff. At tt, 932 of the 7,398 register and SRAM clock
+pins are over 150 ps. The report records these and does not fail on them,
+because the SDC sets no clock-path slew limit.
+
+Against the platform's single RC corner (the earlier report, slow corner),
+the kit's ``max`` rules move the gated flops from 5.164 / 6.771 ns to
+5.380 / 7.197 ns and the clock gates from 3.837 / 5.614 ns to
+3.992 / 5.784 ns. The ``apb_pclk`` flops move by about 0.02 ns.
+
+The eight port-1 clock pins of the line-delay SRAMs are tied off and left out
+of the table. The report was seen to fail on each bad input that it must
+catch:
+
+- a database that does not exist::
+
+      Error: clock_report.tcl, 15 CLOCK-REPORT FAIL missing or empty input build/views-check/none.odb
+
+- a SPEF that does not exist::
+
+      Error: clock_report.tcl, 15 CLOCK-REPORT FAIL missing or empty input build/views-check/none.spef
+
+- the ``func`` SDC with timing through the ``clk`` root buffer disabled, so
+  that no clock reaches the core sinks::
+
+      CLOCK-REPORT FAIL 7526 sinks reached by no clock: {u_blend/valid_s10$_DFF_PN0_/CLK} ...
+      Error: clock_report.tcl, 151 CLOCK-REPORT FAIL 7526 sinks without a clock or an arrival

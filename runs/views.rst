@@ -141,3 +141,156 @@ Not run
   in ``build/views/dev_views`` are early views from placement estimates.
 - A check that the abstract and the timing models match the layout at the
   integrating level.
+
+Read-back of the r7 views
+-------------------------
+
+``scripts/check_views.sh`` reads the hand-off views back and prints one line
+a check. The LEF, the GDS and both netlists are read by
+``scripts/check_views.py`` (klayout module), and the timing views by
+``scripts/check_views.tcl`` in four OpenSTA sessions of one thread each: one a
+corner with the ``func`` SDC, its model and its SPEF, and one for the
+``shift`` SDC at ss_100C_1v60. It checks:
+
+- every view is present and not empty;
+- the LEF has the one macro ``tnr_top``, the GDS the one top cell
+  ``tnr_top``, and the LEF signal pins and the GDS labels on the metal pin
+  and label layers equal the 327 port bits of ``tnr_top.v``;
+- the IHP netlist has module ``tnr_top`` with the same port bits and
+  directions;
+- each Liberty reads without a warning and has every port, in its direction,
+  and both clock ports as clock pins with their insertion delay;
+- every input has a setup and a hold arc to a clock and every output a
+  clock-to-output arc, except ports that the ``func`` SDC holds by case
+  analysis (``scan_en``, ``test_mode``), inputs that nothing reads (11, such
+  as ``apb_penable``, ``apb_paddr[1:0]`` and ``ref_tdata[63:56]``) and
+  outputs driven by a tie cell (``wb_tdata[63:56]``). The reset ports have
+  a false hold path in the SDC, so a setup arc alone is accepted there;
+- each SPEF reads onto the netlist without a warning, and
+  ``report_parasitic_annotation`` shows no partially annotated driver and no
+  unannotated driver that has a load. A driver without a load has no wire,
+  and those are allowed and counted: 11 unread input ports, 147 unused tie
+  cell outputs, 659 clock-tree dummy loads and 256 read data pins of the
+  unused SRAM port 1;
+- both SDC files read on the netlist without a warning.
+
+On ``build/tnr/views`` (r7, written by ``make views``) the check took 61 s and
+failed on every SPEF::
+
+    VIEWS-CHECK FAIL spef ss_100C_1v60 read: tnr_top_ss_100C_1v60.spef read onto the netlist with 56075 warnings or errors, first: Warning 1650: build/tnr/views/tnr_top_ss_100C_1v60.spef line 528537, net ANTENNA_7214 not found.
+    VIEWS-CHECK FAIL spef ss_100C_1v60 annotation: 1073 unannotated drivers, allowed without a load: 11 input ports, 147 tie-cell outputs, 659 clock-tree dummy loads, 256 SRAM outputs; 0 with a load; 921 partially annotated (apb_pwdata[0] apb_pwdata[5] ...
+    VIEWS-CHECK FAIL 6 of 30 checks in build/tnr/views, logs in build/views-check/r7
+
+The other 24 checks passed. ``scripts/views_physical.tcl`` leaves the antenna
+diodes out of the netlist, but the SPEF, extracted from the database, names
+them on 921 nets, so a reader stops annotating those nets where the first
+diode node is. The views session itself read the SPEF onto the database, which
+has the diodes, and saw no fault. A netlist written from the same database
+with the ``CORE_ANTENNACELL`` masters kept (11,486 diodes) passes all 30
+checks in 16 s with the other r7 views, with no warning from ``read_spef``
+and no partially annotated driver. The fix is to keep the diodes in the
+hand-off netlist. They have a Liberty model, so the netlist links as before.
+
+``tests/views/bad_views.sh`` takes a good views folder, checks that it
+passes, and then makes six bad copies, each linked to the good views except
+for one file, and requires each to fail on its own check. With the folder
+above as the good one, it took 89 s::
+
+    VIEWS-TEST ok good: VIEWS-CHECK PASS 30 checks in build/views-check/fixed
+    VIEWS-TEST ok lef_pin: VIEWS-CHECK FAIL lef pins: 326 signal pins, 1 ports without a pin: pix_out_data[3], 0 pins without a port, supplies VDD VSS
+    VIEWS-TEST ok gds_label: VIEWS-CHECK FAIL gds pin labels: 326 port labels on the pin layers, 1 ports without a label: pix_in_sof, 0 other labels
+    VIEWS-TEST ok lib_pin: VIEWS-CHECK FAIL liberty ss_100C_1v60 pins: 327 ports, 1 without a pin (pix_in_valid), 0 of another direction, extra pins VDD VSS
+    VIEWS-TEST ok empty_spef: VIEWS-CHECK FAIL file tnr_top_tt_025C_1v80.spef: missing or empty in build/views-check/bad/empty_spef
+    VIEWS-TEST ok missing_sdc: VIEWS-CHECK FAIL file tnr_top_shift.sdc: missing or empty in build/views-check/bad/missing_sdc
+    VIEWS-TEST ok ihp_port: VIEWS-CHECK FAIL ihp netlist: module tnr_top found, 327 port bits, 1 missing: apb_pslverr, 1 extra: apb_perror, 0 of another direction
+    VIEWS-TEST PASS every bad copy of build/views-check/fixed failed
+
+Each Liberty also has plain input pins ``VDD`` and ``VSS`` that are not
+ports of the netlist. The check names them and lets them pass.
+
+Model against flat timing at ss (r7)
+------------------------------------
+
+We compared the ss_100C_1v60 model of r7 with flat timing of the same
+database at ss: the r7 netlist (with its antenna diodes, as above), the
+hand-off SPEF of ss and the hand-off ``func`` SDC, in OpenSTA. For an input
+the flat figure is the setup or hold requirement at the port, taken back from
+the slack and the port's arrival to the clock edge at the ``clk`` or
+``apb_pclk`` port, without uncertainty. For an output it is the arrival at the
+port on the latest and the earliest path. The model's figure is the worst of
+its rise and fall constraints, or its clock-to-output at the 20 fF of the SDC.
+All figures are in ns and are a record, not a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - setup or late output, flat / model
+     - hold or early output, flat / model
+   * - pixel input
+     - ``pix_in_valid``
+     - -2.189 / -2.502
+     - 4.550 / 4.101
+   * - pixel input
+     - ``pix_in_data[0]``
+     - -4.245 / -4.488
+     - 5.173 / 4.730
+   * - reference stream
+     - ``ref_tvalid``
+     - 0.819 / 0.507
+     - 2.942 / 2.418
+   * - reference stream
+     - ``ref_tdata[0]``
+     - -2.594 / -2.925
+     - 4.121 / 3.569
+   * - reference stream
+     - ``ref_tready`` (out)
+     - 7.902 / 6.758
+     - 6.849 / 6.714
+   * - pixel output
+     - ``pix_out_valid``
+     - 11.450 / 10.143
+     - 9.572 / 9.624
+   * - pixel output
+     - ``pix_out_data[0]``
+     - 7.990 / 6.762
+     - 6.920 / 6.683
+   * - write-back
+     - ``wb_tready`` (in)
+     - 2.477 / 2.049
+     - 3.779 / 3.252
+   * - write-back
+     - ``wb_tdata[0]``
+     - 7.639 / 6.454
+     - 6.621 / 6.364
+   * - APB
+     - ``apb_psel``
+     - 1.061 / 1.538
+     - 1.000 / 0.186
+   * - APB
+     - ``apb_pwdata[0]``
+     - -0.853 / -0.376
+     - 1.428 / 0.628
+   * - APB
+     - ``apb_prdata[0]``
+     - 3.329 / 2.439
+     - 3.008 / 2.364
+
+The model is more lenient than flat timing at every port but the APB
+setup, by up to 0.55 ns at the core inputs, 0.8 ns on APB hold and 1.3 ns on
+a late output.
+Two runs of the same flat timing show where most of it comes from:
+
+- With the SDC's derates set to 1.0, the core inputs agree within 0.13 ns.
+- With the SDC copy that the model was written from (clock ports without
+  the ``buf_4`` driver) and no derates, every input agrees exactly on setup
+  and within 0.05 ns, the hold uncertainty, on hold.
+
+So the model carries neither the 5% derates nor the clock uncertainty, and
+the APB figures move by the ``apb_pclk`` port driver that the flat run keeps.
+The outputs are still 0.02 to 0.77 ns later in flat timing in that last run
+(``wb_tvalid`` 0.02, ``pix_out_data[0]`` 0.77), which we have not explained.
+An integrator must add the uncertainty and derates to the model, and should
+not take its output arcs at the east and west edges as bounds until that
+difference is understood.

@@ -5,7 +5,8 @@ if [ $# -ne 2 ]; then
   echo "usage: $0 GOOD_VIEWS_DIR WORK_DIR" >&2
   exit 2
 fi
-good=$(cd "$1" && pwd) || exit 2
+good=$1
+links=$(cd "$good" && pwd) || exit 2
 work=$2
 check=$(cd "$(dirname "$0")/../.." && pwd)/scripts/check_views.sh
 python=${PYTHON_EXE:-python3}
@@ -20,7 +21,7 @@ copy_views() {
   local copy=$work/$1
   rm -rf "$copy"
   mkdir -p "$copy"
-  for view in "$good"/tnr_top*; do
+  for view in "$links"/tnr_top*; do
     ln -s "$view" "$copy/$(basename "$view")"
   done
   echo "$copy"
