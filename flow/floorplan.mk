@@ -8,4 +8,5 @@ export PDN_TCL = flow/pdn.tcl
 export TNR_UTILIZATION = 46
 export TNR_CORE_MARGIN = 20
 export TNR_MACRO_GAP = 60
+export TNR_ROW_WEST_BANKS = 2
 export TNR_MACRO_HALO = 2

@@ -5,9 +5,11 @@ set macro_gap 60.0
 set core_margin {18.0 22.0}
 set overhang_limit 1.6
 set rows {
-  north R0 {mask 0 line 0 line 1 line 2}
-  south MX {mask 1 line 3 line 4 line 5}
+  north {MY MY R0 R0} {mask 0 line 0 line 1 line 2}
+  south {R180 R180 MX MX} {mask 1 line 3 line 4 line 5}
 }
+set west_banks 2
+set free_area_min 600.0
 set masters {line sky130_sram_2kbyte_1rw1r_32x512_8 mask sky130_sram_1kbyte_1rw1r_32x256_8}
 set sides {
   west {clk rst_n pix_in_* ref_*}
@@ -88,9 +90,12 @@ verdict macro_count [expr {[dict size [dict get $found line]] == 6 && [dict size
   "[dict size [dict get $found line]] line banks, [dict size [dict get $found mask]] mask banks"
 
 set boxes {}
-foreach {row orient banks} $rows {
+foreach {row orients banks} $rows {
   set previous ""
+  set position 0
   foreach {kind index} $banks {
+    set orient [lindex $orients $position]
+    incr position
     set inst [dict get $found $kind $index]
     set box [$inst getBBox]
     set item macro/$kind$index
@@ -103,14 +108,21 @@ foreach {row orient banks} $rows {
     set flush [expr {$overhang >= 0 && $overhang <= $overhang_limit * $dbu}]
     verdict $item/flush_$row $flush [format "edge at %.3f, core edge at %.3f" \
       [um [expr {$row eq "north" ? [$box yMax] : [$box yMin]}]] [um [expr {$row eq "north" ? [$core yMax] : [$core yMin]}]]]
-    if {$previous ne ""} {
+    if {$position == 1} {
+      verdict $item/west_flush [expr {[$box xMin] == [$core xMin]}] \
+        [format "west edge %.3f, core %.3f" [um [$box xMin]] [um [$core xMin]]]
+    } elseif {$position == $west_banks + 1} {
+      set free [um [expr {[$box xMin] - [$previous xMax]}]]
+      verdict $row/free_area [expr {$free >= $free_area_min}] \
+        [format "%.3f um between the row halves, at least %.0f" $free $free_area_min]
+    } else {
       set gap [um [expr {[$box xMin] - [$previous xMax]}]]
       verdict $item/gap [expr {abs($gap - $macro_gap) < 0.01}] [format "%.3f um to its west neighbour" $gap]
     }
     set previous $box
 
     # Port 0 must face the channel: data and mask pins on the channel edge, address and
-    # control pins there or on the west edge.
+    # control pins there or on the side edge that faces the gap or the free area.
     set channel_edge [expr {$row eq "north" ? [$box yMin] : [$box yMax]}]
     set misplaced {}
     foreach iterm [$inst getITerms] {
@@ -118,8 +130,9 @@ foreach {row orient banks} $rows {
       if {![regexp {^(din0|dout0|wmask0|addr0|csb0|web0|clk0)} $pin -> group]} continue
       set pin_box [$iterm getBBox]
       set on_channel [expr {[$pin_box yMin] == $channel_edge || [$pin_box yMax] == $channel_edge}]
-      set on_west [expr {[$pin_box xMin] == [$box xMin]}]
-      if {!$on_channel && ($group in {din0 dout0 wmask0} || !$on_west)} {
+      set inner_edge [expr {$position <= $west_banks ? [$box xMax] : [$box xMin]}]
+      set on_side [expr {[$pin_box xMin] == $inner_edge || [$pin_box xMax] == $inner_edge}]
+      if {!$on_channel && ($group in {din0 dout0 wmask0} || !$on_side)} {
         lappend misplaced $pin
       }
     }
@@ -131,11 +144,15 @@ foreach {row orient banks} $rows {
 }
 
 # KEEP-OUTS
-foreach {row orient banks} $rows {
+# Every 60 um gap between banks carries a soft blockage. The free area between the row halves
+# carries none.
+foreach {row orients banks} $rows {
   set previous ""
+  set position 0
   foreach {kind index} $banks {
+    incr position
     set box [[dict get $found $kind $index] getBBox]
-    if {$previous ne ""} {
+    if {$previous ne "" && $position != $west_banks + 1} {
       set covered 0
       foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
@@ -166,17 +183,23 @@ verdict keepout/halo [expr {![llength $intruders]}] \
   [expr {[llength $intruders] ? "rows within the halo: [lrange $intruders 0 3]" : "no row within $::env(TNR_MACRO_HALO) um of a macro"}]
 
 # PINS
-set west_macro [$core xMax]
+# The APB and scan pins lie over the free area between the row halves, and the west and east
+# pins along the channel.
+set north_boxes {}
 set channel_south [$core yMin]
 set channel_north [$core yMax]
 foreach box $boxes {
-  set west_macro [expr {min($west_macro, [$box xMin])}]
+  if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} { lappend north_boxes $box }
   if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
     set channel_south [expr {max($channel_south, [$box yMax])}]
   } else {
     set channel_north [expr {min($channel_north, [$box yMin])}]
   }
 }
+
+set north_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $north_boxes]
+set free_west [[lindex $north_boxes [expr {$west_banks - 1}]] xMax]
+set free_east [[lindex $north_boxes $west_banks] xMin]
 
 set misplaced {}
 set counted 0
@@ -202,10 +225,10 @@ foreach bterm [$block getBTerms] {
   set box [lindex [$pin getBoxes] 0]
   set layer [[$box getTechLayer] getName]
   switch $side {
-    west { set ok [expr {[$box xMin] == [$die xMin]}] }
+    west { set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $channel_south && [$box yMax] <= $channel_north}] }
     east { set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $channel_south && [$box yMax] <= $channel_north}] }
-    north { set ok [expr {[$box yMax] == [$die yMax] && [$box xMax] <= $west_macro}] }
-    south { set ok [expr {[$box yMin] == [$die yMin] && [$box xMax] <= $west_macro}] }
+    north { set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $free_west && [$box xMax] <= $free_east}] }
+    south { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $free_west && [$box xMax] <= $free_east}] }
   }
   if {!$ok || $layer ni $signal_layers} {
     lappend misplaced "$name on $layer at [format {%.2f %.2f} [um [$box xMin]] [um [$box yMin]]], wants $side"
@@ -339,7 +362,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^sky130_fd_sc_hd__s(e?df)} $master]} {
     set input SCD
     set kind [clock_port [[$inst findITerm CLK] getNet]]
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {[source_of [[$inst findITerm SCE] getNet]] ne "scan_en"} {
       lappend problems "[$inst getName] has SCE off scan_en"
     }
   } elseif {[regexp {__dlxtn_} $master]} {
