@@ -4,6 +4,7 @@ NUM_CORES ?= 8
 SEGMENTS ?= $(shell sed -n 's/^ *parameter int SEGMENTS = \([0-9]*\).*/\1/p' rtl/tnr_top.sv)
 WORK ?= build/tnr
 KIT_DIR ?= build/kit
+SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 FUNC_SDC ?= constraints/tnr_func.sdc
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export FLOW_HOME PDK_ROOT SEGMENTS KIT_DIR FUNC_SDC RTL_FILES
@@ -50,16 +51,17 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk $(FLOORPLAN
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/chains.tcl flow/pins.tcl flow/connect.tcl $(COMMON)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/chains.tcl flow/pins.tcl flow/port_buffers.tcl $(COMMON)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/legalize.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/legalize.tcl flow/connect.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
-CTS_HOOKS = flow/cts.mk flow/post_cts.tcl flow/clock_root.tcl flow/clock_balance.tcl flow/legalize.tcl
+CTS_HOOKS = flow/cts.mk flow/pre_cts.tcl flow/legalize.tcl flow/sram_drivers.tcl flow/clock_split.tcl \
+  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts
@@ -111,12 +113,20 @@ timing-summary: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/timing_summary.tcl RUN_LOG_NAME_STEM=timing_summary \
 	  TNR_CHECK_DB=3_place.odb TNR_SUMMARY=$(WORK)/3_place_timing.txt
 
-# Skew and insertion delay of both clocks, in each mode, from the final database.
-clock-report: $(RESULTS)/6_final.odb
+# Skew, insertion delay and clock-pin slew of both clocks in each mode, one corner a session on
+# the hand-off SPEF of that corner.
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-report: $(RESULTS)/6_final.odb $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/tnr_top_$(corner).spef)
 	for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
-	    TNR_CLOCK_DB=$(RESULTS)/6_final.odb TNR_SDC=constraints/tnr_$$mode.sdc \
-	    TNR_CLOCK_REPORT=$(WORK)/clock_report_$$mode.txt || exit 1; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    TNR_CLOCK_DB=$(RESULTS)/6_final.odb TNR_CLOCK_CORNER=$$corner TNR_CLOCK_SPEF=$(VIEWS)/tnr_top_$$corner.spef \
+	      TNR_SDC=constraints/tnr_$$mode.sdc TNR_CLOCK_REPORT=$(WORK)/clock_report_$${mode}_$$corner.txt \
+	      TNR_CLOCK_LIBS="$(SKY130_LIBS)/sky130_fd_sc_hd__$$corner.lib $(filter %.lib,$(KIT_FILES))" \
+	      openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_report.tcl \
+	      > $(WORK)/clock_report_$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(WORK)/clock_report_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -144,14 +154,14 @@ ihp-netlist: $(IHP_RESULTS)/1_synth.odb
 # HAND-OFF VIEWS
 VIEWS ?= $(WORK)/views
 
-views: $(RESULTS)/6_final.gds $(IHP_RESULTS)/1_synth.odb $(KIT_FILES) scripts/write_views.sh
+views: $(RESULTS)/6_final.gds $(IHP_RESULTS)/1_synth.odb $(KIT_FILES) scripts/write_views.sh scripts/check_views.sh
 	IHP_RESULTS=$(IHP_RESULTS) KIT_DIR=$(KIT_DIR) THREADS=$(NUM_CORES) scripts/write_views.sh $(RESULTS) $(VIEWS)
+	KIT_DIR=$(KIT_DIR) scripts/check_views.sh $(VIEWS)
 
 # TIMING AT SYNTHESIS ON BOTH KITS
 IHP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 IHP_SRAM_LIBS = $(foreach master,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master))
-SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 ihp-timing: $(IHP_RESULTS)/1_synth.odb $(RESULTS)/1_synth.odb $(KIT_FILES)
 	TNR_TIMING_DB=$(IHP_RESULTS)/1_synth.odb TNR_TIMING_SDC=ihp/tnr_ihp.sdc TNR_TIMING_REPORT=$(IHP_WORK)/synth_timing.txt \

@@ -1,9 +1,13 @@
-export PRE_CTS_TCL = flow/legalize.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # The stock repair after the tree times the clocks before the SDC has seen them, so the hook
 # reads the SDC again with the tree built and repairs there instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TNR_SDC = $(FUNC_SDC)
+
+# Largest half-perimeter of the flops behind one clock gate or one leaf buffer. A clkbuf_16
+# drives 24 flops over 250 um with about 0.15 ns of slew at the slow corner.
+export TNR_GATE_SPAN = 250
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05

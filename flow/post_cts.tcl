@@ -1,10 +1,15 @@
 source flow/clock_root.tcl
 
-# FUNCTIONAL REPAIR
+# CLOCK STRUCTURE
 # The port budgets follow the tree, so the SDC is read again with propagated clocks.
 set ::clock_tree_built 1
 source $::env(TNR_SDC)
-source flow/clock_balance.tcl
+source flow/clock_leaves.tcl
+source flow/clock_apb.tcl
+global_connect
+detailed_placement
+
+# FUNCTIONAL REPAIR
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
