@@ -16,6 +16,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The cell Liberty's own limit at every corner. It also stands in for the SRAM pins' 0.04 ns,
+# which no sky130hd driver reaches.
+set_max_transition 1.5 [current_design]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

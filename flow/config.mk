@@ -24,10 +24,13 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
 
 # CORNERS
-# The SRAMs have a typical view only, which both corners use. The SDC derates them by 10%.
+# The SRAMs have a typical view only, which every corner uses. The SDC derates them by 10%.
+# Sign-off times hold at the typical corner too, where r7 missed by 61 ps with only the slow and
+# fast corners repaired, so the flow repairs all three.
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-export CORNERS = slow fast
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export TYP_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # LAYERS

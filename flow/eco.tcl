@@ -5,7 +5,7 @@ source flow/legalize.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
 }
 

@@ -1,6 +1,6 @@
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/chains.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
-export POST_GLOBAL_PLACE_TCL = flow/connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 export POST_RESIZE_TCL = flow/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = flow/legalize.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect.tcl
