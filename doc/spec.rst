@@ -519,37 +519,78 @@ measured ones.
 
 .. code-block:: text
 
-              north: APB pins over the front end
-     +-----------+--------+----------+----------+----------+
-     |           | MASK0  | LINE0    | LINE1    | LINE2    |
-     |  front    +--------+----------+----------+----------+
-     |  end      |   channel: line-delay registers at      |  blend,
-     |  (tables, |   the macro pins, buses west to east    |  output
-     |  detector)+--------+----------+----------+----------+
-     |           | MASK1  | LINE3    | LINE4    | LINE5    |
-     +-----------+--------+----------+----------+----------+
+                          north: APB pins over the free area
+     +--------+----------+---------------+----------+----------+
+     | MASK0  | LINE0    |               | LINE1    | LINE2    |
+     +--------+----------+  free area:   +----------+----------+
+     |  channel: unpacker, raster,  tables, detector  blend,   |
+     |  mask and line-delay registers   APB bridge    output   |
+     +--------+----------+               +----------+----------+
+     | MASK1  | LINE3    |               | LINE4    | LINE5    |
+     +--------+----------+---------------+----------+----------+
      west: clk, rst_n, pixel in, reference     east: pixel out, write-back
-     south: scan and test pins over the front end
+                          south: scan and test pins over the free area
 
-- Two macro rows, flush with the north and south core edges and the east core
-  edge, so no short rows without taps are left beside them. A line bank may
-  overhang the north or south core edge by up to 1.6 um so that its pin edge
-  lies just inside a global routing cell. The north row is
-  R0 and the south row MX, so every port-0 pin edge faces the channel. The
-  macros in a row are 60 um apart, for the west-edge address and control pins
-  and for power.
-- The front end, about 700 um wide at full height, holds the APB bridge in
-  the north-west corner, the register file, the unpacker, the raster control
-  and the detector. The blend and the output sit at the east end of the
-  channel.
+- Two macro rows, flush with the north and south core edges. Each row is split
+  in two: the mask bank and the first line bank are flush with the west core
+  edge, the other two line banks with the east core edge, so no short rows
+  without taps are left beside them. A line bank may overhang the north or
+  south core edge by up to 1.6 um so that its pin edge lies just inside a
+  global routing cell. The north row is R0 and the south row MX, so every
+  port-0 pin edge faces the channel. The west half is also mirrored about the
+  y axis (MY, R180), so that its address and control pins face east. Banks in
+  a half are 60 um apart, for those pins and for power.
+- The free core area, about 620 um plus one 60 um gap, lies between the row
+  halves at full height. The data enter at the west edge straight into the
+  channel, and the densest logic, the register tables and the sigma lookups of
+  the detector, sits in the middle where the free area gives it room in both
+  directions. In r7 the free area was a strip at the west edge, which stayed
+  empty while every west input and the clock trunk crossed it
+  (``runs/floorplan.rst``).
+- The APB and scan pins lie over the free area, the west and east pins along
+  the channel, and ``clk`` at mid-channel on the west edge.
 - Signals use met1 to met4. Power uses met1 rails, met4 straps over the cell
   areas and met5 straps over the whole die, which also cross the macros' met4
   supply pins. The supply pins lie where the met5 straps meet the west and
   east edges, and the drop analysis feeds the grid there. The drop limit is
   3% per rail with each 512x32 at 8 mW and each 256x32 at 5 mW.
-- One clock tree from ``clk`` on the west edge, with the clock gates in it,
-  and the macro clock pins balanced with their capture registers. A small
-  ``apb_pclk`` tree serves the bridge only.
+
+Clock structure
+---------------
+
+- ``clk`` drives one tree. Its root buffer (``clkbuf_16``) sits beside the
+  pin and drives the trunk into the channel.
+- Placement spreads the flip-flops of one clock gate over the channel, since
+  each follows its data. Before the tree is built, the flip-flops of each gate
+  are split by location into groups of at most 250 um of half-perimeter, and
+  every group gets its own copy of the gate on the same clock, enable and test
+  enable, placed at the centre of its flip-flops. A ``clkbuf_16`` drives 24
+  flip-flops over 250 um with about 0.15 ns of slew at ss_100C_1v60, which
+  keeps the leaves under 150 ps at tt_025C_1v80. Leaf buffers of the ungated
+  flip-flops are split by the same rule after the tree is built.
+- The tree builder balances the gated and the ungated branches. No buffers
+  are added ahead of a gate afterwards.
+- ``apb_pclk`` has a small tree of its own. In ``shift`` one source drives
+  both clocks, so the APB tree gets delay cells (``clkdlybuf4s50_1``) beside
+  its pin until its mean arrival is within half a cell of the ``clk`` mean at
+  ss_100C_1v60. Hold between the two trees is then met without buffers on the
+  scan paths.
+- The port budgets count from the mean clock arrival at the port registers,
+  so the insertion delay of the tree does not enter them. The measured
+  insertion and skew per clock, mode and corner are in ``runs/`` and the
+  integration notes.
+
+Electrical limits
+-----------------
+
+Both modes set a design-wide maximum transition of 1.5 ns, the limit of the
+sky130_fd_sc_hd Liberty at every corner. The SRAM Liberty limits its address
+and write-mask pins to 0.04 ns, which no sky130hd cell reaches (a ``buf_16``
+gives 0.061 ns into the bare pin at ss_100C_1v60), so these pins are held to
+the design limit, and every port-0 input of a bank is driven by its own
+``buf_4`` placed beside the pin. The SDC sets no separate limit on clock
+paths. Clock-pin slew is held to 150 ps at tt_025C_1v80 by the clock
+structure above.
 
 Test
 ----
@@ -559,7 +600,9 @@ flip-flop and ordered by placement. The APB-domain flip-flops head one chain
 behind a lockup latch. Clock gates are ``tnr_clock_gate`` instances (sky130
 ``sdlclkp``, IHP ``slgcp``) on each register word, each pipeline stage (by its
 valid), each FIFO entry and the memory word assembly, with the test enable on
-``scan_en``. The scan ports stand in the RTL, with ``scan_out`` tied low until
+``scan_en``. The output unit's head register and FIFO control have no clock
+gate, because their next state depends on ``wb_tready``, and that port must not
+reach a clock-gate enable (design review R15). The scan ports stand in the RTL, with ``scan_out`` tied low until
 scan is inserted.
 
 Implementation

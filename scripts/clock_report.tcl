@@ -67,7 +67,7 @@ puts "# SRAM clock pins rest on the typical SRAM Liberty at every corner, so the
 
 # Every sink must be reached by a clock. One that is not would drop out of the table unseen.
 set sinks {}
-foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */u_icg/CLK]] {
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */u_icg*/CLK]] {
   dict set sinks [get_full_name $pin] $pin
 }
 set kinds {}

@@ -16,8 +16,8 @@ if {![file exists $lef] || [file size $lef] == 0} {
 }
 
 # NETLIST
-# Fill, taps, antenna diodes, end caps and decaps have no logic function, so the netlist
-# leaves them out.
+# Fill, taps, end caps and decaps have no logic function, so the netlist leaves them out. The
+# antenna diodes stay, because the SPEF names their pins.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -28,7 +28,7 @@ foreach lib [[ord::get_db] getLibs] {
       }
     }
     set type [$master getType]
-    if {!$signal || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+    if {!$signal || $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
       lappend physical [$master getName]
     }
   }
