@@ -79,20 +79,90 @@ Macros
 ------
 
 ``flow/macros.tcl`` finds the banks by master and orders them by the index in
-their generate block. From the east core edge westwards, each row is LINE2,
-LINE1, LINE0 then MASK0 (north, R0, flush with the top core edge) and LINE5,
-LINE4, LINE3 then MASK1 (south, MX, flush with the bottom core edge), 60 um
-apart. The line banks' lower left corners are at x = 1177.66, 1920.76 and
-2663.86 um, the mask banks' at x = 637.88 um. The mask banks are 19.04 um
-shorter, and their port-0 edges cover 2.54 and 2.46 um of a routing cell.
+their generate block. Up to r7 each row ran from the east core edge westwards
+(LINE2, LINE1, LINE0, MASK0), which left the free core area as a strip 617.64
+um wide at the west edge. From r8 each row is split in two halves (see "Where
+the free area goes" below):
+
+- west half, flush with the west core edge: MASK0 (MY) and LINE0 (MY) in the
+  north row, MASK1 (R180) and LINE3 (R180) in the south row, 60 um apart;
+- east half, flush with the east core edge: LINE1 and LINE2 (R0), LINE4 and
+  LINE5 (MX), 60 um apart.
+
+The lower left corners are at x = 20.24 (mask banks), 560.02, 1920.76 and
+2663.86 um. The free area runs from x = 1243.12 to 1920.76 um (677.64 um, the
+617.64 um of free width plus one 60 um gap) over the full core height. The
+mask banks are 19.04 um shorter, and their port-0 edges cover 2.54 and 2.46
+um of a routing cell.
+
+Where the free area goes
+------------------------
+
+The core holds 617.64 um of width that the banks do not need, at full height.
+We placed it from the data flow and from what crossed it in r7:
+
+- In r7 the strip at the west edge stayed empty. The placer put the logic
+  between x = 600 and 2,600 um (10th to 90th percentile of every unit), so the
+  114 west inputs and the clock trunk crossed 620 um of empty core. The worst
+  slew of r7, 6.155 ns, was on such a net.
+- The register tables and the sigma lookups (``u_regfile`` and ``u_motion``,
+  about 250,000 um2 of cells) formed the densest cluster, between x = 1,100
+  and 1,600 um, where routability-driven placement had to inflate cells by
+  34% to route (r5).
+- The APB pins must be on the north edge and the scan pins on the south
+  edge, which the rows cover everywhere except over the free area.
+
+With the free area in the middle, the west inputs enter the channel at the
+core edge, the dense cluster gets the free area at full height beside it, and
+the APB bridge and register file sit under their north pins. The blend and
+output stay at the east end of the channel, next to the east pins. Trial f1
+(r6 synthesis, this floorplan and the r7 flow settings) placed the units at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - x, 10th / 50th / 90th percentile (um)
+     - y, 10th / 50th / 90th percentile (um)
+   * - ``u_mask``
+     - 268 / 355 / 487
+     - 790 / 904 / 948
+   * - ``u_raster``
+     - 829 / 904 / 979
+     - 747 / 801 / 899
+   * - ``u_ref_unpack``
+     - 667 / 820 / 1,200
+     - 1,019 / 1,136 / 1,212
+   * - ``u_motion``
+     - 942 / 1,351 / 1,956
+     - 660 / 970 / 1,206
+   * - ``u_regfile``
+     - 1,518 / 1,790 / 2,102
+     - 529 / 866 / 1,228
+   * - ``u_apb_bridge``
+     - 1,498 / 1,777 / 1,883
+     - 1,364 / 1,386 / 1,405
+   * - ``u_blend``
+     - 2,359 / 2,738 / 2,946
+     - 785 / 915 / 1,068
+   * - ``u_output``
+     - 1,143 / 2,887 / 3,046
+     - 850 / 934 / 1,005
+
+Its placement slack with ideal clocks was +0.59 ns, against +0.31 ns for r4
+(``scripts/timing_summary.tcl`` on ``3_place.odb``). ``scripts/check_floorplan.tcl``
+holds the split: both halves flush, 60 um gaps within a half, at least 600 um
+of free area between the halves, the west half's address pins on its east
+edges, and the APB and scan pins over the free area.
 
 Keep-outs
 ---------
 
 - Rows stop 2 um from every macro (``tapcell -halo_width``), and the power
   grid keeps the same halo.
-- Soft placement blockages cover the six gaps between neighbours in a row,
-  for the macro wiring and the port-0 drivers that repair places there.
+- Soft placement blockages cover the four 60 um gaps between neighbours in a
+  row half, for the macro wiring and the port-0 drivers that repair places
+  there. The free area between the halves has none.
 
 Power grid
 ----------
@@ -115,8 +185,9 @@ Pins
      - span
      - count
    * - west
-     - ``clk``, ``rst_n``, ``pix_in_*``, ``ref_*``
-     - whole edge
+     - ``rst_n``, ``pix_in_*``, ``ref_*``; ``clk`` within 10 um of
+       mid-channel
+     - the channel, y = 435.58 to 1248.10 um (the whole edge up to r7)
      - 114
    * - east
      - ``pix_out_*``, ``wb_*``
@@ -124,11 +195,12 @@ Pins
      - 112
    * - north
      - ``apb_*``
-     - over the front end, x = 20.24 to 637.88 um
+     - over the free area, 5 um inside its edges (x = 1248.12 to 1915.76 um;
+       over the west strip up to r7)
      - 83
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in*``, ``scan_out*``
-     - over the front end, x = 20.24 to 637.88 um
+     - over the free area, as the north pins
      - 18
 
 Signal pins are on met2 (north, south) and met3 (west, east), and signals route
