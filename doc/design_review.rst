@@ -2,7 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, and a
-second reading of the plan added three more cases (R12 to R14). Each row gives
+second reading of the plan added three more cases (R12 to R14). The first
+routed pass (r7) showed five faults of the design itself (R15 to R19), whose
+fixes are now in the specification and the flow. The RTL change of R15 had a
+separate review against the specification, which found only that the
+specification's test section did not state the ungated output registers; it
+now does. Each row gives
 the failing case, the fix that is now in the specification, and the test or
 run that covers it. The status column says whether that test or run has been
 carried out on the current design, and with what result. "Passed" means
@@ -160,3 +165,53 @@ figures come from.
      - passed in RTL simulation; the clock-gate glitch itself cannot be
        simulated, so the fix rests on the structure in
        ``rtl/tnr_regfile.sv``
+   * - R15
+     - serious
+     - ``wb_tready``, with a 6.7 ns input budget, drove the enables of the
+       output FIFO's clock gates, whose clock pins arrive about 1.7 ns ahead
+       of the flip-flops that the budget counts from: -2.215 ns at
+       ss_100C_1v60 in r7.
+     - The FIFO entries are written from internal state into a spare fourth
+       place, and the state that depends on ``wb_tready`` has no clock gate,
+       so the port reaches only D inputs. Stream and latency are unchanged.
+     - bench, mutants and ``make compare-kits`` on the new RTL; a cycle-by-
+       cycle comparison of the old and new unit over about two million
+       cycles; sign-off ``slack`` of r8
+     - see the README for r8
+   * - R16
+     - serious
+     - The flip-flops of one clock gate spread over the channel (825 um of
+       half-perimeter at the median), so the leaf nets below a gate ran up to
+       1.8 mm with 1.54 ns of clock slew at tt_025C_1v80.
+     - Each gate is copied for every group of its flip-flops within 250 um,
+       and placed at their centre, before the tree is built.
+     - sign-off ``clocks`` of r8, ``make clock-report``
+     - see the README for r8
+   * - R17
+     - serious
+     - In ``shift`` one source drives both clocks, and the ``apb_pclk`` tree
+       reached its flip-flops 3.6 ns before the ``clk`` tree: 2,083 hold
+       misses down to -3.123 ns.
+     - Delay cells at the ``apb_pclk`` pin bring its mean arrival to within
+       half a cell of the ``clk`` mean.
+     - sign-off ``slack`` in ``shift`` of r8
+     - see the README for r8
+   * - R18
+     - serious
+     - The SDC set no design-wide transition limit, so sign-off held the
+       SRAM address pins to their own 0.04 ns, and the ECO left long nets into
+       them (2.56 ns at tt_025C_1v80). The same long met4 runs broke the
+       antenna rule on 18 nets.
+     - 1.5 ns on the design in both modes, and a ``buf_4`` beside every
+       port-0 input of a bank.
+     - sign-off ``electrical`` and ``antenna`` of r8
+     - see the README for r8
+   * - R19
+     - minor
+     - The free core area was a strip at the west edge, which every west
+       input and the clock trunk crossed while it stayed empty (6.155 ns of
+       slew on one input net in r7).
+     - The rows are split into west and east halves with the free area
+       between them; port buffers stand beside their pins.
+     - ``make check-floorplan``, sign-off ``electrical`` of r8
+     - see the README for r8
