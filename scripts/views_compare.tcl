@@ -1,0 +1,29 @@
+# MODEL AGAINST FLAT TIMING
+# Flat timing of the hand-off netlist at ss_100C_1v60 with its SPEF, at a few ports of each
+# interface. scripts/views_compare.py sets the ss Liberty model beside it. A record, not a check.
+foreach lib [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $::env(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $::env(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib] {
+  read_liberty $lib
+}
+read_verilog $::env(VIEWS_DIR)/tnr_top.v
+link_design tnr_top
+read_spef $::env(VIEWS_DIR)/tnr_top_ss_100C_1v60.spef
+read_sdc $::env(VIEWS_DIR)/tnr_top_func.sdc
+report_parasitic_annotation
+foreach name {pix_in_valid pix_in_data[0] pix_in_data[39] ref_tvalid ref_tdata[0] wb_tready apb_psel apb_pwdata[0] ref_tready pix_out_valid pix_out_data[0] wb_tvalid wb_tdata[0] apb_pready apb_prdata[0]} {
+  set port [get_ports $name]
+  set dir [get_property $port direction]
+  foreach delay {max min} {
+    if {$dir eq "input"} {
+      set ends [find_timing_paths -from $port -path_delay $delay]
+    } else {
+      set ends [find_timing_paths -to $port -path_delay $delay]
+    }
+    if {[llength $ends] == 0} { puts "FLAT $name $dir $delay none"; continue }
+    set end [lindex $ends 0]
+    set points [get_property $end points]
+    set first [lindex $points 0]
+    set last [lindex $points end]
+    puts "FLAT $name $dir $delay slack [format %.3f [get_property $end slack]] port_arrival [format %.3f [get_property $first arrival]] end_arrival [format %.3f [get_property $last arrival]] endpoint [get_full_name [get_property $end endpoint]] start [get_full_name [get_property $end startpoint]]"
+  }
+}

@@ -133,8 +133,8 @@ Known weaknesses, found by reasoning and written into the specification:
 
 ## Using the repository
 
-Tools: the `signoff` command (the project's sign-off, installed at
-/opt/signoff), OpenROAD-flow-scripts with OpenROAD and Yosys (with
+Tools: the installed `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with OpenROAD and Yosys (with
 `read_slang`), Verilator, Icarus Verilog, KLayout, the sky130A and IHP
 SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 
