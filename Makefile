@@ -5,6 +5,7 @@ SEGMENTS ?= $(shell sed -n 's/^ *parameter int SEGMENTS = \([0-9]*\).*/\1/p' rtl
 WORK ?= build/tnr
 KIT_DIR ?= build/kit
 SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+VIEWS ?= $(WORK)/views
 FUNC_SDC ?= constraints/tnr_func.sdc
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export FLOW_HOME PDK_ROOT SEGMENTS KIT_DIR FUNC_SDC RTL_FILES
@@ -152,7 +153,6 @@ $(IHP_RESULTS)/1_synth.odb: $(RTL_FILES) $(subst rtl/sky130/,rtl/ihp/,$(filter r
 ihp-netlist: $(IHP_RESULTS)/1_synth.odb
 
 # HAND-OFF VIEWS
-VIEWS ?= $(WORK)/views
 
 views: $(RESULTS)/6_final.gds $(IHP_RESULTS)/1_synth.odb $(KIT_FILES) scripts/write_views.sh scripts/check_views.sh
 	IHP_RESULTS=$(IHP_RESULTS) KIT_DIR=$(KIT_DIR) THREADS=$(NUM_CORES) scripts/write_views.sh $(RESULTS) $(VIEWS)

@@ -79,14 +79,30 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Unread inputs and outputs driven by tie cells need no arc either.
+# Unread inputs and outputs driven by tie cells need no arc either. An input whose only loads
+# are antenna diodes, or buffers that nothing reads, is unread.
+proc reads_logic {pins} {
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {__diode_} $master]} continue
+    if {[regexp {__(buf|clkbuf)_\d+$} $master]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq "" || ![reads_logic [get_pins -quiet -of_objects $net]]} continue
+    }
+    return 1
+  }
+  return 0
+}
 set unread {}
 set tied {}
 foreach name $ports {
   set net [get_nets -quiet $name]
   set pins [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net]}]
   set direction [get_property [get_ports $name] direction]
-  if {$direction eq "input" && [llength [lsearch -all -inline -exact [lmap pin $pins {get_property $pin direction}] input]] == 0} {
+  if {$direction eq "input" && ![reads_logic $pins]} {
     lappend unread $name
   }
   if {$direction eq "output"} {
