@@ -8,7 +8,7 @@ frame-store DMA, and it presents the filtered pair on the east edge one input
 line plus 14 cycles later, while the filtered pair and its new state go back
 to the frame store on a second stream. The registers sit behind an APB3 slave
 on the north edge and the scan ports on the south edge. The SoC carries one
-instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2, r7) and holds eight
+instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2, r8n) and holds eight
 SRAM macros.
 
 These notes give what the top level needs to place, connect, time and program
@@ -17,8 +17,9 @@ are in the interface note (``doc/interface.rst``), and we refer to its
 sections rather than repeat them.
 
 The block is not signed off yet. Every figure here names the run that made
-it, which for now is r7, the first full pass (``runs/r7_first_pass.rst``),
-and the whole sign-off run of its layout. Figures on paths through the SRAMs,
+it, which for now is r8n, the routed database of the closing pass r8 taken
+to GDS and through the whole sign-off without its ECO
+(``runs/r8_closure.rst``). Figures on paths through the SRAMs,
 the SRAM power and so the IR drop rest on the typical-only SRAM models and are
 estimates.
 
@@ -85,12 +86,12 @@ Clocks
      - relation
    * - core
      - ``clk``
-     - west, met3 at y = 1,289.6 um
+     - west, met3 at y = 851.7 um (mid-channel)
      - 75 MHz (13.333 ns)
      - all pixel, stream and table logic
    * - APB
      - ``apb_pclk``
-     - north, met2 at x = 632.3 um
+     - north, met2 at x = 1,908.3 um
      - 50 MHz (20.0 ns)
      - APB bridge only, asynchronous to ``clk``
 
@@ -100,7 +101,7 @@ of hold uncertainty to both.
 
 Each clock pin feeds a tree of its own inside the block. The table gives the
 mean arrival of the rising edge at the port registers, measured from the clock
-pin, and the largest distance of a port register from that mean (r7 sign-off,
+pin, and the largest distance of a port register from that mean (r8n sign-off,
 extracted parasitics).
 
 .. list-table::
@@ -112,42 +113,43 @@ extracted parasitics).
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 5.690
-     - 1.170
-     - 1.991
-     - 0.057
+     - 5.074
+     - 1.013
+     - 4.120
+     - 0.082
    * - tt_025C_1v80
-     - 3.178
-     - 0.805
-     - 1.095
-     - 0.034
+     - 2.833
+     - 0.550
+     - 2.339
+     - 0.049
    * - ff_n40C_1v95
-     - 2.077
-     - 0.547
-     - 0.718
-     - 0.021
+     - 1.870
+     - 0.363
+     - 1.538
+     - 0.035
 
-Over all its sinks the ``clk`` tree reaches the clock gates from 3.84 ns, the
-SRAM clock pins from 4.49 ns and the flip-flops up to 6.77 ns at the slow
-corner (r7 clock report, which extracts with the platform's single RC corner).
+Over all its sinks the ``clk`` tree reaches the clock gates from 3.26 ns, the
+SRAM clock pins from 4.64 ns and the flip-flops from 4.26 to 6.48 ns at the
+slow corner (r8n clock report, on the hand-off SPEF). The ``apb_pclk`` tree
+starts with two delay cells, so that in ``shift`` it meets the ``clk`` tree.
 The port-register offsets of ``clk`` exceed the 0.5 ns that sign-off allows on
-the unpacker FIFO, and this is open in r7.
+the unpacker FIFO at ss and tt, and this is open in r8n.
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 5.69 ns after the edge reaches ``clk`` and 1.99 ns after it reaches
-``apb_pclk`` in r7, and the table gives the other corners. The block's delay
+that is 5.07 ns after the edge reaches ``clk`` and 4.12 ns after it reaches
+``apb_pclk`` in r8n, and the table gives the other corners. The block's delay
 shrinks by a factor of 2.7 from the slow to the fast corner, which a short
 tree at the top will not follow exactly, so the balance must be checked at all
 three corners, hold at ff_n40C_1v95 in particular. Skew left between those
 registers and the mean comes out of the top's side of the budget.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. For ``apb_pclk`` these give 1.33 to 1.43 ns at ss_100C_1v60, below the
-sign-off mean of 1.99 ns, and r7 does not explain the difference, so we
-balance against the table above.
+pins. On r7 these gave ``apb_pclk`` 1.33 to 1.43 ns at ss_100C_1v60, below
+the sign-off mean of 1.99 ns, which is not explained, so we balance against
+the table above. The r8n models were not read for this.
 
 Resets
 ------
@@ -206,7 +208,7 @@ capturing register, setup included. The minimum delays are 0 ns. All of them
 count from the mean clock arrival at the port registers (see `Clocks`_). The
 SDC drives every input with ``sky130_fd_sc_hd__buf_4`` and loads every output
 with 20 fF, so the top's drivers must be at least that strong and its loads
-no larger. The pin positions are those of the r7 abstract, with x and y from
+no larger. The pin positions are those of the r8n abstract, with x and y from
 the lower left corner of the die.
 
 .. list-table::
@@ -214,53 +216,53 @@ the lower left corner of the die.
 
    * - group
      - ports
-     - edge, layer, span (r7)
+     - edge, layer, span (r8n)
      - clock
      - input delay
      - output delay
    * - core reset
      - ``rst_n``
-     - west, met3, y = 1,206.7 um
+     - west, met3, y = 445.1 um
      - none
      - at most 13.333 ns to the registers
      -
    * - pixel input
      - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eof``,
        ``pix_in_data[39:0]``
-     - west, met3, y = 908.8 to 1,271.9 um
+     - west, met3, y = 873.5 to 1,195.8 um
      - ``clk``
      - 6.0 ns
      -
    * - reference stream
      - ``ref_tdata[63:0]``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``,
        ``ref_tready``
-     - west, met3, y = 1,141.4 to 1,681.3 um
+     - west, met3, y = 1,072.0 to 1,247.5 um
      - ``clk``
      - 7.3 ns
      - 7.3 ns
    * - pixel output
      - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_eof``,
        ``pix_out_data[39:0]``
-     - east, met3, y = 759.2 to 944.2 um
+     - east, met3, y = 748.3 to 866.7 um
      - ``clk``
      -
      - 5.3 ns
    * - write-back stream
      - ``wb_tdata[63:0]``, ``wb_tvalid``, ``wb_tlast``, ``wb_tuser``,
        ``wb_tready``
-     - east, met3, y = 455.9 to 942.8 um
+     - east, met3, y = 543.0 to 859.9 um
      - ``clk``
      - 6.7 ns
      - 6.7 ns
    * - APB3 slave
      - ``apb_presetn`` and every other ``apb_*`` port but ``apb_pclk``
-     - north, met2, x = 562.3 to 637.8 um
+     - north, met2, x = 1,460.3 to 1,915.7 um
      - ``apb_pclk``
      - 8.0 ns
      - 8.0 ns
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - south, met2, x = 622.2 to 637.8 um
+     - south, met2, x = 1,248.7 to 1,915.7 um
      - ``clk``
      - 6.0 ns in ``func``
      - 5.3 ns in ``func``
@@ -268,12 +270,11 @@ the lower left corner of the die.
 In ``shift`` every port has 10.0 ns of input or output delay against the
 40 ns period of the tester clock.
 
-In r7 the outputs meet their budgets at every corner, with 1.21 ns to spare
-at ss_100C_1v60 (``wb_tvalid``). Setup from ``wb_tready`` misses by 2.215 ns
-at ss_100C_1v60, because the input drives the enables of the output FIFO's
-clock gates, whose clock pins come 1 to 2 ns ahead of the port registers.
-This is open inside the block, which must close it against the 6.7 ns budget,
-so the top keeps to that budget as it stands.
+In r8n the outputs meet their budgets at every corner, with 2.92 ns to spare
+at ss_100C_1v60 (``wb_tdata[12]``). ``wb_tready`` now reaches only D inputs
+of flip-flops and no clock-gate enable. The setup misses inside the block that
+remain (r8n has no ECO) are between internal registers, so the top keeps to
+the budgets as they stand.
 
 Power and routing over the block
 --------------------------------
@@ -282,12 +283,15 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east
 to west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of
 1.6 by 1.6 um on met5 at the west and the east edge. In the r7 abstract there
-are 60 ``VDD`` and 61 ``VSS`` pins on each edge, 120 and 122 in all. The
+are 60 ``VDD`` and 61 ``VSS`` pins on each edge, 120 and 122 in all (the
+grid did not change in r8). The
 lowest ``VSS`` pin is centred at y = 32.64 um and the lowest ``VDD`` pin at
 y = 46.24 um.
 
 The static drop analysis of r7 feeds every pin at the ideal supply and takes
-the power of the sustained workload (103.0 mW at tt_025C_1v80, estimate).
+the power of the sustained workload (103.0 mW at tt_025C_1v80, estimate). In
+r8n the power run stopped (``signoff/pending``), so these are the latest
+figures, from the earlier layout.
 
 .. list-table::
    :header-rows: 1
@@ -329,17 +333,17 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r7)
+     - flip-flops (r8n)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
-     - 924
+     - 931
      - the 87 ``apb_pclk`` flip-flops, the lockup latch ``scan_lockup_0``,
-       then the westmost 837 core flip-flops
-   * - 1 to 4
-     - 924 each
+       then the westmost 844 core flip-flops
+   * - 1 to 6
+     - 931 each
      - core flip-flops, taken from west to east
-   * - 5 to 7
-     - 923 each
+   * - 7
+     - 930
      - core flip-flops, the eastmost last
 
 Within a chain the order follows the placement, up the west half of its group
@@ -358,12 +362,13 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last
 flip-flop of each chain and has no meaning.
 
-In r7 ``make scan-shift`` shifted 7,907 bits through all eight chains of the
-final netlist (7,389 flip-flops) without an error. That simulation has no
-delays. Sign-off in ``shift`` finds 2,083 functional paths from the APB
-flip-flops to the core flip-flops that miss hold by up to 3.123 ns at
-ss_100C_1v60, because the ``apb_pclk`` tree reaches its flip-flops about
-3.6 ns before the ``clk`` tree does. This is open. Capture is not simulated,
+In r8n ``make scan-shift`` shifted 7,961 bits through all eight chains of the
+final netlist (7,447 flip-flops) without an error. That simulation has no
+delays. The ``apb_pclk`` tree now starts with two delay cells, which bring its
+mean arrival to 4.12 ns against 5.07 ns for ``clk`` at ss_100C_1v60 (3.6 ns
+apart in r7). Sign-off in ``shift`` still finds hold misses of up to
+1.322 ns on 314 paths from the APB transfer registers into the register file,
+because r8n has no ECO. This is open. Capture is not simulated,
 and no ATPG or fault coverage has been run.
 
 Frame-store DMA
@@ -475,14 +480,15 @@ a table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
 four to six wait states, and six to ten when it follows the previous one at
 once.
 
-Sign-off status of r7
----------------------
+Sign-off status of r8n
+----------------------
 
-The open items of r7 that touch the top are listed above with their figures:
-setup from ``wb_tready`` (`Port timing`_), the port-register offsets of the
-``clk`` tree (`Clocks`_) and hold in ``shift`` (`Scan`_). The other open items
-lie inside the block. They are clock-pin slew on the gated branches, slew
-and capacitance on long nets, and 18 antenna nets at SRAM pins. The README and
+The open items of r8n that touch the top are listed above with their figures:
+the port-register offsets of the ``clk`` tree (`Clocks`_) and hold in
+``shift`` (`Scan`_). The other open items lie inside the block. They are
+setup and hold between internal registers and slew and capacitance on long
+nets, all without the ECO, and the missing parasitics of the 11 unread input
+ports, which also stopped the power and drop analysis. The README and
 ``signoff/pending`` carry the full list.
 
 Known weaknesses

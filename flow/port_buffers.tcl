@@ -8,13 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr {round(2 * $dbu)}]
 
-# Inputs that buffer_ports leaves unbuffered, the clocks apart, get a buffer here.
+# Inputs that buffer_ports leaves unbuffered, the clocks apart, get a buffer here. Unread inputs
+# get none: in r8 their buffers' nets stayed unrouted and broke the SPEF of the power step.
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} continue
   set name [$bterm getName]
   if {$name in {clk apb_pclk}} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [regexp {__buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name port_buffer_$name
 }

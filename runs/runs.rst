@@ -115,8 +115,30 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 (router and KLayout deck)
      - 2,618,535
      - ``r7_first_pass.rst``
+   * - r8
+     - f69cf09
+     - detailed route; ECO reroute not finished (split rows, split clock
+       gates, ``apb_pclk`` root delay, SRAM input drivers)
+     - -4.04 at global route; -0.18 in the ECO's repair before its reroute
+     - -122.7 at global route
+     - +0.05 after the tree
+     - 0
+     - 0 before the ECO
+     - 2,695,021 after the tree
+     - ``r8_closure.rst``
+   * - r8n
+     - f69cf09
+     - r8 without the ECO, to GDS and the whole sign-off
+     - -6.398 (sign-off, extracted)
+     - -113.9
+     - -1.109 func, -1.322 shift
+     - 0
+     - 0 (router and KLayout deck)
+     - 2,730,537
+     - ``r8_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
-balance of r7). ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+balance of r7), ``c5_clock_structure.rst`` the trials k1 to k6, f1 and f2 of
+the clock structure of r8. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

@@ -2,17 +2,16 @@ name,figure,value
 tnr,bench_latency_extra_cycles,14
 tnr,bench_line_pixels,2048
 tnr,bench_pixels_per_cycle,2
-tnr,cell_area_um2,473714
+tnr,cell_area_um2,585595
 tnr,core_area_um2,5.47445e+06
 tnr,die_area_um2,5.66929e+06
-tnr,excepted_endpoints,4480
+tnr,excepted_endpoints,5596
 tnr,exceptions,12
-tnr,hold_slack_ns,-3.12309
+tnr,hold_slack_ns,-1.3219
 tnr,latency_spread_cycles,0
 tnr,max_delays_ns,13.333
 tnr,period_ns,13.333
-tnr,power_mw,102.987
-tnr,setup_slack_ns,-2.21506
-tnr,synth_cells,42388
-tnr,timed_endpoints,31788
-tnr,wire_length_um,3.50636e+06
+tnr,setup_slack_ns,-6.39768
+tnr,synth_cells,42753
+tnr,timed_endpoints,34586
+tnr,wire_length_um,3.54026e+06

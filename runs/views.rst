@@ -294,3 +294,73 @@ The outputs are still 0.02 to 0.77 ns later in flat timing in that last run
 An integrator must add the uncertainty and derates to the model, and should
 not take its output arcs at the east and west edges as bounds until that
 difference is understood.
+
+Model against flat timing at ss (r8n)
+-------------------------------------
+
+The same comparison on the views of r8n, made by ``scripts/views_compare.tcl``
+(flat timing in OpenSTA, ``sta``) and ``scripts/views_compare.py`` (the model's
+tables at 20 fF). Figures in ns, a record, not a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - setup or late output, flat / model
+     - hold or early output, flat / model
+   * - pixel input
+     - ``pix_in_valid``
+     - -1.167 / -1.481
+     - 4.000 / 3.581
+   * - pixel input
+     - ``pix_in_data[0]``
+     - -3.448 / -3.639
+     - 4.259 / 3.858
+   * - reference stream
+     - ``ref_tvalid``
+     - 1.256 / 0.895
+     - 3.808 / 3.358
+   * - reference stream
+     - ``ref_tdata[0]``
+     - -2.596 / -2.758
+     - 4.216 / 3.812
+   * - write-back
+     - ``wb_tready``
+     - 0.169 / -0.210
+     - 4.020 / 3.540
+   * - APB
+     - ``apb_psel``
+     - -0.645 / -0.842
+     - 3.192 / 2.830
+   * - APB
+     - ``apb_pwdata[0]``
+     - -1.881 / -2.100
+     - 2.867 / 2.483
+   * - reference stream
+     - ``ref_tready``
+     - 7.127 / 6.694
+     - 6.364 / 6.601
+   * - pixel output
+     - ``pix_out_valid``
+     - 8.081 / 7.596
+     - 7.151 / 7.432
+   * - write-back
+     - ``wb_tdata[0]``
+     - 8.112 / 7.625
+     - 7.176 / 7.458
+   * - APB
+     - ``apb_prdata[0]``
+     - 5.776 / 5.435
+     - 5.214 / 5.420
+
+As on r7, the model is more lenient than flat timing on inputs (it carries no
+derate or uncertainty). On outputs its latest arrival is 0.3 to 0.5 ns early
+and its earliest arrival 0.2 to 0.3 ns late, so a top that times hold against
+these models sees up to 0.3 ns more margin than the flat netlist gives. This
+is a weakness of the views, not yet fixed.
+
+The read-back check of ``make views`` failed inside r8n on its arc check: the
+11 unread inputs now keep a port buffer and antenna diodes in the hand-off
+netlist, so they looked read. The check now counts an input read only through
+unread buffers or diodes as unread, and passes all 30 checks on the r8n views.
