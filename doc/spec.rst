@@ -564,9 +564,9 @@ Clock structure
   each follows its data. Before the tree is built, the flip-flops of each gate
   are split by location into groups of at most 250 um of half-perimeter, and
   every group gets its own copy of the gate on the same clock, enable and test
-  enable, placed at the centre of its flip-flops. A ``clkbuf_16`` drives 24
-  flip-flops over 250 um with about 0.15 ns of slew at ss_100C_1v60, which
-  keeps the leaves under 150 ps at tt_025C_1v80. Leaf buffers of the ungated
+  enable, placed at the centre of its flip-flops. With this span every register clock
+  pin stayed at or under 0.19 ns of slew at ss_100C_1v60 in trial f1, and at
+  or under 121.3 ps at tt_025C_1v80 in r8n, against the 150 ps limit. Leaf buffers of the ungated
   flip-flops are split by the same rule after the tree is built.
 - The tree builder balances the gated and the ungated branches. No buffers
   are added ahead of a gate afterwards.

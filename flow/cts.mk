@@ -6,8 +6,8 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TNR_SDC = $(FUNC_SDC)
 
-# Largest half-perimeter of the flops behind one clock gate or one leaf buffer. A clkbuf_16
-# drives 24 flops over 250 um with about 0.15 ns of slew at the slow corner.
+# Largest half-perimeter of the flops behind one clock gate or one leaf buffer. With 250 um the
+# clock-pin slew stayed under 0.19 ns at the slow corner (trial f1).
 export TNR_GATE_SPAN = 250
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
