@@ -568,8 +568,10 @@ Clock structure
   pin stayed at or under 0.19 ns of slew at ss_100C_1v60 in trial f1, and at
   or under 121.3 ps at tt_025C_1v80 in r8n, against the 150 ps limit. Leaf buffers of the ungated
   flip-flops are split by the same rule after the tree is built.
-- The tree builder balances the gated and the ungated branches. No buffers
-  are added ahead of a gate afterwards.
+- The tree builder balances the gate copies against the ungated branch. No
+  buffers are added ahead of a gate afterwards. In r8n the gated flip-flops
+  still spread from 4.26 to 6.48 ns at ss_100C_1v60, which leaves port
+  registers up to 1.0 ns from the mean (open).
 - ``apb_pclk`` has a small tree of its own. In ``shift`` one source drives
   both clocks, so the APB tree gets delay cells (``clkdlybuf4s50_1``) beside
   its pin until its mean arrival is within half a cell of the ``clk`` mean at
