@@ -33,9 +33,9 @@ slew on long nets are open again at larger figures, because r8n carries no
 ECO: the same database before the ECO was repaired to -0.18 ns of setup by
 the ECO's own repair (`runs/r8_closure.rst`).
 
-CI (`make test`) passed on a clean checkout of commit 3dc5be7: 6 passed, 0
-failed. Later commits change run records, documents, the views check, the
-Makefile's clock-report prerequisites and the port buffers.
+CI (`make test`) passed on a clean checkout of commit 15989bd: 6 passed, 0
+failed. Later commits change the specification's text and a comment in
+`flow/cts.mk` only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
