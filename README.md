@@ -26,16 +26,17 @@ is **SIGNOFF FAIL**: 21 checks pass, `antenna`, `power`, `ir` and
 6e1656d still held an antenna row, and the check itself passes. The other
 three failures share one cause, given under Open below.
 
-Against r7, the clock-pin slew (1,543.8 ps at tt), the shift-mode hold
-between the two trees (-3.123 ns), the `wb_tready` setup class (-2.215 ns),
-the 18 antenna nets and the SRAM pin slew (R10) are closed. Setup, hold and
+Against r7, the clock-pin slew (1,543.8 ps at tt), the 3.6 ns offset
+between the two trees in shift, the `wb_tready` setup class (-2.215 ns) and
+the 18 antenna nets are closed, and the SRAM pins are now held to the
+design's 1.5 ns limit (R10). Setup, hold and
 slew on long nets are open again at larger figures, because r8n carries no
 ECO: the same database before the ECO was repaired to -0.18 ns of setup by
 the ECO's own repair (`runs/r8_closure.rst`).
 
 CI (`make test`) passed on a clean checkout of commit 15989bd: 6 passed, 0
-failed. Later commits change the specification's text and a comment in
-`flow/cts.mk` only.
+failed. Later commits change the specification's text, a comment in
+`flow/cts.mk` and this file only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
