@@ -62,7 +62,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 CTS_HOOKS = flow/cts.mk flow/pre_cts.tcl flow/legalize.tcl flow/sram_drivers.tcl flow/clock_split.tcl \
-  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl
+  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl flow/clock_ports.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts
@@ -70,7 +70,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 cts: $(RESULTS)/4_cts.odb
 
 # ROUTING
-ROUTE_HOOKS = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_HOOKS = flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/grt_repair.tcl
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(ORFS) do-5_1_grt

@@ -11,3 +11,8 @@ export TNR_SDC = $(FUNC_SDC)
 export TNR_GATE_SPAN = 250
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
+
+# A clk port register further than this from the mean clk arrival at the slow corner, on placement
+# parasitics, is moved towards it after the tree (flow/clock_ports.tcl). Sign-off allows 0.5 ns at
+# every corner; the rest is left for routing.
+export TNR_PORT_CLOCK_TOL = 0.25

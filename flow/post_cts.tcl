@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source $::env(TNR_SDC)
 source flow/clock_leaves.tcl
 source flow/clock_apb.tcl
+source flow/clock_ports.tcl
 global_connect
 detailed_placement
 

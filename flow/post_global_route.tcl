@@ -1,3 +1,6 @@
+source flow/legalize.tcl
+source flow/grt_repair.tcl
+
 # ANTENNAS
 # Long nets into the SRAMs carry the antenna gate area of the run-time LEF copies, and a margin
 # of 30% leaves room for the detailed router's detours. The stock step has already repaired

@@ -4,6 +4,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # The stock repair at global route stopped twice in its own legalization of wire buffers
-# (DPL-0036), and in r6, where it ran, antenna diodes took back 0.64 ns of the 2.0 ns that it
-# gained. Timing is repaired after the tree and on the routed database instead.
+# (DPL-0036, wire buffers over the SRAMs). flow/grt_repair.tcl runs the same repairs in the
+# post-route hook instead, and moves such cells off the SRAMs before legalizing.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,83 @@
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# In r8 the global router took 49 single-load nets of the sigma lookups, the register file and the
+# line delay round the congested east end of the free area (x = 1,600 to 2,000 um), on met1 and
+# met2, at up to ten times their half-perimeter: the worst, 229 um apart, got 2,284 um of guides
+# and 0.40 pF. Placement repair cannot see such detours, so setup fell from +0.04 ns after the
+# tree to -4.04 ns at global route and -6.38 ns once routed, and the ECO then had to buffer and
+# reroute 868 nets, which the detailed router took 53 iterations to close. Here the same repairs
+# run on the global route's own parasitics, before detailed routing, so the ECO starts close.
+
+proc tnr_grt_report {label} {
+  estimate_parasitics -global_routing
+  puts [format "GRT repair %s: setup %.3f ns, hold %.3f ns, TNS %.1f ns, %d slew and %d capacitance misses" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# A wire buffer that repair puts along a net over an SRAM lies inside the macro, further from any
+# row than the legalizer searches (DPL-0036 on five wire buffers in trial f2). Each such cell
+# moves first to the nearest side of the macro that faces core rows.
+proc tnr_clear_macros {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round(3 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set b [$inst getBBox]
+    lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} continue
+    set b [$inst getBBox]
+    set x [$b xMin]
+    set y [$b yMin]
+    set w [$master getWidth]
+    set h [$master getHeight]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x + $w <= $x0 || $x >= $x1 || $y + $h <= $y0 || $y >= $y1} continue
+      # Candidate spots just outside each side, kept inside the core.
+      set best {}
+      foreach {cx cy} [list [expr {$x0 - $halo - $w}] $y [expr {$x1 + $halo}] $y \
+                             $x [expr {$y0 - $halo - $h}] $x [expr {$y1 + $halo}]] {
+        if {$cx < [$core xMin] || $cx + $w > [$core xMax] || $cy < [$core yMin] || $cy + $h > [$core yMax]} continue
+        set d [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $cx $cy] }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+      break
+    }
+  }
+  puts "GRT repair: $moved cells moved off the SRAMs before legalization"
+}
+
+tnr_grt_report before
+
+# Slew and capacitance first, at the slow corner, then setup and hold at every corner, with the
+# margins of the tree stage.
+global_route -start_incremental
+repair_design_helper
+tnr_clear_macros
+detailed_placement
+global_route -end_incremental
+tnr_grt_report "after repair_design"
+
+global_route -start_incremental
+repair_timing_helper
+# Shift hold, with the scan inputs enabled as in the tree stage.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+tnr_clear_macros
+detailed_placement
+global_route -end_incremental
+tnr_grt_report "after repair_timing"
