@@ -63,20 +63,21 @@ proc tnr_clear_macros {} {
 tnr_grt_report before
 
 # Slew and capacitance first, at the slow corner, then setup and hold at every corner, with the
-# margins of the tree stage.
-global_route -start_incremental
+# margins of the tree stage. As in the stock step, each repair works on the global route's own
+# parasitics, and the incremental route then takes in the cells that legalization moved.
 repair_design_helper
+global_route -start_incremental
 tnr_clear_macros
 detailed_placement
 global_route -end_incremental
 tnr_grt_report "after repair_design"
 
-global_route -start_incremental
 repair_timing_helper
 # Shift hold, with the scan inputs enabled as in the tree stage.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
 tnr_clear_macros
 detailed_placement
 global_route -end_incremental
