@@ -570,8 +570,16 @@ Clock structure
   flip-flops are split by the same rule after the tree is built.
 - The tree builder balances the gate copies against the ungated branch. No
   buffers are added ahead of a gate afterwards. In r8n the gated flip-flops
-  still spread from 4.26 to 6.48 ns at ss_100C_1v60, which leaves port
-  registers up to 1.0 ns from the mean (open).
+  still spread from 4.26 to 6.48 ns at ss_100C_1v60, which left port
+  registers up to 1.0 ns from the mean.
+- The port registers (every register that a functional port reaches, or
+  that reaches one, through logic only) are therefore placed on the tree
+  after it is built (``flow/clock_ports.tcl``). Each group of them on one
+  clock net that lies more than 0.25 ns from the mean ``clk`` arrival at
+  ss_100C_1v60 is moved: a late group gets a copy of one cell of its clock
+  path, fed from a net higher in the tree through plain buffers only, so it
+  stays behind the same clock gate; an early group gets a delay cell between
+  its net and its clock pins. Sign-off allows 0.5 ns at every corner.
 - ``apb_pclk`` has a small tree of its own. In ``shift`` one source drives
   both clocks, so the APB tree gets delay cells (``clkdlybuf4s50_1``) beside
   its pin until its mean arrival is within half a cell of the ``clk`` mean at
