@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
-fixes are now in the specification and the flow. The RTL change of R15 had a
+fixes are now in the specification and the flow, and the closing pass r8
+two more (R20 and R21). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -215,3 +216,32 @@ figures come from.
        between them; port buffers stand beside their pins.
      - ``make check-floorplan``, sign-off ``electrical`` of r8
      - see the README for r8
+   * - R20
+     - serious
+     - After the tree the placement said setup +0.04 ns, but the global
+       router took 49 single-load nets round the congested east end of the
+       free area at up to ten times their half-perimeter (one net 229 um
+       apart got 2,284 um of guides on met1 and met2), so setup fell to
+       -4.04 ns at global route and -6.38 ns once routed (r8). The ECO then
+       had to buffer and reroute 868 nets, and its detailed route did not
+       converge in the session.
+     - Repair on the global route's own parasitics before detailed routing
+       (``flow/grt_repair.tcl``): slew and capacitance, then setup and hold
+       at every corner and shift hold. The stock antenna round after global
+       route is off, since it left the estimator out of step (EST-0104); the
+       hook repairs antennas after its timing repair.
+     - global route and ECO of r9
+     - see the README for r9
+   * - R21
+     - serious
+     - The tree builder balanced the 1,504 gate copies coarsely, so port
+       registers of the unpacker FIFO came 1.013 ns early and some output
+       registers late, against 0.5 ns (sign-off ``clocks`` of r8n).
+     - After the tree, each group of port registers on one clock net more
+       than 0.25 ns from the mean gets a copy of one cell of its clock path
+       fed from higher in the tree (late), or a delay cell (early), chosen
+       by measurement (``flow/clock_ports.tcl``); no group leaves its clock
+       gate.
+     - sign-off ``clocks`` of r9; trial p6 (0.270 ns at ss on placement
+       parasitics)
+     - see the README for r9

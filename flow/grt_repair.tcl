@@ -62,23 +62,32 @@ proc tnr_clear_macros {} {
 
 tnr_grt_report before
 
-# Slew and capacitance first, at the slow corner, then setup and hold at every corner, with the
-# margins of the tree stage. As in the stock step, each repair works on the global route's own
-# parasitics, and the incremental route then takes in the cells that legalization moved.
-repair_design_helper
-global_route -start_incremental
-tnr_clear_macros
-detailed_placement
-global_route -end_incremental
-tnr_grt_report "after repair_design"
+# The resizer, working on global-route parasitics, updates the route after each change and puts
+# wire buffers at Steiner points over the SRAMs, where its own legalization fails (DPL-0036 in
+# trial g1d, GRT-0029 in a probe). The estimate of the global route is therefore written out and
+# read back as SPEF, as the ECO reads extracted SPEF: the repairs then see every detour, nets that
+# they change are estimated from placement, and the route is updated once, after legalization.
+set spef_dir $::env(RESULTS_DIR)/grt_repair
+file mkdir $spef_dir
+# The estimator writes one file per corner where it knows several (name_CORNER.spef).
+estimate_parasitics -global_routing -spef_file $spef_dir/grt.spef
+puts "GRT repair: estimate written as [lsort [glob -tails -directory $spef_dir *.spef]]"
+foreach corner $::env(CORNERS) {
+  set file $spef_dir/grt_$corner.spef
+  if {![file exists $file]} { set file $spef_dir/grt.spef }
+  read_spef -corner $corner $file
+}
 
+# Slew and capacitance first, at the slow corner, then setup and hold at every corner with the
+# margins of the tree stage, then shift hold with the scan inputs enabled.
+global_route -start_incremental
+repair_design_helper
 repair_timing_helper
-# Shift hold, with the scan inputs enabled as in the tree stage.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-global_route -start_incremental
 tnr_clear_macros
 detailed_placement
 global_route -end_incremental
-tnr_grt_report "after repair_timing"
+file delete -force $spef_dir
+tnr_grt_report "after repair"
