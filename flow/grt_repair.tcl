@@ -62,16 +62,20 @@ proc tnr_clear_macros {} {
 
 tnr_grt_report before
 
-# The resizer, working on global-route parasitics, updates the route after each change and puts
-# wire buffers at Steiner points over the SRAMs, where its own legalization fails (DPL-0036 in
-# trial g1d, GRT-0029 in a probe). The estimate of the global route is therefore written out and
-# read back as SPEF, as the ECO reads extracted SPEF: the repairs then see every detour, nets that
-# they change are estimated from placement, and the route is updated once, after legalization.
+# While the estimator's source is the global route, the resizer routes and legalizes each buffer
+# at once, and it stopped on wire buffers that it put at Steiner points over the SRAMs (DPL-0036
+# in trials g1d, g2b and g2c, GRT-0029 in a probe; the source "detailed_routing" did the same in
+# g3). The global route's estimate is therefore written out as SPEF and read back, as the ECO
+# reads extracted SPEF, with the estimator's source set to placement: the repairs see the
+# detours, and the nets that they change are estimated from placement until the route is taken
+# again. Trial g2d (r8 tree): setup -5.358 to -3.341 ns, hold -0.702 to +0.008 ns, slew misses
+# 2,880 to 2,663, capacitance misses 140 to 65.
 set spef_dir $::env(RESULTS_DIR)/grt_repair
 file mkdir $spef_dir
 # The estimator writes one file per corner where it knows several (name_CORNER.spef).
 estimate_parasitics -global_routing -spef_file $spef_dir/grt.spef
 puts "GRT repair: estimate written as [lsort [glob -tails -directory $spef_dir *.spef]]"
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set file $spef_dir/grt_$corner.spef
   if {![file exists $file]} { set file $spef_dir/grt.spef }
@@ -79,15 +83,20 @@ foreach corner $::env(CORNERS) {
 }
 
 # Slew and capacitance first, at the slow corner, then setup and hold at every corner with the
-# margins of the tree stage, then shift hold with the scan inputs enabled.
-global_route -start_incremental
+# margins of the tree stage, then shift hold with the scan inputs enabled. The route is then taken
+# again in full once the cells are legal.
 repair_design_helper
 repair_timing_helper
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tnr_clear_macros
-detailed_placement
-global_route -end_incremental
+if {[catch {detailed_placement} message]} {
+  # A wire buffer left far from any free site: legalize again with a wider search.
+  puts "GRT repair: $message; legalizing again with a wider search"
+  detailed_placement -max_displacement {2000 400}
+}
+check_placement
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 file delete -force $spef_dir
 tnr_grt_report "after repair"
