@@ -602,6 +602,14 @@ the design limit, and every port-0 input of a bank is driven by its own
 paths. Clock-pin slew is held to 150 ps at tt_025C_1v80 by the clock
 structure above.
 
+Slew, capacitance and timing are repaired at the slow corner before the
+tree, at every corner after it, again on the global route's own parasitics
+(``flow/grt_repair.tcl``), and last on the routed database extracted with the
+kit's rules (the ECO stage). The repair on the global route exists because
+the router takes some nets of the dense cluster beside the north-east bank's
+port-0 corner round it at many times their half-perimeter, which placement
+parasitics cannot show (review R20).
+
 Test
 ----
 
