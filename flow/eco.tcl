@@ -90,8 +90,19 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 puts "ECO: [dict size $touched] nets rerouted"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-repair_antennas
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# Rerouted long nets can break the antenna rule again. A second detailed route runs only when the
+# repair added diodes (diodes only, no jumpers, so that the count of cells tells), since each one
+# costs the router's first passes over the whole block.
+proc tnr_instance_count {} { llength [[ord::get_db_block] getInsts] }
+set instances [tnr_instance_count]
+repair_antennas -diode_only
+set diodes [expr {[tnr_instance_count] - $instances}]
+puts "ECO: $diodes antenna diodes added"
+if {$diodes > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # FILL
 # The tie cells' padding applies to legalization only, and fill may abut them as in the flow's own
