@@ -20,43 +20,63 @@ proc tnr_sequential {master} {
   return [regexp {__(s?df|s?edf|dlx|dlclkp|sdlclkp)} $master]
 }
 
-# Registers reached from a functional input port through logic only, and registers that reach a
-# functional output port so. Clocks, resets and the scan ports are not functional ports here.
-proc tnr_port_registers {} {
-  set block [ord::get_db_block]
+# Registers reached from a data input port through logic only, at a data or enable pin; registers
+# whose asynchronous reset comes from a reset port through buffers only (the reset synchronizers:
+# behind them the reset passes a mux that test_mode holds in func); and registers that reach an
+# output port through logic only. The clocks and the scan ports are left out. Sign-off of r9n
+# counted the core reset synchronizer's last stage, 1.2 ns after the mean.
+proc tnr_walk {front direction buffers_only accept} {
+  set pins_in [expr {$direction eq "INPUT" ? "isInputSignal" : "isOutputSignal"}]
+  set pins_out [expr {$direction eq "INPUT" ? "isOutputSignal" : "isInputSignal"}]
   set regs {}
-  foreach {direction pins_in pins_out} {INPUT isInputSignal isOutputSignal OUTPUT isOutputSignal isInputSignal} {
-    set front {}
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getIoType] ne $direction} continue
-      if {[regexp {^(clk|apb_pclk|rst_n|apb_presetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [$bterm getName]]} continue
-      if {[$bterm getNet] ne "NULL"} { lappend front [$bterm getNet] }
-    }
-    set seen {}
-    while {[llength $front]} {
-      set next {}
-      foreach net $front {
-        if {[dict exists $seen [$net getId]]} continue
-        dict set seen [$net getId] 1
-        foreach iterm [$net getITerms] {
-          if {![$iterm $pins_in]} continue
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[$inst isBlock]} continue
-          if {[tnr_sequential $master]} {
-            if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] in {D DE}} {
-              dict set regs [$inst getName] $inst
-            }
-            continue
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm $pins_in]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$inst isBlock]} continue
+        if {[tnr_sequential $master]} {
+          if {$accept eq "*" || [[$iterm getMTerm] getName] in $accept} {
+            dict set regs [$inst getName] $inst
           }
-          foreach other [$inst getITerms] {
-            if {[$other $pins_out] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
-          }
+          continue
+        }
+        if {$buffers_only && ![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} $master]} continue
+        foreach other [$inst getITerms] {
+          if {[$other $pins_out] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
         }
       }
-      set front $next
+    }
+    set front $next
+  }
+  return $regs
+}
+
+proc tnr_port_registers {} {
+  set block [ord::get_db_block]
+  set data {}
+  set resets {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|apb_pclk|scan_en|test_mode|scan_in.*|scan_out.*)$} $name]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs $net
+    } elseif {$name in {rst_n apb_presetn}} {
+      lappend resets $net
+    } else {
+      lappend data $net
     }
   }
+  set regs [tnr_walk $data INPUT 0 {D DE}]
+  set regs [dict merge $regs [tnr_walk $resets INPUT 1 {RESET_B SET_B}]]
+  set regs [dict merge $regs [tnr_walk $outputs OUTPUT 0 *]]
   return [dict values $regs]
 }
 
@@ -72,6 +92,18 @@ proc tnr_group_error {iterms mean} {
   set error 0.0
   foreach iterm $iterms { set error [expr {max($error, abs([tnr_arrival $iterm] - $mean))}] }
   return $error
+}
+
+# The slowest clock-pin slew of a group. A delay cell or a copy that drives its group slower than
+# TNR_PORT_CLOCK_SLEW ns at the slow corner is not taken: in r9n a clkbuf_1 on ten flops gave
+# 441.8 ps at tt_025C_1v80, against the 150 ps limit.
+proc tnr_group_slew {iterms} {
+  set slew 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
 }
 
 proc tnr_group_arrival {iterms} {
@@ -238,7 +270,7 @@ for {set k 0} {$k < $rounds} {incr k} {
       set arrival [tnr_group_arrival [dict get $group iterms]]
       set error [tnr_group_error [dict get $group iterms] $now_mean]
       dict lappend group tried [format %.3f $arrival]
-      if {$error < [dict get $group error]} {
+      if {$error < [dict get $group error] && [tnr_group_slew [dict get $group iterms]] <= $::env(TNR_PORT_CLOCK_SLEW)} {
         dict set group error $error
         dict set group best $k
       }
@@ -317,7 +349,7 @@ if {[llength $delays]} {
       lassign $entry inst iterms
       set error [tnr_group_error $iterms $now_mean]
       set name [$inst getName]
-      if {$error < [lindex [dict get $best $name] 0]} {
+      if {$error < [lindex [dict get $best $name] 0] && [tnr_group_slew $iterms] <= $::env(TNR_PORT_CLOCK_SLEW)} {
         dict set best $name [list $error $master]
       }
     }

@@ -16,3 +16,6 @@ export HOLD_SLACK_MARGIN = 0.05
 # parasitics, is moved towards it after the tree (flow/clock_ports.tcl). Sign-off allows 0.5 ns at
 # every corner; the rest is left for routing.
 export TNR_PORT_CLOCK_TOL = 0.25
+# Slowest clock-pin slew at the slow corner that a port-register move may leave (trial f1: 0.19 ns
+# at ss held every pin under 150 ps at tt once routed).
+export TNR_PORT_CLOCK_SLEW = 0.19

@@ -41,7 +41,11 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
+# The test-enable and scan-enable nets are repaired with their case analysis lifted (see
+# flow/pre_cts.tcl).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -85,7 +85,11 @@ foreach corner $::env(CORNERS) {
 # Slew and capacitance first, at the slow corner, then setup and hold at every corner with the
 # margins of the tree stage, then shift hold with the scan inputs enabled. The route is then taken
 # again in full once the cells are legal.
+# The test-enable and scan-enable nets are repaired with their case analysis lifted (see
+# flow/pre_cts.tcl).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
