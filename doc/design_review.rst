@@ -177,8 +177,8 @@ figures come from.
        so the port reaches only D inputs. Stream and latency are unchanged.
      - bench, mutants and ``make compare-kits`` on the new RTL; a cycle-by-
        cycle comparison of the old and new unit over about two million
-       cycles; sign-off ``slack`` of r8
-     - see the README for r8
+       cycles; sign-off ``slack`` of r8 and r9n
+     - r9n: no path from ``wb_tready`` among the setup misses; outputs meet their budgets with 3.29 ns to spare
    * - R16
      - serious
      - The flip-flops of one clock gate spread over the channel (825 um of
@@ -186,8 +186,8 @@ figures come from.
        1.8 mm with 1.54 ns of clock slew at tt_025C_1v80.
      - Each gate is copied for every group of its flip-flops within 250 um,
        and placed at their centre, before the tree is built.
-     - sign-off ``clocks`` of r8, ``make clock-report``
-     - see the README for r8
+     - sign-off ``clocks`` of r8 and r9n, ``make clock-report``
+     - r9n: 87 register clock pins over 150 ps at tt; the worst (441.8 ps, ``u_ref_unpack/entry[11]``) hangs with 7 others on a ``clkbuf_1`` delay cell of the port-register step, which put 8 ``clkbuf_1`` and 4 ``clkbuf_2`` cells ahead of unpacker entries (R21); r8n had none over
    * - R17
      - serious
      - In ``shift`` one source drives both clocks, and the ``apb_pclk`` tree
@@ -195,8 +195,8 @@ figures come from.
        misses down to -3.123 ns.
      - Delay cells at the ``apb_pclk`` pin bring its mean arrival to within
        half a cell of the ``clk`` mean.
-     - sign-off ``slack`` in ``shift`` of r8
-     - see the README for r8
+     - sign-off ``slack`` in ``shift`` of r8 and r9n
+     - r9n: shift hold -2.309 ns on 511 paths; one delay cell left the ``apb_pclk`` tree 1.35 ns early once routed, and the capture branch was overloaded (R21); a trim cell now follows (trial p7, not routed)
    * - R18
      - serious
      - The SDC set no design-wide transition limit, so sign-off held the
@@ -205,8 +205,8 @@ figures come from.
        antenna rule on 18 nets.
      - 1.5 ns on the design in both modes, and a ``buf_4`` beside every
        port-0 input of a bank.
-     - sign-off ``electrical`` and ``antenna`` of r8
-     - see the README for r8
+     - sign-off ``electrical`` and ``antenna`` of r8 and r9n
+     - r9n: 0 antenna nets; electrical open on the clock gates' test-enable nets (5,212 slew pins at ss), whose repair now lifts the case analysis (not routed)
    * - R19
      - minor
      - The free core area was a strip at the west edge, which every west
@@ -214,8 +214,8 @@ figures come from.
        slew on one input net in r7).
      - The rows are split into west and east halves with the free area
        between them; port buffers stand beside their pins.
-     - ``make check-floorplan``, sign-off ``electrical`` of r8
-     - see the README for r8
+     - ``make check-floorplan``, sign-off ``electrical`` of r9n
+     - r9n: ``make check-floorplan`` passes; no port net among the slew misses
    * - R20
      - serious
      - After the tree the placement said setup +0.04 ns, but the global
@@ -230,8 +230,8 @@ figures come from.
        at every corner and shift hold. The stock antenna round after global
        route is off, since it left the estimator out of step (EST-0104); the
        hook repairs antennas after its timing repair.
-     - global route and ECO of r9
-     - see the README for r9
+     - global route and ECO of r9, sign-off ``slack`` of r9n
+     - r9: setup before the ECO -2.859 ns against -6.383 ns in r8, and 434 nets for the ECO to reroute against 868; still open at -2.874 ns in r9n
    * - R21
      - serious
      - The tree builder balanced the 1,504 gate copies coarsely, so port
@@ -242,6 +242,5 @@ figures come from.
        fed from higher in the tree (late), or a delay cell (early), chosen
        by measurement (``flow/clock_ports.tcl``); no group leaves its clock
        gate.
-     - sign-off ``clocks`` of r9; trial p6 (0.270 ns at ss on placement
-       parasitics)
-     - see the README for r9
+     - sign-off ``clocks`` of r9n; trials p6 to p8 at the tree stage
+     - r9n: 2 of 443 port registers over 0.5 ns at ss (40 in r8n), but the step overloaded one branch net and its delay cells broke the clock-pin slew; the slew is bounded since (trial p7, not routed), the overload is open (a cap of two copies per net, trial p8, made it worse)

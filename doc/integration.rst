@@ -8,7 +8,7 @@ frame-store DMA, and it presents the filtered pair on the east edge one input
 line plus 14 cycles later, while the filtered pair and its new state go back
 to the frame store on a second stream. The registers sit behind an APB3 slave
 on the north edge and the scan ports on the south edge. The SoC carries one
-instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2, r8n) and holds eight
+instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2, r9n) and holds eight
 SRAM macros.
 
 These notes give what the top level needs to place, connect, time and program
@@ -17,9 +17,9 @@ are in the interface note (``doc/interface.rst``), and we refer to its
 sections rather than repeat them.
 
 The block is not signed off yet. Every figure here names the run that made
-it, which for now is r8n, the routed database of the closing pass r8 taken
+it, which for now is r9n, the routed database of the closing pass r9 taken
 to GDS and through the whole sign-off without its ECO
-(``runs/r8_closure.rst``). Figures on paths through the SRAMs,
+(``runs/r9_closure.rst``). Figures on paths through the SRAMs,
 the SRAM power and so the IR drop rest on the typical-only SRAM models and are
 estimates.
 
@@ -101,7 +101,7 @@ of hold uncertainty to both.
 
 Each clock pin feeds a tree of its own inside the block. The table gives the
 mean arrival of the rising edge at the port registers, measured from the clock
-pin, and the largest distance of a port register from that mean (r8n sign-off,
+pin, and the largest distance of a port register from that mean (r9n sign-off,
 extracted parasitics).
 
 .. list-table::
@@ -113,34 +113,35 @@ extracted parasitics).
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 5.074
-     - 1.013
-     - 4.120
-     - 0.082
+     - 4.659
+     - 1.196
+     - 3.308
+     - 0.078
    * - tt_025C_1v80
-     - 2.833
-     - 0.550
-     - 2.339
+     - 2.597
+     - 0.633
+     - 1.859
      - 0.049
    * - ff_n40C_1v95
-     - 1.870
-     - 0.363
-     - 1.538
+     - 1.713
+     - 0.376
+     - 1.218
      - 0.035
 
-Over all its sinks the ``clk`` tree reaches the clock gates from 3.26 ns, the
-SRAM clock pins from 4.64 ns and the flip-flops from 4.26 to 6.48 ns at the
-slow corner (r8n clock report, on the hand-off SPEF). The ``apb_pclk`` tree
-starts with two delay cells, so that in ``shift`` it meets the ``clk`` tree.
+Over all its sinks the ``clk`` tree reaches the clock gates from 3.30 ns, the
+SRAM clock pins from 4.23 ns and the flip-flops from 4.17 to 6.37 ns at the
+slow corner (r9n clock report, on the hand-off SPEF). The ``apb_pclk`` tree
+starts with a delay cell, so that in ``shift`` it comes near the ``clk`` tree.
 The port-register offsets of ``clk`` exceed the 0.5 ns that sign-off allows on
-the unpacker FIFO at ss and tt, and this is open in r8n.
+the core reset synchronizer at ss and tt (2 of 443 registers at ss), and this
+is open in r9n.
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 5.07 ns after the edge reaches ``clk`` and 4.12 ns after it reaches
-``apb_pclk`` in r8n, and the table gives the other corners. The block's delay
+that is 4.66 ns after the edge reaches ``clk`` and 3.31 ns after it reaches
+``apb_pclk`` in r9n, and the table gives the other corners. The block's delay
 shrinks by a factor of 2.7 from the slow to the fast corner, which a short
 tree at the top will not follow exactly, so the balance must be checked at all
 three corners, hold at ff_n40C_1v95 in particular. Skew left between those
@@ -149,7 +150,7 @@ registers and the mean comes out of the top's side of the budget.
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
 pins. On r7 these gave ``apb_pclk`` 1.33 to 1.43 ns at ss_100C_1v60, below
 the sign-off mean of 1.99 ns, which is not explained, so we balance against
-the table above. The r8n models were not read for this.
+the table above. The r9n models were not read for this.
 
 Resets
 ------
@@ -195,8 +196,8 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r7
-the recovery check from ``rst_n`` holds with 0.975 ns to spare at
+checks no hold on it, so the SoC may drive the resets from any domain. In r9n
+the recovery check from ``rst_n`` holds with 1.503 ns to spare at
 ss_100C_1v60. In ``test_mode`` every flip-flop takes the reset ports directly.
 
 Port timing
@@ -208,7 +209,7 @@ capturing register, setup included. The minimum delays are 0 ns. All of them
 count from the mean clock arrival at the port registers (see `Clocks`_). The
 SDC drives every input with ``sky130_fd_sc_hd__buf_4`` and loads every output
 with 20 fF, so the top's drivers must be at least that strong and its loads
-no larger. The pin positions are those of the r8n abstract, with x and y from
+no larger. The pin positions are those of the r9n abstract, with x and y from
 the lower left corner of the die.
 
 .. list-table::
@@ -216,7 +217,7 @@ the lower left corner of the die.
 
    * - group
      - ports
-     - edge, layer, span (r8n)
+     - edge, layer, span (r9n)
      - clock
      - input delay
      - output delay
@@ -270,11 +271,13 @@ the lower left corner of the die.
 In ``shift`` every port has 10.0 ns of input or output delay against the
 40 ns period of the tester clock.
 
-In r8n the outputs meet their budgets at every corner, with 2.92 ns to spare
-at ss_100C_1v60 (``wb_tdata[12]``). ``wb_tready`` now reaches only D inputs
-of flip-flops and no clock-gate enable. The setup misses inside the block that
-remain (r8n has no ECO) are between internal registers, so the top keeps to
-the budgets as they stand.
+In r9n the outputs meet their budgets at every corner, with 3.29 ns to spare
+at ss_100C_1v60 (``wb_tdata[3]``). ``wb_tready`` reaches only D inputs of
+flip-flops and no clock-gate enable. Of the setup misses inside the block that
+remain (r9n has no ECO), four start at ``ref_tvalid`` (worst -1.265 ns into
+the unpacker, and -0.675 ns into a clock-gate copy of the port-register
+step); the rest are between internal registers. The top keeps to the budgets
+as they stand.
 
 Power and routing over the block
 --------------------------------
@@ -282,35 +285,32 @@ Power and routing over the block
 The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east
 to west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of
-1.6 by 1.6 um on met5 at the west and the east edge. In the r7 abstract there
-are 60 ``VDD`` and 61 ``VSS`` pins on each edge, 120 and 122 in all (the
-grid did not change in r8). The
+1.6 by 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122
+``VSS`` pins in all (``make check-floorplan`` on r9n). The
 lowest ``VSS`` pin is centred at y = 32.64 um and the lowest ``VDD`` pin at
 y = 46.24 um.
 
-The static drop analysis of r7 feeds every pin at the ideal supply and takes
-the power of the sustained workload (103.0 mW at tt_025C_1v80, estimate). In
-r8n the power run stopped (``signoff/pending``), so these are the latest
-figures, from the earlier layout.
+The static drop analysis of r9n feeds every pin at the ideal supply and takes
+the power of the sustained workload (120.1 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r7)
+     - worst drop (r9n)
      - at
      - share of the 3% budget
    * - ``VDD``
-     - 0.42% (7.54 mV, estimate)
-     - line bank 3
-     - 14%
+     - 0.346% (6.22 mV, estimate)
+     - a diode at (1,911.8, 1,294.7) um, by the north-east line bank
+     - 12%
    * - ``VSS``
-     - 0.41% (7.32 mV, estimate)
-     - line bank 0
-     - 14%
+     - 0.345% (6.20 mV, estimate)
+     - line bank 1 (2,262.3, 1,457.0) um
+     - 12%
 
 The drops of the block and of the top add, so the top's grid may drop at most
-2.58% (about 46 mV at 1.8 V) from the chip's supply to the block's pins. The
+2.65% (about 48 mV at 1.8 V) from the chip's supply to the block's pins. The
 figure assumes that every pin is fed, so the top must join its met5 grid to
 all of them on both edges.
 
@@ -333,7 +333,7 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r8n)
+     - flip-flops (r9n)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
      - 931
@@ -362,13 +362,14 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last
 flip-flop of each chain and has no meaning.
 
-In r8n ``make scan-shift`` shifted 7,961 bits through all eight chains of the
+In r9n ``make scan-shift`` shifted 7,961 bits through all eight chains of the
 final netlist (7,447 flip-flops) without an error. That simulation has no
-delays. The ``apb_pclk`` tree now starts with two delay cells, which bring its
-mean arrival to 4.12 ns against 5.07 ns for ``clk`` at ss_100C_1v60 (3.6 ns
-apart in r7). Sign-off in ``shift`` still finds hold misses of up to
-1.322 ns on 314 paths from the APB transfer registers into the register file,
-because r8n has no ECO. This is open. Capture is not simulated,
+delays. The ``apb_pclk`` tree starts with a delay cell, which brings its mean
+arrival to 3.31 ns against 4.66 ns for ``clk`` at ss_100C_1v60 (3.6 ns apart
+in r7). Sign-off in ``shift`` finds hold misses of up to 2.309 ns on 511
+paths from the APB transfer registers into the register file, whose capture
+clock runs through an overloaded branch of the ``clk`` tree, and r9n has no
+ECO. This is open. Capture is not simulated,
 and no ATPG or fault coverage has been run.
 
 Frame-store DMA
@@ -480,16 +481,16 @@ a table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
 four to six wait states, and six to ten when it follows the previous one at
 once.
 
-Sign-off status of r8n
+Sign-off status of r9n
 ----------------------
 
-The open items of r8n that touch the top are listed above with their figures:
-the port-register offsets of the ``clk`` tree (`Clocks`_) and hold in
-``shift`` (`Scan`_). The other open items lie inside the block. They are
-setup and hold between internal registers and slew and capacitance on long
-nets, all without the ECO, and the missing parasitics of the 11 unread input
-ports, which also stopped the power and drop analysis. The README and
-``signoff/pending`` carry the full list.
+The open items of r9n that touch the top are listed above with their figures:
+the port-register offsets of the ``clk`` tree (`Clocks`_), the clock-pin slew
+behind the port-register step, and hold in ``shift`` (`Scan`_). The other
+open items lie inside the block. They are setup between internal registers
+and slew and capacitance on long nets and on the clock gates' test-enable
+nets, all without the ECO. The README and ``signoff/pending`` carry the full
+list.
 
 Known weaknesses
 ----------------

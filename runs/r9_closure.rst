@@ -143,6 +143,20 @@ parasitics at ss_100C_1v60:
        error is the group's furthest register, not its mean
      - 15 early (110), 16 late (88)
      - 0.270 ns; setup +0.33 ns and hold +0.05 ns after the tree's repair
+   * - p7
+     - r9
+     - p6 with the reset synchronizers counted, a slew bound of 0.19 ns at ss
+       on every move, the test-enable nets repaired and a trim cell at
+       ``apb_pclk`` (cd5f661)
+     - 13 early (94), 14 late (81)
+     - 0.273 ns; the early groups took ``clkbuf_4`` and ``clkbuf_8``; the
+       ``apb_pclk`` mean 0.07 ns from ``clk``'s
+   * - p8
+     - r9
+     - p7 with at most two copies per feed net
+     - 13 early (94), 14 late (81); 6 copies kept, 8 late groups none
+     - 1.860 ns: the six copies on three high nets of the ungated branch
+       slowed the whole branch; not kept
 
 p6 is the flow of r9. Its tree stage in r9 gave the same lines as p6::
 
@@ -150,3 +164,192 @@ p6 is the flow of r9. Its tree stage in r9 gave the same lines as p6::
     Port clocks: earliest -0.251 ns u_ref_unpack/entry\[189\]$_DFF_P_ on clknet_2_1__leaf_u_ref_unpack\/g_entry\[0\].gclk
     Port clocks: latest +0.270 ns u_ref_unpack/entry\[112\]$_DFF_P_ on u_ref_unpack/g_entry\[2\].gclk_5
     Port clocks: 14 delay cells, 16 driver copies; worst port register 0.270 ns from the mean 4.886 ns at the slow corner
+
+The run r9
+----------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout at 8
+threads. The checkout was brought forward by ``git pull`` between stages,
+while the flow's fixes above were made; each stage ran with files whose
+content for that stage equals that of c6abe81:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - commit at the time
+     - time
+     - result
+   * - synthesis, floorplan, placement
+     - af5cca5
+     - 12 min (placement 11 min)
+     - the port-buffer hook skips the 11 unread inputs
+   * - clock tree and repair
+     - fb48399
+     - 7 min 28 s
+     - one ``clkdlybuf4s50_1`` at ``apb_pclk`` (mean 4.092 against 4.885 ns
+       for ``clk``); port registers as p6; setup +0.33 ns, hold +0.05 ns
+       (placement parasitics)
+   * - global route and repair
+     - 780ed9b
+     - 12 min 18 s
+     - 0 overflow (22.57% of the resources used); repair on the route's
+       estimate: setup -5.208 to -1.043 ns, hold -0.467 to -0.068 ns, TNS
+       -110.2 to -24.3 ns, capacitance misses 152 to 70; 5,545, 2,445 and
+       more diodes in five antenna rounds
+   * - detailed route
+     - 780ed9b
+     - 40 min 29 s
+     - 0 violations, 0 antenna nets after two further antenna rounds (7
+       nets, then 0)
+   * - ECO
+     - c6abe81
+     - see below
+     - before: setup -2.859 ns, hold +0.017 ns, 5,204 slew and 130
+       capacitance misses (extracted, kit's maximum RC); repair to -0.573 ns
+       of setup; 434 nets rerouted
+
+The global route of r9 cost 2.0 ns less setup than r8's before repair
+(-5.208 against -4.04 ns was read with different hooks; the routed database
+before the ECO is the fair comparison: -2.859 ns in r9 against -6.383 ns in
+r8). The ECO had half as many nets to reroute as in r8 (434 against 868).
+
+r9n
+---
+
+The routed database of r9 before the ECO (``5_3_fillcell.odb`` copied as
+``5_route.odb``) went through fill, GDS, views, the project's own scripts
+and ``signoff run signoff/tnr.toml --record`` in a copy of the r9 checkout,
+at 6 threads after routing, while the ECO of r9 ran::
+
+    SIGNOFF FAIL tnr (not signed off): 22 passed; failed: power, ir, parasitics; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``power``, ``ir`` and ``parasitics`` fail only on their pending rows, which
+sign-off asks to remove because nothing fails under them: the port-buffer fix
+closed all three. The rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r8n
+     - r9n
+   * - setup, ss_100C_1v60
+     - -6.398 ns, 90 endpoints
+     - -2.874 ns, 105 endpoints, TNS -88.4 ns
+   * - setup, tt and ff
+     - +2.087, +3.311 ns
+     - +1.502, +2.908 ns
+   * - hold, func (ss, tt, ff)
+     - -1.109, -0.765, -0.514 ns
+     - +0.261, +0.070, +0.017 ns
+   * - hold, shift (ss, tt, ff)
+     - -1.322 ns at ss, 314 endpoints
+     - -2.309, -1.323, -0.877 ns; 511 endpoints at ss
+   * - clock-pin slew at tt
+     - 121.3 ps, none over
+     - 441.8 ps, 87 of 7,448 pins over 150 ps
+   * - port-register skew, ss / tt / ff
+     - 1.013 / 0.550 / 0.363 ns
+     - 1.196 / 0.633 / 0.376 ns; 2 of 443 registers over 0.5 ns at ss (40
+       in r8n)
+   * - slew misses at ss
+     - 5,641
+     - 5,212 (2,784 on SCE pins of gate copies)
+   * - parasitics, power, static IR
+     - failed (unrouted port nets)
+     - pass: 120.1 mW at tt on the workload, 0.346% (VDD) and 0.345% (VSS)
+   * - DRC, LVS, router, antennas
+     - 0, pass, 0, 0
+     - 0, pass, 0, 0
+   * - placed cells, utilization
+     - 63,484, 49.9%
+     - 62,961, 49.9%
+
+Failing endpoints of r9n by class (sign-off's ``sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - from
+     - to
+     - endpoints
+     - worst slack (ns)
+   * - func, setup at ss
+     - ``u_ref_unpack``
+     - ``u_motion`` (sigma lookups)
+     - 20
+     - -2.874
+   * - func, setup at ss
+     - ``u_ref_unpack``
+     - ``u_ref_unpack``
+     - 80
+     - -2.423
+   * - func, setup at ss
+     - ``ref_tvalid``
+     - ``u_ref_unpack``
+     - 3
+     - -1.265
+   * - func, setup at ss
+     - ``ref_tvalid``
+     - ``port_clock_copy_2`` (a gate copy of the port-register step)
+     - 1
+     - -0.675
+   * - func, setup at ss
+     - ``scan_in[0]``
+     - ``u_apb_bridge``
+     - 1
+     - -0.018
+   * - shift, hold at ss
+     - ``u_apb_bridge``
+     - ``u_regfile``
+     - 511
+     - -2.309
+
+The worst setup path, a reference bit into a sigma lookup (excerpt)::
+
+    20  690.4459  1.3134  1.7824   6.3611 v u_ref_unpack/s1_ref[36]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_4)
+     3  153.4026  0.3676  2.6028   8.9639 v place5608/X (sky130_fd_sc_hd__buf_4)
+    41  546.1180  1.2190  0.7273   9.6912 ^ u_motion/g_component[3].g_chroma.u_sigma_lut/_4227_/Y (sky130_fd_sc_hd__inv_8)
+    16  475.7403  3.6044  2.4437  18.2726 ^ u_motion/g_component[3].g_chroma.u_sigma_lut/place4120/X (sky130_fd_sc_hd__buf_2)
+                  3.8737  0.7994  19.0720 ^ u_motion/g_component[3].g_chroma.u_sigma_lut/s2_word[30]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)
+                                 -2.8738   slack (VIOLATED)
+
+The worst shift hold path, the APB request into its synchronizer, whose
+capture clock runs through a branch net of the ungated tree that the
+port-register step had loaded with twelve driver copies::
+
+    18  699.2673  1.0520  0.9764   4.1672 ^ clkbuf_1_1_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+    10  672.0378  1.0120  1.2596   5.4268 ^ clkbuf_2_3_0_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+     3   23.6182  0.0925  0.8780   6.3048 ^ clkbuf_leaf_21_clk_regs/X (sky130_fd_sc_hd__clkbuf_16)
+                  0.0925  0.0005   6.3053 ^ u_regfile/u_req_sync/stage1_q$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
+                                 -2.3086   slack (VIOLATED)
+
+What r9n taught, and what went into the tree stage afterwards (cd5f661;
+trials p7 and p8 at the tree stage only, none routed):
+
+- The gate copies hang on the test-enable nets, which the SDC holds constant
+  in func, so no repair touched them: 2,784 SCE pins over the slew limit,
+  and most of the 1,818 diode pins over it sit on the same nets. The repairs
+  before the tree, at global route and in the ECO now lift that case analysis.
+- The port-register step put twelve driver copies on one net of the ungated
+  branch (699 fF once routed). That net's 1.05 ns of slew made the core reset
+  synchronizer 1.196 ns late and the register-file request synchronizer late
+  enough for 511 shift hold misses. Trial p8 capped the copies at two per
+  feed net: six copies on three high nets of the ungated branch then slowed
+  the whole branch on placement parasitics, and the step ended with a port
+  register 1.860 ns from the mean, so the cap was not kept. The late groups
+  sit on leaves of the ungated branch, which the tree builder delays by six
+  ``clkbuf_16`` ahead of its root to balance it with the gated branches; the
+  next attempt is to shorten that chain instead of copying drivers.
+- A move must keep its group's clock-pin slew at or under 0.19 ns at the
+  slow corner (the ``clkbuf_1`` delay cells had given 441.8 ps at tt); in
+  p7 the early groups took ``clkbuf_4`` and ``clkbuf_8``.
+- The reset synchronizers count as port registers, as sign-off counts them.
+- One ``clkdlybuf4s50_1`` left the ``apb_pclk`` tree 0.79 ns early on placement
+  parasitics and 1.35 ns once routed. A trim cell of the best size now
+  follows (p7: 0.07 ns).
+- A gate copy fed from higher in the tree sees its enable earlier: the
+  ``ref_tvalid`` path into ``port_clock_copy_2`` missed by 0.675 ns. This is
+  not yet addressed.

@@ -136,9 +136,32 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 (router and KLayout deck)
      - 2,730,537
      - ``r8_closure.rst``
+   * - r9
+     - f69cf09
+     - ECO reroute not finished when this table was written (repair at
+       global route, port-register clocks)
+     - -1.043 at global route; -2.859 routed before the ECO; -0.573 in the
+       ECO's repair before its reroute
+     - -24.3 at global route
+     - -0.068 at global route
+     - 0
+     - 0 before the ECO
+     - 2,702,724 at global route
+     - ``r9_closure.rst``
+   * - r9n
+     - f69cf09
+     - r9 without the ECO, to GDS and the whole sign-off
+     - -2.874 (sign-off, extracted)
+     - -88.4
+     - +0.017 func, -2.309 shift
+     - 0
+     - 0 (router and KLayout deck)
+     - 2,729,727
+     - ``r9_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
 balance of r7), ``c5_clock_structure.rst`` the trials k1 to k6, f1 and f2 of
-the clock structure of r8. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the clock structure of r8, and ``r9_closure.rst`` the global-route repair
+trials g1 to g3 and the port-register trials p1 to p8 of r9. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

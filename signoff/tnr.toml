@@ -30,6 +30,10 @@ lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
 reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd cell reaches (a buf_16 gives 0.061 ns into the bare pin at ss_100C_1v60), so the flow drives these pins from strong last stages beside the macros"
 
+[[timing.macro_pin]]
+name = ["*u_macro/addr1*"]
+reason = "the same 0.04 ns address limit on the unused read port, whose address pins the wrapper ties off through tie cells: no sky130hd cell reaches it, and r9n found 6 of these pins at up to 0.265 ns at ss_100C_1v60"
+
 # POWER
 # The sustained workload gives the activity. The drop analysis feeds each supply at its block pins,
 # the squares where the met5 straps meet the west and east die edges, which is where the chip's

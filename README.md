@@ -8,35 +8,35 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r8_route.png" alt="Layout of tnr (run r8n)" width="600">
+<img src="runs/r9n_route.png" alt="Layout of tnr (run r9n)" width="600">
 
 The design is **not signed off**, and there is no release 1.0 yet. The
-closing pass r8 was one `make signoff` on a clean checkout of commit 6e1656d
-at 8 threads. It built the block from synthesis to detailed routing with 0
-router violations and 0 antenna nets, but its ECO reroute did not finish in
-the session: the first reroute needed 53 detailed-route iterations, and the
-second, after the ECO's antenna round, was still running when this README was
-written. The figures below therefore come from r8n: the routed database of
-r8 before the ECO (`5_3_fillcell.odb`), taken through fill, GDS, the hand-off
-views, the project's own scripts and `signoff run signoff/tnr.toml --record`
-in a second clean checkout of 6e1656d (6 threads after routing). Its verdict
-is **SIGNOFF FAIL**: 21 checks pass, `antenna`, `power`, `ir` and
-`parasitics` fail, and `slack`, `clocks` and `electrical` are open
-(`runs/r8_closure.rst`). `antenna` fails only because the pending list of
-6e1656d still held an antenna row, and the check itself passes. The other
-three failures share one cause, given under Open below.
+closing pass r9 is one `make signoff SIGNOFF_ARGS=--record` in a clean
+checkout at 8 threads, brought forward between stages to commit c6abe81
+(each stage ran with files whose content for that stage equals c6abe81's;
+`runs/r9_closure.rst`). It routed with 0 violations and 0 antenna nets. Its
+ECO repaired setup from -2.859 to -0.573 ns before rerouting 434 nets, and
+that reroute had not finished when this README was written. The figures
+below come from **r9n**: the routed database of r9 before the ECO, taken
+through fill, GDS, the hand-off views, the project's own scripts and
+`signoff run signoff/tnr.toml --record` in a copy of the r9 checkout (6
+threads after routing). Its verdict is **SIGNOFF FAIL**: 22 checks pass;
+`power`, `ir` and `parasitics` fail only on pending rows that nothing fails
+under any more (the rows are now removed); `slack`, `clocks` and
+`electrical` are open.
 
-Against r7, the clock-pin slew (1,543.8 ps at tt), the 3.6 ns offset
-between the two trees in shift, the `wb_tready` setup class (-2.215 ns) and
-the 18 antenna nets are closed, and the SRAM pins are now held to the
-design's 1.5 ns limit (R10). Setup, hold and
-slew on long nets are open again at larger figures, because r8n carries no
-ECO: the same database before the ECO was repaired to -0.18 ns of setup by
-the ECO's own repair (`runs/r8_closure.rst`).
+Against r8n: the unread-port fault is closed, so parasitics, power (120.1 mW)
+and static IR drop (0.346%) pass; func hold passes at every corner; the worst
+setup miss before the ECO fell from -6.398 to -2.874 ns, because the flow now
+repairs on the global route's own parasitics; and port registers over 0.5 ns
+fell from 40 to 2. Clock-pin slew and shift hold got worse, through two
+faults of the new port-register step that r9n showed: its delay cells were
+too weak (now bounded at the tree stage, not yet routed), and its driver
+copies overloaded a branch net of the ungated tree (open). See Open below.
 
-CI (`make test`) passed on a clean checkout of commit 15989bd: 6 passed, 0
-failed. Later commits change the specification's text, a comment in
-`flow/cts.mk` and this file only.
+CI (`make test`) passed on a clean checkout of commit 780ed9b: 6 passed, 0
+failed. The later commits change the tree stage's hooks, the ECO stage and
+documents; the tree, global-route and ECO stages are not part of `make test`.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -44,24 +44,24 @@ clock-gate enables (review R15).
 
 ## Targets and results
 
-Figures come from r8n (RTL f69cf09, flow and configuration of commit
-6e1656d). Timing uses extracted parasitics with 5% OCV. Every path through an
-SRAM rests on the typical-only SRAM models and is an estimate.
+Figures come from r9n (RTL f69cf09, flow of c6abe81 up to routing, no ECO).
+Timing uses extracted parasitics with 5% OCV. Every path through an SRAM
+rests on the typical-only SRAM models and is an estimate.
 
-| target | required | measured (r8n) | source |
+| target | required | measured (r9n) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | -6.398 ns on 90 of 16,746 endpoints, TNS -113.9 ns, without the ECO (open) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +2.087 ns at tt_025C_1v80, +3.311 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | -1.109 ns (ss), -0.765 ns (tt), -0.514 ns (ff), SRAM write data of line bank 1, without the ECO (open) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | hold -1.322 ns on APB transfer registers into the register file (314 endpoints at ss), without the ECO (open) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | -2.874 ns on 105 of 16,747 endpoints, TNS -88.4 ns, without the ECO (open) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +1.502 ns at tt_025C_1v80, +2.908 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.261 ns (ss), +0.070 ns (tt), +0.017 ns (ff) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +16.2 ns; hold -2.309 ns on APB transfer registers into the register file (511 endpoints at ss; -1.323 ns at tt, -0.877 ns at ff) (open) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers up to 1.013 ns from the mean arrival at ss, 0.550 ns at tt (open) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 121.3 ps at worst, 0 of 7,448 pins over; mean `clk` arrival at the port registers 5.074 ns at ss, 2.833 ns at tt, 1.870 ns at ff; `apb_pclk` 4.120, 2.339 and 1.538 ns | sign-off `clocks`, `make clock-report` |
-| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 5,641 slew and 196 capacitance misses at ss on long nets, without the ECO (open) | sign-off `electrical` |
-| routing, antennas | clean | router 0, no opens or shorts, antennas pass; 10 port nets without parasitics (open, `tnr:parasitics`) | sign-off `routing`, `antenna`, `parasitics` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; 2 of 443 port registers over 0.5 ns from the mean at ss (the core reset synchronizer, 1.196 ns late), 1 at tt (0.633 ns), none at ff (open) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 441.8 ps at worst, 87 of 7,448 pins over, behind the port-register step's delay cells (open); mean `clk` arrival 4.659 ns at ss, 2.597 ns at tt, 1.713 ns at ff; `apb_pclk` 3.308, 1.859 and 1.218 ns | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 5,212 slew pins over at ss (2,784 SCE pins of gate copies, up to 5.5 ns) and 130 capacitance misses, without the ECO (open) | sign-off `electrical` |
+| routing, antennas, parasitics | clean | router 0, no opens or shorts, 0 antenna nets; every loaded net has parasitics at all three corners | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | DRC 0 markers; LVS passes | sign-off `drc`, `lvs` |
-| power on the sustained workload | reported | not measured: the power run stops on the same port nets (open) | sign-off `power` |
-| static IR drop | under 3% per rail | not measured, as power (open) | sign-off `ir` |
+| power on the sustained workload | reported | 120.1 mW at tt_025C_1v80 (SRAM macros 73.6 mW, clock 33.4 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
+| static IR drop | under 3% per rail | 0.346% on VDD, 0.345% on VSS, fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
@@ -69,47 +69,54 @@ SRAM rests on the typical-only SRAM models and is an estimate.
 | scan | 8 chains, clock gating throughout | 8 chains of 930 and 931 flops, 7,961 bits shifted through at 25 MHz | `make scan-shift` on `6_final.v` |
 | no control output unknown after reset | four-state Icarus run | passed | `make fourstate` |
 | coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
-| outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.8% at floorplan | `make check-floorplan`, sign-off `goals` |
+| outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 40,892 logic cells (63,484 placed, with the clock tree, repair, taps and diodes) | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 40,892 logic cells (62,961 placed, with the clock tree, repair, taps and diodes); 49.9% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
-Closed in r8n, each by its fix at the cause:
-- Clock-pin slew: each clock gate is copied for every group of its flops
-  within 250 um, so no leaf spans the channel (review R16,
-  `runs/c5_clock_structure.rst`).
-- Shift-mode tree balance: two delay cells at the `apb_pclk` pin bring its
-  tree to the `clk` tree (R17). The shift hold misses that remain are data
-  paths that the ECO repairs.
-- `wb_tready`: it reaches no clock-gate enable (R15).
+Closed, each by its fix at the cause:
+- Clock-pin slew of the gated branches: each clock gate is copied for every
+  group of its flops within 250 um (review R16, `runs/c5_clock_structure.rst`).
+  r9n misses again, but only behind the new port-register step (see Open).
+- `wb_tready` reaches no clock-gate enable (R15).
 - Antennas and the SRAM input slew: a `buf_4` beside every SRAM port-0 input
   and the design-wide 1.5 ns limit (R18).
 - Floorplan: the free area sits between the row halves, and the west inputs
   enter the channel directly (R19, `runs/floorplan.rst`).
+- Parasitics, power and IR drop: the port-buffer hook no longer buffers the
+  11 unread inputs, whose nets the router had left unrouted (r9n).
+- Func hold at every corner (r9n, without any ECO).
 
-Open (each stands in `signoff/pending`):
-- Setup, hold and electrical: r8n has no ECO. In r8 the ECO's repair took the
-  same database from -6.383 to -0.18 ns of setup and repaired all hold
-  misses before its reroute, which did not finish in the session. The worst
-  class is long single-load nets between the unpacker and the sigma lookups
-  that placement leaves, and the next step is to give the ECO's reroute
-  fewer nets or to repair those nets before routing.
-- Port-register skew: up to 1.013 ns at ss, on the unpacker FIFO entries,
-  which arrive early. The tree builder balances the 1,504 gate copies
-  coarsely, so gated flops spread from 4.26 to 6.48 ns at ss around a mean of
-  5.32 ns (`make clock-report`).
-- Parasitics, power and IR drop: the flow buffered the 11 unread inputs, and
-  the router left those buffers' input nets unrouted, so sign-off finds 10
-  loaded nets without parasitics and the power run stops. `flow/port_buffers.tcl`
-  now skips unread inputs (after 6e1656d, not yet run).
-- `make views` and `make clock-report` failed inside r8n on two faults of
-  their own (an input read only through diodes counted as read, and an empty
-  `VIEWS` in the clock-report prerequisites). Both were fixed afterwards, and
-  both were run again on the r8n database with the fixed scripts: the views
-  check passes all 30 checks and the clock report writes all six tables.
+Open (each stands in `signoff/pending`), with the r9n figure:
+- Setup -2.874 ns at ss before the ECO (R20). The global router takes nets
+  of the dense cluster round the port-0 corner of the north-east bank at up
+  to ten times their half-perimeter. The repair on the global route's
+  parasitics (`flow/grt_repair.tcl`) halved the miss against r8, and the ECO
+  of r9 repaired it to -0.573 ns before its reroute, which had not finished
+  at the time of writing. The resizer stopped at -0.573 ns on a clock-gate enable
+  of the unpacker (`u_ref_unpack/g_entry[3].u_gate/u_icg_6/GATE`), after
+  repeated `RSZ-0075` (makeBufferedNet failed) on unpacker drivers. The cause, the
+  congested bank corner, is not removed.
+- Shift hold -2.309 ns and the core reset synchronizer 1.196 ns late (R21):
+  the port-register step hung twelve driver copies on one branch net of the
+  ungated tree, 699 fF once routed with 1.05 ns of slew, which makes
+  everything below it late. Capping the copies at two per net (trial p8 at
+  the tree stage) made it worse, 1.860 ns on placement parasitics, because
+  even two copies far from a high branch net load it, so the cap was not
+  kept. The step's late-group copies remain a fault; the next attempt is to
+  take the late ungated leaves earlier by shortening the chain of six delay
+  buffers that the tree builder put ahead of the ungated branch.
+- Clock-pin slew 441.8 ps at tt on 87 pins: `clkbuf_1` delay cells of the
+  port-register step. The step now keeps each group at or under 0.19 ns at
+  the slow corner (trial p7; not yet routed).
+- Slew 5,212 pins at ss: the gate copies' test-enable nets were never
+  repaired, because the SDC holds them constant in func. The repairs now
+  lift that case analysis (trial p7 at the tree stage; not yet routed).
+- A gate copy of the port-register step fed from higher in the tree sees its
+  enable earlier: one `ref_tvalid` path misses by 0.675 ns (not addressed).
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
@@ -130,6 +137,9 @@ Known weaknesses, found by reasoning and written into the specification:
 - The Liberty models give the `apb_pclk` clock arcs about 0.6 ns less
   insertion than sign-off's mean arrival (seen on r7, not yet explained), and
   the model carries no derate or uncertainty (`runs/views.rst`).
+- The placement estimate of the clock tree and the routed one differ by up to
+  0.8 ns on the `apb_pclk` branch (r9: 0.79 ns apart from `clk` on placement
+  parasitics, 1.35 ns once routed), which the tree stage cannot see.
 
 ## Conditional rules of the requirements
 
