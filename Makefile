@@ -62,7 +62,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 CTS_HOOKS = flow/cts.mk flow/pre_cts.tcl flow/legalize.tcl flow/sram_drivers.tcl flow/clock_split.tcl \
-  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl flow/clock_ports.tcl
+  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl flow/clock_ports.tcl flow/clock_ungated.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts

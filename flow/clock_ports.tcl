@@ -127,6 +127,9 @@ foreach inst [tnr_port_registers] {
   lappend port_pins $iterm
 }
 
+set ::tnr_port_pins $port_pins
+source flow/clock_ungated.tcl
+
 estimate_parasitics -placement
 set mean [tnr_mean_arrival clk]
 set early {}
