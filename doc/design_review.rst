@@ -243,4 +243,4 @@ figures come from.
        by measurement (``flow/clock_ports.tcl``); no group leaves its clock
        gate.
      - sign-off ``clocks`` of r9n; trials p6 to p8 at the tree stage
-     - r9n: 2 of 443 port registers over 0.5 ns at ss (40 in r8n), but the step overloaded one branch net and its delay cells broke the clock-pin slew; the slew is bounded since (trial p7, not routed), the overload is open (a cap of two copies per net, trial p8, made it worse)
+     - r9n: 2 of 443 port registers over 0.5 ns at ss (40 in r8n), but the step overloaded one branch net and its delay cells broke the clock-pin slew; the slew is bounded since (trial p7), and the late groups are now taken by shortening the ungated branch's delay chain, with no copies (trial p9: 0.255 ns on placement parasitics; a cap of two copies per net, p8, had made it worse); neither is routed yet

@@ -579,7 +579,12 @@ Clock structure
   ss_100C_1v60 is moved: a late group gets a copy of one cell of its clock
   path, fed from a net higher in the tree through plain buffers only, so it
   stays behind the same clock gate; an early group gets a delay cell between
-  its net and its clock pins. Sign-off allows 0.5 ns at every corner.
+  its net and its clock pins. Before that, the tree builder's chain of delay
+  buffers ahead of the ungated branch is shortened by the number of buffers
+  that brings the port registers nearest the mean (two of six on the r9
+  placement), which leaves few late groups and, in r9's trial p9, no copy.
+  A move must keep its group's clock-pin slew at or under 0.19 ns at the slow
+  corner. Sign-off allows 0.5 ns at every corner.
 - ``apb_pclk`` has a small tree of its own. In ``shift`` one source drives
   both clocks, so the APB tree gets delay cells (``clkdlybuf4s50_1``) beside
   its pin until its mean arrival is within half a cell of the ``clk`` mean at

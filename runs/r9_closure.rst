@@ -157,6 +157,12 @@ parasitics at ss_100C_1v60:
      - 13 early (94), 14 late (81); 6 copies kept, 8 late groups none
      - 1.860 ns: the six copies on three high nets of the ungated branch
        slowed the whole branch; not kept
+   * - p9
+     - r9
+     - p7, with the tree builder's delay chain ahead of the ungated branch
+       shortened first (two of six buffers removed)
+     - 12 early (87), 2 late (10); no copy kept
+     - 0.255 ns; setup +0.08 ns, hold +0.05 ns after the tree's repair
 
 p6 is the flow of r9. Its tree stage in r9 gave the same lines as p6::
 
@@ -326,8 +332,8 @@ port-register step had loaded with twelve driver copies::
                   0.0925  0.0005   6.3053 ^ u_regfile/u_req_sync/stage1_q$_DFF_PN0_/CLK (sky130_fd_sc_hd__sdfrtp_1)
                                  -2.3086   slack (VIOLATED)
 
-What r9n taught, and what went into the tree stage afterwards (cd5f661;
-trials p7 and p8 at the tree stage only, none routed):
+What r9n taught, and what went into the tree stage afterwards (cd5f661 and
+6f30388; trials p7 to p9 at the tree stage only, none routed):
 
 - The gate copies hang on the test-enable nets, which the SDC holds constant
   in func, so no repair touched them: 2,784 SCE pins over the slew limit,
@@ -341,8 +347,21 @@ trials p7 and p8 at the tree stage only, none routed):
   the whole branch on placement parasitics, and the step ended with a port
   register 1.860 ns from the mean, so the cap was not kept. The late groups
   sit on leaves of the ungated branch, which the tree builder delays by six
-  ``clkbuf_16`` ahead of its root to balance it with the gated branches; the
-  next attempt is to shorten that chain instead of copying drivers.
+  ``clkbuf_16`` ahead of its root to balance it with the gated branches.
+  ``flow/clock_ungated.tcl`` (6f30388) now shortens that chain by the number
+  of buffers that brings the port registers nearest the mean, before the
+  late and early groups are taken. Trial p9, on placement parasitics at ss::
+
+      Ungated branch: 0 of 6 delay buffers left out, port registers within 0.667 ns of the mean
+      Ungated branch: 1 of 6 delay buffers left out, port registers within 0.476 ns of the mean
+      Ungated branch: 2 of 6 delay buffers left out, port registers within 0.345 ns of the mean
+      Ungated branch: 3 of 6 delay buffers left out, port registers within 0.434 ns of the mean
+      Ungated branch: 2 of 6 delay buffers removed
+      Port clocks: 430 clk port registers, mean 4.838 ns, 12 early groups (87), 2 late groups (10)
+      Port clocks: 12 delay cells, 0 driver copies; worst port register 0.255 ns from the mean 4.841 ns at the slow corner
+
+  No driver copy is kept, so no branch net takes extra load; setup +0.08 ns
+  and hold +0.05 ns after the tree's repair. Not yet routed.
 - A move must keep its group's clock-pin slew at or under 0.19 ns at the
   slow corner (the ``clkbuf_1`` delay cells had given 441.8 ps at tt); in
   p7 the early groups took ``clkbuf_4`` and ``clkbuf_8``.

@@ -32,7 +32,8 @@ repairs on the global route's own parasitics; and port registers over 0.5 ns
 fell from 40 to 2. Clock-pin slew and shift hold got worse, through two
 faults of the new port-register step that r9n showed: its delay cells were
 too weak (now bounded at the tree stage, not yet routed), and its driver
-copies overloaded a branch net of the ungated tree (open). See Open below.
+copies overloaded a branch net of the ungated tree (the tree stage now
+shortens that branch's delay chain instead, not yet routed). See Open below.
 
 CI (`make test`) passed on a clean checkout of commit 780ed9b: 6 passed, 0
 failed. The later commits change the tree stage's hooks, the ECO stage and
@@ -106,9 +107,10 @@ Open (each stands in `signoff/pending`), with the r9n figure:
   everything below it late. Capping the copies at two per net (trial p8 at
   the tree stage) made it worse, 1.860 ns on placement parasitics, because
   even two copies far from a high branch net load it, so the cap was not
-  kept. The step's late-group copies remain a fault; the next attempt is to
-  take the late ungated leaves earlier by shortening the chain of six delay
-  buffers that the tree builder put ahead of the ungated branch.
+  kept. The tree stage now shortens the chain of six delay buffers that the
+  tree builder puts ahead of the ungated branch instead (trial p9: two
+  removed, no driver copy needed, port registers within 0.255 ns of the mean
+  on placement parasitics; not yet routed).
 - Clock-pin slew 441.8 ps at tt on 87 pins: `clkbuf_1` delay cells of the
   port-register step. The step now keeps each group at or under 0.19 ns at
   the slow corner (trial p7; not yet routed).
