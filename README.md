@@ -35,9 +35,9 @@ too weak (now bounded at the tree stage, not yet routed), and its driver
 copies overloaded a branch net of the ungated tree (the tree stage now
 shortens that branch's delay chain instead, not yet routed). See Open below.
 
-CI (`make test`) passed on a clean checkout of commit 780ed9b: 6 passed, 0
-failed. The later commits change the tree stage's hooks, the ECO stage and
-documents; the tree, global-route and ECO stages are not part of `make test`.
+CI (`make test`) passed on a clean checkout of commit 9114c87: 6 passed, 0
+failed. The later commits change the tree stage's hooks, the Makefile's list
+of them and documents; the tree stage is not part of `make test`.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
