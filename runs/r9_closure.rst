@@ -210,10 +210,37 @@ content for that stage equals that of c6abe81:
        nets, then 0)
    * - ECO
      - c6abe81
-     - see below
+     - stopped after 1 h 37 min
      - before: setup -2.859 ns, hold +0.017 ns, 5,204 slew and 130
        capacitance misses (extracted, kit's maximum RC); repair to -0.573 ns
-       of setup; 434 nets rerouted
+       of setup; 434 nets rerouted; the reroute stood at one met4 short from
+       its 27th iteration to its 53rd, and was stopped there
+
+The ECO's repair, from its log::
+
+    ECO before: setup -2.859 ns, hold 0.017 ns, 5204 slew and 130 capacitance misses
+    [INFO RSZ-0034] Found 176 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 178 nets.
+        final |       0 |      33 |        6 |      6 |     6 |    +0.0% |   -0.573 |     -154.2 |       -0.6 |      2 | u_ref_unpack/g_entry\[3\].u_gate/u_icg_6/GATE
+    [INFO RSZ-0032] Inserted 33 hold buffers.
+    ECO: 434 nets rerouted
+
+The repair_design of the ECO found 176 slew violations against the 5,204
+misses that its own count gives before it: the test-enable nets under case
+analysis are not repaired (see r9n below). The reroute's violations by
+iteration: 25,660, 13,487, 12,373, 4,343, 1,752, 1,019, 667, 552, 306, 304,
+249, 162, 139, 83, 70, 70, 10 (16th), 5 (18th), 2 (21st), then one met4 short
+from the 27th to the 52nd iteration::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0195] Start 53rd stubborn tiles iteration.
+    Viol/Layer        met4
+    Short                1
+
+The reroute was stopped there, at 03:01, to free the cores for r10; no
+figure of this document comes from the database after the ECO. As in r8, a
+few stubborn tiles hold the detailed router for tens of iterations; the
+location of the short was not read.
 
 The global route of r9 cost 2.0 ns less setup than r8's before repair
 (-5.208 against -4.04 ns was read with different hooks; the routed database
@@ -372,3 +399,29 @@ What r9n taught, and what went into the tree stage afterwards (cd5f661 and
 - A gate copy fed from higher in the tree sees its enable earlier: the
   ``ref_tvalid`` path into ``port_clock_copy_2`` missed by 0.675 ns. This is
   not yet addressed.
+
+r10 (tree stage and global route of 6f30388)
+--------------------------------------------
+
+The fixes that r9n called for, through a routed flow: r9's placement (same
+files for synthesis to placement), then the tree stage, global route and
+detailed route of commit e7e5d89 at 6 and 8 threads, in a copy of the
+checkout. It is a trial run: its placement results were copied from r9, not
+rebuilt.
+
+Tree stage (placement parasitics, slow corner), the same lines as p9::
+
+    APB root trim: sky130_fd_sc_hd__clkdlybuf4s50_1, clk mean 4.854 ns, apb_pclk mean 4.926 ns at the slow corner
+    Ungated branch: 2 of 6 delay buffers removed
+    Port clocks: 12 delay cells, 0 driver copies; worst port register 0.255 ns from the mean 4.841 ns at the slow corner
+
+Global route, with the test-enable nets now repaired before the tree::
+
+    GRT repair before: setup -5.820 ns, hold -0.574 ns, TNS -53.4 ns, 859 slew and 142 capacitance misses
+    GRT repair after repair: setup -2.221 ns, hold -0.078 ns, TNS -15.3 ns, 430 slew and 69 capacitance misses
+
+Against r9 at the same point, the slew misses fell from 2,921 to 859 before
+the repair and from 2,733 to 430 after it, and TNS after the repair from
+-24.3 to -15.3 ns, while the worst setup after the repair is 1.2 ns worse
+(-2.221 against -1.043 ns). 0 overflow (22.36% of the resources used).
+R10_ROUTE

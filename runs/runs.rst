@@ -138,8 +138,8 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - ``r8_closure.rst``
    * - r9
      - f69cf09
-     - ECO reroute not finished when this table was written (repair at
-       global route, port-register clocks)
+     - ECO reroute stopped at its 53rd iteration, one met4 short left
+       (repair at global route, port-register clocks)
      - -1.043 at global route; -2.859 routed before the ECO; -0.573 in the
        ECO's repair before its reroute
      - -24.3 at global route
@@ -157,6 +157,18 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0
      - 0 (router and KLayout deck)
      - 2,729,727
+     - ``r9_closure.rst``
+   * - r10
+     - f69cf09
+     - R10_STAGE (r9's placement; tree stage of 6f30388: ungated delay
+       chain shortened, slew-bounded port moves, test-enable repair,
+       ``apb_pclk`` trim)
+     - -2.221 at global route
+     - -15.3 at global route
+     - -0.078 at global route
+     - 0
+     - R10_DRC
+     - R10_AREA
      - ``r9_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate

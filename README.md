@@ -16,7 +16,8 @@ checkout at 8 threads, brought forward between stages to commit c6abe81
 (each stage ran with files whose content for that stage equals c6abe81's;
 `runs/r9_closure.rst`). It routed with 0 violations and 0 antenna nets. Its
 ECO repaired setup from -2.859 to -0.573 ns before rerouting 434 nets, and
-that reroute had not finished when this README was written. The figures
+that reroute stood at one met4 short from its 27th to its 53rd iteration,
+where it was stopped. The figures
 below come from **r9n**: the routed database of r9 before the ECO, taken
 through fill, GDS, the hand-off views, the project's own scripts and
 `signoff run signoff/tnr.toml --record` in a copy of the r9 checkout (6
@@ -96,8 +97,8 @@ Open (each stands in `signoff/pending`), with the r9n figure:
   of the dense cluster round the port-0 corner of the north-east bank at up
   to ten times their half-perimeter. The repair on the global route's
   parasitics (`flow/grt_repair.tcl`) halved the miss against r8, and the ECO
-  of r9 repaired it to -0.573 ns before its reroute, which had not finished
-  at the time of writing. The resizer stopped at -0.573 ns on a clock-gate enable
+  of r9 repaired it to -0.573 ns before its reroute, which was stopped with
+  one met4 short left after 53 iterations (as in r8, a few stubborn tiles). The resizer stopped at -0.573 ns on a clock-gate enable
   of the unpacker (`u_ref_unpack/g_entry[3].u_gate/u_icg_6/GATE`), after
   repeated `RSZ-0075` (makeBufferedNet failed) on unpacker drivers. The cause, the
   congested bank corner, is not removed.
@@ -116,7 +117,9 @@ Open (each stands in `signoff/pending`), with the r9n figure:
   the slow corner (trial p7; not yet routed).
 - Slew 5,212 pins at ss: the gate copies' test-enable nets were never
   repaired, because the SDC holds them constant in func. The repairs now
-  lift that case analysis (trial p7 at the tree stage; not yet routed).
+  lift that case analysis. In the trial run r10 (r9's placement, the current
+  tree stage) the global route's slew misses fell from 2,921 to 859 before
+  its repair and from 2,733 to 430 after it; r10 is not signed off.
 - A gate copy of the port-register step fed from higher in the tree sees its
   enable earlier: one `ref_tvalid` path misses by 0.675 ns (not addressed).
 
