@@ -424,4 +424,5 @@ Against r9 at the same point, the slew misses fell from 2,921 to 859 before
 the repair and from 2,733 to 430 after it, and TNS after the repair from
 -24.3 to -15.3 ns, while the worst setup after the repair is 1.2 ns worse
 (-2.221 against -1.043 ns). 0 overflow (22.36% of the resources used).
-R10_ROUTE
+Detailed routing of r10 started at 03:01 at 8 threads, once the ECO of r9 was
+stopped; no figure of it is in this record.

@@ -160,15 +160,15 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - ``r9_closure.rst``
    * - r10
      - f69cf09
-     - R10_STAGE (r9's placement; tree stage of 6f30388: ungated delay
+     - global route (r9's placement; tree stage of 6f30388: ungated delay
        chain shortened, slew-bounded port moves, test-enable repair,
        ``apb_pclk`` trim)
      - -2.221 at global route
      - -15.3 at global route
      - -0.078 at global route
      - 0
-     - R10_DRC
-     - R10_AREA
+     - not routed
+     - 2,700,926 at global route, before its repair
      - ``r9_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
