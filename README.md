@@ -36,6 +36,11 @@ too weak (now bounded at the tree stage, not yet routed), and its driver
 copies overloaded a branch net of the ungated tree (the tree stage now
 shortens that branch's delay chain instead, not yet routed). See Open below.
 
+The flow at the head of main differs from r9's in the tree stage (commits
+cd5f661 and 6f30388). A trial run r10 of it on r9's placement reached global
+route with port registers within 0.255 ns of the mean and the slew misses cut
+from 2,921 to 859; it is not signed off (`runs/r9_closure.rst`).
+
 CI (`make test`) passed on a clean checkout of commit 9114c87: 6 passed, 0
 failed. The later commits change the tree stage's hooks, the Makefile's list
 of them and documents; the tree stage is not part of `make test`.
