@@ -41,9 +41,8 @@ cd5f661 and 6f30388). A trial run r10 of it on r9's placement reached global
 route with port registers within 0.255 ns of the mean and the slew misses cut
 from 2,921 to 859; it is not signed off (`runs/r9_closure.rst`).
 
-CI (`make test`) passed on a clean checkout of commit 9114c87: 6 passed, 0
-failed. The later commits change the tree stage's hooks, the Makefile's list
-of them and documents; the tree stage is not part of `make test`.
+CI (`make test`) passed on a clean checkout of commit 019fb39: 6 passed, 0
+failed. The later commits change documents only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
