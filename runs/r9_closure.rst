@@ -425,4 +425,9 @@ the repair and from 2,733 to 430 after it, and TNS after the repair from
 -24.3 to -15.3 ns, while the worst setup after the repair is 1.2 ns worse
 (-2.221 against -1.043 ns). 0 overflow (22.36% of the resources used).
 Detailed routing of r10 started at 03:01 at 8 threads, once the ECO of r9 was
-stopped; no figure of it is in this record.
+stopped. Its first pass ended with 0 violations, and its antenna rounds found
+102, 18 and 2 nets (258, 50 and 2 diodes), each followed by a pass that again
+ended with 0 violations; a fourth pass after the last round was running at
+03:52, when this record was closed. A partial sign-off (parasitics, slack,
+clocks, electrical, routing, antenna) was set to start on its
+``5_3_fillcell.odb``; no result of it is in this record.

@@ -160,14 +160,14 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - ``r9_closure.rst``
    * - r10
      - f69cf09
-     - global route (r9's placement; tree stage of 6f30388: ungated delay
+     - detailed route, antenna rounds running at the time of writing (r9's placement; tree stage of 6f30388: ungated delay
        chain shortened, slew-bounded port moves, test-enable repair,
        ``apb_pclk`` trim)
      - -2.221 at global route
      - -15.3 at global route
      - -0.078 at global route
      - 0
-     - not routed
+     - 0 after each pass that finished
      - 2,700,926 at global route, before its repair
      - ``r9_closure.rst``
 
