@@ -81,8 +81,8 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
 The sky130 layout misses of r9n are those of a routed database without its
 ECO: long nets between the unpacker and the sigma lookups, which the global
 router takes round the congested port-0 corner of the north-east bank. The
-ECO of r9 repaired them to -0.573 ns of setup before its reroute, which had
-not finished when this note was written. Hold in ``func`` is met at every
+ECO of r9 repaired them to -0.573 ns of setup before its reroute, which was
+stopped with one met4 short left after 53 iterations. Hold in ``func`` is met at every
 corner, and setup at tt_025C_1v80 (+1.502 ns) and ff_n40C_1v95 (+2.908 ns). Sign-off does
 not report the paths through the SRAMs apart. The sky130 synthesis of the
 r8 RTL (f69cf09) gives +3.929 ns of setup at the slow corner, against
