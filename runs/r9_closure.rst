@@ -428,6 +428,45 @@ Detailed routing of r10 started at 03:01 at 8 threads, once the ECO of r9 was
 stopped. Its first pass ended with 0 violations, and its antenna rounds found
 102, 18 and 2 nets (258, 50 and 2 diodes), each followed by a pass that again
 ended with 0 violations; a fourth pass after the last round was running at
-03:52, when this record was closed. A partial sign-off (parasitics, slack,
-clocks, electrical, routing, antenna) was set to start on its
-``5_3_fillcell.odb``; no result of it is in this record.
+03:52 and ended with 0 violations. A partial sign-off on its
+``5_3_fillcell.odb`` (no ECO)::
+
+    signoff run signoff/tnr.toml --only parasitics,slack,clocks,electrical,routing,antenna -D final=5_3_fillcell --out build/signoff_r10 -j 14
+    SIGNOFF PARTIAL tnr (not signed off): 3 passed; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r9n
+     - r10, partial
+   * - setup, ss
+     - -2.874 ns, 105 endpoints, TNS -88.4
+     - -3.636 ns, 67 endpoints, TNS -49.8
+   * - hold, func (ss, tt, ff)
+     - +0.261, +0.070, +0.017 ns
+     - -0.157, -0.144, -0.129 ns (15, 34, 59 endpoints into scan inputs of
+       the sigma lookups)
+   * - hold, shift at ss
+     - -2.309 ns, 511 endpoints
+     - -0.748 ns, 256 endpoints
+   * - clock-pin slew at tt
+     - 441.8 ps, 87 pins over
+     - 112.6 ps, none over
+   * - ``apb_pclk`` and ``clk`` means at ss
+     - 3.308 and 4.659 ns
+     - 4.133 and 4.989 ns
+   * - port-register skew at ss
+     - 1.196 ns, 2 of 443 over
+     - 0.837 ns (``u_ref_unpack/write_ptr[0]`` early), 41 of 443 over
+   * - slew pins over at ss
+     - 5,212
+     - 3,093 (worst 4.597 ns on a sigma-lookup net)
+   * - parasitics, routing, antenna
+     - pass
+     - pass
+
+The slew bound, the trim cell and the test-enable repair did what they were
+meant to; the port registers, measured on placement parasitics at the tree
+stage, spread again once routed (41 over 0.5 ns), so the placement estimate
+is not enough to place them.

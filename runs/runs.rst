@@ -160,7 +160,7 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - ``r9_closure.rst``
    * - r10
      - f69cf09
-     - detailed route, antenna rounds running at the time of writing (r9's placement; tree stage of 6f30388: ungated delay
+     - detailed route and a partial sign-off without ECO: setup -3.636, shift hold -0.748 (r9's placement; tree stage of 6f30388: ungated delay
        chain shortened, slew-bounded port moves, test-enable repair,
        ``apb_pclk`` trim)
      - -2.221 at global route

@@ -37,9 +37,11 @@ copies overloaded a branch net of the ungated tree (the tree stage now
 shortens that branch's delay chain instead, not yet routed). See Open below.
 
 The flow at the head of main differs from r9's in the tree stage (commits
-cd5f661 and 6f30388). A trial run r10 of it on r9's placement reached global
-route with port registers within 0.255 ns of the mean and the slew misses cut
-from 2,921 to 859; it is not signed off (`runs/r9_closure.rst`).
+cd5f661 and 6f30388). A trial run r10 of it on r9's placement was routed
+(0 violations) and given a partial sign-off without an ECO: clock-pin slew
+112.6 ps at tt (passes), shift hold -0.748 ns (r9n -2.309), 3,093 slew pins
+over (r9n 5,212), but setup -3.636 ns, func hold -0.157 ns and 41 port
+registers over 0.5 ns once routed; it is not signed off (`runs/r9_closure.rst`).
 
 CI (`make test`) passed on a clean checkout of commit 019fb39: 6 passed, 0
 failed. The later commits change documents only.
