@@ -5,6 +5,12 @@ source flow/legalize.tcl
 set block [ord::get_db_block]
 
 # PARASITICS
+# The estimator's source is set to placement before the extracted SPEF is read: nets that the
+# repairs below change are then estimated from placement, and every other net keeps its extracted
+# parasitics. Without a source the resizer timed each changed net without wires (EST-0027, "using
+# wire load models"): the r10 ECO trial started repair_timing at -1.272 ns against -3.633 ns
+# extracted, and its result did not hold once routed.
+estimate_parasitics -placement
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
 }
@@ -93,7 +99,49 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 puts "ECO: [dict size $touched] nets rerouted"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The detailed router stood at one met4 short from its 27th to its 53rd iteration in the r9 ECO
+# (and at a few in r8), at minutes an iteration. It therefore runs a bounded number of iterations,
+# and the signal nets of each violation left then lose their wires and get a new global route and
+# detailed route, up to three times. Violations that remain after that stay in the report, and
+# sign-off's routing check reads them.
+proc tnr_drc_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    # Names keep the report's escapes, as the database does.
+    foreach item [regexp -all -inline {\S+} $line] {
+      if {![string match net:* $item]} continue
+      set name [string range $item 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets $name $net
+    }
+  }
+  close $f
+  return $nets
+}
+proc tnr_detailed_route {iterations} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+}
+proc tnr_reroute_violations {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [tnr_drc_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
+    if {[dict size $nets] == 0} return
+    puts "ECO: reroute round $round, [dict size $nets] nets in violations: [lrange [dict keys $nets] 0 9]"
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    tnr_detailed_route 16
+  }
+}
+tnr_detailed_route 24
+tnr_reroute_violations
 
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again. A second detailed route runs only when the
@@ -105,7 +153,8 @@ repair_antennas -diode_only
 set diodes [expr {[tnr_instance_count] - $instances}]
 puts "ECO: $diodes antenna diodes added"
 if {$diodes > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  tnr_detailed_route 24
+  tnr_reroute_violations
 }
 
 # FILL
