@@ -53,8 +53,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
+# Shift hold. In the shift mode (constraints/tnr_shift.sdc) both clocks come from one tester
+# source, so the paths between apb_pclk and clk have hold checks, which the func SDC makes false.
+# Holding scan_en and test_mode high alone left them untimed here: on the r10 database the session
+# read -0.157 ns, and -0.748 ns with the two exceptions taken off, which is sign-off's shift hold of
+# r10 (the APB transfer registers into the register file's shadow words). The exceptions are
+# taken off for this repair and set again after it.
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+unset_path_exceptions -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+puts [format "ECO shift hold before repair: %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts [format "ECO shift hold after repair: %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set locked {}
 foreach inst [$block getInsts] {
