@@ -18,11 +18,26 @@ foreach corner {slow typ fast} {
 # TIMING
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Shift hold (see the repair below).
+proc tnr_shift_hold_timing {on} {
+  if {$on} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    unset_path_exceptions -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+  } else {
+    set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}
+tnr_shift_hold_timing 1
+set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+tnr_shift_hold_timing 0
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts [format "ECO before: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" \
-  $setup $hold $slew_misses $cap_misses]
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+puts [format "ECO before: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance misses" \
+  $setup $hold $shift_hold $slew_misses $cap_misses]
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -53,21 +68,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
+source flow/hold_leftovers.tcl
+tnr_hold_leftovers func
 # Shift hold. In the shift mode (constraints/tnr_shift.sdc) both clocks come from one tester
 # source, so the paths between apb_pclk and clk have hold checks, which the func SDC makes false.
 # Holding scan_en and test_mode high alone left them untimed here: on the r10 database the session
 # read -0.157 ns, and -0.748 ns with the two exceptions taken off, which is sign-off's shift hold of
 # r10 (the APB transfer registers into the register file's shadow words). The exceptions are
 # taken off for this repair and set again after it.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-unset_path_exceptions -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+tnr_shift_hold_timing 1
 puts [format "ECO shift hold before repair: %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 puts [format "ECO shift hold after repair: %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+tnr_hold_leftovers shift 0
+tnr_shift_hold_timing 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
