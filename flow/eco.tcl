@@ -62,6 +62,10 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
+# Port registers that routing left early get delay cells first, so that the repairs below see the
+# clocks that sign-off will see (flow/port_clock_eco.tcl).
+source flow/port_clock_eco.tcl
+tnr_port_clock_eco
 # The test-enable and scan-enable nets are repaired with their case analysis lifted (see
 # flow/pre_cts.tcl).
 unset_case_analysis [get_ports {scan_en test_mode}]
