@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# The stock stages set the platform's dont-use list themselves; without it the hold repair here
+# picked sky130_fd_sc_hd__probe_p_8, whose output lies above met4, and the global router stopped
+# on it (GRT-0029, r10 ECO trial).
+set_dont_use $::env(DONT_USE_CELLS)
 source flow/legalize.tcl
 set block [ord::get_db_block]
 
