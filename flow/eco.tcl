@@ -178,18 +178,22 @@ tnr_detailed_route 24
 tnr_reroute_violations
 
 # ANTENNAS
-# Rerouted long nets can break the antenna rule again. A second detailed route runs only when the
-# repair added diodes (diodes only, no jumpers, so that the count of cells tells), since each one
-# costs the router's first passes over the whole block.
+# Rerouted long nets can break the antenna rule again, and so can the nets that a round's diodes
+# make the router take again: in the r10 ECO trial one round of 81 diodes left 11 nets over the
+# rule at sign-off. Rounds of diodes (diodes only, no jumpers, so that the count of cells tells)
+# with a 10% margin and a detailed route follow until a round adds none, at most three, since
+# each costs the router's first passes over the whole block.
 proc tnr_instance_count {} { llength [[ord::get_db_block] getInsts] }
-set instances [tnr_instance_count]
-repair_antennas -diode_only
-set diodes [expr {[tnr_instance_count] - $instances}]
-puts "ECO: $diodes antenna diodes added"
-if {$diodes > 0} {
+for {set round 1} {$round <= 3} {incr round} {
+  set instances [tnr_instance_count]
+  repair_antennas -diode_only -ratio_margin 10
+  set diodes [expr {[tnr_instance_count] - $instances}]
+  puts "ECO: antenna round $round, $diodes diodes added"
+  if {$diodes == 0} break
   tnr_detailed_route 24
   tnr_reroute_violations
 }
+check_antennas
 
 # FILL
 # The tie cells' padding applies to legalization only, and fill may abut them as in the flow's own
