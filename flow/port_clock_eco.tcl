@@ -108,8 +108,27 @@ proc tnr_port_clock_eco {} {
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
     dict set clk_pins [get_full_name $pin] 1
   }
+  # Sign-off counts the scan ports' registers too (443 port registers in r10, against the tree
+  # stage's 430): the first register of each chain behind scan_in and the last one before
+  # scan_out, which have port budgets in func. In the r10 ECO trial the last register of chain 7
+  # was the one left 0.517 ns early.
+  set block [ord::get_db_block]
+  set scan_in {}
+  set scan_out {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match scan_in* [$bterm getName]]} { lappend scan_in $net }
+    if {[string match scan_out* [$bterm getName]]} { lappend scan_out $net }
+  }
+  set registers [tnr_port_registers]
+  lappend registers {*}[dict values [tnr_walk $scan_in INPUT 0 {SCD}]]
+  lappend registers {*}[dict values [tnr_walk $scan_out OUTPUT 0 *]]
   set port_pins {}
-  foreach inst [tnr_port_registers] {
+  set seen {}
+  foreach inst $registers {
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
     set master [[$inst getMaster] getName]
     if {![tnr_sequential $master] || [regexp {dlclkp} $master]} continue
     set iterm [$inst findITerm CLK]
