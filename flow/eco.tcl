@@ -19,6 +19,26 @@ foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
 }
 
+# Signal nets named in a detailed router's violation report.
+proc tnr_drc_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    # Names keep the report's escapes, as the database does.
+    foreach item [regexp -all -inline {\S+} $line] {
+      if {![string match net:* $item]} continue
+      set name [string range $item 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets $name $net
+    }
+  }
+  close $f
+  return $nets
+}
+
 # TIMING
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -39,9 +59,12 @@ set shift_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 tnr_shift_hold_timing 0
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-puts [format "ECO before: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance misses" \
-  $setup $hold $shift_hold $slew_misses $cap_misses]
-if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+# The routing stage leaves antennas and the last few router violations to this stage (flow/route.mk).
+set antenna_nets [check_antennas]
+set drc_nets [tnr_drc_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts [format "ECO before: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d slew and %d capacitance misses, %d antenna nets, %d nets in router violations" \
+  $setup $hold $shift_hold $slew_misses $cap_misses $antenna_nets [dict size $drc_nets]]
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0 && [dict size $drc_nets] == 0} {
   puts "ECO: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -125,6 +148,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The nets of the routing stage's last violations get a new route too.
+foreach name [dict keys $drc_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -139,24 +167,6 @@ puts "ECO: [dict size $touched] nets rerouted"
 # and the signal nets of each violation left then lose their wires and get a new global route and
 # detailed route, up to three times. Violations that remain after that stay in the report, and
 # sign-off's routing check reads them.
-proc tnr_drc_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set f [open $report]
-  while {[gets $f line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    # Names keep the report's escapes, as the database does.
-    foreach item [regexp -all -inline {\S+} $line] {
-      if {![string match net:* $item]} continue
-      set name [string range $item 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set nets $name $net
-    }
-  }
-  close $f
-  return $nets
-}
 proc tnr_detailed_route {iterations} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
 }

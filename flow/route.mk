@@ -1,7 +1,17 @@
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# DETAILED ROUTING
+# Each antenna round of the stock stage runs the detailed router again over every region that its
+# diodes touch. In r11 (8 threads) the first pass reached 0 violations in about 80 minutes; antenna
+# round 1 (172 nets, 301 diodes) started again at 24,977 violations, was down to two shorts at its
+# 22nd iteration and stood at one or two up to its 64th, about two hours in all; round 2 (40 nets,
+# 75 diodes) started again at 7,336. The stage therefore routes once, for at most 24 iterations,
+# with no antenna round. The ECO stage repairs antennas in rounds that route only the nets they
+# change, and gives the nets of any violation left a new route (flow/eco.tcl).
+export DETAILED_ROUTE_END_ITERATION = 24
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The stock repair at global route stopped twice in its own legalization of wire buffers
 # (DPL-0036, wire buffers over the SRAMs). flow/grt_repair.tcl runs the same repairs in the
