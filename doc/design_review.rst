@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
-fixes are now in the specification and the flow, and the closing pass r8
-two more (R20 and R21). The RTL change of R15 had a
+fixes are now in the specification and the flow, the closing pass r8
+two more (R20 and R21), and the trial r10 and its ECO trial four more (R22
+to R25). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -244,3 +245,57 @@ figures come from.
        gate.
      - sign-off ``clocks`` of r9n; trials p6 to p8 at the tree stage
      - r9n: 2 of 443 port registers over 0.5 ns at ss (40 in r8n), but the step overloaded one branch net and its delay cells broke the clock-pin slew; the slew is bounded since (trial p7), and the late groups are now taken by shortening the ungated branch's delay chain, with no copies (trial p9: 0.255 ns on placement parasitics; a cap of two copies per net, p8, had made it worse); neither is routed yet
+   * - R22
+     - serious
+     - With the global router's layer adjustments at 0.45, 0.35, 0.1 and
+       0.1 the gcells under the south-west corner of the LINE1 bank
+       overflowed, and the router's overflow iterations sent 114 nets that
+       crossed that corner round the register-file cluster, up to 2.9 mm of
+       guides for 0.4 mm apart. The detailed router followed the guides, so
+       those nets were the worst slew and setup paths of r10 (3,093 slew
+       pins, setup -3.636 ns), and the clock root net was among them.
+     - Adjustments of 0.3, 0.2, 0 and 0 (``flow/pre_global_route.tcl``).
+     - trials g4, a1, a2 and r1 at global route (``runs/r11_closure.rst``),
+       global route of r11
+     - r11: at the first global route setup -0.627 ns, TNS -4.2 ns, 22
+       nets with guides over 1 mm beyond half-perimeter (all of 70 to 151
+       pins), against -5.820 ns, -53.4 ns and 114 in r10
+   * - R23
+     - serious
+     - The flow repaired shift hold with ``scan_en`` and ``test_mode`` high
+       in the func SDC, where the paths between ``apb_pclk`` and ``clk``
+       are false for hold, so it never saw the shift hold misses (r10:
+       -0.157 ns in the flow's view, -0.748 ns at sign-off).
+     - The ECO repairs shift hold with those two exceptions taken off, and
+       sets them again after it.
+     - ECO trial on the r10 database and its partial sign-off (r10e)
+     - r10e: shift hold passes at every corner (sign-off, -0.748 ns without
+       the ECO)
+   * - R24
+     - serious
+     - Port registers balanced at the tree stage on placement parasitics
+       drift once routed: in r10, 41 of 443 were 0.5 to 0.84 ns early.
+     - ``flow/port_clock_eco.tcl`` in the ECO gives each group of port
+       registers more than 0.25 ns early a delay cell, or a delay cell ahead
+       of a clock buffer, sized on the extracted parasitics; the scan
+       chains' end registers count too.
+     - ECO trial on the r10 database and its partial sign-off (r10e)
+     - r10e: 1 of 443 over (0.517 ns, the last register of chain 7, which
+       the step did not then count); the scan registers count since
+   * - R25
+     - serious
+     - The ECO timed every net that a repair changed without wires (no
+       estimator source, ``EST-0027``), set no dont-use list (its hold
+       repair placed ``probe_p_8`` and global routing stopped with
+       ``GRT-0029``), left func hold leftovers (``RSZ-0064``), and ran one
+       antenna round (11 nets over the rule at sign-off of r10e).
+     - The ECO sets the placement estimator before reading the extracted
+       SPEF and the platform's dont-use list, puts a delay cell ahead of
+       each hold leftover with setup slack to spare
+       (``flow/hold_leftovers.tcl``), and repeats antenna rounds until none
+       adds a diode; its detailed route is bounded, and nets in violations
+       get a new route.
+     - ECO trial on the r10 database and its partial sign-off (r10e)
+     - r10e: setup -3.636 to -0.383 ns, func and shift hold pass, 3,093 to
+       900 slew pins (the detours of R22 remain in r10); antenna rounds
+       since

@@ -170,10 +170,38 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 after each pass that finished
      - 2,700,926 at global route, before its repair
      - ``r9_closure.rst``
+   * - r10e
+     - f69cf09
+     - r10's routed database through the ECO of 0c10ce9's flow (port
+       clocks, shift hold, hold leftovers, one antenna round), then a
+       partial sign-off (``parasitics,slack,clocks,electrical,routing,antenna``)
+     - -0.383 (sign-off, extracted)
+     - -1.46
+     - +0.028 func, +0.028 shift (passes)
+     - 0
+     - 0 (router); antenna 11 nets
+     - not measured
+     - ``r11_closure.rst``
+   * - r11
+     - f69cf09
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout at 8
+       threads (placement and tree of 9529582, global route of 933ae21);
+       detailed routing's antenna round 2 still running when the work
+       landed: no routed database, no ECO, no sign-off
+     - -0.627 at the first global route, -0.459 after its repair, -0.43 at
+       the end of the stage
+     - -3.73 at the end of global route
+     - +0.04 at the end of global route
+     - 0
+     - 0 after the first pass; 1 or 2 shorts through antenna round 1
+     - not measured
+     - ``r11_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
 balance of r7), ``c5_clock_structure.rst`` the trials k1 to k6, f1 and f2 of
 the clock structure of r8, and ``r9_closure.rst`` the global-route repair
-trials g1 to g3 and the port-register trials p1 to p8 of r9. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+trials g1 to g3 and the port-register trials p1 to p8 of r9, and
+``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
+trial r10e. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

@@ -10,41 +10,51 @@ reference netlist of the same RTL.
 
 <img src="runs/r9n_route.png" alt="Layout of tnr (run r9n)" width="600">
 
-The design is **not signed off**, and there is no release 1.0 yet. The
-closing pass r9 is one `make signoff SIGNOFF_ARGS=--record` in a clean
-checkout at 8 threads, brought forward between stages to commit c6abe81
-(each stage ran with files whose content for that stage equals c6abe81's;
-`runs/r9_closure.rst`). It routed with 0 violations and 0 antenna nets. Its
-ECO repaired setup from -2.859 to -0.573 ns before rerouting 434 nets, and
-that reroute stood at one met4 short from its 27th to its 53rd iteration,
-where it was stopped. The figures
-below come from **r9n**: the routed database of r9 before the ECO, taken
-through fill, GDS, the hand-off views, the project's own scripts and
-`signoff run signoff/tnr.toml --record` in a copy of the r9 checkout (6
-threads after routing). Its verdict is **SIGNOFF FAIL**: 22 checks pass;
-`power`, `ir` and `parasitics` fail only on pending rows that nothing fails
-under any more (the rows are now removed); `slack`, `clocks` and
-`electrical` are open.
+The design is **not signed off**, and there is no release 1.0 yet. No run
+has yet taken the block through the ECO stage to a full sign-off. The last
+full sign-off is **r9n** (the routed database of r9 before its ECO, flow of
+c6abe81): **SIGNOFF FAIL** with 22 checks passing and `slack`, `clocks` and
+`electrical` open. The targets table below gives its figures.
 
-Against r8n: the unread-port fault is closed, so parasitics, power (120.1 mW)
-and static IR drop (0.346%) pass; func hold passes at every corner; the worst
-setup miss before the ECO fell from -6.398 to -2.874 ns, because the flow now
-repairs on the global route's own parasitics; and port registers over 0.5 ns
-fell from 40 to 2. Clock-pin slew and shift hold got worse, through two
-faults of the new port-register step that r9n showed: its delay cells were
-too weak (now bounded at the tree stage, not yet routed), and its driver
-copies overloaded a branch net of the ungated tree (the tree stage now
-shortens that branch's delay chain instead, not yet routed). See Open below.
+What the passes since r9n found and fixed (`runs/r11_closure.rst`):
 
-The flow at the head of main differs from r9's in the tree stage (commits
-cd5f661 and 6f30388). A trial run r10 of it on r9's placement was routed
-(0 violations) and given a partial sign-off without an ECO: clock-pin slew
-112.6 ps at tt (passes), shift hold -0.748 ns (r9n -2.309), 3,093 slew pins
-over (r9n 5,212), but setup -3.636 ns, func hold -0.157 ns and 41 port
-registers over 0.5 ns once routed; it is not signed off (`runs/r9_closure.rst`).
+- **Detours at global route** (review R22). The worst slew and setup paths
+  of r10 were nets that the global router's overflow iterations sent round
+  the register-file cluster under the south-west corner of the LINE1 bank,
+  at up to seven times their half-perimeter, and the detailed router
+  followed those guides (one 530 um net routed with 2,474 um). The cause was
+  the router's layer adjustments, not the repair. With 0.3, 0.2, 0 and 0 on
+  met1 to met4 (trial a1) setup at the first global route went from -5.820
+  to -0.627 ns (TNS -53.4 to -4.2 ns), and the nets with guides over 1 mm
+  beyond their half-perimeter from 114 to 22, all of them nets of 70 to 151
+  pins.
+- **The ECO stage**, run on the r10 database and given a partial sign-off
+  (r10e, `parasitics,slack,clocks,electrical,routing,antenna`; SIGNOFF
+  FAIL): setup -3.636 to -0.383 ns, func and shift hold pass at every corner
+  (shift hold -0.748 ns before), clock-pin slew 110.8 ps at tt (passes), 1 of
+  443 port registers over 0.5 ns (41 before), 900 slew pins over (3,093
+  before, on the detours that r10 still had), routing clean, 11 antenna
+  nets. Five faults of the stage were fixed on the way (R23 to R25): it
+  timed changed nets without wires, never timed the shift paths between
+  the two clocks for hold, set no dont-use list, left hold leftovers, and
+  ran one antenna round. The ECO also balances the port registers again on
+  extracted parasitics now.
+- **r11**, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout at 8
+  threads, brought forward between stages (placement and tree at 9529582,
+  global route at 933ae21): global route reached setup -0.43 ns, hold +0.04
+  ns and TNS -3.73 ns on its own parasitics, with no overflow. Its detailed
+  routing reached 0 violations in about 80 minutes, but the stock stage's
+  antenna rounds then routed again: round 1 (172 nets) stood at one or two
+  shorts from its 22nd to its 64th iteration, two hours in all, and round 2
+  (40 nets) was still running when this session's work had to land. r11
+  therefore has no routed database, no ECO and no sign-off. The routing
+  stage now routes once with at most 24 iterations and leaves antennas and
+  any last violations to the ECO (45ce4b3, not yet run through).
 
-CI (`make test`) passed on a clean checkout of commit 019fb39: 6 passed, 0
-failed. The later commits change documents only.
+CI (`make test`) passed on a clean checkout of commit 0c10ce9: 6 passed, 0
+failed. The later commits change the ECO and routing stages and documents,
+none of which `make test` runs; see the closing line of this section for
+the head.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -98,36 +108,34 @@ Closed, each by its fix at the cause:
   11 unread inputs, whose nets the router had left unrouted (r9n).
 - Func hold at every corner (r9n, without any ECO).
 
-Open (each stands in `signoff/pending`), with the r9n figure:
-- Setup -2.874 ns at ss before the ECO (R20). The global router takes nets
-  of the dense cluster round the port-0 corner of the north-east bank at up
-  to ten times their half-perimeter. The repair on the global route's
-  parasitics (`flow/grt_repair.tcl`) halved the miss against r8, and the ECO
-  of r9 repaired it to -0.573 ns before its reroute, which was stopped with
-  one met4 short left after 53 iterations (as in r8, a few stubborn tiles). The resizer stopped at -0.573 ns on a clock-gate enable
-  of the unpacker (`u_ref_unpack/g_entry[3].u_gate/u_icg_6/GATE`), after
-  repeated `RSZ-0075` (makeBufferedNet failed) on unpacker drivers. The cause, the
-  congested bank corner, is not removed.
-- Shift hold -2.309 ns and the core reset synchronizer 1.196 ns late (R21):
-  the port-register step hung twelve driver copies on one branch net of the
-  ungated tree, 699 fF once routed with 1.05 ns of slew, which makes
-  everything below it late. Capping the copies at two per net (trial p8 at
-  the tree stage) made it worse, 1.860 ns on placement parasitics, because
-  even two copies far from a high branch net load it, so the cap was not
-  kept. The tree stage now shortens the chain of six delay buffers that the
-  tree builder puts ahead of the ungated branch instead (trial p9: two
-  removed, no driver copy needed, port registers within 0.255 ns of the mean
-  on placement parasitics; not yet routed).
-- Clock-pin slew 441.8 ps at tt on 87 pins: `clkbuf_1` delay cells of the
-  port-register step. The step now keeps each group at or under 0.19 ns at
-  the slow corner (trial p7; not yet routed).
-- Slew 5,212 pins at ss: the gate copies' test-enable nets were never
-  repaired, because the SDC holds them constant in func. The repairs now
-  lift that case analysis. In the trial run r10 (r9's placement, the current
-  tree stage) the global route's slew misses fell from 2,921 to 859 before
-  its repair and from 2,733 to 430 after it; r10 is not signed off.
-- A gate copy of the port-register step fed from higher in the tree sees its
-  enable earlier: one `ref_tvalid` path misses by 0.675 ns (not addressed).
+Open (each stands in `signoff/pending`), with the r9n figure and what has
+been run on it since:
+- Setup at ss: -2.874 ns in r9n before any ECO. The cause found since, the
+  detours of the global router's overflow iterations (R22), is removed at
+  global route (r11: -0.459 ns after the stage's repair, against -2.221 ns
+  in r10), and the ECO took the detoured r10 database from -3.636 to -0.383 ns
+  (r10e). Not yet through a routed run with both.
+- Shift hold: -2.309 ns in r9n. The flow never timed those paths (R23); the
+  ECO now does, and r10e passes shift hold at every corner.
+- Port registers: 2 of 443 over 0.5 ns in r9n. They drift once routed (41
+  in r10); the ECO balances them again (R24), 1 left in r10e, the last
+  register of scan chain 7, which the ECO step counts since.
+- Clock-pin slew: 441.8 ps in r9n, behind the port-register step's delay
+  cells. Bounded at the tree stage since; r10 (112.6 ps) and r10e (110.8 ps)
+  pass.
+- Slew: 5,212 pins over in r9n. 3,093 in r10 (mostly on the detoured nets),
+  900 in r10e, whose repair estimates changed nets from placement and so
+  could not see the detours; the detours themselves are removed since (R22).
+- Antennas: 0 in r9n, 11 nets after the single ECO round of r10e; the ECO
+  now repeats its rounds (R25).
+- The routing stage's antenna rounds took hours in r11 (above); the stage
+  now routes once and the ECO takes antennas and the last violations
+  (45ce4b3, not yet run through).
+- Found by reasoning: the tree stage's repair before the tree
+  (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
+  so it could pick a dont-use cell; r11's global-route database holds none
+  (checked by master name), and the hook is not changed, so that r11's tree
+  stage stays that of the head.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
@@ -173,7 +181,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; in r9 at 8 threads: 12 min to placement, 7.5 min for the tree, 12 min for global route and its repair, 40 min of detailed routing, then the ECO (its reroute took over an hour in r8 and in r9), and about 35 min for the views, scripts and sign-off (r9n, 6 threads) |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; in r11 at 8 threads: about 18 min to placement, 10 min for the tree, 8 min for global route and its repair, about 80 min for the first detailed-routing pass (the stock antenna rounds after it took over two hours and are now left to the ECO); the ECO took about 50 min on the r10 database (r10e, 6 threads), and the views, scripts and sign-off about 35 min (r9n, 6 threads) |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
