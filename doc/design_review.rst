@@ -257,9 +257,10 @@ figures come from.
      - Adjustments of 0.3, 0.2, 0 and 0 (``flow/pre_global_route.tcl``).
      - trials g4, a1, a2 and r1 at global route (``runs/r11_closure.rst``),
        global route of r11
-     - r11: at the first global route setup -0.627 ns, TNS -4.2 ns, 22
-       nets with guides over 1 mm beyond half-perimeter (all of 70 to 151
-       pins), against -5.820 ns, -53.4 ns and 114 in r10
+     - r11: at the first global route setup -0.627 ns and TNS -4.2 ns
+       against -5.820 ns and -53.4 ns in r10; 22 nets with guides over 1 mm
+       beyond half-perimeter at the end of the stage (all but one of 71
+       to 151 pins; the other a clock net of 22 pins), against 124 in r10; not yet through a routed run
    * - R23
      - serious
      - The flow repaired shift hold with ``scan_en`` and ``test_mode`` high

@@ -23,7 +23,7 @@ puts "Non-default rule taken off $released clock nets"
 # (u_regfile/net5293: 531 um of straight first guides, 2,474 um routed). Those nets were the
 # worst slew and setup paths of sign-off, and the clock root net was among them.
 # Trial a1 (r10 tree, first global route only): 0.3, 0.2, 0 and 0 took the nets over 1 mm longer
-# from 114 to 23 (all of them nets of 78 to 150 pins), the guides from 3,388 to 3,126 mm, and the
+# from 114 to 23 (all but one of 69 to 150 pins), the guides from 3,388 to 3,126 mm, and the
 # slow-corner setup at global route from -5.820 to -0.627 ns (TNS -53.4 to -4.2 ns, slew misses
 # 859 to 353). A region adjustment over the corner alone (trial r1) did not converge faster.
 set_global_routing_layer_adjustment met1 0.3

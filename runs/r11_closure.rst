@@ -83,7 +83,7 @@ parasitics:
      - not measured
      - not measured
 
-The 22 or 23 nets left over 1 mm are nets of 70 to 150 pins. a2 gains
+In a1 the 23 nets left over 1 mm are nets of 69 to 150 pins but one (15 pins). a2 gains
 nothing over a1 and keeps less of met1 and met2 for the detailed router, so
 the flow takes a1.
 
@@ -210,15 +210,33 @@ with the files of 9529582 (04:21 to 04:49), the global route with those of
   violations and inserted 4,842 diodes and 820 jumpers in its first round.
   End of stage: worst slack -0.43 ns (setup), +0.04 ns (hold), TNS -3.73
   ns; 0 overflow. In the database, 22 nets had guides over 1 mm beyond
-  their half-perimeter, all of 70 to 151 pins.
+  their half-perimeter, all but one of 71 to 151 pins (the other,
+  ``clknet_2_2_0_clk_regs`` of 22 pins, 2.8 mm of guides for 1.5 mm).
 - Detailed route: the first pass went from 58,359 violations to 0 in about
   80 minutes. The stock antenna round 1 (172 nets, 301 diodes) started
   again at 24,977 violations, was at two shorts by its 22nd iteration and
   stood at one or two (one met1 and one met4 short) up to its 64th, about
-  two hours; round 2 (40 nets, 75 diodes) started again at 7,336 and was
-  still running when the work landed. So r11 has no routed database, and
-  its ECO and sign-off did not run.
+  two hours; round 2 (40 nets, 75 diodes) started again at 7,336 and was at
+  two shorts by its 15th iteration (7,336, 3,902, 3,598, 1,364, 782, 503,
+  362, 319, 233, 180, 38, 38, 7, 7, 2, 2) when r11 was stopped at 08:58 to
+  free the cores for r12. So r11 has no routed database, and its ECO and
+  sign-off did not run.
 
 The routing stage now routes once, for at most 24 iterations, with no
 antenna round; the ECO repairs antennas and gives the nets of violations
 left a new route (45ce4b3). That change has not yet run.
+
+Run r12
+-------
+
+The flow of 45ce4b3 (the head's ``flow/pre_global_route.tcl`` differs from
+it in one comment line, which now counts the 23 nets of trial a1 right) from
+r11's tree (``4_cts.odb`` and the stages before it
+copied from r11; their files are unchanged since), in a clean checkout at 8
+threads. Its global route gave r11's log figures exactly: ``GRT repair
+before: setup -0.627 ns, hold 0.032 ns, TNS -4.2 ns, 353 slew and 22
+capacitance misses``, ``GRT repair after repair: setup -0.459 ns, hold
+0.049 ns, TNS -3.5 ns, 117 slew and 14 capacitance misses``, and 1,540
+antenna violations at the stage's antenna repair. Its detailed routing
+(one pass, at most 24 iterations, no antenna round) started at 58,359
+violations, as r11's first pass did, and R12STATE.

@@ -186,14 +186,26 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - f69cf09
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout at 8
        threads (placement and tree of 9529582, global route of 933ae21);
-       detailed routing's antenna round 2 still running when the work
-       landed: no routed database, no ECO, no sign-off
+       stopped in detailed routing's antenna round 2 at two shorts: no
+       routed database, no ECO, no sign-off
      - -0.627 at the first global route, -0.459 after its repair, -0.43 at
        the end of the stage
      - -3.73 at the end of global route
      - +0.04 at the end of global route
      - 0
      - 0 after the first pass; 1 or 2 shorts through antenna round 1
+     - not measured
+     - ``r11_closure.rst``
+   * - r12
+     - f69cf09
+     - flow of 45ce4b3 from r11's tree (one detailed-routing pass of at most
+       24 iterations, antennas left to the ECO); R12ROW
+     - -0.627 at the first global route, -0.459 after its repair (equal to
+       r11)
+     - -3.5 after the repair
+     - +0.049 after the repair
+     - 0
+     - R12DRC
      - not measured
      - ``r11_closure.rst``
 

@@ -26,8 +26,8 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`):
   the router's layer adjustments, not the repair. With 0.3, 0.2, 0 and 0 on
   met1 to met4 (trial a1) setup at the first global route went from -5.820
   to -0.627 ns (TNS -53.4 to -4.2 ns), and the nets with guides over 1 mm
-  beyond their half-perimeter from 114 to 22, all of them nets of 70 to 151
-  pins.
+  beyond their half-perimeter from 114 to 23, all but one of them nets of
+  69 to 150 pins.
 - **The ECO stage**, run on the r10 database and given a partial sign-off
   (r10e, `parasitics,slack,clocks,electrical,routing,antenna`; SIGNOFF
   FAIL): setup -3.636 to -0.383 ns, func and shift hold pass at every corner
@@ -46,15 +46,18 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`):
   routing reached 0 violations in about 80 minutes, but the stock stage's
   antenna rounds then routed again: round 1 (172 nets) stood at one or two
   shorts from its 22nd to its 64th iteration, two hours in all, and round 2
-  (40 nets) was still running when this session's work had to land. r11
-  therefore has no routed database, no ECO and no sign-off. The routing
+  (40 nets) was at two shorts again by its 15th iteration when r11 was
+  stopped (08:58) to free the cores for r12. r11 therefore has no routed
+  database, no ECO and no sign-off. The routing
   stage now routes once with at most 24 iterations and leaves antennas and
-  any last violations to the ECO (45ce4b3, not yet run through).
+  any last violations to the ECO (45ce4b3, not yet run through). **r12**
+  runs that flow from r11's tree: its global route gave r11's figures
+  exactly (-0.627 ns before and -0.459 ns after the stage's repair, 1,540
+  antenna violations at the stage's antenna repair), and its detailed
+  routing R12STATE.
 
-CI (`make test`) passed on a clean checkout of commit 0c10ce9: 6 passed, 0
-failed. The later commits change the ECO and routing stages and documents,
-none of which `make test` runs; see the closing line of this section for
-the head.
+CI (`make test`) passed on a clean checkout of commit 9fbd66f: 6 passed, 0
+failed. The later commits change documents only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
