@@ -239,4 +239,6 @@ capacitance misses``, ``GRT repair after repair: setup -0.459 ns, hold
 0.049 ns, TNS -3.5 ns, 117 slew and 14 capacitance misses``, and 1,540
 antenna violations at the stage's antenna repair. Its detailed routing
 (one pass, at most 24 iterations, no antenna round) started at 58,359
-violations, as r11's first pass did, and was at its 11th iteration when the work landed, with the same count as r11's first pass after every iteration (58,359, 37,990, 34,849, 10,922, 4,194, 2,184, 1,226, 748, 531, 474, 214). r12 has no routed database yet.
+violations, as r11's first pass did, and was in its 17th iteration when the work landed, with the same count as r11's first
+pass after each of the 16 before it (58,359, 37,990, 34,849, 10,922, 4,194, 2,184, 1,226, 748,
+531, 474, 214, 130, 97, 81, 78, 78). r12 has no routed database yet.

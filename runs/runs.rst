@@ -199,13 +199,13 @@ from g1 on that of the global router. DRC is the detailed router's count.
    * - r12
      - f69cf09
      - flow of 45ce4b3 from r11's tree (one detailed-routing pass of at most
-       24 iterations, antennas left to the ECO); detailed routing at its 11th iteration (214 violations) when the work landed
+       24 iterations, antennas left to the ECO); detailed routing in its 17th iteration (78 violations after the 16th) when the work landed
      - -0.627 at the first global route, -0.459 after its repair (equal to
        r11)
      - -3.5 after the repair
      - +0.049 after the repair
      - 0
-     - 214 at the 11th iteration, as r11
+     - 78 after the 16th iteration, as r11
      - not measured
      - ``r11_closure.rst``
 

@@ -54,10 +54,9 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`):
   runs that flow from r11's tree: its global route gave r11's figures
   exactly (-0.627 ns before and -0.459 ns after the stage's repair, 1,540
   antenna violations at the stage's antenna repair), and its detailed
-  routing was at its 11th iteration with 214 violations when this work
-  landed, with the same count as r11's first pass after every iteration
-  (58,359, 37,990, 34,849, 10,922, 4,194, 2,184, 1,226, 748, 531, 474,
-  214); r12 has no routed database yet.
+  routing was in its 17th iteration when this work landed, with the same
+  count as r11's first pass after each of the 16 before it (58,359 down to
+  78); r12 has no routed database yet.
 
 CI (`make test`) passed on a clean checkout of commit 9fbd66f: 6 passed, 0
 failed. The later commits change documents and one comment line of
