@@ -80,7 +80,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO
 # Repairs what the routed database still misses, on extracted parasitics, or passes it on unchanged.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl $(SDC_FILES)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TNR_ECO_DB=5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) do-5_route.sdc

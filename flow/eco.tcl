@@ -1,6 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+# The database is loaded without constraints, and the SDC is read once the extracted parasitics
+# are in (below). The port budgets count from the register nearest the mean clock arrival, which
+# the SDC chooses when it is read: the global-route stage's SDC carries the register chosen there,
+# and in the r10f ECO trial that register's early arrival was 0.129 ns later than that of the
+# register sign-off chose on the routed layout, so the repair left scan_in[6] into
+# u_core_reset/stage2_q at +0.01 ns of hold where sign-off read -0.123 ns. OpenSTA cannot replace
+# an input delay that has a reference pin, so the SDC is read once, after the SPEF.
+set empty_sdc 5_4_eco_empty.sdc
+close [open $::env(RESULTS_DIR)/$empty_sdc w]
+load_design 5_3_fillcell.odb $empty_sdc
 # The stock stages set the platform's dont-use list themselves; without it the hold repair here
 # picked sky130_fd_sc_hd__probe_p_8, whose output lies above met4, and the global router stopped
 # on it (GRT-0029, r10 ECO trial).
@@ -17,6 +25,12 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 foreach corner {slow typ fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell_$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(TNR_SDC)
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "ECO: port budgets count from $key"
 }
 
 # Signal nets named in a detailed router's violation report.
