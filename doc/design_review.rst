@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, and a
 second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8
-two more (R20 and R21), and the trial r10 and its ECO trial four more (R22
-to R25). The RTL change of R15 had a
+two more (R20 and R21), the trial r10 and its ECO trial four more (R22
+to R25), and the ECO trial r10f two more (R26 and R27). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -260,7 +260,9 @@ figures come from.
      - r11: at the first global route setup -0.627 ns and TNS -4.2 ns
        against -5.820 ns and -53.4 ns in r10; 22 nets with guides over 1 mm
        beyond half-perimeter at the end of the stage (all but one of 71
-       to 151 pins; the other a clock net of 22 pins), against 124 in r10; not yet through a routed run
+       to 151 pins; the other a clock net of 22 pins), against 124 in r10;
+       r12n (the same global route, routed, whole sign-off before the ECO):
+       setup +0.119 ns at ss, passes at every corner (r9n: -2.874 ns)
    * - R23
      - serious
      - The flow repaired shift hold with ``scan_en`` and ``test_mode`` high
@@ -270,8 +272,8 @@ figures come from.
      - The ECO repairs shift hold with those two exceptions taken off, and
        sets them again after it.
      - ECO trial on the r10 database and its partial sign-off (r10e)
-     - r10e: shift hold passes at every corner (sign-off, -0.748 ns without
-       the ECO)
+     - r10e and r10f: shift hold passes at every corner (sign-off, -0.748 ns
+       without the ECO); r12n, before the ECO: -0.295 ns
    * - R24
      - serious
      - Port registers balanced at the tree stage on placement parasitics
@@ -282,7 +284,9 @@ figures come from.
        chains' end registers count too.
      - ECO trial on the r10 database and its partial sign-off (r10e)
      - r10e: 1 of 443 over (0.517 ns, the last register of chain 7, which
-       the step did not then count); the scan registers count since
+       the step did not then count); r10f, with the scan registers counted:
+       0 over, but ``u_core_reset/stage2_q`` ended 0.430 ns late (R27);
+       r12n, before the ECO: 1 over (0.604 ns)
    * - R25
      - serious
      - The ECO timed every net that a repair changed without wires (no
@@ -298,5 +302,33 @@ figures come from.
        get a new route.
      - ECO trial on the r10 database and its partial sign-off (r10e)
      - r10e: setup -3.636 to -0.383 ns, func and shift hold pass, 3,093 to
-       900 slew pins (the detours of R22 remain in r10); antenna rounds
-       since
+       900 slew pins (the detours of R22 remain in r10); r10f (the antenna
+       rounds: 134, 20 and 2 diodes): antenna passes, routing clean, slew
+       927 pins, setup -0.744 ns on the r10 detours
+   * - R26
+     - serious
+     - The ECO loaded the global-route stage's SDC, whose port budgets count
+       from the register that stage chose as nearest the mean clock
+       arrival. Sign-off chooses again on the routed layout: in r10f its
+       register arrived 0.129 ns earlier, so ``scan_in[6]`` into
+       ``u_core_reset/stage2_q`` passed hold at +0.01 ns in the ECO and
+       missed by 0.123 ns at sign-off, at every corner.
+     - The ECO loads the database with an empty SDC and sources the project
+       SDC after the extracted SPEF (a60a523).
+     - ECO trial r10f and its partial sign-off; the ECO session on the r10
+       database after the fix; r12
+     - after the fix the r10 session chose another register and read that
+       path at +0.18 ns before repair; r12 not finished
+   * - R27
+     - serious
+     - The ECO balances the port registers against the mean clock arrival
+       and then routes; its detailed router rips up neighbours and can
+       route a clock trunk net again. In r10f ``clknet_0_clk`` was routed
+       anew (met4 before, met1 to met3 after), its slew fell from 0.662 to
+       0.324 ns, and the mean arrival at ss fell from 4.989 to 4.609 ns, so
+       registers balanced to the old mean ended late (``stage2_q`` 0.430 ns).
+     - None yet: the balance is not measured again after the ECO's routing.
+       Candidates are a second balance step after routing, or clock nets
+       held fixed in the ECO's detailed route.
+     - r10f sign-off ``clocks`` (passed)
+     - open

@@ -196,24 +196,62 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 after the first pass; 1 or 2 shorts through antenna round 1
      - not measured
      - ``r11_closure.rst``
+   * - r10f
+     - f69cf09
+     - r10's routed database through the ECO of 36dc9b4's flow (scan
+       chains' end registers counted, antenna rounds, new routes for nets
+       in violations), then the same partial sign-off as r10e
+     - -0.744 (sign-off, extracted)
+     - -11.22
+     - -0.123 func and shift (``scan_in[6]``, R26)
+     - 0
+     - 0 (router); antenna passes
+     - not measured
+     - ``r12_closure.rst``
    * - r12
      - f69cf09
-     - flow of 45ce4b3 from r11's tree (one detailed-routing pass of at most
-       24 iterations, antennas left to the ECO); detailed routing in its 17th iteration (78 violations after the 16th) when the work landed
+     - flow of a60a523 from r11's tree (byte for byte r13's): global route,
+       one detailed-routing pass of at most 24 iterations, then ``make
+       NUM_CORES=8 signoff SIGNOFF_ARGS=--record``; in the ECO's detailed
+       route (977 violations after its 12th iteration) when this was written
      - -0.627 at the first global route, -0.459 after its repair (equal to
-       r11)
-     - -3.5 after the repair
-     - +0.049 after the repair
+       r11); +0.119 in the ECO's view of the routed database
+     - -3.5 after the global-route repair
+     - -0.002 func, -0.293 shift in the ECO's view
      - 0
-     - 78 after the 16th iteration, as r11
+     - 3 after the 24th iteration; 172 antenna nets
      - not measured
-     - ``r11_closure.rst``
+     - ``r12_closure.rst``
+   * - r12n
+     - f69cf09
+     - r12's routed database without the ECO, to GDS and the whole sign-off
+       (6 threads, no record)
+     - +0.119 (sign-off, extracted)
+     - 0
+     - -0.003 func (ff), -0.295 shift
+     - 0
+     - 3 (router), 2 (KLayout deck), 172 antenna nets
+     - 578,378 of cells and 2,088,656 of macros (sign-off's ``cell_area_um2``
+       and ``macro_area_um2``)
+     - ``r12_closure.rst``
+   * - r13
+     - f69cf09
+     - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
+       routing; stopped in its ECO
+     - as r12 (``5_1_grt.odb``, ``5_2_route.odb``, ``5_3_fillcell.odb``
+       identical to r12's)
+     - as r12
+     - as r12
+     - 0
+     - as r12
+     - not measured
+     - ``r12_closure.rst``
 
 ``c1_clock_tree.rst`` records the clock-tree trials (c1, c2 and the gate
 balance of r7), ``c5_clock_structure.rst`` the trials k1 to k6, f1 and f2 of
 the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
-trial r10e. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n and r13. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

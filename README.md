@@ -8,55 +8,46 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r9n_route.png" alt="Layout of tnr (run r9n)" width="600">
+<img src="runs/r12n_route.png" alt="Layout of tnr (run r12n, before the ECO)" width="600">
 
-The design is **not signed off**, and there is no release 1.0 yet. No run
-has yet taken the block through the ECO stage to a full sign-off. The last
-full sign-off is **r9n** (the routed database of r9 before its ECO, flow of
-c6abe81): **SIGNOFF FAIL** with 22 checks passing and `slack`, `clocks` and
-`electrical` open. The targets table below gives its figures.
+The design is **not signed off**, and there is no release 1.0 yet.
 
-What the passes since r9n found and fixed (`runs/r11_closure.rst`):
+The newest full sign-off is **r12n**: the routing of r12 (flow of a60a523,
+whose stages up to routing a clean checkout, r13, reproduced byte for byte)
+signed off **before its ECO stage**, SIGNOFF FAIL with 21 checks passing.
+Setup now meets at every corner (+0.119 ns at ss_100C_1v60, -2.874 ns in
+r9n), the clock-pin slew passes (141.0 ps at tt), and the rest is what the
+ECO stage is there to take: shift hold -0.295 ns, func hold -0.003 ns at
+ff, 1,987 slew pins and 70 capacitance misses, one port register 0.604 ns
+early, 172 antenna nets and two router shorts (which also fail `drc` and
+`lvs`). The targets table below gives its figures. r12 itself, the same
+database through the ECO stage and `make signoff SIGNOFF_ARGS=--record`,
+had not finished when this was written (see Open).
+
+What the passes since r9n found and fixed (`runs/r11_closure.rst`,
+`runs/r12_closure.rst`):
 
 - **Detours at global route** (review R22). The worst slew and setup paths
   of r10 were nets that the global router's overflow iterations sent round
   the register-file cluster under the south-west corner of the LINE1 bank,
   at up to seven times their half-perimeter, and the detailed router
-  followed those guides (one 530 um net routed with 2,474 um). The cause was
-  the router's layer adjustments, not the repair. With 0.3, 0.2, 0 and 0 on
-  met1 to met4 (trial a1) setup at the first global route went from -5.820
-  to -0.627 ns (TNS -53.4 to -4.2 ns), and the nets with guides over 1 mm
-  beyond their half-perimeter from 114 to 23, all but one of them nets of
-  69 to 150 pins.
-- **The ECO stage**, run on the r10 database and given a partial sign-off
-  (r10e, `parasitics,slack,clocks,electrical,routing,antenna`; SIGNOFF
-  FAIL): setup -3.636 to -0.383 ns, func and shift hold pass at every corner
-  (shift hold -0.748 ns before), clock-pin slew 110.8 ps at tt (passes), 1 of
-  443 port registers over 0.5 ns (41 before), 900 slew pins over (3,093
-  before, on the detours that r10 still had), routing clean, 11 antenna
-  nets. Five faults of the stage were fixed on the way (R23 to R25): it
-  timed changed nets without wires, never timed the shift paths between
-  the two clocks for hold, set no dont-use list, left hold leftovers, and
-  ran one antenna round. The ECO also balances the port registers again on
-  extracted parasitics now.
-- **r11**, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout at 8
-  threads, brought forward between stages (placement and tree at 9529582,
-  global route at 933ae21): global route reached setup -0.43 ns, hold +0.04
-  ns and TNS -3.73 ns on its own parasitics, with no overflow. Its detailed
-  routing reached 0 violations in about 80 minutes, but the stock stage's
-  antenna rounds then routed again: round 1 (172 nets) stood at one or two
-  shorts from its 22nd to its 64th iteration, two hours in all, and round 2
-  (40 nets) was at two shorts again by its 15th iteration when r11 was
-  stopped (08:58) to free the cores for r12. r11 therefore has no routed
-  database, no ECO and no sign-off. The routing
-  stage now routes once with at most 24 iterations and leaves antennas and
-  any last violations to the ECO (45ce4b3, not yet run through). **r12**
-  runs that flow from r11's tree: its global route gave r11's figures
-  exactly (-0.627 ns before and -0.459 ns after the stage's repair, 1,540
-  antenna violations at the stage's antenna repair), and its detailed
-  routing was in its 17th iteration when this work landed, with the same
-  count as r11's first pass after each of the 16 before it (58,359 down to
-  78); r12 has no routed database yet.
+  followed those guides. With layer adjustments of 0.3, 0.2, 0 and 0 on met1
+  to met4, setup at the first global route went from -5.820 to -0.627 ns,
+  and r12n meets setup at the slow corner without any ECO.
+- **The ECO stage** (R23 to R26): it times changed nets from placement
+  under the extracted SPEF, sets the dont-use list, repairs shift hold with
+  the clock-crossing hold exceptions off, puts delay cells ahead of hold
+  leftovers, balances the port registers again on extracted parasitics
+  (scan chains' end registers included), gives nets in router violations a
+  new route, and repeats antenna rounds until none adds a diode. Since
+  a60a523 it reads the SDC only after the extracted SPEF: in the trial r10f
+  the global-route SDC's reference register for the port budgets was
+  0.129 ns later than sign-off's choice, which left one scan input 0.123 ns
+  short of hold at sign-off (R26).
+- **The routing stage** routes once, at most 24 iterations, and leaves
+  antennas and its last violations to the ECO: r12's took 1 h 23 min and
+  ended at three markers, where r11's stock antenna rounds had stood at one
+  or two shorts for two hours.
 
 CI (`make test`) passed on a clean checkout of commit 9fbd66f: 6 passed, 0
 failed. The later commits change documents and one comment line of
@@ -68,24 +59,25 @@ clock-gate enables (review R15).
 
 ## Targets and results
 
-Figures come from r9n (RTL f69cf09, flow of c6abe81 up to routing, no ECO).
-Timing uses extracted parasitics with 5% OCV. Every path through an SRAM
-rests on the typical-only SRAM models and is an estimate.
+Figures come from r12n (RTL f69cf09, flow of a60a523 up to routing, no
+ECO; `runs/r12_closure.rst`). Timing uses extracted parasitics with 5% OCV.
+Every path through an SRAM rests on the typical-only SRAM models and is an
+estimate.
 
-| target | required | measured (r9n) | source |
+| target | required | measured (r12n) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | -2.874 ns on 105 of 16,747 endpoints, TNS -88.4 ns, without the ECO (open) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +1.502 ns at tt_025C_1v80, +2.908 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | +0.261 ns (ss), +0.070 ns (tt), +0.017 ns (ff) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | setup +16.2 ns; hold -2.309 ns on APB transfer registers into the register file (511 endpoints at ss; -1.323 ns at tt, -0.877 ns at ff) (open) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.119 ns (passes) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +2.748 ns at tt_025C_1v80, +3.632 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.117 ns (ss), +0.009 ns (tt), -0.003 ns at ff on one SRAM `din0` pin (open) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +15.94 ns; hold -0.295 ns on APB transfer registers into the register file (31 endpoints at ss; -0.187 ns at tt, -0.154 ns at ff) (open) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; 2 of 443 port registers over 0.5 ns from the mean at ss (the core reset synchronizer, 1.196 ns late), 1 at tt (0.633 ns), none at ff (open) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 441.8 ps at worst, 87 of 7,448 pins over, behind the port-register step's delay cells (open); mean `clk` arrival 4.659 ns at ss, 2.597 ns at tt, 1.713 ns at ff; `apb_pclk` 3.308, 1.859 and 1.218 ns | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 5,212 slew pins over at ss (2,784 SCE pins of gate copies, up to 5.5 ns) and 130 capacitance misses, without the ECO (open) | sign-off `electrical` |
-| routing, antennas, parasitics | clean | router 0, no opens or shorts, 0 antenna nets; every loaded net has parasitics at all three corners | sign-off `routing`, `antenna`, `parasitics` |
-| DRC and LVS | the kit's decks | DRC 0 markers; LVS passes | sign-off `drc`, `lvs` |
-| power on the sustained workload | reported | 120.1 mW at tt_025C_1v80 (SRAM macros 73.6 mW, clock 33.4 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
-| static IR drop | under 3% per rail | 0.346% on VDD, 0.345% on VSS, fed at the met5 block pins | sign-off `ir` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; 1 of 443 port registers over 0.5 ns from the mean at ss (`u_line_delay/g_bank[5].wdata_q[12]`, 0.604 ns early), none at tt and ff (open) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 141.0 ps at worst, 0 of 7,448 pins over; mean `clk` arrival 4.504 ns at ss, 2.527 ns at tt, 1.668 ns at ff; `apb_pclk` 4.072, 2.309 and 1.518 ns | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 1,987 slew pins over at ss (worst 2.095 ns, test-enable pins of the register file's clock gates) and 70 capacitance misses, without the ECO (open) | sign-off `electrical` |
+| routing, antennas, parasitics | clean | 3 router markers (two shorts to the rails and a met4 width marker under the LINE1 bank's corner) and 172 antenna nets, which the routing stage leaves to the ECO (fail); every loaded net has parasitics at all three corners | sign-off `routing`, `antenna`, `parasitics` |
+| DRC and LVS | the kit's decks | DRC 2 markers (m4.1) and LVS 2 shorts, both at the router's shorts (fail) | sign-off `drc`, `lvs` |
+| power on the sustained workload | reported | 118.9 mW at tt_025C_1v80 (SRAM macros 73.6 mW, clock 32.7 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
+| static IR drop | under 3% per rail | 0.339% on VDD, 0.342% on VSS, fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
@@ -95,53 +87,55 @@ rests on the typical-only SRAM models and is an estimate.
 | coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
 | outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 40,892 logic cells (62,961 placed, with the clock tree, repair, taps and diodes); 49.9% utilization | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 40,892 logic cells (61,488 placed, with the clock tree, repair and taps); 49.7% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
 Closed, each by its fix at the cause:
-- Clock-pin slew of the gated branches: each clock gate is copied for every
-  group of its flops within 250 um (review R16, `runs/c5_clock_structure.rst`).
-  r9n misses again, but only behind the new port-register step (see Open).
+- Setup at ss: -2.874 ns in r9n, +0.119 ns in r12n before any ECO. The
+  cause was the global router's overflow detours (R22), removed by its
+  layer adjustments.
+- Clock-pin slew: 441.8 ps in r9n behind the port-register step's delay
+  cells; bounded at the tree stage since, 141.0 ps in r12n (R16, R21).
 - `wb_tready` reaches no clock-gate enable (R15).
-- Antennas and the SRAM input slew: a `buf_4` beside every SRAM port-0 input
-  and the design-wide 1.5 ns limit (R18).
+- SRAM input slew: a `buf_4` beside every SRAM port-0 input and the
+  design-wide 1.5 ns limit (R18).
 - Floorplan: the free area sits between the row halves, and the west inputs
   enter the channel directly (R19, `runs/floorplan.rst`).
 - Parasitics, power and IR drop: the port-buffer hook no longer buffers the
   11 unread inputs, whose nets the router had left unrouted (r9n).
-- Func hold at every corner (r9n, without any ECO).
 
-Open (each stands in `signoff/pending`), with the r9n figure and what has
-been run on it since:
-- Setup at ss: -2.874 ns in r9n before any ECO. The cause found since, the
-  detours of the global router's overflow iterations (R22), is removed at
-  global route (r11: -0.459 ns after the stage's repair, against -2.221 ns
-  in r10), and the ECO took the detoured r10 database from -3.636 to -0.383 ns
-  (r10e). Not yet through a routed run with both.
-- Shift hold: -2.309 ns in r9n. The flow never timed those paths (R23); the
-  ECO now does, and r10e passes shift hold at every corner.
-- Port registers: 2 of 443 over 0.5 ns in r9n. They drift once routed (41
-  in r10); the ECO balances them again (R24), 1 left in r10e, the last
-  register of scan chain 7, which the ECO step counts since.
-- Clock-pin slew: 441.8 ps in r9n, behind the port-register step's delay
-  cells. Bounded at the tree stage since; r10 (112.6 ps) and r10e (110.8 ps)
-  pass.
-- Slew: 5,212 pins over in r9n. 3,093 in r10 (mostly on the detoured nets),
-  900 in r10e, whose repair estimates changed nets from placement and so
-  could not see the detours; the detours themselves are removed since (R22).
-- Antennas: 0 in r9n, 11 nets after the single ECO round of r10e; the ECO
-  now repeats its rounds (R25).
-- The routing stage's antenna rounds took hours in r11 (above); the stage
-  now routes once and the ECO takes antennas and the last violations
-  (45ce4b3, not yet run through).
+Open, with the r12n figure (before the ECO) and what the ECO stage does
+about it. `slack`, `clocks` and `electrical` stand in `signoff/pending`;
+`routing`, `antenna`, `drc` and `lvs` are not pending and fail r12n, since
+the routing stage now leaves their items to the ECO:
+- r12 (this routing through the ECO stage and the whole sign-off) had not
+  finished when this was written. Its ECO found setup +0.119 ns, hold
+  -0.002 ns, shift hold -0.293 ns, 1,981 slew and 70 capacitance misses,
+  172 antenna nets and 2 nets in router violations; it repaired shift hold
+  to +0.050 ns in its own view and balanced 26 groups of port registers
+  (0.635 to 0.281 ns from its mean), then rerouted 767 nets, whose detailed
+  route (at most 24 iterations) went from 39,052 violations to 977 by its
+  12th iteration, far slower than the same stage on r10 (r10f: 0 at the
+  21st).
+- Shift hold: -0.295 ns in r12n (-2.309 ns in r9n); the ECO repairs it
+  with the clock-crossing hold exceptions off (R23; r10e and r10f pass).
+- Func hold: -0.003 ns at ff on one SRAM `din0` pin in r12n.
+- Port registers: 1 of 443 over 0.5 ns in r12n; the ECO balances them
+  again (R24). Its routing can move the clock trunk after that balance: in
+  r10f the mean fell by 0.38 ns under it (R27, open).
+- Slew and capacitance: 1,987 pins and 70 misses in r12n, mostly the
+  test-enable nets of the register file's clock gates; the ECO repairs
+  them with the case analysis lifted.
+- Antennas and the two shorts: 172 nets and 3 router markers in r12n; the
+  ECO's rounds left none in r10f.
 - Found by reasoning: the tree stage's repair before the tree
   (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
-  so it could pick a dont-use cell; r11's global-route database holds none
-  (checked by master name), and the hook is not changed, so that r11's tree
-  stage stays that of the head.
+  so it could pick a dont-use cell; r12's global-route database holds none
+  (r11's, checked by master name, is byte for byte the same), and the hook
+  is not changed, so that the stages stay those of r12 and r13.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
