@@ -23,6 +23,15 @@ to GDS and through the whole sign-off without its ECO
 the SRAM power and so the IR drop rest on the typical-only SRAM models and are
 estimates.
 
+A newer routed database, r12n (the routing of r12, flow of a60a523, signed
+off without its ECO stage, ``runs/r12_closure.rst``), moved the clock
+figures: the mean ``clk`` arrival at the port registers is 4.504, 2.527 and
+1.668 ns at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the port
+registers at most 0.604, 0.334 and 0.222 ns from it, and ``apb_pclk`` 4.072,
+2.309 and 1.518 ns, at most 0.076, 0.046 and 0.033 ns. The sections below
+keep r9n's figures, since neither is the closing database; the top takes its
+balance from the views of the database that closes.
+
 Hand-off views
 --------------
 

@@ -208,3 +208,80 @@ Setup met at the slow corner before any ECO for the first time: the
 detours of R22 are gone. What is left for the ECO is hold, shift hold, the
 test-enable and long-net slew, one port register, the antennas and the two
 shorts, which is what the stage is built for.
+
+r12's ECO stage
+---------------
+
+The ECO's own lines on r12's routed database::
+
+    ECO: port budgets count from apb_pclk,u_apb_bridge/xfer_wdata[21]$_DFF_P_/CLK
+    ECO: port budgets count from clk,u_regfile/g_channel[1].g_word[4].shadow[5]$_DFF_P_/CLK
+    ECO before: setup 0.119 ns, hold -0.002 ns, shift hold -0.293 ns, 1981 slew and 70 capacitance misses, 172 antenna nets, 2 nets in router violations
+    ECO port clocks: 444 clk port registers, mean 4.727 ns, worst 0.635 ns from it, 26 early groups (123 registers), 2 late registers
+    ECO port clocks: 26 groups changed; mean 4.733 ns, worst port register 0.281 ns from it, 0 over 0.5 ns (slow corner, derated)
+    ECO shift hold before repair: -0.293 ns
+    ECO shift hold after repair: 0.050 ns
+    ECO: 767 nets rerouted
+
+Its view agrees with r12n's sign-off: setup +0.119 ns against +0.119 ns,
+1,981 slew misses against 1,987 pins. ``repair_design`` (case analysis on
+the test enables lifted) found 86 nets over their slew limit and 8 over
+capacitance, resized 65 cells and inserted 19 buffers; func repair added 20
+hold buffers and shift hold 46, and left no leftover in either mode.
+
+The detailed route that follows (at most 24 iterations) is far slower than
+on r10: violations after each iteration from the 0th were 39,052, 23,931,
+21,592, 12,277, 7,919, 5,661, 4,183, 3,596, 2,810, 2,168, 1,315, 977, 768,
+627, 510 and 460, and the 10th to 15th iterations took 10 to 17 minutes
+each at 8 threads (r10f's ECO reached 0 at its 21st iteration within about
+40 minutes). After the 16th iteration, at 14:30, the route, the new routes
+for nets left in violations, the antenna rounds, the views, the scripts and
+the sign-off could not all finish before this work had to land, so r12 has
+no result; it was still routing when the work landed.
+
+Trial drtx: what one incremental detailed route costs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of r12's ``5_3_fillcell.odb`` (4 threads): fillers removed,
+incremental global route, the wires of 9 signal nets of 3 to 6 pins
+destroyed, ``detailed_route -droute_end_iter 3``. The 0th iteration ended
+at 5 violations and the three iterations took 6 minutes, down to the 3
+markers that the routing stage had left. So the router redoes only what
+changed, and the cost of r12's ECO route lies in what its repairs change.
+
+Trial of the ECO's changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of a60a523 run on a copy of r12's routed database up to the
+list of nets that lose their wires, then stopped (the same lines as r12's
+own ECO, up to ``767 nets``). Of the 767 nets (4,972 pins, 114.8 mm of
+half-perimeter):
+
+- 490 are under 50 um (3.1 mm in all), 69 between 50 and 200 um;
+- 208 are over 200 um and carry 103.8 mm and 4,134 pins: the largest are
+  the new nets of ``repair_design``'s buffers on the scan-enable and
+  test-enable trees (``net9159`` to ``net9171``, 70 to 90 pins, up to
+  1.2 mm each), the trees' existing nets (``net6961``, ``net6967``,
+  ``net6986``, 30 to 53 pins, up to 1 mm) and the placement buffers' nets
+  of the line delay and the sigma lookups (``u_line_delay/net4817`` and
+  its like, 30 to 46 pins, about 0.7 mm each), whose ``buf_2`` drivers
+  were resized; they are the nets of sign-off's slew misses;
+- 452 nets are new (29.8 mm).
+
+So the ECO repairs at the end of the flow the slew that the global-route
+stage did not see: its repair ended at 117 slew and 14 capacitance misses
+on global-route parasitics, where the extracted layout has 1,981 and 70.
+The ECO then has to route again about 100 mm of long multi-pin nets
+through the densest part of the core. This is open: the repair belongs
+before routing, with the test-enable trees kept to a fanout the router can
+take and the placement buffers sized for the routed length, so that the
+ECO is left with hold, the port registers and antennas.
+
+The slew pins of r12n by net (our OpenSTA session on r12n's final database
+with sign-off's slow SPEF and the func SDC, the violators of
+``report_check_types -max_slew``): 1,975 pins on 86 nets. Seven nets of the
+test-enable trees, each driven by a ``buf_16`` of ``repair_design`` with 86
+to 150 loads, hold 663 of them (the worst, ``net6986``: 115 loads, 0.63 pF of
+wire, 2.09 ns at the clock gates' ``SCE`` pins); most of the others are
+nets of ``buf_2`` placement buffers with 20 to 46 loads over about 0.7 mm
+in the line delay and the sigma lookups, where every load is over.

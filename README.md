@@ -49,9 +49,8 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   ended at three markers, where r11's stock antenna rounds had stood at one
   or two shorts for two hours.
 
-CI (`make test`) passed on a clean checkout of commit 9fbd66f: 6 passed, 0
-failed. The later commits change documents and one comment line of
-`flow/pre_global_route.tcl`.
+CI (`make test`) passed on a clean checkout of commit 2c3abfa: 6 passed, 0
+failed. The later commits change documents only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -111,24 +110,30 @@ Open, with the r12n figure (before the ECO) and what the ECO stage does
 about it. `slack`, `clocks` and `electrical` stand in `signoff/pending`;
 `routing`, `antenna`, `drc` and `lvs` are not pending and fail r12n, since
 the routing stage now leaves their items to the ECO:
-- r12 (this routing through the ECO stage and the whole sign-off) had not
-  finished when this was written. Its ECO found setup +0.119 ns, hold
+- r12 (this routing through the ECO stage and the whole sign-off) did not
+  finish before this work landed. Its ECO found setup +0.119 ns, hold
   -0.002 ns, shift hold -0.293 ns, 1,981 slew and 70 capacitance misses,
   172 antenna nets and 2 nets in router violations; it repaired shift hold
   to +0.050 ns in its own view and balanced 26 groups of port registers
   (0.635 to 0.281 ns from its mean), then rerouted 767 nets, whose detailed
-  route (at most 24 iterations) went from 39,052 violations to 977 by its
-  12th iteration, far slower than the same stage on r10 (r10f: 0 at the
-  21st).
+  route was down from 39,052 violations to 460 after its 16th iteration,
+  at 8 to 17 minutes an iteration. Trials on copies of the database showed
+  why: an incremental route of 9 nets took 6 minutes, but the ECO's slew
+  repair changes 208 nets over 200 um long (104 mm, 4,134 pins), the
+  test-enable trees and the placement buffers' nets that the global-route
+  stage's repair did not see on its parasitics (117 slew misses there,
+  1,981 once extracted). That repair belongs before routing (open).
 - Shift hold: -0.295 ns in r12n (-2.309 ns in r9n); the ECO repairs it
   with the clock-crossing hold exceptions off (R23; r10e and r10f pass).
 - Func hold: -0.003 ns at ff on one SRAM `din0` pin in r12n.
 - Port registers: 1 of 443 over 0.5 ns in r12n; the ECO balances them
   again (R24). Its routing can move the clock trunk after that balance: in
   r10f the mean fell by 0.38 ns under it (R27, open).
-- Slew and capacitance: 1,987 pins and 70 misses in r12n, mostly the
-  test-enable nets of the register file's clock gates; the ECO repairs
-  them with the case analysis lifted.
+- Slew and capacitance: 1,987 pins and 70 misses in r12n, on 86 nets: a
+  third on seven nets of the test-enable trees (`buf_16` with 86 to 150
+  loads), most of the rest on nets of placement buffers (`buf_2` with 20
+  to 46 loads over about 0.7 mm) in the line delay and the sigma lookups.
+  The ECO repairs them (case analysis lifted), at the cost above.
 - Antennas and the two shorts: 172 nets and 3 router markers in r12n; the
   ECO's rounds left none in r10f.
 - Found by reasoning: the tree stage's repair before the tree
@@ -181,7 +186,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; in r11 at 8 threads: about 18 min to placement, 10 min for the tree, 8 min for global route and its repair, about 80 min for the first detailed-routing pass (the stock antenna rounds after it took over two hours and are now left to the ECO); the ECO took about 50 min on the r10 database (r10e, 6 threads), and the views, scripts and sign-off about 35 min (r9n, 6 threads) |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; at 8 threads about 18 min to placement, 10 min for the tree and 8 min for global route and its repair (r11), 83 min for detailed routing (r12), then the ECO stage, whose detailed route had run over two and a half hours in r12 without finishing (see Open); the views, scripts and sign-off took 40 min (r12n, 6 threads) |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
