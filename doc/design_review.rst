@@ -6,7 +6,7 @@ second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8
 two more (R20 and R21), the trial r10 and its ECO trial four more (R22
-to R25), and the ECO trial r10f two more (R26 and R27). The RTL change of R15 had a
+to R25), the ECO trial r10f two more (R26 and R27), and r12 one more (R28). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -332,3 +332,17 @@ figures come from.
        held fixed in the ECO's detailed route.
      - r10f sign-off ``clocks`` (passed)
      - open
+   * - R28
+     - serious
+     - The global-route stage repaired slew and capacitance on the global
+       router's estimate, which is low for long nets: the worst net of the
+       test-enable trees had 0.50 pF of wire and 1.449 ns of slew there and
+       0.63 pF and 2.095 ns once extracted. r12n had 1,987 slew pins over
+       1.5 ns, and the ECO's repair of them rerouted about 100 mm of long
+       multi-pin nets, so that its detailed route had not converged after
+       2 h 45 min.
+     - The stage's ``repair_design`` runs with a 40% slew and a 30%
+       capacitance margin (``flow/route.mk``).
+     - trial g5 at global route from r12's tree (``runs/r12_closure.rst``)
+     - g5: 1 slew pin over on the stage's estimate (849 in r12), setup and
+       hold as before, no overflow; not yet through a routed run

@@ -87,8 +87,10 @@ foreach corner $::env(CORNERS) {
 # again in full once the cells are legal.
 # The test-enable and scan-enable nets are repaired with their case analysis lifted (see
 # flow/pre_cts.tcl).
+# Slew and capacitance are repaired with the margins of flow/route.mk, since the global router's
+# estimate of the long nets comes out low against the extracted layout.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design_helper
+repair_design -slew_margin $::env(TNR_GRT_SLEW_MARGIN) -cap_margin $::env(TNR_GRT_CAP_MARGIN) -verbose -match_cell_footprint
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 set_case_analysis 1 [get_ports {scan_en test_mode}]

@@ -21,3 +21,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # step, so that repair_design in the hook stopped with EST-0104. The hook repairs antennas itself,
 # after its timing repair.
 export SKIP_ANTENNA_REPAIR = 1
+
+# SLEW AND CAPACITANCE AT GLOBAL ROUTE
+# The repair at global route (flow/grt_repair.tcl) times the long nets on the global router's
+# estimate, which came out low against the extracted layout. In r12 the worst net of the
+# test-enable trees (115 clock-gate SCE pins) had 0.50 pF of wire and 1.449 ns of slew on the
+# stage's estimate, and 0.63 pF and 2.095 ns once routed and extracted; r12n's sign-off found
+# 1,987 slew pins over 1.5 ns, left to the ECO, whose repairs rerouted 208 nets over 200 um
+# and took its detailed route over two and a half hours. Trial g5 (r12's tree) repairs with a 40%
+# slew and a 30% capacitance margin: 430 nets found, 382 cells resized and 176 buffers, then 1
+# slew pin over on the stage's estimate (849 in r12), setup -0.43 ns and hold +0.04 ns as in r12,
+# TNS -3.73 to -3.33 ns, no overflow. Not yet routed (runs/r12_closure.rst).
+export TNR_GRT_SLEW_MARGIN = 40
+export TNR_GRT_CAP_MARGIN = 30

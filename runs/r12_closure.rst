@@ -232,12 +232,14 @@ hold buffers and shift hold 46, and left no leftover in either mode.
 The detailed route that follows (at most 24 iterations) is far slower than
 on r10: violations after each iteration from the 0th were 39,052, 23,931,
 21,592, 12,277, 7,919, 5,661, 4,183, 3,596, 2,810, 2,168, 1,315, 977, 768,
-627, 510 and 460, and the 10th to 15th iterations took 10 to 17 minutes
-each at 8 threads (r10f's ECO reached 0 at its 21st iteration within about
-40 minutes). After the 16th iteration, at 14:30, the route, the new routes
-for nets left in violations, the antenna rounds, the views, the scripts and
-the sign-off could not all finish before this work had to land, so r12 has
-no result; it was still routing when the work landed.
+627, 510, 460, 414 and 509, and the 10th to 17th iterations took 4 to 17
+minutes each at 8 threads (r10f's ECO reached 0 at its 21st iteration
+within about 40 minutes). The rest (up to six more iterations, new routes
+for nets left in violations, the antenna rounds, then the views, the
+scripts and the sign-off) could not finish before this work had to land,
+so r12 was stopped in the 19th iteration, 2 h 45 min into the ECO's
+detailed route, to give the cores to g5's routing (below). r12 has no
+result after its ECO.
 
 Trial drtx: what one incremental detailed route costs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,3 +287,50 @@ to 150 loads, hold 663 of them (the worst, ``net6986``: 115 loads, 0.63 pF of
 wire, 2.09 ns at the clock gates' ``SCE`` pins); most of the others are
 nets of ``buf_2`` placement buffers with 20 to 46 loads over about 0.7 mm
 in the line delay and the sigma lookups, where every load is over.
+
+Trial g5: slew and capacitance margins at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+How far the global router's estimate falls short, read on r12's
+``5_1_grt.odb`` (``estimate_parasitics -global_routing``, func SDC): the
+worst net of the test-enable trees, ``net6986`` (115 ``SCE`` pins), has
+0.50 pF of wire and 1.449 ns of slew there, against 0.63 pF and 2.095 ns
+in r12n's sign-off, and the database has 849 slew pins over 1.5 ns on this
+estimate (the stage's own report, 117, was taken before its antenna
+diodes), against 1,987 once extracted.
+
+g5 runs the global-route stage from r12's tree (6 threads) with the stage's
+``repair_design`` given a 40% slew and a 30% capacitance margin
+(``TNR_GRT_SLEW_MARGIN``, ``TNR_GRT_CAP_MARGIN`` in ``flow/route.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 (no margin)
+     - g5 (40% / 30%)
+   * - nets over slew / capacitance found by the repair
+     - 10 / 14
+     - 430 / 107
+   * - cells resized, buffers inserted
+     - 8, 3
+     - 382, 176
+   * - after the repair (stage's report): setup, hold, TNS
+     - -0.459, +0.049, -3.5 ns
+     - -0.462, +0.042, -3.3 ns
+   * - after the repair: slew and capacitance misses
+     - 117 and 14
+     - 0 and 1
+   * - end of stage: setup, hold, TNS
+     - -0.43, +0.04, -3.73 ns
+     - -0.43, +0.04, -3.33 ns
+   * - slew pins over on the estimate of the final database
+     - 849
+     - 1 (``net8407``, 0.59 ns at the same ``SCE`` pin)
+   * - overflow, wire length
+     - 0, 4,099,717 um
+     - 0, 4,109,246 um
+
+The margins are in the flow since this trial. They are not yet routed: g5's
+detailed routing was started at 8 threads and is recorded in the run table
+as far as it got.

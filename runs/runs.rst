@@ -212,8 +212,9 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - f69cf09
      - flow of a60a523 from r11's tree (byte for byte r13's): global route,
        one detailed-routing pass of at most 24 iterations, then ``make
-       NUM_CORES=8 signoff SIGNOFF_ARGS=--record``; in the ECO's detailed
-       route (977 violations after its 12th iteration) when this was written
+       NUM_CORES=8 signoff SIGNOFF_ARGS=--record``; stopped in the ECO's
+       detailed route (414 violations after its 17th iteration, 509 after
+       its 18th, 2 h 45 min in): no result after the ECO
      - -0.627 at the first global route, -0.459 after its repair (equal to
        r11); +0.119 in the ECO's view of the routed database
      - -3.5 after the global-route repair
@@ -234,6 +235,18 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 578,378 of cells and 2,088,656 of macros (sign-off's ``cell_area_um2``
        and ``macro_area_um2``)
      - ``r12_closure.rst``
+   * - g5
+     - f69cf09
+     - r12's tree through the global-route stage with a 40% slew and 30%
+       capacitance margin on its repair (6 threads), then detailed routing
+       at 8 threads
+     - -0.462 after the repair, -0.43 at the end of the stage
+     - -3.33 at the end of the stage
+     - +0.04 at the end of the stage
+     - 0
+     - see ``r12_closure.rst``
+     - not measured
+     - ``r12_closure.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -252,6 +265,7 @@ balance of r7), ``c5_clock_structure.rst`` the trials k1 to k6, f1 and f2 of
 the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
-trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n and r13. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
+the trials drtx and g5. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

@@ -22,7 +22,10 @@ ff, 1,987 slew pins and 70 capacitance misses, one port register 0.604 ns
 early, 172 antenna nets and two router shorts (which also fail `drc` and
 `lvs`). The targets table below gives its figures. r12 itself, the same
 database through the ECO stage and `make signoff SIGNOFF_ARGS=--record`,
-had not finished when this was written (see Open).
+was stopped in the ECO's detailed route, which had run 2 h 45 min (see
+Open). The head's flow differs from r12's in one place: the global-route
+stage's repair now has slew and capacitance margins (trial g5, judged at
+global route only).
 
 What the passes since r9n found and fixed (`runs/r11_closure.rst`,
 `runs/r12_closure.rst`):
@@ -116,13 +119,18 @@ the routing stage now leaves their items to the ECO:
   172 antenna nets and 2 nets in router violations; it repaired shift hold
   to +0.050 ns in its own view and balanced 26 groups of port registers
   (0.635 to 0.281 ns from its mean), then rerouted 767 nets, whose detailed
-  route was down from 39,052 violations to 460 after its 16th iteration,
-  at 8 to 17 minutes an iteration. Trials on copies of the database showed
-  why: an incremental route of 9 nets took 6 minutes, but the ECO's slew
-  repair changes 208 nets over 200 um long (104 mm, 4,134 pins), the
-  test-enable trees and the placement buffers' nets that the global-route
-  stage's repair did not see on its parasitics (117 slew misses there,
-  1,981 once extracted). That repair belongs before routing (open).
+  route went from 39,052 violations to 414 after its 17th iteration and
+  509 after its 18th, at 4 to 17 minutes an iteration; it was stopped
+  there. Trials on copies of the database showed why: an incremental route
+  of 9 nets took 6 minutes, but the ECO's repairs change 208 nets over
+  200 um long (104 mm, 4,134 pins), mostly the test-enable trees and the
+  placement buffers' nets, which the global-route stage's repair did not
+  see on its estimate (849 slew pins over there, 1,987 once extracted).
+- The slew repair is therefore moved ahead of routing (R28): the global-route
+  stage now repairs with a 40% slew and a 30% capacitance margin (trial g5
+  from r12's tree: 1 slew pin over on the stage's estimate instead of 849,
+  setup and hold as before, no overflow). It is not yet routed; g5's
+  detailed routing was started and is in the run table as far as it got.
 - Shift hold: -0.295 ns in r12n (-2.309 ns in r9n); the ECO repairs it
   with the clock-crossing hold exceptions off (R23; r10e and r10f pass).
 - Func hold: -0.003 ns at ff on one SRAM `din0` pin in r12n.
@@ -133,7 +141,8 @@ the routing stage now leaves their items to the ECO:
   third on seven nets of the test-enable trees (`buf_16` with 86 to 150
   loads), most of the rest on nets of placement buffers (`buf_2` with 20
   to 46 loads over about 0.7 mm) in the line delay and the sigma lookups.
-  The ECO repairs them (case analysis lifted), at the cost above.
+  The ECO repairs them (case analysis lifted), at the cost above, and the
+  global-route stage now does it before routing (g5, not yet routed).
 - Antennas and the two shorts: 172 nets and 3 router markers in r12n; the
   ECO's rounds left none in r10f.
 - Found by reasoning: the tree stage's repair before the tree
