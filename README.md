@@ -52,7 +52,7 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   ended at three markers, where r11's stock antenna rounds had stood at one
   or two shorts for two hours.
 
-CI (`make test`) passed on a clean checkout of commit 2c3abfa: 6 passed, 0
+CI (`make test`) passed on a clean checkout of commit fb2475f: 6 passed, 0
 failed. The later commits change documents only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
