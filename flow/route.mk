@@ -31,6 +31,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # and took its detailed route over two and a half hours. Trial g5 (r12's tree) repairs with a 40%
 # slew and a 30% capacitance margin: 430 nets found, 382 cells resized and 176 buffers, then 1
 # slew pin over on the stage's estimate (849 in r12), setup -0.43 ns and hold +0.04 ns as in r12,
-# TNS -3.73 to -3.33 ns, no overflow. Not yet routed (runs/r12_closure.rst).
+# TNS -3.73 to -3.33 ns, no overflow; g5 routed to 1 marker and 158 antenna nets, not yet through
+# the ECO (runs/r12_closure.rst).
 export TNR_GRT_SLEW_MARGIN = 40
 export TNR_GRT_CAP_MARGIN = 30

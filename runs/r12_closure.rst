@@ -331,6 +331,12 @@ g5 runs the global-route stage from r12's tree (6 threads) with the stage's
      - 0, 4,099,717 um
      - 0, 4,109,246 um
 
-The margins are in the flow since this trial. They are not yet routed: g5's
-detailed routing was started at 8 threads and is recorded in the run table
-as far as it got.
+The margins are in the flow since this trial. g5's detailed routing (8
+threads, the head's routing stage) took 1 h 17 min. Violations after each
+iteration, from the 0th: 50,962, 36,819, 34,335, 10,801, 4,016, 2,295,
+1,412, 984, 726, 610, 165, 94, 90, 90, 5, 5, 2, 2, 2, 1, 1, 1, 1, 1 and 1
+(r12: 3 at the end). The one left is a met4 short to VDD of ``net5237`` at
+x = 1,920.8, y = 1,246.0 um, the place of r12's met4 short; 158 nets break
+the antenna rule (r12: 172); wire length 3.264 m (r12: 3.274 m). g5 has no
+ECO and no sign-off; its global route was run at 6 threads, so the head's
+own run at 8 threads need not give the same database.

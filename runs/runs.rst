@@ -244,7 +244,8 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - -3.33 at the end of the stage
      - +0.04 at the end of the stage
      - 0
-     - see ``r12_closure.rst``
+     - 1 after the 24th iteration (a met4 short at r12's place); 158
+       antenna nets
      - not measured
      - ``r12_closure.rst``
    * - r13

@@ -129,8 +129,9 @@ the routing stage now leaves their items to the ECO:
 - The slew repair is therefore moved ahead of routing (R28): the global-route
   stage now repairs with a 40% slew and a 30% capacitance margin (trial g5
   from r12's tree: 1 slew pin over on the stage's estimate instead of 849,
-  setup and hold as before, no overflow). It is not yet routed; g5's
-  detailed routing was started and is in the run table as far as it got.
+  setup and hold as before, no overflow). g5's detailed routing took
+  1 h 17 min and ended at 1 marker (a met4 short at the place of one of
+  r12's) and 158 antenna nets; it has no ECO and no sign-off yet.
 - Shift hold: -0.295 ns in r12n (-2.309 ns in r9n); the ECO repairs it
   with the clock-crossing hold exceptions off (R23; r10e and r10f pass).
 - Func hold: -0.003 ns at ff on one SRAM `din0` pin in r12n.
