@@ -53,7 +53,8 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   or two shorts for two hours.
 
 CI (`make test`) passed on a clean checkout of commit fb2475f: 6 passed, 0
-failed. The later commits change documents only.
+failed. The later commits change documents and one comment of
+`flow/route.mk`.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
