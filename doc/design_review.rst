@@ -6,7 +6,7 @@ second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8
 two more (R20 and R21), the trial r10 and its ECO trial four more (R22
-to R25), the ECO trial r10f two more (R26 and R27), and r12 one more (R28). The RTL change of R15 had a
+to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s one more (R29). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -318,7 +318,9 @@ figures come from.
      - ECO trial r10f and its partial sign-off; the ECO session on the r10
        database after the fix; r12
      - after the fix the r10 session chose another register and read that
-       path at +0.18 ns before repair; r12 not finished
+       path at +0.18 ns before repair; g5s (the head's ECO and sign-off on
+       g5's routing): hold passes at every corner in both modes (+0.029 ns
+       at worst), port registers within 0.296 ns of the mean: passed
    * - R27
      - serious
      - The ECO balances the port registers against the mean clock arrival
@@ -330,8 +332,11 @@ figures come from.
      - None yet: the balance is not measured again after the ECO's routing.
        Candidates are a second balance step after routing, or clock nets
        held fixed in the ECO's detailed route.
-     - r10f sign-off ``clocks`` (passed)
-     - open
+     - r10f sign-off ``clocks`` (passed); g5s sign-off ``clocks``
+     - open: g5s's ECO rerouted 507 nets and the port registers ended
+       within 0.296 ns of the mean (0.311 ns in the ECO's view after its
+       balance), so the drift did not show there; nothing in the flow yet
+       keeps it from recurring
    * - R28
      - serious
      - The global-route stage repaired slew and capacitance on the global
@@ -345,4 +350,25 @@ figures come from.
        capacitance margin (``flow/route.mk``).
      - trial g5 at global route from r12's tree (``runs/r12_closure.rst``)
      - g5: 1 slew pin over on the stage's estimate (849 in r12), setup and
-       hold as before, no overflow; not yet through a routed run
+       hold as before, no overflow; g5s (routed, ECO, sign-off): the ECO
+       found 19 slew and 1 capacitance misses (r12: 1,981 and 70), rerouted
+       507 nets and finished in 2 h 45 min; sign-off 73 slew pins and 1
+       capacitance miss, all on one net loaded by antenna diodes (R29):
+       passed for the class of R28
+   * - R29
+     - serious
+     - The antenna repairs fix long nets with diodes alone. In g5s the
+       1.37 mm net from the ``scan_in[0]`` input buffer to the head of scan
+       chain 0 carried 71 diodes (55 from the global-route stage, 16 from
+       the ECO's rounds), whose load gave 73 slew pins up to 1.552 ns and a
+       capacitance miss on the buffer; and one placement buffer's net that
+       already had 6 diodes was over the rule again after the third round
+       (``GRT-0243``, the repair could not take a net with diodes).
+     - Proposed: a last ECO step takes the diodes off such nets, buffers
+       the over-loaded one along its length and repairs the other from its
+       whole route. Written and tried on g5s's database (trial e1); the
+       detailed router stopped on a pin without an access point
+       (``DRT-1231``) that it also reports on that database with no change,
+       so the step has to run inside the ECO's own session. Not in the flow.
+     - g5s sign-off ``antenna`` and ``electrical``; trial e1
+     - open: g5s fails ``antenna`` (1 net) and ``electrical`` (1 net)

@@ -4,10 +4,11 @@ Port note on sky130hd and IHP SG13G2
 ``tnr_top`` is built from one RTL source on both kits with ``SEGMENTS`` = 32,
 and only the kit wrappers differ. On sky130hd the block is laid out and handed
 over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
-out. The sky130 layout figures come from r12n, the routed database of r12
-(flow of a60a523) taken to GDS and through the whole sign-off without its
-ECO stage (``runs/r12_closure.rst``); r12 through its ECO did not finish, so
-no closing database exists yet. The synthesis figures of both kits come from
+out. The sky130 layout figures come from g5s, the flow of be26b19 through its
+ECO stage, GDS and the whole sign-off on the routed database of trial g5,
+which the clean run r14 reproduced byte for byte up to its ECO
+(``runs/r14_closure.rst``). g5s is not signed off (one antenna net and one
+over-loaded net are open), so no closing database exists yet. The synthesis figures of both kits come from
 ``make ihp-timing`` in run v1 on the RTL of commit affe801
 (``runs/views.rst``), with ideal clocks and no wire parasitics. The sky130
 SRAMs have a typical Liberty view only, so every sky130 figure through a macro
@@ -22,11 +23,11 @@ Area
    * - figure
      - IHP SG13G2, synthesis (v1)
      - sky130hd, synthesis (v1)
-     - sky130hd, layout (r12n)
+     - sky130hd, layout (g5s)
    * - standard-cell area (um2)
      - 620,652
      - 317,224
-     - 578,378
+     - 583,201
    * - macros, area (um2)
      - 8, 1,096,434
      - 8, 2,088,656
@@ -34,7 +35,7 @@ Area
    * - die
      - not laid out
      -
-     - 3,367.28 x 1,683.64 um (5.669 mm2), 49.7% utilization at sign-off
+     - 3,367.28 x 1,683.64 um (5.669 mm2), 49.8% utilization at sign-off
 
 Cell area is the sum of the cell outlines. An SG13G2 cell is about twice the
 area of the sky130hd cell of the same function (``nand2_1`` 7.26 against 3.75
@@ -58,10 +59,10 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
      - hold, slow
      - hold, fast
      - what the figure includes
-   * - sky130hd, layout (r12n, no ECO)
-     - +0.119
-     - +0.117
-     - -0.003 (one SRAM ``din0`` pin)
+   * - sky130hd, layout (g5s)
+     - +0.237
+     - +0.200
+     - +0.029
      - propagated clocks, extracted parasitics (maximum RC at the slow
        corner), 5% OCV, 10% derate on the SRAMs, port budgets from the mean
        clock arrival, port drivers and loads
@@ -79,11 +80,10 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
        derates, drivers or loads, so the sky130 slack is the more
        pessimistic
 
-The r12n layout meets setup at every corner (+2.748 ns at tt_025C_1v80,
-+3.632 ns at ff_n40C_1v95) before any ECO; the detours of the global router
-that made r9n miss by 2.874 ns are gone. Its func hold misses by 3 ps at the
-fast corner on one SRAM input and shift hold by 0.295 ns, both left to the
-ECO stage, which r12 did not finish. Sign-off does not report the paths
+The g5s layout meets setup at every corner (+2.612 ns at tt_025C_1v80,
++3.542 ns at ff_n40C_1v95) and hold in both modes at every corner (+0.029 ns
+at worst, at the fast corner); the detours of the global router that made
+r9n miss by 2.874 ns are gone. Sign-off does not report the paths
 through the SRAMs apart. The sky130 synthesis of the
 r8 RTL (f69cf09) gives +3.929 ns of setup at the slow corner, against
 +3.886 ns for v1.
@@ -106,15 +106,15 @@ IHP synthesis gives 34,997 cells (32,888 without buffers), and sky130
 synthesis 42,399 (40,586 without buffers). The two syntheses map differently.
 The sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
 platform's ABC area script. The r8 RTL synthesizes to 42,753 cells on
-sky130 (40,915 without buffers). The r12n layout places 61,488 cells without
+sky130 (40,915 without buffers). The g5s layout places 61,630 cells without
 fill, decap and taps, and sign-off counts 40,892 logic cells without buffers
 and ties.
 
 Power on the workload
 ---------------------
 
-On the testbench's sustained workload the r12n layout draws 118.9 mW at
-tt_025C_1v80, of which 73.6 mW are in the SRAMs (estimate) and 32.7 mW in
+On the testbench's sustained workload the g5s layout draws 119.2 mW at
+tt_025C_1v80, of which 73.5 mW are in the SRAMs (estimate) and 32.8 mW in
 the clock network (16.8 mW in r7, before the gates were copied by location).
 The IHP netlist is not laid out, and its power was not measured.
 
@@ -150,7 +150,7 @@ Latency
 
 The cycle latency is one input line plus K = 14 on both kits, because both
 SRAM wrappers return their data at the same edge. ``make compare-kits`` ran
-the sustained workload on the final r12n netlist and on the IHP netlist, built
+the sustained workload on the final g5s netlist and on the IHP netlist, built
 again from the same RTL, and found 18,432 pixel pairs and 18,432 write-back
 beats identical, at one line plus 14 cycles on every pair of both. The
 testbench also measured one line plus 14 on every pair of its ten runs on the

@@ -248,6 +248,44 @@ from g1 on that of the global router. DRC is the detailed router's count.
        antenna nets
      - not measured
      - ``r12_closure.rst``
+   * - g5s
+     - f69cf09
+     - g5's routed database through the ECO stage of be26b19 and the whole
+       sign-off (``make NUM_CORES=6 signoff``, no record): SIGNOFF FAIL,
+       24 checks passing; ``antenna`` fails on 1 net, ``electrical`` open
+       on 1 net
+     - +0.237 (sign-off, extracted); +2.612 tt, +3.542 ff
+     - 0
+     - +0.029 func and shift (ff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean; 1 antenna net
+     - 583,201 of cells and 2,088,656 of macros
+     - ``r14_closure.rst``
+   * - e1
+     - f69cf09
+     - a last ECO step (diodes off two nets, buffers on one) on a copy of
+       g5s's ECO output; stopped by the detailed router (``DRT-1231``)
+       before any change was routed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not measured
+     - ``r14_closure.rst``
+   * - r14
+     - f69cf09
+     - ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a clean
+       checkout of be26b19; equal to g5 and g5s byte for byte and line
+       for line as far as it had run (ECO antenna round 3) when this
+       landed
+     - as g5s up to the ECO (0.271 in the ECO's view before repair)
+     - as g5s
+     - as g5s (-0.016 func, -0.135 shift before the ECO's repair)
+     - 0
+     - as g5s
+     - not measured
+     - ``r14_closure.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -267,6 +305,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

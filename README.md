@@ -8,53 +8,63 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r12n_route.png" alt="Layout of tnr (run r12n, before the ECO)" width="600">
+<img src="runs/g5s_route.png" alt="Layout of tnr (g5s: the head's flow through the ECO stage)" width="600">
 
 The design is **not signed off**, and there is no release 1.0 yet.
 
-The newest full sign-off is **r12n**: the routing of r12 (flow of a60a523,
-whose stages up to routing a clean checkout, r13, reproduced byte for byte)
-signed off **before its ECO stage**, SIGNOFF FAIL with 21 checks passing.
-Setup now meets at every corner (+0.119 ns at ss_100C_1v60, -2.874 ns in
-r9n), the clock-pin slew passes (141.0 ps at tt), and the rest is what the
-ECO stage is there to take: shift hold -0.295 ns, func hold -0.003 ns at
-ff, 1,987 slew pins and 70 capacitance misses, one port register 0.604 ns
-early, 172 antenna nets and two router shorts (which also fail `drc` and
-`lvs`). The targets table below gives its figures. r12 itself, the same
-database through the ECO stage and `make signoff SIGNOFF_ARGS=--record`,
-was stopped in the ECO's detailed route, which had run 2 h 45 min (see
-Open). The head's flow differs from r12's in one place: the global-route
-stage's repair now has slew and capacitance margins (trial g5, judged at
-global route only).
+The newest whole sign-off is **g5s**: the head's flow (be26b19) through its
+ECO stage, the views, the project's scripts and the sign-off command, on the
+routed database of trial g5, which the clean run r14 (`make NUM_CORES=8
+signoff SIGNOFF_ARGS=--record` from a clean checkout of be26b19) reproduced
+byte for byte (`5_2_route.odb` and `5_3_fillcell.odb` identical, and its ECO
+identical line for line as far as it had run when this landed). It ends in
+SIGNOFF FAIL with 24 checks passing. Timing, clocks, routing, DRC, LVS,
+power and IR all pass: setup +0.237 ns at ss_100C_1v60, func and shift hold
++0.029 ns at worst, port registers within 0.296 ns of the mean clock
+arrival, clock-pin slew 114.0 ps. Two misses are left, both from the antenna
+repair's diodes:
+
+- `antenna` (fail): one net, `net5668`, met3 side ratio 465.6 against 400.
+- `electrical` (open, pending): 73 slew pins (worst 1.552 ns, 1.5 ns
+  allowed) and one capacitance miss (355.9 fF on `input289/X`, 353.4 fF
+  allowed), all on one net, `net288`, the 1.37 mm wire from the `scan_in[0]`
+  input buffer to the head of scan chain 0, which carries 71 diodes.
+
+`slack` and `clocks` also fail, only because their pending rows had nothing
+left under them; the rows are now removed. `record` fails since the figures
+moved from r9n's; r14 writes the new record. r14 had not finished its ECO
+stage when this landed (see Open).
 
 What the passes since r9n found and fixed (`runs/r11_closure.rst`,
-`runs/r12_closure.rst`):
+`runs/r12_closure.rst`, `runs/r14_closure.rst`):
 
 - **Detours at global route** (review R22). The worst slew and setup paths
   of r10 were nets that the global router's overflow iterations sent round
   the register-file cluster under the south-west corner of the LINE1 bank,
-  at up to seven times their half-perimeter, and the detailed router
-  followed those guides. With layer adjustments of 0.3, 0.2, 0 and 0 on met1
-  to met4, setup at the first global route went from -5.820 to -0.627 ns,
-  and r12n meets setup at the slow corner without any ECO.
+  at up to seven times their half-perimeter. With layer adjustments of 0.3,
+  0.2, 0 and 0 on met1 to met4, setup at the first global route went from
+  -5.820 to -0.627 ns.
+- **Slew repair before routing** (R28). The global-route stage's repair
+  judged long nets on the global router's estimate, which was low (0.50
+  against 0.63 pF extracted on the worst test-enable net), so r12's ECO
+  found 1,981 slew misses and its reroute of about 100 mm of long nets did
+  not converge. With a 40% slew and a 30% capacitance margin the ECO of
+  g5s found 19, rerouted 507 short nets and finished.
 - **The ECO stage** (R23 to R26): it times changed nets from placement
   under the extracted SPEF, sets the dont-use list, repairs shift hold with
   the clock-crossing hold exceptions off, puts delay cells ahead of hold
-  leftovers, balances the port registers again on extracted parasitics
-  (scan chains' end registers included), gives nets in router violations a
-  new route, and repeats antenna rounds until none adds a diode. Since
-  a60a523 it reads the SDC only after the extracted SPEF: in the trial r10f
-  the global-route SDC's reference register for the port budgets was
-  0.129 ns later than sign-off's choice, which left one scan input 0.123 ns
-  short of hold at sign-off (R26).
+  leftovers, balances the port registers again on extracted parasitics,
+  gives nets in router violations a new route, repeats antenna rounds until
+  none adds a diode (at most three), and reads the SDC only after the
+  extracted SPEF, so that the port budgets count from the register that
+  sign-off chooses (R26).
 - **The routing stage** routes once, at most 24 iterations, and leaves
-  antennas and its last violations to the ECO: r12's took 1 h 23 min and
-  ended at three markers, where r11's stock antenna rounds had stood at one
-  or two shorts for two hours.
+  antennas and its last violations to the ECO: g5's took 1 h 17 min and
+  ended at one marker, which the ECO removed.
 
 CI (`make test`) passed on a clean checkout of commit fb2475f: 6 passed, 0
-failed. The later commits change documents and one comment of
-`flow/route.mk`.
+failed. The later commits change documents, records, `signoff/pending` and
+one comment of `flow/route.mk`.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -62,25 +72,24 @@ clock-gate enables (review R15).
 
 ## Targets and results
 
-Figures come from r12n (RTL f69cf09, flow of a60a523 up to routing, no
-ECO; `runs/r12_closure.rst`). Timing uses extracted parasitics with 5% OCV.
-Every path through an SRAM rests on the typical-only SRAM models and is an
-estimate.
+Figures come from g5s (RTL f69cf09, flow of be26b19; `runs/r14_closure.rst`).
+Timing uses extracted parasitics with 5% OCV. Every path through an SRAM
+rests on the typical-only SRAM models and is an estimate.
 
-| target | required | measured (r12n) | source |
+| target | required | measured (g5s) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.119 ns (passes) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +2.748 ns at tt_025C_1v80, +3.632 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | +0.117 ns (ss), +0.009 ns (tt), -0.003 ns at ff on one SRAM `din0` pin (open) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | setup +15.94 ns; hold -0.295 ns on APB transfer registers into the register file (31 endpoints at ss; -0.187 ns at tt, -0.154 ns at ff) (open) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.237 ns (passes) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +2.612 ns at tt_025C_1v80, +3.542 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.200 ns (ss), +0.066 ns (tt), +0.029 ns (ff) (passes) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +15.870 ns, hold +0.029 ns at worst (passes) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; 1 of 443 port registers over 0.5 ns from the mean at ss (`u_line_delay/g_bank[5].wdata_q[12]`, 0.604 ns early), none at tt and ff (open) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 141.0 ps at worst, 0 of 7,448 pins over; mean `clk` arrival 4.504 ns at ss, 2.527 ns at tt, 1.668 ns at ff; `apb_pclk` 4.072, 2.309 and 1.518 ns | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 1,987 slew pins over at ss (worst 2.095 ns, test-enable pins of the register file's clock gates) and 70 capacitance misses, without the ECO (open) | sign-off `electrical` |
-| routing, antennas, parasitics | clean | 3 router markers (two shorts to the rails and a met4 width marker under the LINE1 bank's corner) and 172 antenna nets, which the routing stage leaves to the ECO (fail); every loaded net has parasitics at all three corners | sign-off `routing`, `antenna`, `parasitics` |
-| DRC and LVS | the kit's decks | DRC 2 markers (m4.1) and LVS 2 shorts, both at the router's shorts (fail) | sign-off `drc`, `lvs` |
-| power on the sustained workload | reported | 118.9 mW at tt_025C_1v80 (SRAM macros 73.6 mW, clock 32.7 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
-| static IR drop | under 3% per rail | 0.339% on VDD, 0.342% on VSS, fed at the met5 block pins | sign-off `ir` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.296 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 114.0 ps at worst; mean `clk` arrival 4.497 ns at ss, 2.517 ns at tt, 1.664 ns at ff; `apb_pclk` 4.229, 2.424 and 1.592 ns | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | 73 slew pins over at ss (worst 1.552 ns) and 1 capacitance miss (355.9 against 353.4 fF), all on `net288` with its 71 antenna diodes (open) | sign-off `electrical` |
+| routing, antennas, parasitics | clean | routing clean (0 router markers); 1 antenna net, `net5668` (fail); every loaded net has parasitics at all three corners | sign-off `routing`, `antenna`, `parasitics` |
+| DRC and LVS | the kit's decks | clean | sign-off `drc`, `lvs` |
+| power on the sustained workload | reported | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
+| static IR drop | under 3% per rail | 0.342% (6.16 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
@@ -90,68 +99,57 @@ estimate.
 | coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
 | outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 40,892 logic cells (61,488 placed, with the clock tree, repair and taps); 49.7% utilization | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 40,892 logic cells (61,630 placed, with the clock tree, repair, diodes and taps); 49.8% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
 Closed, each by its fix at the cause:
-- Setup at ss: -2.874 ns in r9n, +0.119 ns in r12n before any ECO. The
-  cause was the global router's overflow detours (R22), removed by its
-  layer adjustments.
-- Clock-pin slew: 441.8 ps in r9n behind the port-register step's delay
-  cells; bounded at the tree stage since, 141.0 ps in r12n (R16, R21).
+- Setup at ss: -2.874 ns in r9n, +0.237 ns in g5s. The cause was the global
+  router's overflow detours (R22), removed by its layer adjustments.
+- Hold in both modes: the ECO repairs func hold at every corner and shift
+  hold with the clock-crossing hold exceptions off (R23): +0.029 ns at worst
+  in g5s (r9n: shift hold -2.309 ns).
+- Port registers: within 0.296 ns of the mean in g5s (R24, R26). R27 (the
+  ECO's routing moving the clock trunk after the balance) did not show in
+  g5s, but nothing yet prevents it.
+- Clock-pin slew: 441.8 ps in r9n, 114.0 ps in g5s (R16, R21).
+- Slew and capacitance of the long nets: repaired at global route with
+  margins (R28): 1,987 slew pins in r12n, 73 on one net in g5s.
+- Router markers, DRC and LVS: clean in g5s.
 - `wb_tready` reaches no clock-gate enable (R15).
 - SRAM input slew: a `buf_4` beside every SRAM port-0 input and the
   design-wide 1.5 ns limit (R18).
 - Floorplan: the free area sits between the row halves, and the west inputs
   enter the channel directly (R19, `runs/floorplan.rst`).
-- Parasitics, power and IR drop: the port-buffer hook no longer buffers the
-  11 unread inputs, whose nets the router had left unrouted (r9n).
 
-Open, with the r12n figure (before the ECO) and what the ECO stage does
-about it. `slack`, `clocks` and `electrical` stand in `signoff/pending`;
-`routing`, `antenna`, `drc` and `lvs` are not pending and fail r12n, since
-the routing stage now leaves their items to the ECO:
-- r12 (this routing through the ECO stage and the whole sign-off) did not
-  finish before this work landed. Its ECO found setup +0.119 ns, hold
-  -0.002 ns, shift hold -0.293 ns, 1,981 slew and 70 capacitance misses,
-  172 antenna nets and 2 nets in router violations; it repaired shift hold
-  to +0.050 ns in its own view and balanced 26 groups of port registers
-  (0.635 to 0.281 ns from its mean), then rerouted 767 nets, whose detailed
-  route went from 39,052 violations to 414 after its 17th iteration and
-  509 after its 18th, at 4 to 17 minutes an iteration; it was stopped
-  there. Trials on copies of the database showed why: an incremental route
-  of 9 nets took 6 minutes, but the ECO's repairs change 208 nets over
-  200 um long (104 mm, 4,134 pins), mostly the test-enable trees and the
-  placement buffers' nets, which the global-route stage's repair did not
-  see on its estimate (849 slew pins over there, 1,987 once extracted).
-- The slew repair is therefore moved ahead of routing (R28): the global-route
-  stage now repairs with a 40% slew and a 30% capacitance margin (trial g5
-  from r12's tree: 1 slew pin over on the stage's estimate instead of 849,
-  setup and hold as before, no overflow). g5's detailed routing took
-  1 h 17 min and ended at 1 marker (a met4 short at the place of one of
-  r12's) and 158 antenna nets; it has no ECO and no sign-off yet.
-- Shift hold: -0.295 ns in r12n (-2.309 ns in r9n); the ECO repairs it
-  with the clock-crossing hold exceptions off (R23; r10e and r10f pass).
-- Func hold: -0.003 ns at ff on one SRAM `din0` pin in r12n.
-- Port registers: 1 of 443 over 0.5 ns in r12n; the ECO balances them
-  again (R24). Its routing can move the clock trunk after that balance: in
-  r10f the mean fell by 0.38 ns under it (R27, open).
-- Slew and capacitance: 1,987 pins and 70 misses in r12n, on 86 nets: a
-  third on seven nets of the test-enable trees (`buf_16` with 86 to 150
-  loads), most of the rest on nets of placement buffers (`buf_2` with 20
-  to 46 loads over about 0.7 mm) in the line delay and the sigma lookups.
-  The ECO repairs them (case analysis lifted), at the cost above, and the
-  global-route stage now does it before routing (g5, not yet routed).
-- Antennas and the two shorts: 172 nets and 3 router markers in r12n; the
-  ECO's rounds left none in r10f.
+Open:
+- `antenna` (fail): `net5668`, a placement buffer's net of 11 loads in the
+  chroma sigma lookup, had 6 diodes from the global-route stage and was
+  over the rule again after the ECO's third round (met3 side ratio 465.6
+  against 400); the repair warned that it could not repair a net that
+  already had diodes (`GRT-0243`).
+- `electrical` (pending): `net288` runs 1.37 mm from the `scan_in[0]` input
+  buffer at the south edge to the head of scan chain 0,
+  `u_apb_bridge/apb_prdata[4]`; the antenna repairs gave it 55 diodes at
+  global route and 16 more in the ECO, whose load is the 73 slew pins and
+  the capacitance miss. The fix at the cause is to buffer such a wire
+  rather than load it with diodes. A last ECO step that does this (takes
+  the diodes off both nets, buffers `net288` every 400 um, repairs
+  `net5668` again from scratch) was written and tried on g5s's database
+  (trial e1), but the detailed router stopped before any change was routed,
+  on a pin without an access point (`DRT-1231`) that it also reports on
+  that database with no change at all; so the step must run inside the ECO
+  session, and it is not in the flow (`runs/r14_closure.rst`).
+- r14, the clean run of be26b19, had reproduced g5s up to the ECO's antenna
+  round 2 when this landed; it has no result of its own yet.
+- Release 1.0 is not made, since the block is not signed off.
 - Found by reasoning: the tree stage's repair before the tree
   (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
-  so it could pick a dont-use cell; r12's global-route database holds none
-  (r11's, checked by master name, is byte for byte the same), and the hook
-  is not changed, so that the stages stay those of r12 and r13.
+  so it could pick a dont-use cell; the global-route database holds none
+  (checked by master name on r11's, which r12's and r14's equal up to
+  the tree), and the hook is not changed.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
@@ -175,6 +173,9 @@ Known weaknesses, found by reasoning and written into the specification:
 - The placement estimate of the clock tree and the routed one differ by up to
   0.8 ns on the `apb_pclk` branch (r9: 0.79 ns apart from `clk` on placement
   parasitics, 1.35 ns once routed), which the tree stage cannot see.
+- Each antenna round of the ECO restarts the detailed router from thousands
+  of violations (g5s: 23,615 after 342 diodes), so the rounds cost about
+  75 minutes of the ECO's 2 h 45 min.
 
 ## Conditional rules of the requirements
 
