@@ -177,3 +177,8 @@ threads there) but writes the same ``route.guide``, and its
 ``5_2_route.odb`` and ``5_3_fillcell.odb`` are byte for byte g5's. Its ECO
 printed the same lines as g5s's and the same violation counts for every
 iteration of every detailed route that both had run.
+
+A second no-change route on g5s's ECO output, with the preferred access
+points of all 182,999 instance pins cleared first (``clearPrefAccessPoints``),
+stopped on the same pin in the same way, so the stored access points are not
+the cause.

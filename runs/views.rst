@@ -364,3 +364,91 @@ The read-back check of ``make views`` failed inside r8n on its arc check: the
 11 unread inputs now keep a port buffer and antenna diodes in the hand-off
 netlist, so they looked read. The check now counts an input read only through
 unread buffers or diodes as unread, and passes all 30 checks on the r8n views.
+
+Views of g5s
+------------
+
+``make views`` inside g5s (``runs/r14_closure.rst``) wrote every view from
+its final database and ``scripts/check_views.sh`` passed all 30 checks: 327
+ports in the netlist, LEF, GDS labels and each Liberty model; each SPEF read
+onto the netlist with no warning and no partially annotated driver; both SDC
+files read with no warning. g5s is not the closing database (it is not
+signed off), so its views are a record and are not handed over.
+
+The same comparison as above on g5s's views (``scripts/views_compare.tcl``
+in ``sta``, then ``scripts/views_compare.py``). Figures in ns, a record, not
+a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - setup or late output, flat / model
+     - hold or early output, flat / model
+   * - pixel input
+     - ``pix_in_valid``
+     - -0.891 / -1.166
+     - 3.606 / 3.216
+   * - pixel input
+     - ``pix_in_data[0]``
+     - -2.818 / -2.995
+     - 3.630 / 3.251
+   * - pixel input
+     - ``pix_in_data[39]``
+     - -2.894 / -3.066
+     - 3.668 / 3.292
+   * - reference stream
+     - ``ref_tvalid``
+     - 0.675 / 0.420
+     - 3.470 / 3.062
+   * - reference stream
+     - ``ref_tdata[0]``
+     - -2.805 / -2.977
+     - 3.747 / 3.364
+   * - write-back
+     - ``wb_tready``
+     - 0.974 / 0.615
+     - 2.870 / 2.436
+   * - APB
+     - ``apb_psel``
+     - -1.122 / -1.310
+     - 3.293 / 2.928
+   * - APB
+     - ``apb_pwdata[0]``
+     - -2.016 / -2.242
+     - 3.017 / 2.629
+   * - reference stream
+     - ``ref_tready``
+     - 6.538 / 6.139
+     - 5.840 / 6.057
+   * - pixel output
+     - ``pix_out_valid``
+     - 6.266 / 5.865
+     - 5.603 / 5.803
+   * - pixel output
+     - ``pix_out_data[0]``
+     - 6.424 / 6.015
+     - 5.726 / 5.932
+   * - write-back
+     - ``wb_tvalid``
+     - 6.463 / 6.067
+     - 5.831 / 6.045
+   * - write-back
+     - ``wb_tdata[0]``
+     - 6.819 / 6.393
+     - 6.013 / 6.235
+   * - APB
+     - ``apb_pready``
+     - 5.836 / 5.482
+     - 5.275 / 5.481
+   * - APB
+     - ``apb_prdata[0]``
+     - 5.843 / 5.501
+     - 5.265 / 5.476
+
+The pattern of r7 and r8n holds: on inputs the model is more lenient than
+flat timing by 0.17 to 0.44 ns (no derate, no uncertainty); on outputs its
+latest arrival is 0.34 to 0.43 ns early and its earliest 0.20 to 0.22 ns late.
+``views_compare.py`` reads only the ``FLAT`` lines of the session's output,
+which were taken out with ``grep`` for this run.
