@@ -6,7 +6,7 @@ second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8
 two more (R20 and R21), the trial r10 and its ECO trial four more (R22
-to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s one more (R29). The RTL change of R15 had a
+to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more (R29). The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -332,7 +332,7 @@ figures come from.
      - None yet: the balance is not measured again after the ECO's routing.
        Candidates are a second balance step after routing, or clock nets
        held fixed in the ECO's detailed route.
-     - r10f sign-off ``clocks`` (passed); g5s sign-off ``clocks``
+     - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off ``clocks``
      - open: g5s's ECO rerouted 507 nets and the port registers ended
        within 0.296 ns of the mean (0.311 ns in the ECO's view after its
        balance), so the drift did not show there; nothing in the flow yet
@@ -370,5 +370,6 @@ figures come from.
        detailed router stopped on a pin without an access point
        (``DRT-1231``) that it also reports on that database with no change,
        so the step has to run inside the ECO's own session. Not in the flow.
-     - g5s sign-off ``antenna`` and ``electrical``; trial e1
-     - open: g5s fails ``antenna`` (1 net) and ``electrical`` (1 net)
+     - r14 and g5s sign-off ``antenna`` and ``electrical``; trial e1
+     - open: r14 (and g5s, the same database) fails ``antenna`` (1 net) and
+       ``electrical`` (1 net)

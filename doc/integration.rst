@@ -23,19 +23,18 @@ to GDS and through the whole sign-off without its ECO
 the SRAM power and so the IR drop rest on the typical-only SRAM models and are
 estimates.
 
-The newest whole sign-off, g5s (the flow of be26b19 through its ECO stage
-on the routing of trial g5, which the clean run r14 reproduced byte for
-byte; ``runs/r14_closure.rst``), moved the clock figures: the mean ``clk``
+The newest whole sign-off, r14 (``make signoff`` from a clean checkout of
+be26b19; ``runs/r14_closure.rst``), moved the clock figures: the mean ``clk``
 arrival at the port registers is 4.497, 2.517 and 1.664 ns at ss_100C_1v60,
 tt_025C_1v80 and ff_n40C_1v95, with the port registers at most 0.296, 0.165
 and 0.112 ns from it, and ``apb_pclk`` 4.229, 2.424 and 1.592 ns, at most
 0.078, 0.047 and 0.034 ns; the clock-pin slew is at most 114 ps at
-tt_025C_1v80. g5s passes setup and hold at every corner in both modes and
+tt_025C_1v80. r14 passes setup and hold at every corner in both modes and
 fails only on one antenna net and one over-loaded net (the scan input
 ``scan_in[0]``'s wire to chain 0). The sections below keep r9n's tables,
-since g5s is not the closing database either; the top takes its balance from
-the views of the database that closes. g5s's views were written and read
-back by ``make views`` (30 checks passed) and are not committed.
+since r14 is not the closing database either; the top takes its balance from
+the views of the database that closes. r14's views were written and read
+back by ``make views`` (30 checks passed) and are not handed over.
 
 Hand-off views
 --------------

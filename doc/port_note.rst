@@ -4,11 +4,10 @@ Port note on sky130hd and IHP SG13G2
 ``tnr_top`` is built from one RTL source on both kits with ``SEGMENTS`` = 32,
 and only the kit wrappers differ. On sky130hd the block is laid out and handed
 over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
-out. The sky130 layout figures come from g5s, the flow of be26b19 through its
-ECO stage, GDS and the whole sign-off on the routed database of trial g5,
-which the clean run r14 reproduced byte for byte up to its ECO
-(``runs/r14_closure.rst``). g5s is not signed off (one antenna net and one
-over-loaded net are open), so no closing database exists yet. The synthesis figures of both kits come from
+out. The sky130 layout figures come from r14, ``make signoff`` from a clean
+checkout of be26b19 (``runs/r14_closure.rst``). r14 is not signed off (one
+antenna net and one over-loaded net are open), so no closing database exists
+yet. The synthesis figures of both kits come from
 ``make ihp-timing`` in run v1 on the RTL of commit affe801
 (``runs/views.rst``), with ideal clocks and no wire parasitics. The sky130
 SRAMs have a typical Liberty view only, so every sky130 figure through a macro
@@ -23,7 +22,7 @@ Area
    * - figure
      - IHP SG13G2, synthesis (v1)
      - sky130hd, synthesis (v1)
-     - sky130hd, layout (g5s)
+     - sky130hd, layout (r14)
    * - standard-cell area (um2)
      - 620,652
      - 317,224
@@ -59,7 +58,7 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
      - hold, slow
      - hold, fast
      - what the figure includes
-   * - sky130hd, layout (g5s)
+   * - sky130hd, layout (r14)
      - +0.237
      - +0.200
      - +0.029
@@ -80,7 +79,7 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
        derates, drivers or loads, so the sky130 slack is the more
        pessimistic
 
-The g5s layout meets setup at every corner (+2.612 ns at tt_025C_1v80,
+The r14 layout meets setup at every corner (+2.612 ns at tt_025C_1v80,
 +3.542 ns at ff_n40C_1v95) and hold in both modes at every corner (+0.029 ns
 at worst, at the fast corner); the detours of the global router that made
 r9n miss by 2.874 ns are gone. Sign-off does not report the paths
@@ -106,14 +105,14 @@ IHP synthesis gives 34,997 cells (32,888 without buffers), and sky130
 synthesis 42,399 (40,586 without buffers). The two syntheses map differently.
 The sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
 platform's ABC area script. The r8 RTL synthesizes to 42,753 cells on
-sky130 (40,915 without buffers). The g5s layout places 61,630 cells without
+sky130 (40,915 without buffers). The r14 layout places 61,630 cells without
 fill, decap and taps, and sign-off counts 40,892 logic cells without buffers
 and ties.
 
 Power on the workload
 ---------------------
 
-On the testbench's sustained workload the g5s layout draws 119.2 mW at
+On the testbench's sustained workload the r14 layout draws 119.2 mW at
 tt_025C_1v80, of which 73.5 mW are in the SRAMs (estimate) and 32.8 mW in
 the clock network (16.8 mW in r7, before the gates were copied by location).
 The IHP netlist is not laid out, and its power was not measured.
@@ -150,7 +149,7 @@ Latency
 
 The cycle latency is one input line plus K = 14 on both kits, because both
 SRAM wrappers return their data at the same edge. ``make compare-kits`` ran
-the sustained workload on the final g5s netlist and on the IHP netlist, built
+the sustained workload on the final r14 netlist and on the IHP netlist, built
 again from the same RTL, and found 18,432 pixel pairs and 18,432 write-back
 beats identical, at one line plus 14 cycles on every pair of both. The
 testbench also measured one line plus 14 on every pair of its ten runs on the

@@ -3,9 +3,9 @@ Closure pass r14
 
 r14 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` from a clean
 checkout of be26b19, the first whole run of the flow with the global-route
-margins of R28. Before it reached its ECO stage, the same ECO and the whole
-sign-off were run on g5's routed database (trial g5s below), whose routing
-r14 then reproduced byte for byte, so g5s shows what r14 gives.
+margins of R28. While it ran, the same ECO and the whole sign-off were run on
+g5's routed database (trial g5s below). r14 reproduced g5s byte for byte from
+detailed routing on and gave the same sign-off figures.
 
 g5s: the ECO and sign-off on g5's routing
 -----------------------------------------
@@ -170,15 +170,34 @@ r14: the clean run of be26b19
 -----------------------------
 
 ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a fresh clone of
-be26b19 with an empty ``build/``. Synthesis to the tree took 28 minutes,
-global route 8, detailed routing 76. Its ``4_cts.odb`` is byte for byte
-r13's; its ``5_1_grt.odb`` differs in bytes from g5's (global route at 6
-threads there) but writes the same ``route.guide``, and its
-``5_2_route.odb`` and ``5_3_fillcell.odb`` are byte for byte g5's. Its ECO
-printed the same lines as g5s's and the same violation counts for every
-iteration of every detailed route that both had run.
+be26b19 with an empty ``build/``, from 16:20 to 21:14. Synthesis through
+the tree took 28 minutes, global route 8, detailed routing 73, the ECO
+stage 2 h 26 min (at 8 threads; g5s's took 2 h 45 min at 6), and the final
+stage, views, project scripts and sign-off command 38 minutes.
 
-A second no-change route on g5s's ECO output, with the preferred access
-points of all 182,999 instance pins cleared first (``clearPrefAccessPoints``),
-stopped on the same pin in the same way, so the stored access points are not
-the cause.
+Its ``4_cts.odb`` is byte for byte r13's. Its ``5_1_grt.odb`` differs in
+bytes from g5's (global route at 6 threads there) but writes the same
+``route.guide``; its ``5_2_route.odb``, ``5_3_fillcell.odb``,
+``5_route.odb``, ``6_final.odb`` and ``6_final.v`` are byte for byte g5s's
+(the GDS files differ in bytes, which we did not look into). Its ECO
+printed the same lines and the same violation counts for every iteration
+of every detailed route as g5s's, and ended with the same net over the
+antenna rule.
+
+Sign-off: SIGNOFF FAIL, 24 checks passing; failed ``antenna``, ``slack``
+and ``clocks`` (the last two only because be26b19's pending rows had
+nothing left under them); open ``electrical``; ``record`` not applicable,
+since the run wrote the record (``runs/signoff.csv``). Every figure of the
+sign-off report equals g5s's in the table above, except the RTL
+simulation's run time. The project's scripts all passed: ``make views``
+(30 checks), ``make check-floorplan``, ``make clock-report``, ``make
+scan-shift`` (8 chains, 7,447 flops, 7,961 bits), ``make compare-kits``
+(18,432 pixel pairs and 18,432 write-back beats identical, one line plus 14
+cycles on both kits), ``make fourstate`` and ``make ihp-timing``.
+
+r14 is the source of the README's figures. What it leaves open is the two
+nets above (R29). The fix belongs inside the ECO session, after its
+antenna rounds: take the diodes off a net over its slew or capacitance
+limit and buffer it along its length, take them off a net still over the
+antenna rule and repair it once from its whole route, then route those
+nets and run one more round. That needs a whole ECO run to try.

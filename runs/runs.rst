@@ -276,15 +276,14 @@ from g1 on that of the global router. DRC is the detailed router's count.
    * - r14
      - f69cf09
      - ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a clean
-       checkout of be26b19; equal to g5 and g5s byte for byte and line
-       for line as far as it had run (ECO antenna round 3) when this
-       landed
-     - as g5s up to the ECO (0.271 in the ECO's view before repair)
-     - as g5s
-     - as g5s (-0.016 func, -0.135 shift before the ECO's repair)
+       checkout of be26b19: SIGNOFF FAIL, 24 checks passing; databases
+       from detailed routing on byte for byte g5s's, the same figures
+     - +0.237 (sign-off, extracted); +2.612 tt, +3.542 ff
      - 0
-     - as g5s
-     - not measured
+     - +0.029 func and shift (ff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean; 1 antenna net
+     - 583,201 of cells and 2,088,656 of macros
      - ``r14_closure.rst``
    * - r13
      - f69cf09

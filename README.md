@@ -8,21 +8,18 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/g5s_route.png" alt="Layout of tnr (g5s: the head's flow through the ECO stage)" width="600">
+<img src="runs/r14_route.png" alt="Layout of tnr (run r14)" width="600">
 
 The design is **not signed off**, and there is no release 1.0 yet.
 
-The newest whole sign-off is **g5s**: the head's flow (be26b19) through its
-ECO stage, the views, the project's scripts and the sign-off command, on the
-routed database of trial g5, which the clean run r14 (`make NUM_CORES=8
-signoff SIGNOFF_ARGS=--record` from a clean checkout of be26b19) reproduced
-byte for byte (`5_2_route.odb` and `5_3_fillcell.odb` identical, and its ECO
-identical line for line as far as it had run when this landed). It ends in
-SIGNOFF FAIL with 24 checks passing. Timing, clocks, routing, DRC, LVS,
-power and IR all pass: setup +0.237 ns at ss_100C_1v60, func and shift hold
-+0.029 ns at worst, port registers within 0.296 ns of the mean clock
-arrival, clock-pin slew 114.0 ps. Two misses are left, both from the antenna
-repair's diodes:
+The newest whole sign-off is **r14**: `make NUM_CORES=8 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit be26b19, the flow as
+it stands at the head (the later commits change documents, records and
+`signoff/pending` only). It ends in SIGNOFF FAIL with 24 checks passing.
+Timing, clocks, routing, DRC, LVS, power and IR all pass: setup +0.237 ns
+at ss_100C_1v60, func and shift hold +0.029 ns at worst, port registers
+within 0.296 ns of the mean clock arrival, clock-pin slew 114.0 ps. Two
+misses are left, both from the antenna repair's diodes:
 
 - `antenna` (fail): one net, `net5668`, met3 side ratio 465.6 against 400.
 - `electrical` (open, pending): 73 slew pins (worst 1.552 ns, 1.5 ns
@@ -30,10 +27,12 @@ repair's diodes:
   allowed), all on one net, `net288`, the 1.37 mm wire from the `scan_in[0]`
   input buffer to the head of scan chain 0, which carries 71 diodes.
 
-`slack` and `clocks` also fail, only because their pending rows had nothing
-left under them; the rows are now removed. `record` fails since the figures
-moved from r9n's; r14 writes the new record. r14 had not finished its ECO
-stage when this landed (see Open).
+`slack` and `clocks` also fail, only because their pending rows at be26b19
+had nothing left under them; the rows are now removed. r14 wrote the new
+record (`runs/signoff.csv`). The trial g5s, the same ECO and sign-off on the
+routed database of trial g5, came 1 h 30 min earlier with the same
+databases byte for byte from detailed routing on (`5_3_fillcell.odb`,
+`5_route.odb`, `6_final.odb`) and the same sign-off figures.
 
 What the passes since r9n found and fixed (`runs/r11_closure.rst`,
 `runs/r12_closure.rst`, `runs/r14_closure.rst`):
@@ -49,7 +48,7 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   against 0.63 pF extracted on the worst test-enable net), so r12's ECO
   found 1,981 slew misses and its reroute of about 100 mm of long nets did
   not converge. With a 40% slew and a 30% capacitance margin the ECO of
-  g5s found 19, rerouted 507 short nets and finished.
+  r14 found 19, rerouted 507 nets and finished.
 - **The ECO stage** (R23 to R26): it times changed nets from placement
   under the extracted SPEF, sets the dont-use list, repairs shift hold with
   the clock-crossing hold exceptions off, puts delay cells ahead of hold
@@ -72,11 +71,11 @@ clock-gate enables (review R15).
 
 ## Targets and results
 
-Figures come from g5s (RTL f69cf09, flow of be26b19; `runs/r14_closure.rst`).
+Figures come from r14 (RTL f69cf09, flow of be26b19; `runs/r14_closure.rst`).
 Timing uses extracted parasitics with 5% OCV. Every path through an SRAM
 rests on the typical-only SRAM models and is an estimate.
 
-| target | required | measured (g5s) | source |
+| target | required | measured (r14) | source |
 |---|---|---|---|
 | core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.237 ns (passes) | sign-off `slack` |
 | setup at tt and ff | slack >= 0 | +2.612 ns at tt_025C_1v80, +3.542 ns at ff_n40C_1v95 | sign-off `slack` |
@@ -106,18 +105,18 @@ The block is flat, so flat timing across a hierarchy does not apply.
 ## What is closed and what is open
 
 Closed, each by its fix at the cause:
-- Setup at ss: -2.874 ns in r9n, +0.237 ns in g5s. The cause was the global
+- Setup at ss: -2.874 ns in r9n, +0.237 ns in r14. The cause was the global
   router's overflow detours (R22), removed by its layer adjustments.
 - Hold in both modes: the ECO repairs func hold at every corner and shift
   hold with the clock-crossing hold exceptions off (R23): +0.029 ns at worst
-  in g5s (r9n: shift hold -2.309 ns).
-- Port registers: within 0.296 ns of the mean in g5s (R24, R26). R27 (the
+  in r14 (r9n: shift hold -2.309 ns).
+- Port registers: within 0.296 ns of the mean in r14 (R24, R26). R27 (the
   ECO's routing moving the clock trunk after the balance) did not show in
-  g5s, but nothing yet prevents it.
-- Clock-pin slew: 441.8 ps in r9n, 114.0 ps in g5s (R16, R21).
+  r14, but nothing yet prevents it.
+- Clock-pin slew: 441.8 ps in r9n, 114.0 ps in r14 (R16, R21).
 - Slew and capacitance of the long nets: repaired at global route with
-  margins (R28): 1,987 slew pins in r12n, 73 on one net in g5s.
-- Router markers, DRC and LVS: clean in g5s.
+  margins (R28): 1,987 slew pins in r12n, 73 on one net in r14.
+- Router markers, DRC and LVS: clean in r14.
 - `wb_tready` reaches no clock-gate enable (R15).
 - SRAM input slew: a `buf_4` beside every SRAM port-0 input and the
   design-wide 1.5 ns limit (R18).
@@ -142,8 +141,6 @@ Open:
   on a pin without an access point (`DRT-1231`) that it also reports on
   that database with no change at all; so the step must run inside the ECO
   session, and it is not in the flow (`runs/r14_closure.rst`).
-- r14, the clean run of be26b19, had reproduced g5s up to the ECO's antenna
-  round 2 when this landed; it has no result of its own yet.
 - Release 1.0 is not made, since the block is not signed off.
 - Found by reasoning: the tree stage's repair before the tree
   (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
@@ -175,7 +172,7 @@ Known weaknesses, found by reasoning and written into the specification:
   parasitics, 1.35 ns once routed), which the tree stage cannot see.
 - Each antenna round of the ECO restarts the detailed router from thousands
   of violations (g5s: 23,615 after 342 diodes), so the rounds cost about
-  75 minutes of the ECO's 2 h 45 min.
+  90 minutes of the ECO's 2 h 45 min (g5s, 6 threads).
 
 ## Conditional rules of the requirements
 
@@ -198,7 +195,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; at 8 threads about 18 min to placement, 10 min for the tree and 8 min for global route and its repair (r11), 83 min for detailed routing (r12), then the ECO stage, whose detailed route had run over two and a half hours in r12 without finishing (see Open); the views, scripts and sign-off took 40 min (r12n, 6 threads) |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; at 8 threads (r14) 28 min from synthesis through the tree, 8 min for global route and its repair, 73 min for detailed routing and 2 h 26 min for the ECO stage (of which about 90 min are its three antenna rounds), then about 40 min for the views, the scripts and the sign-off command (g5s, 6 threads) |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
