@@ -61,9 +61,8 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   antennas and its last violations to the ECO: g5's took 1 h 17 min and
   ended at one marker, which the ECO removed.
 
-CI (`make test`) passed on a clean checkout of commit fb2475f: 6 passed, 0
-failed. The later commits change documents, records, `signoff/pending` and
-one comment of `flow/route.mk`.
+CI (`make test`) passed on a clean checkout of commit 765a46a: 6 passed, 0
+failed. The later commits change the README only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -141,7 +140,10 @@ Open:
   on a pin without an access point (`DRT-1231`) that it also reports on
   that database with no change at all; so the step must run inside the ECO
   session, and it is not in the flow (`runs/r14_closure.rst`).
-- Release 1.0 is not made, since the block is not signed off.
+- Release 1.0 is not made, since the block is not signed off. `make views`
+  wrote r14's views and read them back (30 checks passed), and
+  `runs/views.rst` sets its ss model against flat timing, but r14 is not the
+  closing database, so its views are not handed over.
 - Found by reasoning: the tree stage's repair before the tree
   (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
   so it could pick a dont-use cell; the global-route database holds none
