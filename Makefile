@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-NUM_CORES ?= 8
+# The flow's results depend on the thread count (the detailed router's and the placer's work split),
+# and repeat exactly at a fixed one: the sign-off runs pin it here. r14 and earlier used 8.
+NUM_CORES ?= 14
 SEGMENTS ?= $(shell sed -n 's/^ *parameter int SEGMENTS = \([0-9]*\).*/\1/p' rtl/tnr_top.sv)
 WORK ?= build/tnr
 KIT_DIR ?= build/kit
@@ -80,9 +82,22 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO
 # Repairs what the routed database still misses, on extracted parasitics, or passes it on unchanged.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl $(SDC_FILES)
+# The ECO (flow/eco.tcl) writes 5_4_eco.odb; the last step (flow/eco_last.tcl) reads it with
+# parasitics extracted from it, takes the diodes off the nets that its antenna rounds overloaded or
+# left over the rule, and writes 5_route.odb. It runs again from the start when the detailed
+# router stops on a pin without access point (see flow/eco_last.tcl), at most eight times.
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl $(SDC_FILES)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TNR_ECO_DB=5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb flow/eco_last.tcl flow/route.mk
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract TNR_ECO_DB=5_4_eco.odb
+	rm -f $(RESULTS)/5_5_eco_last_access.txt
+	for try in 1 2 3 4 5 6 7 8; do \
+	  rm -f $(RESULTS)/5_5_eco_last.retry; \
+	  if $(ORFS) run RUN_SCRIPT=flow/eco_last.tcl RUN_LOG_NAME_STEM=5_5_eco_last_$$try; then exit 0; fi; \
+	  test -f $(RESULTS)/5_5_eco_last.retry || exit 1; \
+	done; echo "the last ECO step still stopped on pins without access points after 8 runs"; exit 1
 	$(ORFS) do-5_route.sdc
 
 route: $(RESULTS)/5_route.odb

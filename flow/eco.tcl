@@ -80,7 +80,7 @@ puts [format "ECO before: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d sl
   $setup $hold $shift_hold $slew_misses $cap_misses $antenna_nets [dict size $drc_nets]]
 if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && $antenna_nets == 0 && [dict size $drc_nets] == 0} {
   puts "ECO: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
@@ -228,4 +228,4 @@ global_connect
 check_placement -verbose
 
 # RESULT
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

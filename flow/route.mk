@@ -35,3 +35,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # the ECO (runs/r12_closure.rst).
 export TNR_GRT_SLEW_MARGIN = 40
 export TNR_GRT_CAP_MARGIN = 30
+
+# LAST ECO STEP (flow/eco_last.tcl)
+# A net over its slew or capacitance limit that carries diodes gets a buffer every 400 um from its
+# driver towards its loads, in place of its diodes. r14's net288 ran 1,376 um from the scan_in[0]
+# input buffer to the head of chain 0 and collected 71 diodes. At an estimated 0.2 fF/um, a
+# 400 um segment holds about 80 fF of wire, a quarter of buf_4's 353 fF limit at ss_100C_1v60.
+export TNR_ECO_LAST_BUFFER = sky130_fd_sc_hd__buf_4
+export TNR_ECO_LAST_SPAN = 400

@@ -1,0 +1,324 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+# LAST VIOLATIONS
+# The ECO stage (flow/eco.tcl) leaves two kinds of miss that its own repairs cannot take, both made
+# by its antenna rounds (r14, runs/r14_closure.rst):
+# - A net that breaks the antenna rule again after a round and already carries diodes: the repair
+#   does not touch a net with diodes (GRT-0243), so the net stays over the rule. r14: net5668, a
+#   placement buffer's net in the chroma sigma lookup with six diodes, met3 side ratio 465.6
+#   against 400.
+# - A long net whose rounds of diodes load it past its driver: r14's net288, from the scan_in[0]
+#   input buffer at the south edge to the head of chain 0 1.37 mm north, carried 71 diodes,
+#   1.552 ns of slew (1.5 ns allowed) at 73 pins and 355.9 fF on input289/X (353.4 fF allowed).
+# This stage takes the diodes off both kinds. A net over its slew or capacitance limit gets a chain
+# of buffers along the line from its driver to its loads, one every TNR_ECO_LAST_SPAN um, so that
+# no wire segment is long enough to need many diodes; a net over the antenna rule gets its diodes
+# again from one repair that counts its whole route. The changed nets get a new route, and diode
+# rounds follow for any net still over the rule.
+# The stage reads the ECO's database with parasitics extracted from it (flow/eco_extract.tcl), so
+# that it sees the diodes' load and the wires as sign-off does.
+set empty_sdc 5_5_eco_last_empty.sdc
+close [open $::env(RESULTS_DIR)/$empty_sdc w]
+load_design 5_4_eco.odb $empty_sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/legalize.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(TNR_SDC)
+set_propagated_clock [all_clocks]
+
+proc tnr_is_diode {inst} {
+  string equal [[$inst getMaster] getType] CORE_ANTENNACELL
+}
+proc tnr_diodes {net} {
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[tnr_is_diode [$iterm getInst]]} { lappend diodes [$iterm getInst] }
+  }
+  return $diodes
+}
+
+# Nets over the antenna rule, from the checker's report.
+proc tnr_antenna_nets {report} {
+  check_antennas -report_file $report
+  set nets {}
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} { set current $name }
+    if {[string match *VIOLATED* $line] && [info exists current]} { dict set nets $current 1 }
+  }
+  close $f
+  return [dict keys $nets]
+}
+
+# Nets with a pin over its slew or capacitance limit at any corner, from the violator report. A
+# violator line that names no pin of the design stops the stage.
+proc tnr_electrical_nets {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set f [open $file]
+  set report [read $f]
+  close $f
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+      if {$pin eq ""} { error "ECO last: no pin or port $pin_name in $file" }
+      set net [get_nets -quiet $pin_name]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} continue
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+# Signal nets named in a detailed router's violation report.
+proc tnr_drc_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach item [regexp -all -inline {\S+} $line] {
+      if {![string match net:* $item]} continue
+      set name [string range $item 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets $name $net
+    }
+  }
+  close $f
+  return $nets
+}
+
+proc tnr_report {label} {
+  puts [format "ECO last %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+tnr_report before
+
+set antenna_nets [tnr_antenna_nets $::env(REPORTS_DIR)/5_5_eco_last_antenna_before.rpt]
+set electrical_nets [tnr_electrical_nets $::env(REPORTS_DIR)/5_5_eco_last_electrical_before.rpt]
+
+# Only nets that carry diodes are this stage's: any other miss is left to sign-off to report.
+set split_nets {}
+set rediode_nets {}
+foreach name $electrical_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [tnr_diodes $net]] == 0} continue
+  lappend split_nets $name
+}
+foreach name $antenna_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [tnr_diodes $net]] == 0 || $name in $split_nets} continue
+  lappend rediode_nets $name
+}
+puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; diodes again: $rediode_nets"
+if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0} {
+  puts "ECO last: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+set touched {}
+foreach name [concat $split_nets $rediode_nets] {
+  set net [$block findNet $name]
+  set diodes [tnr_diodes $net]
+  puts "ECO last: $name loses [llength $diodes] diodes"
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+  }
+  dict set touched $name $net
+}
+
+# BUFFER CHAINS
+# The chain runs from the driver towards the mean of the loads; its last buffer drives every load.
+set buffer_master [[ord::get_db] findMaster $::env(TNR_ECO_LAST_BUFFER)]
+if {$buffer_master eq "NULL"} { error "ECO last: no master $::env(TNR_ECO_LAST_BUFFER)" }
+set span [ord::microns_to_dbu $::env(TNR_ECO_LAST_SPAN)]
+set count 0
+foreach name $split_nets {
+  set net [$block findNet $name]
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    puts "ECO last: $name has no driving cell or no load, left unbuffered"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set sx 0; set sy 0
+  foreach iterm $loads { lassign [[$iterm getInst] getLocation] x y; incr sx $x; incr sy $y }
+  set x1 [expr {$sx / [llength $loads]}]
+  set y1 [expr {$sy / [llength $loads]}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {int($length / $span)}]
+  puts [format "ECO last: %s, %.0f um from driver to loads, %d buffers" $name [ord::dbu_to_microns $length] $stages]
+  if {$stages == 0} continue
+  set in_net $net
+  for {set k 1} {$k <= $stages} {incr k} {
+    incr count
+    set buffer [odb::dbInst_create $block $buffer_master eco_last_buf_$count]
+    set x [expr {$x0 + ($x1 - $x0) * $k / ($stages + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / ($stages + 1)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block eco_last_net_$count]
+    foreach mterm [$buffer_master getMTerms] {
+      set sig [$mterm getSigType]
+      set iterm [$buffer findITerm [$mterm getName]]
+      if {$sig eq "POWER" || $sig eq "GROUND"} continue
+      if {[$mterm getIoType] eq "INPUT"} { $iterm connect $in_net } else { $iterm connect $out_net }
+    }
+    dict set touched [$out_net getName] $out_net
+    set in_net $out_net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+}
+global_connect
+
+# Cells that were there before stay where they are, so only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set access_nets {}
+if {[file exists $::env(RESULTS_DIR)/5_5_eco_last_access.txt]} {
+  set f [open $::env(RESULTS_DIR)/5_5_eco_last_access.txt]
+  foreach name [split [string trim [read $f]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO last: no net $name, listed in 5_5_eco_last_access.txt" }
+    dict set access_nets $name $net
+    dict set touched $name $net
+  }
+  close $f
+  puts "ECO last: nets rerouted after DRT-1231 in an earlier run: [dict keys $access_nets]"
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+puts "ECO last: [dict size $touched] nets rerouted"
+
+# ROUTING
+# On a database read back from a file, the detailed router can stop in its first iteration with
+# DRT-1231 (a pin without access point) on a pin of a net that nothing here touched: on r14's ECO
+# database it stopped on u_output/pix_out_data[17]$_DFF_PN0_/RESET_B, and did so with no change at
+# all (trial e1, runs/r14_closure.rst). Run again in the same session, the router kept the stopped
+# run's state and started from 63,664 violations (trial e2). So the stage writes the net of each
+# such pin to 5_5_eco_last_access.txt and stops with the file 5_5_eco_last.retry; the Makefile then
+# runs the stage again from the start, and the nets listed lose their wires with the nets changed
+# above, so that they get a new global and detailed route. A net that stops the router twice stops
+# the flow.
+set access_file $::env(RESULTS_DIR)/5_5_eco_last_access.txt
+proc tnr_detailed_route {iterations} {
+  set block [ord::get_db_block]
+  set log $::env(REPORTS_DIR)/5_5_eco_last_drt_session.log
+  set failed [catch {
+    tee -file $log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_last_drt.rpt \
+      -droute_end_iter $iterations -verbose 1]
+  } message]
+  if {!$failed} return
+  set f [open $log]
+  set text [read $f]
+  close $f
+  set pins [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {[llength $pins] == 0} { error "ECO last: detailed route stopped: $message" }
+  set f [open $::access_file a]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "ECO last: DRT-1231 names $pin, which is no instance pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "ECO last: DRT-1231 names $pin, which has no net" }
+    set name [$net getName]
+    if {[dict exists $::access_nets $name]} { error "ECO last: $pin stopped the router again after its net $name was rerouted" }
+    puts "ECO last: the router stopped on $pin (DRT-1231); its net $name gets a new route in the next run"
+    puts $f $name
+  }
+  close $f
+  close [open $::env(RESULTS_DIR)/5_5_eco_last.retry w]
+  exit 1
+}
+# As in flow/eco.tcl: the nets of a violation left after a bounded route get a new route, up to
+# three times.
+proc tnr_reroute_violations {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [tnr_drc_nets $::env(REPORTS_DIR)/5_5_eco_last_drt.rpt]
+    if {[dict size $nets] == 0} return
+    puts "ECO last: reroute round $round, [dict size $nets] nets in violations: [lrange [dict keys $nets] 0 9]"
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    tnr_detailed_route 16
+  }
+}
+tnr_detailed_route 24
+tnr_reroute_violations
+
+# ANTENNAS
+# As in flow/eco.tcl: diode rounds with a 10% margin until one adds none, at most three.
+for {set round 1} {$round <= 3} {incr round} {
+  set instances [llength [$block getInsts]]
+  repair_antennas -diode_only -ratio_margin 10
+  set diodes [expr {[llength [$block getInsts]] - $instances}]
+  puts "ECO last: antenna round $round, $diodes diodes added"
+  if {$diodes == 0} break
+  tnr_detailed_route 24
+  tnr_reroute_violations
+}
+set left [tnr_antenna_nets $::env(REPORTS_DIR)/5_5_eco_last_antenna_after.rpt]
+puts "ECO last: [llength $left] antenna nets left: $left"
+set watched [concat $split_nets $rediode_nets]
+for {set k 1} {$k <= $count} {incr k} { lappend watched eco_last_net_$k }
+foreach name $watched {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { puts "ECO last: $name carries [llength [tnr_diodes $net]] diodes" }
+}
+tnr_report "after (changed nets estimated from placement, the rest extracted)"
+
+# FILL
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
