@@ -9,11 +9,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # - A long net whose rounds of diodes load it past its driver: r14's net288, from the scan_in[0]
 #   input buffer at the south edge to the head of chain 0 1.37 mm north, carried 71 diodes,
 #   1.552 ns of slew (1.5 ns allowed) at 73 pins and 355.9 fF on input289/X (353.4 fF allowed).
-# This stage takes the diodes off both kinds. A net over its slew or capacitance limit gets a chain
-# of buffers along the line from its driver to its loads, one every TNR_ECO_LAST_SPAN um, so that
-# no wire segment is long enough to need many diodes; a net over the antenna rule gets its diodes
-# again from one repair that counts its whole route. The changed nets get a new route, and diode
-# rounds follow for any net still over the rule.
+# A net over its slew or capacitance limit that carries diodes loses them and gets a chain of
+# buffers along the line from its driver to its loads, one every TNR_ECO_LAST_SPAN um, so that no
+# wire segment is long enough to need many diodes; it gets a new route. A net over the antenna rule
+# that carries diodes keeps its wires and gets one more diode beside each gate that breaks the
+# rule, where the repair put none (r14: six diodes on net5668, none beside
+# u_motion/g_component[2].g_chroma.u_sigma_lut/_4691_, the gate over the rule). Trial e3 took that
+# net's diodes off and gave it a new route instead; the router ended its 24 iterations at 8
+# violations and its first reroute round (12 nets) at 13, all within 25 um of two of that net's
+# loads (runs/r15_closure.rst). Diode rounds follow for any net still over the rule.
 # The stage reads the ECO's database with parasitics extracted from it (flow/eco_extract.tcl), so
 # that it sees the diodes' load and the wires as sign-off does.
 set empty_sdc 5_5_eco_last_empty.sdc
@@ -41,18 +45,23 @@ proc tnr_diodes {net} {
   return $diodes
 }
 
-# Nets over the antenna rule, from the checker's report.
-proc tnr_antenna_nets {report} {
+# Nets over the antenna rule, from the checker's report, each with the gate pins that break it.
+proc tnr_antenna_violations {report} {
   check_antennas -report_file $report
   set nets {}
   set f [open $report]
   while {[gets $f line] >= 0} {
-    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} { set current $name }
-    if {[string match *VIOLATED* $line] && [info exists current]} { dict set nets $current 1 }
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} { set net $name; unset -nocomplain pin }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} { set pin $name }
+    if {[string match *VIOLATED* $line]} {
+      if {![info exists net] || ![info exists pin]} { error "ECO last: unparsed violation in $report: $line" }
+      if {![dict exists $nets $net] || $pin ni [dict get $nets $net]} { dict lappend nets $net $pin }
+    }
   }
   close $f
-  return [dict keys $nets]
+  return $nets
 }
+proc tnr_antenna_nets {report} { dict keys [tnr_antenna_violations $report] }
 
 # Nets with a pin over its slew or capacitance limit at any corner, from the violator report. A
 # violator line that names no pin of the design stops the stage.
@@ -104,7 +113,8 @@ proc tnr_report {label} {
 }
 tnr_report before
 
-set antenna_nets [tnr_antenna_nets $::env(REPORTS_DIR)/5_5_eco_last_antenna_before.rpt]
+set antenna_violations [tnr_antenna_violations $::env(REPORTS_DIR)/5_5_eco_last_antenna_before.rpt]
+set antenna_nets [dict keys $antenna_violations]
 set electrical_nets [tnr_electrical_nets $::env(REPORTS_DIR)/5_5_eco_last_electrical_before.rpt]
 
 # Only nets that carry diodes are this stage's: any other miss is left to sign-off to report.
@@ -120,7 +130,7 @@ foreach name $antenna_nets {
   if {$net eq "NULL" || [llength [tnr_diodes $net]] == 0 || $name in $split_nets} continue
   lappend rediode_nets $name
 }
-puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; diodes again: $rediode_nets"
+puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; diodes added: $rediode_nets"
 if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0} {
   puts "ECO last: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
@@ -134,7 +144,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set touched {}
-foreach name [concat $split_nets $rediode_nets] {
+foreach name $split_nets {
   set net [$block findNet $name]
   set diodes [tnr_diodes $net]
   puts "ECO last: $name loses [llength $diodes] diodes"
@@ -142,6 +152,30 @@ foreach name [concat $split_nets $rediode_nets] {
     odb::dbInst_destroy $diode
   }
   dict set touched $name $net
+}
+
+# DIODES BESIDE THE GATES OVER THE RULE
+# Of the same master as the net's own diodes, placed on the gate and legalized beside it below.
+set diodes_added 0
+foreach name $rediode_nets {
+  set net [$block findNet $name]
+  set master [[lindex [tnr_diodes $net] 0] getMaster]
+  set mterms [lmap m [$master getMTerms] {
+    if {[$m getSigType] in {POWER GROUND}} continue
+    set m
+  }]
+  if {[llength $mterms] != 1} { error "ECO last: [$master getName] has [llength $mterms] signal pins" }
+  foreach pin [dict get $antenna_violations $name] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "ECO last: the antenna report names $pin, which is no instance pin" }
+    incr diodes_added
+    set diode [odb::dbInst_create $block $master eco_last_diode_$diodes_added]
+    lassign [[$iterm getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm [[lindex $mterms 0] getName]] connect $net
+    puts "ECO last: $name gets [$diode getName] ([$master getName]) beside $pin"
+  }
 }
 
 # BUFFER CHAINS
@@ -208,9 +242,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# The nets of new and moved cells lose their wires, but not for a new diode: a net that gets one
+# keeps its wires, and the router joins the diode to them, as after each diode round of the ECO.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {![dict exists $before $name] && [tnr_is_diode $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
