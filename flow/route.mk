@@ -37,9 +37,13 @@ export TNR_GRT_SLEW_MARGIN = 40
 export TNR_GRT_CAP_MARGIN = 30
 
 # LAST ECO STEP (flow/eco_last.tcl)
-# A net over its slew or capacitance limit that carries diodes gets a buffer every 400 um from its
+# A net over its slew or capacitance limit that carries diodes gets a repeater every 400 um from its
 # driver towards its loads, in place of its diodes. r14's net288 ran 1,376 um from the scan_in[0]
-# input buffer to the head of chain 0 and collected 71 diodes. At an estimated 0.2 fF/um, a
-# 400 um segment holds about 80 fF of wire, a quarter of buf_4's 353 fF limit at ss_100C_1v60.
-export TNR_ECO_LAST_BUFFER = sky130_fd_sc_hd__buf_4
+# input buffer to the head of chain 0 and collected 71 diodes. At 400 um no segment needed a diode
+# (trial e4). With buf_4 repeaters the three stages took 0.45, 0.61 and 0.67 ns at ss_100C_1v60 on
+# 61 to 105 fF, and the path from scan_in[0] into the apb_pclk flop at the chain's head, which the
+# func SDC bounds at 13.333 ns from the port's 6.0 ns input delay, missed by 0.112 ns (e4 sign-off).
+# On e4's routed database and its ss SPEF, the same three repeaters as buf_8, buf_12 and buf_16
+# gave that path +0.382, +0.445 and +0.429 ns (OpenSTA, runs/r15_closure.rst): buf_12.
+export TNR_ECO_LAST_BUFFER = sky130_fd_sc_hd__buf_12
 export TNR_ECO_LAST_SPAN = 400
