@@ -6,7 +6,7 @@ second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8
 two more (R20 and R21), the trial r10 and its ECO trial four more (R22
-to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more (R29). The RTL change of R15 had a
+to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more (R29), whose fix the trials e2 to e5 tried. The RTL change of R15 had a
 separate review against the specification, which found only that the
 specification's test section did not state the ungated output registers; it
 now does. Each row gives
@@ -364,12 +364,20 @@ figures come from.
        capacitance miss on the buffer; and one placement buffer's net that
        already had 6 diodes was over the rule again after the third round
        (``GRT-0243``, the repair could not take a net with diodes).
-     - Proposed: a last ECO step takes the diodes off such nets, buffers
-       the over-loaded one along its length and repairs the other from its
-       whole route. Written and tried on g5s's database (trial e1); the
-       detailed router stopped on a pin without an access point
-       (``DRT-1231``) that it also reports on that database with no change,
-       so the step has to run inside the ECO's own session. Not in the flow.
-     - r14 and g5s sign-off ``antenna`` and ``electrical``; trial e1
+     - A last ECO step (``flow/eco_last.tcl``) reads the ECO's database with
+       its own extraction, takes the diodes off a net over its slew or
+       capacitance limit and buffers it every 400 um along its length
+       (``buf_12``), and takes them off a net still over the antenna rule so
+       that the repair counts its whole route again; then it routes the
+       changed nets and runs diode rounds. Where the detailed router stops
+       on a pin without access point (``DRT-1231``, which it also does on
+       that database with no change), the step runs again from the start
+       with that pin's net rerouted.
+     - r14 and g5s sign-off ``antenna`` and ``electrical``; trials e1 to
+       e5 and run r15 (``runs/r15_closure.rst``)
      - open: r14 (and g5s, the same database) fails ``antenna`` (1 net) and
-       ``electrical`` (1 net)
+       ``electrical`` (1 net). On r14's ECO database: e3 (reroute of the
+       antenna net) left 13 router violations; e4 passed ``antenna`` and
+       ``electrical`` but missed setup by 0.112 ns through the step's
+       ``buf_4`` repeaters; e5 (``buf_12``) gave SIGNOFF PASS. No clean
+       run of the current flow yet

@@ -8,7 +8,7 @@ frame-store DMA, and it presents the filtered pair on the east edge one input
 line plus 14 cycles later, while the filtered pair and its new state go back
 to the frame store on a second stream. The registers sit behind an APB3 slave
 on the north edge and the scan ports on the south edge. The SoC carries one
-instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2, r9n) and holds eight
+instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2) and holds eight
 SRAM macros.
 
 These notes give what the top level needs to place, connect, time and program
@@ -16,25 +16,18 @@ the block. The register map, the stream formats and the exact port behaviour
 are in the interface note (``doc/interface.rst``), and we refer to its
 sections rather than repeat them.
 
-The block is not signed off yet. Every figure here names the run that made
-it, which for now is r9n, the routed database of the closing pass r9 taken
-to GDS and through the whole sign-off without its ECO
-(``runs/r9_closure.rst``). Figures on paths through the SRAMs,
-the SRAM power and so the IR drop rest on the typical-only SRAM models and are
-estimates.
+The block is not signed off yet, so these notes are a preview. They give the
+figures of r14, the newest whole sign-off, which passes every check but two:
+one net over the antenna rule and one over-loaded net, the wire from the
+``scan_in[0]`` input buffer to the head of scan chain 0 (see `Sign-off
+status`_). The flow has since gained a last ECO step for both, and the views
+that the top balances against will be those of the run that signs the block
+off.
 
-The newest whole sign-off, r14 (``make signoff`` from a clean checkout of
-be26b19; ``runs/r14_closure.rst``), moved the clock figures: the mean ``clk``
-arrival at the port registers is 4.497, 2.517 and 1.664 ns at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, with the port registers at most 0.296, 0.165
-and 0.112 ns from it, and ``apb_pclk`` 4.229, 2.424 and 1.592 ns, at most
-0.078, 0.047 and 0.034 ns; the clock-pin slew is at most 114 ps at
-tt_025C_1v80. r14 passes setup and hold at every corner in both modes and
-fails only on one antenna net and one over-loaded net (the scan input
-``scan_in[0]``'s wire to chain 0). The sections below keep r9n's tables,
-since r14 is not the closing database either; the top takes its balance from
-the views of the database that closes. r14's views were written and read
-back by ``make views`` (30 checks passed) and are not handed over.
+Every figure here comes from r14 (``make signoff`` from a clean checkout of
+be26b19; ``runs/r14_closure.rst``) unless it names another run. Figures on
+paths through the SRAMs, the SRAM power and so the IR drop rest on the
+typical-only SRAM models and are estimates.
 
 Hand-off views
 --------------
@@ -114,8 +107,8 @@ of hold uncertainty to both.
 
 Each clock pin feeds a tree of its own inside the block. The table gives the
 mean arrival of the rising edge at the port registers, measured from the clock
-pin, and the largest distance of a port register from that mean (r9n sign-off,
-extracted parasitics).
+pin, and the largest distance of a port register from that mean (r14 sign-off,
+extracted parasitics; 443 ``clk`` and 81 ``apb_pclk`` port registers).
 
 .. list-table::
    :header-rows: 1
@@ -126,44 +119,48 @@ extracted parasitics).
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 4.659
-     - 1.196
-     - 3.308
+     - 4.497
+     - 0.296
+     - 4.229
      - 0.078
    * - tt_025C_1v80
-     - 2.597
-     - 0.633
-     - 1.859
-     - 0.049
+     - 2.517
+     - 0.165
+     - 2.424
+     - 0.047
    * - ff_n40C_1v95
-     - 1.713
-     - 0.376
-     - 1.218
-     - 0.035
+     - 1.664
+     - 0.112
+     - 1.592
+     - 0.034
 
-Over all its sinks the ``clk`` tree reaches the clock gates from 3.30 ns, the
-SRAM clock pins from 4.23 ns and the flip-flops from 4.17 to 6.37 ns at the
-slow corner (r9n clock report, on the hand-off SPEF). The ``apb_pclk`` tree
-starts with a delay cell, so that in ``shift`` it comes near the ``clk`` tree.
-The port-register offsets of ``clk`` exceed the 0.5 ns that sign-off allows on
-the core reset synchronizer at ss and tt (2 of 443 registers at ss), and this
-is open in r9n.
+Sign-off allows a port register 0.5 ns from the mean (0.6 ns for
+``apb_pclk``) in ``func``, and every port register is within it at every
+corner. Over all its sinks the ``clk`` tree reaches the clock gates from
+3.062 ns, the SRAM clock pins from 4.099 to 4.844 ns (estimate)
+and the flip-flops from 3.890 to 5.503 ns at the slow corner (r14
+clock report, ``make clock-report`` on the hand-off SPEF). The clock-pin slew
+is at most 114.0 ps at tt_025C_1v80. The ``apb_pclk`` tree starts with
+a delay cell, so that in ``shift`` it comes near the ``clk`` tree.
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 4.66 ns after the edge reaches ``clk`` and 3.31 ns after it reaches
-``apb_pclk`` in r9n, and the table gives the other corners. The block's delay
-shrinks by a factor of 2.7 from the slow to the fast corner, which a short
-tree at the top will not follow exactly, so the balance must be checked at all
-three corners, hold at ff_n40C_1v95 in particular. Skew left between those
-registers and the mean comes out of the top's side of the budget.
+that is 4.497 ns after the edge reaches ``clk`` and 4.229 ns
+after it reaches ``apb_pclk``, and the table gives the other corners. The
+block's delay shrinks by a factor of 2.7 from the slow to the fast corner,
+which a short tree at the top will not follow exactly, so the balance must be
+checked at all three corners, hold at ff_n40C_1v95 in particular. Skew left
+between those registers and the mean comes out of the top's side of the
+budget.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. On r7 these gave ``apb_pclk`` 1.33 to 1.43 ns at ss_100C_1v60, below
-the sign-off mean of 1.99 ns, which is not explained, so we balance against
-the table above. The r9n models were not read for this.
+pins. On r7 these gave ``apb_pclk`` 1.33 to 1.43 ns at ss_100C_1v60, below the
+sign-off mean of 1.99 ns, which is not explained, so we balance against the
+table above. ``runs/views.rst`` sets the ss model of g5s, whose databases r14
+equals byte for byte from detailed routing on, against flat timing at a few
+ports of each interface.
 
 Resets
 ------
@@ -209,9 +206,11 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r9n
-the recovery check from ``rst_n`` holds with 1.503 ns to spare at
-ss_100C_1v60. In ``test_mode`` every flip-flop takes the reset ports directly.
+checks no hold on it, so the SoC may drive the resets from any domain. In r14
+the recovery checks hold with 0.953 ns to spare at ss_100C_1v60 (the worst,
+``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``), and the removal
+checks with 1.156 ns. In ``test_mode`` every flip-flop takes the reset ports
+directly.
 
 Port timing
 -----------
@@ -222,15 +221,15 @@ capturing register, setup included. The minimum delays are 0 ns. All of them
 count from the mean clock arrival at the port registers (see `Clocks`_). The
 SDC drives every input with ``sky130_fd_sc_hd__buf_4`` and loads every output
 with 20 fF, so the top's drivers must be at least that strong and its loads
-no larger. The pin positions are those of the r9n abstract, with x and y from
-the lower left corner of the die.
+no larger. The pin positions are the centres of the pins in the r14
+abstract, with x and y from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - edge, layer, span (r9n)
+     - edge, layer, span (r14)
      - clock
      - input delay
      - output delay
@@ -284,13 +283,11 @@ the lower left corner of the die.
 In ``shift`` every port has 10.0 ns of input or output delay against the
 40 ns period of the tester clock.
 
-In r9n the outputs meet their budgets at every corner, with 3.29 ns to spare
-at ss_100C_1v60 (``wb_tdata[3]``). ``wb_tready`` reaches only D inputs of
-flip-flops and no clock-gate enable. Of the setup misses inside the block that
-remain (r9n has no ECO), four start at ``ref_tvalid`` (worst -1.265 ns into
-the unpacker, and -0.675 ns into a clock-gate copy of the port-register
-step); the rest are between internal registers. The top keeps to the budgets
-as they stand.
+In r14 the outputs meet their budgets at every corner, with 3.814 ns
+to spare at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds
+with 0.237 ns at ss_100C_1v60 over every path of the block, the input
+paths included. ``wb_tready`` reaches only D inputs of flip-flops and no
+clock-gate enable. The top keeps to the budgets as they stand.
 
 Power and routing over the block
 --------------------------------
@@ -299,31 +296,31 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east
 to west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of
 1.6 by 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122
-``VSS`` pins in all (``make check-floorplan`` on r9n). The
+``VSS`` pins in all (``make check-floorplan`` on r14). The
 lowest ``VSS`` pin is centred at y = 32.64 um and the lowest ``VDD`` pin at
 y = 46.24 um.
 
-The static drop analysis of r9n feeds every pin at the ideal supply and takes
-the power of the sustained workload (120.1 mW at tt_025C_1v80, estimate).
+The static drop analysis of r14 feeds every pin at the ideal supply and takes
+the power of the sustained workload (119.2 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r9n)
+     - worst drop (r14)
      - at
      - share of the 3% budget
    * - ``VDD``
-     - 0.346% (6.22 mV, estimate)
-     - a diode at (1,911.8, 1,294.7) um, by the north-east line bank
-     - 12%
+     - 0.340% (6.12 mV, estimate)
+     - ``clkbuf_0_u_regfile/g_channel[1].g_word[12].active_gclk`` at (1,600.8, 930.2) um
+     - 11%
    * - ``VSS``
-     - 0.345% (6.20 mV, estimate)
-     - line bank 1 (2,262.3, 1,457.0) um
-     - 12%
+     - 0.342% (6.16 mV, estimate)
+     - ``u_line_delay/g_bank[1].u_sram/u_macro`` at (2,262.3, 1,457.0) um
+     - 11%
 
 The drops of the block and of the top add, so the top's grid may drop at most
-2.65% (about 48 mV at 1.8 V) from the chip's supply to the block's pins. The
+2.66% (about 48 mV at 1.8 V) from the chip's supply to the block's pins. The
 figure assumes that every pin is fed, so the top must join its met5 grid to
 all of them on both edges.
 
@@ -331,9 +328,9 @@ The block routes its signals on met1 to met4 and its power on met4 and met5,
 with met5 straps over the whole die and across the macros. The abstract
 therefore obstructs li1 to met5 over the whole outline. Because met5 is the
 kit's top routing layer, nothing is left for the top, which routes no signal
-and no power strap across the block and keeps its wires outside the outline. The
-20 um margin between the core and the die edge is part of the block. It holds
-the pins and the tie nets of the SRAMs' unused ports.
+and no power strap across the block and keeps its wires outside the outline.
+The 20 um margin between the core and the die edge is part of the block. It
+holds the pins and the tie nets of the SRAMs' unused ports.
 
 Scan
 ----
@@ -346,7 +343,7 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r9n)
+     - flip-flops (r14)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
      - 931
@@ -375,15 +372,14 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last
 flip-flop of each chain and has no meaning.
 
-In r9n ``make scan-shift`` shifted 7,961 bits through all eight chains of the
-final netlist (7,447 flip-flops) without an error. That simulation has no
-delays. The ``apb_pclk`` tree starts with a delay cell, which brings its mean
-arrival to 3.31 ns against 4.66 ns for ``clk`` at ss_100C_1v60 (3.6 ns apart
-in r7). Sign-off in ``shift`` finds hold misses of up to 2.309 ns on 511
-paths from the APB transfer registers into the register file, whose capture
-clock runs through an overloaded branch of the ``clk`` tree, and r9n has no
-ECO. This is open. Capture is not simulated,
-and no ATPG or fault coverage has been run.
+In r14 ``make scan-shift`` shifted 7,961 bits through all eight chains
+of the final netlist (7,447 flip-flops) without an error. That
+simulation has no delays. In ``shift`` the mean arrivals of the two trees are
+4.229 ns (``apb_pclk``) and 4.497 ns (``clk``) at
+ss_100C_1v60, and sign-off finds setup and hold met at every corner: hold
++0.200 ns at ss_100C_1v60, +0.066 ns at tt_025C_1v80 and
++0.029 ns at ff_n40C_1v95. Capture is not simulated, and no ATPG or
+fault coverage has been run.
 
 Frame-store DMA
 ---------------
@@ -494,16 +490,26 @@ a table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
 four to six wait states, and six to ten when it follows the previous one at
 once.
 
-Sign-off status of r9n
-----------------------
+Sign-off status
+---------------
 
-The open items of r9n that touch the top are listed above with their figures:
-the port-register offsets of the ``clk`` tree (`Clocks`_), the clock-pin slew
-behind the port-register step, and hold in ``shift`` (`Scan`_). The other
-open items lie inside the block. They are setup between internal registers
-and slew and capacitance on long nets and on the clock gates' test-enable
-nets, all without the ECO. The README and ``signoff/pending`` carry the full
-list.
+r14 ends in SIGNOFF FAIL with 24 checks passing. Setup, hold in both modes, the
+port registers' offsets, the clock-pin slew, routing, DRC, LVS, power and IR
+all pass. Two items are open, both inside the block and both made by the
+antenna repair's diodes:
+
+- ``antenna``: one net, ``net5668`` in the chroma sigma lookup, over the rule
+  on met3 (side ratio 465.6 against 400).
+- ``electrical``: the 1.37 mm wire from the ``scan_in[0]`` input buffer to the
+  head of chain 0 carries 71 diodes, whose load gives 73 slew pins up to
+  1.552 ns (1.5 ns allowed) and 355.9 fF on the buffer (353.4 fF allowed).
+  The input itself keeps its budget; the slew is inside the block.
+
+The flow's last ECO step (``flow/eco_last.tcl``) buffers such a wire instead of
+loading it with diodes, and adds a diode beside a gate that still breaks the
+rule. ``runs/r15_closure.rst`` records its trial on r14's ECO database. r14's
+views were written and read back by ``make views`` (30 checks passed) and are
+not handed over.
 
 Known weaknesses
 ----------------

@@ -285,6 +285,70 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 (router), 0 (KLayout deck), LVS clean; 1 antenna net
      - 583,201 of cells and 2,088,656 of macros
      - ``r14_closure.rst``
+   * - e2
+     - f69cf09
+     - the last ECO step on r14's ECO database (8 threads), the router run
+       again in the same session after ``DRT-1231``; stopped at 54,056
+       violations in its 1st iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not measured
+     - ``r15_closure.rst``
+   * - e3
+     - f69cf09
+     - the last ECO step of 4a7d24a on r14's ECO database (8 threads), run
+       again after ``DRT-1231``; stopped in its second reroute round
+     - 0.236 before the step (its own extracted timing)
+     - not timed
+     - 0.029 before the step
+     - 0
+     - 8 after 24 iterations, 13 after the first reroute round (around
+       ``net5668``'s new route)
+     - not measured
+     - ``r15_closure.rst``
+   * - e4
+     - f69cf09
+     - the last ECO step of 1f383ea on r14's ECO database, then the final
+       stage, views, scripts and sign-off (``make NUM_CORES=8 signoff``, no
+       record): SIGNOFF FAIL, 27 checks passing; ``antenna`` and
+       ``electrical`` pass, ``slack`` fails on 1 endpoint (and ``record``
+       on that figure)
+     - -0.112 (sign-off, extracted; ``scan_in[0]`` through the step's
+       ``buf_4`` repeaters); +2.612 tt, +3.542 ff
+     - 0
+     - +0.029 func and shift (ff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean; 0 antenna nets
+     - 583,048 of cells and 2,088,656 of macros
+     - ``r15_closure.rst``
+   * - e5
+     - f69cf09
+     - the last ECO step of 7598ead (``buf_12`` repeaters) on r14's ECO
+       database, then the final stage, views, scripts and sign-off
+       (``make NUM_CORES=8 signoff``, no record): SIGNOFF PASS, 29 checks
+       passing
+     - +0.237 (sign-off, extracted); +2.612 tt, +3.542 ff
+     - 0
+     - +0.029 func and shift (ff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean; 0 antenna nets
+     - 583,085 of cells and 2,088,656 of macros
+     - ``r15_closure.rst``
+   * - r15
+     - f69cf09
+     - ``make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"`` in a
+       clean checkout of 4a7d24a; stopped in its ECO (its step was e3's);
+       databases through detailed routing as r14's
+     - as r14 up to the ECO
+     - as r14
+     - as r14
+     - 0
+     - as r14 up to the ECO
+     - not measured
+     - ``r15_closure.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -304,6 +368,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, and ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

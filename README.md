@@ -13,26 +13,49 @@ reference netlist of the same RTL.
 The design is **not signed off**, and there is no release 1.0 yet.
 
 The newest whole sign-off is **r14**: `make NUM_CORES=8 signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit be26b19, the flow as
-it stands at the head (the later commits change documents, records and
-`signoff/pending` only). It ends in SIGNOFF FAIL with 24 checks passing.
-Timing, clocks, routing, DRC, LVS, power and IR all pass: setup +0.237 ns
-at ss_100C_1v60, func and shift hold +0.029 ns at worst, port registers
-within 0.296 ns of the mean clock arrival, clock-pin slew 114.0 ps. Two
-misses are left, both from the antenna repair's diodes:
+SIGNOFF_ARGS=--record` from a clean checkout of commit be26b19. It ends in
+SIGNOFF FAIL with 24 checks passing. Timing, clocks, routing, DRC, LVS, power
+and IR all pass: setup +0.237 ns at ss_100C_1v60, func and shift hold +0.029
+ns at worst, port registers within 0.296 ns of the mean clock arrival,
+clock-pin slew 114.0 ps. Two misses are left, both from the antenna repair's
+diodes:
 
-- `antenna` (fail): one net, `net5668`, met3 side ratio 465.6 against 400.
-- `electrical` (open, pending): 73 slew pins (worst 1.552 ns, 1.5 ns
-  allowed) and one capacitance miss (355.9 fF on `input289/X`, 353.4 fF
-  allowed), all on one net, `net288`, the 1.37 mm wire from the `scan_in[0]`
-  input buffer to the head of scan chain 0, which carries 71 diodes.
+- `antenna`: one net, `net5668`, met3 side ratio 465.6 against 400.
+- `electrical`: 73 slew pins (worst 1.552 ns, 1.5 ns allowed) and one
+  capacitance miss (355.9 fF on `input289/X`, 353.4 fF allowed), all on one
+  net, `net288`, the 1.37 mm wire from the `scan_in[0]` input buffer to the
+  head of scan chain 0, which carries 71 diodes.
 
-`slack` and `clocks` also fail, only because their pending rows at be26b19
-had nothing left under them; the rows are now removed. r14 wrote the new
-record (`runs/signoff.csv`). The trial g5s, the same ECO and sign-off on the
-routed database of trial g5, came 1 h 30 min earlier with the same
-databases byte for byte from detailed routing on (`5_3_fillcell.odb`,
-`5_route.odb`, `6_final.odb`) and the same sign-off figures.
+Since r14 the flow has a last ECO step (`flow/eco_last.tcl`, review R29):
+it reads the ECO's database with its own extraction, takes the diodes off a
+net that they load past its slew or capacitance limit and puts a `buf_12`
+repeater every 400 um along it instead, and adds a diode beside a gate that
+is still over the antenna rule on a net that already has diodes. Where the
+detailed router stops on a pin without access point (`DRT-1231`), as it
+does on that database even with no change, the step runs again from the
+start with that pin's net rerouted. Its trials ran on r14's own ECO
+database, which a clean run of the current flow should write again (r15
+below; `runs/r15_closure.rst`):
+
+- Trial e4 (step with `buf_4` repeaters) passed `antenna` and
+  `electrical`, but the path from `scan_in[0]` into the head of chain 0,
+  which the func SDC bounds at one `clk` period, missed setup by 0.112 ns
+  through the weak repeaters.
+- Trial e5 (commit 7598ead, `buf_12` repeaters): **SIGNOFF PASS**, 29
+  checks passing, at 8 threads from r14's ECO database through the step,
+  the final stage, the views (30 checks), the project's scripts and the
+  sign-off command. Setup +0.237 ns at ss_100C_1v60, hold +0.029 ns, port
+  registers within 0.296 ns, clock-pin slew 114.0 ps, 0 antenna nets, no
+  slew or capacitance miss, routing, DRC and LVS clean. e5 is a trial on a
+  copied database, not a clean run, so the block is not signed off by it.
+
+r15, a clean run of the step's first form (commit 4a7d24a) at 14 threads,
+wrote the same databases as r14 through detailed routing and the same
+violation and diode counts in its ECO for 60 iterations; it was stopped
+there, since its step was e3's, which the flow no longer has. The flow now
+pins 14 threads. The release run, one clean `make signoff
+SIGNOFF_ARGS="--record --release"` at the head, is the next step; until it
+has run, the figures below are r14's.
 
 What the passes since r9n found and fixed (`runs/r11_closure.rst`,
 `runs/r12_closure.rst`, `runs/r14_closure.rst`):
@@ -61,8 +84,8 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   antennas and its last violations to the ECO: g5's took 1 h 17 min and
   ended at one marker, which the ECO removed.
 
-CI (`make test`) passed on a clean checkout of commit 765a46a: 6 passed, 0
-failed. The later commits change the README only.
+CI (`make test`) is run on a clean checkout of the head before each
+hand-off; the result is in the commit that follows it.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -123,25 +146,14 @@ Closed, each by its fix at the cause:
   enter the channel directly (R19, `runs/floorplan.rst`).
 
 Open:
-- `antenna` (fail): `net5668`, a placement buffer's net of 11 loads in the
-  chroma sigma lookup, had 6 diodes from the global-route stage and was
-  over the rule again after the ECO's third round (met3 side ratio 465.6
-  against 400); the repair warned that it could not repair a net that
-  already had diodes (`GRT-0243`).
-- `electrical` (pending): `net288` runs 1.37 mm from the `scan_in[0]` input
-  buffer at the south edge to the head of scan chain 0,
-  `u_apb_bridge/apb_prdata[4]`; the antenna repairs gave it 55 diodes at
-  global route and 16 more in the ECO, whose load is the 73 slew pins and
-  the capacitance miss. The fix at the cause is to buffer such a wire
-  rather than load it with diodes. A last ECO step that does this (takes
-  the diodes off both nets, buffers `net288` every 400 um, repairs
-  `net5668` again from scratch) was written and tried on g5s's database
-  (trial e1), but the detailed router stopped before any change was routed,
-  on a pin without an access point (`DRT-1231`) that it also reports on
-  that database with no change at all; so the step must run inside the ECO
-  session, and it is not in the flow (`runs/r14_closure.rst`).
-- Release 1.0 is not made, since the block is not signed off. `make views`
-  wrote r14's views and read them back (30 checks passed), and
+- `antenna` (fail in r14) and `electrical` (fail in r14; no pending row):
+  `net5668` over the antenna rule and `net288` loaded by 71 diodes. The
+  last ECO step fixes both in trial e5 (above, `runs/r15_closure.rst`),
+  but no clean run of the current flow has been made yet, so they stay
+  open until the release run.
+- Release 1.0 is not made, since the block is not signed off. The release
+  run and its views, port note, integration notes and views comparison
+  come next. `make views` wrote r14's views and read them back (30 checks passed), and
   `runs/views.rst` sets its ss model against flat timing, but r14 is not the
   closing database, so its views are not handed over.
 - Found by reasoning: the tree stage's repair before the tree
@@ -197,8 +209,8 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; at 8 threads (r14) 28 min from synthesis through the tree, 8 min for global route and its repair, 73 min for detailed routing and 2 h 26 min for the ECO stage (of which about 90 min are its three antenna rounds), then about 40 min for the views, the scripts and the sign-off command (g5s, 6 threads) |
-| `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; the flow pins 14 threads (`NUM_CORES`), and its databases up to the ECO do not depend on the count (r15 against r14). Times: 26 min from synthesis through the tree, 8 min for global route and its repair, 68 min for detailed routing (r15, 14 threads, beside a trial), 2 h 26 min for the ECO stage (r14, 8 threads; about 90 min of it its three antenna rounds), 16 min for the last ECO step and about 50 min for the final stage, the views, the scripts and the sign-off command (e5, 8 threads) |
+| `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
 | `make ihp-netlist ihp-timing` | the IHP SG13G2 reference netlist into `build/ihp`, and synthesis timing on both kits |
