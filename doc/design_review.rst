@@ -367,9 +367,10 @@ figures come from.
      - A last ECO step (``flow/eco_last.tcl``) reads the ECO's database with
        its own extraction, takes the diodes off a net over its slew or
        capacitance limit and buffers it every 400 um along its length
-       (``buf_12``), and takes them off a net still over the antenna rule so
-       that the repair counts its whole route again; then it routes the
-       changed nets and runs diode rounds. Where the detailed router stops
+       (``buf_12``), and gives a net still over the antenna rule that
+       already has diodes one more diode beside each gate over the rule,
+       keeping its wires; then it routes the changed nets and runs diode
+       rounds. Where the detailed router stops
        on a pin without access point (``DRT-1231``, which it also does on
        that database with no change), the step runs again from the start
        with that pin's net rerouted.
