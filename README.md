@@ -84,8 +84,9 @@ What the passes since r9n found and fixed (`runs/r11_closure.rst`,
   antennas and its last violations to the ECO: g5's took 1 h 17 min and
   ended at one marker, which the ECO removed.
 
-CI (`make test`) is run on a clean checkout of the head before each
-hand-off; the result is in the commit that follows it.
+CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
+checkout of commit 8037c32: 6 passed, 0 failed. The later commits change
+the README only.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
