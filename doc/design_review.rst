@@ -4,17 +4,17 @@ Design review
 The plan was reviewed against the requirements before any design work, and a
 second reading of the plan added three more cases (R12 to R14). The first
 routed pass (r7) showed five faults of the design itself (R15 to R19), whose
-fixes are now in the specification and the flow, the closing pass r8
-two more (R20 and R21), the trial r10 and its ECO trial four more (R22
-to R25), the ECO trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more (R29), whose fix the trials e2 to e5 tried. The RTL change of R15 had a
-separate review against the specification, which found only that the
-specification's test section did not state the ungated output registers; it
-now does. Each row gives
-the failing case, the fix that is now in the specification, and the test or
-run that covers it. The status column says whether that test or run has been
-carried out on the current design, and with what result. "Passed" means
-that the named bench runs pass on the RTL at the commit that the README's
-figures come from.
+fixes are now in the specification and the flow, the closing pass r8 two more
+(R20 and R21), the trial r10 and its ECO trial four more (R22 to R25), the ECO
+trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more
+(R29), whose fix the trials e2 to e5 tried and the release run r16 confirmed.
+The RTL change of R15 had a separate review against the specification, which
+found only that the specification's test section did not state the ungated
+output registers; it now does. Each row gives the failing case, the fix that is
+now in the specification, and the test or run that covers it. The status column
+says whether that test or run has been carried out on the current design, and
+with what result. "Passed" means that the named bench runs pass on the RTL at
+the commit that the README's figures come from.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +120,11 @@ figures come from.
        are listed under ``[[timing.macro_pin]]``. OpenSTA takes no
        ``set_max_transition`` on a pin (STA-0100), and sign-off holds listed
        pins to a limit set on the design, which the SDC does not set yet.
-     - sign-off electrical check at every corner; measured slew in the run
-       record
-     - open: in the whole sign-off run of r7 the address pins of line bank
-       5 reach 2.56 ns of slew at tt_025C_1v80, because the ECO left long
-       nets into them, so ``electrical`` fails (``signoff/pending``)
+     - sign-off electrical check at every corner; measured slew in the
+       run record; r16 (release run) sign-off ``electrical``
+     - r16: ``electrical`` passes at every corner, with these pins
+       listed under ``[[timing.macro_pin]]`` and held to the design's
+       1.5 ns: passed
    * - R11
      - minor
      - Taps were left out of the utilization arithmetic.
@@ -176,10 +176,12 @@ figures come from.
      - The FIFO entries are written from internal state into a spare fourth
        place, and the state that depends on ``wb_tready`` has no clock gate,
        so the port reaches only D inputs. Stream and latency are unchanged.
-     - bench, mutants and ``make compare-kits`` on the new RTL; a cycle-by-
-       cycle comparison of the old and new unit over about two million
-       cycles; sign-off ``slack`` of r8 and r9n
-     - r9n: no path from ``wb_tready`` among the setup misses; outputs meet their budgets with 3.29 ns to spare
+     - bench, mutants and ``make compare-kits`` on the new RTL; a
+       cycle-by-cycle comparison of the old and new unit over about two
+       million cycles; sign-off ``slack`` of r8 and r9n; r16 (release
+       run) sign-off ``slack``
+     - r16: setup passes at every corner (+0.237 ns at ss_100C_1v60):
+       passed
    * - R16
      - serious
      - The flip-flops of one clock gate spread over the channel (825 um of
@@ -187,8 +189,10 @@ figures come from.
        1.8 mm with 1.54 ns of clock slew at tt_025C_1v80.
      - Each gate is copied for every group of its flip-flops within 250 um,
        and placed at their centre, before the tree is built.
-     - sign-off ``clocks`` of r8 and r9n, ``make clock-report``
-     - r9n: 87 register clock pins over 150 ps at tt; the worst (441.8 ps, ``u_ref_unpack/entry[11]``) hangs with 7 others on a ``clkbuf_1`` delay cell of the port-register step, which put 8 ``clkbuf_1`` and 4 ``clkbuf_2`` cells ahead of unpacker entries (R21); r8n had none over
+     - sign-off ``clocks`` of r8 and r9n, ``make clock-report``; r16
+       (release run) sign-off ``clocks``
+     - r16: clock-pin slew at most 114.0 ps at tt_025C_1v80 (150 ps
+       allowed): passed
    * - R17
      - serious
      - In ``shift`` one source drives both clocks, and the ``apb_pclk`` tree
@@ -196,8 +200,10 @@ figures come from.
        misses down to -3.123 ns.
      - Delay cells at the ``apb_pclk`` pin bring its mean arrival to within
        half a cell of the ``clk`` mean.
-     - sign-off ``slack`` in ``shift`` of r8 and r9n
-     - r9n: shift hold -2.309 ns on 511 paths; one delay cell left the ``apb_pclk`` tree 1.35 ns early once routed, and the capture branch was overloaded (R21); a trim cell now follows (trial p7, not routed)
+     - sign-off ``slack`` in ``shift`` of r8 and r9n; r16 (release run)
+       sign-off ``slack`` in ``shift``
+     - r16: shift setup and hold pass at every corner, hold +0.029 ns
+       at worst: passed
    * - R18
      - serious
      - The SDC set no design-wide transition limit, so sign-off held the
@@ -206,8 +212,10 @@ figures come from.
        antenna rule on 18 nets.
      - 1.5 ns on the design in both modes, and a ``buf_4`` beside every
        port-0 input of a bank.
-     - sign-off ``electrical`` and ``antenna`` of r8 and r9n
-     - r9n: 0 antenna nets; electrical open on the clock gates' test-enable nets (5,212 slew pins at ss), whose repair now lifts the case analysis (not routed)
+     - sign-off ``electrical`` and ``antenna`` of r8 and r9n; r16
+       (release run) sign-off ``electrical`` and ``antenna``
+     - r16: no slew or capacitance miss at any corner, 0 antenna nets:
+       passed
    * - R19
      - minor
      - The free core area was a strip at the west edge, which every west
@@ -215,8 +223,10 @@ figures come from.
        slew on one input net in r7).
      - The rows are split into west and east halves with the free area
        between them; port buffers stand beside their pins.
-     - ``make check-floorplan``, sign-off ``electrical`` of r9n
-     - r9n: ``make check-floorplan`` passes; no port net among the slew misses
+     - ``make check-floorplan``, sign-off ``electrical`` of r9n; r16
+       (release run) ``make check-floorplan``
+     - r16: ``make check-floorplan`` passes, and no input port net
+       misses its slew limit: passed
    * - R20
      - serious
      - After the tree the placement said setup +0.04 ns, but the global
@@ -231,8 +241,9 @@ figures come from.
        at every corner and shift hold. The stock antenna round after global
        route is off, since it left the estimator out of step (EST-0104); the
        hook repairs antennas after its timing repair.
-     - global route and ECO of r9, sign-off ``slack`` of r9n
-     - r9: setup before the ECO -2.859 ns against -6.383 ns in r8, and 434 nets for the ECO to reroute against 868; still open at -2.874 ns in r9n
+     - global route and ECO of r9, sign-off ``slack`` of r9n; r16
+       (release run) sign-off ``slack``
+     - r16: setup +0.237 ns at ss_100C_1v60: passed
    * - R21
      - serious
      - The tree builder balanced the 1,504 gate copies coarsely, so port
@@ -243,8 +254,10 @@ figures come from.
        fed from higher in the tree (late), or a delay cell (early), chosen
        by measurement (``flow/clock_ports.tcl``); no group leaves its clock
        gate.
-     - sign-off ``clocks`` of r9n; trials p6 to p8 at the tree stage
-     - r9n: 2 of 443 port registers over 0.5 ns at ss (40 in r8n), but the step overloaded one branch net and its delay cells broke the clock-pin slew; the slew is bounded since (trial p7), and the late groups are now taken by shortening the ungated branch's delay chain, with no copies (trial p9: 0.255 ns on placement parasitics; a cap of two copies per net, p8, had made it worse); neither is routed yet
+     - sign-off ``clocks`` of r9n; trials p6 to p8 at the tree stage;
+       r16 (release run) sign-off ``clocks``
+     - r16: every port register within 0.296 ns of the mean at every
+       corner (0.5 ns allowed), clock-pin slew 114.0 ps: passed
    * - R22
      - serious
      - With the global router's layer adjustments at 0.45, 0.35, 0.1 and
@@ -255,14 +268,12 @@ figures come from.
        those nets were the worst slew and setup paths of r10 (3,093 slew
        pins, setup -3.636 ns), and the clock root net was among them.
      - Adjustments of 0.3, 0.2, 0 and 0 (``flow/pre_global_route.tcl``).
-     - trials g4, a1, a2 and r1 at global route (``runs/r11_closure.rst``),
-       global route of r11
+     - trials g4, a1, a2 and r1 at global route
+       (``runs/r11_closure.rst``), global route of r11; r16 (release
+       run) sign-off ``slack``
      - r11: at the first global route setup -0.627 ns and TNS -4.2 ns
-       against -5.820 ns and -53.4 ns in r10; 22 nets with guides over 1 mm
-       beyond half-perimeter at the end of the stage (all but one of 71
-       to 151 pins; the other a clock net of 22 pins), against 124 in r10;
-       r12n (the same global route, routed, whole sign-off before the ECO):
-       setup +0.119 ns at ss, passes at every corner (r9n: -2.874 ns)
+       against -5.820 ns and -53.4 ns in r10; r16: sign-off setup
+       +0.237 ns at ss_100C_1v60: passed
    * - R23
      - serious
      - The flow repaired shift hold with ``scan_en`` and ``test_mode`` high
@@ -271,9 +282,10 @@ figures come from.
        -0.157 ns in the flow's view, -0.748 ns at sign-off).
      - The ECO repairs shift hold with those two exceptions taken off, and
        sets them again after it.
-     - ECO trial on the r10 database and its partial sign-off (r10e)
-     - r10e and r10f: shift hold passes at every corner (sign-off, -0.748 ns
-       without the ECO); r12n, before the ECO: -0.295 ns
+     - ECO trial on the r10 database and its partial sign-off (r10e);
+       r16 (release run) sign-off ``slack`` in ``shift``
+     - r16: shift hold passes at every corner, +0.029 ns at worst:
+       passed
    * - R24
      - serious
      - Port registers balanced at the tree stage on placement parasitics
@@ -282,11 +294,10 @@ figures come from.
        registers more than 0.25 ns early a delay cell, or a delay cell ahead
        of a clock buffer, sized on the extracted parasitics; the scan
        chains' end registers count too.
-     - ECO trial on the r10 database and its partial sign-off (r10e)
-     - r10e: 1 of 443 over (0.517 ns, the last register of chain 7, which
-       the step did not then count); r10f, with the scan registers counted:
-       0 over, but ``u_core_reset/stage2_q`` ended 0.430 ns late (R27);
-       r12n, before the ECO: 1 over (0.604 ns)
+     - ECO trial on the r10 database and its partial sign-off (r10e);
+       r16 (release run) sign-off ``clocks``
+     - r16: port registers within 0.296 ns of the mean at every corner:
+       passed
    * - R25
      - serious
      - The ECO timed every net that a repair changed without wires (no
@@ -300,11 +311,11 @@ figures come from.
        (``flow/hold_leftovers.tcl``), and repeats antenna rounds until none
        adds a diode; its detailed route is bounded, and nets in violations
        get a new route.
-     - ECO trial on the r10 database and its partial sign-off (r10e)
-     - r10e: setup -3.636 to -0.383 ns, func and shift hold pass, 3,093 to
-       900 slew pins (the detours of R22 remain in r10); r10f (the antenna
-       rounds: 134, 20 and 2 diodes): antenna passes, routing clean, slew
-       927 pins, setup -0.744 ns on the r10 detours
+     - ECO trial on the r10 database and its partial sign-off (r10e);
+       r16 (release run) sign-off
+     - r16: the ECO's repairs end with setup and hold met, no slew or
+       capacitance miss, no antenna net and clean routing at sign-off:
+       passed
    * - R26
      - serious
      - The ECO loaded the global-route stage's SDC, whose port budgets count
@@ -315,12 +326,11 @@ figures come from.
        missed by 0.123 ns at sign-off, at every corner.
      - The ECO loads the database with an empty SDC and sources the project
        SDC after the extracted SPEF (a60a523).
-     - ECO trial r10f and its partial sign-off; the ECO session on the r10
-       database after the fix; r12
-     - after the fix the r10 session chose another register and read that
-       path at +0.18 ns before repair; g5s (the head's ECO and sign-off on
-       g5's routing): hold passes at every corner in both modes (+0.029 ns
-       at worst), port registers within 0.296 ns of the mean: passed
+     - ECO trial r10f and its partial sign-off; the ECO session on the
+       r10 database after the fix; r12; r16 (release run) sign-off
+       ``slack`` and ``clocks``
+     - r16: hold passes at every corner in both modes (+0.029 ns at
+       worst), port registers within 0.296 ns of the mean: passed
    * - R27
      - serious
      - The ECO balances the port registers against the mean clock arrival
@@ -332,11 +342,12 @@ figures come from.
      - None yet: the balance is not measured again after the ECO's routing.
        Candidates are a second balance step after routing, or clock nets
        held fixed in the ECO's detailed route.
-     - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off ``clocks``
-     - open: g5s's ECO rerouted 507 nets and the port registers ended
-       within 0.296 ns of the mean (0.311 ns in the ECO's view after its
-       balance), so the drift did not show there; nothing in the flow yet
-       keeps it from recurring
+     - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off
+       ``clocks``; r16 (release run) sign-off ``clocks``
+     - open: in r16 the port registers ended within 0.296 ns of the
+       mean at sign-off (0.311 ns in the ECO's view after its balance),
+       so the drift did not show; nothing in the flow yet keeps it from
+       recurring
    * - R28
      - serious
      - The global-route stage repaired slew and capacitance on the global
@@ -348,13 +359,11 @@ figures come from.
        2 h 45 min.
      - The stage's ``repair_design`` runs with a 40% slew and a 30%
        capacitance margin (``flow/route.mk``).
-     - trial g5 at global route from r12's tree (``runs/r12_closure.rst``)
-     - g5: 1 slew pin over on the stage's estimate (849 in r12), setup and
-       hold as before, no overflow; g5s (routed, ECO, sign-off): the ECO
-       found 19 slew and 1 capacitance misses (r12: 1,981 and 70), rerouted
-       507 nets and finished in 2 h 45 min; sign-off 73 slew pins and 1
-       capacitance miss, all on one net loaded by antenna diodes (R29):
-       passed for the class of R28
+     - trial g5 at global route from r12's tree
+       (``runs/r12_closure.rst``); r16 (release run) sign-off
+       ``electrical``
+     - r16: no slew or capacitance miss at sign-off; the ECO found 19
+       slew and 1 capacitance misses and finished in 2 h 56 min: passed
    * - R29
      - serious
      - The antenna repairs fix long nets with diodes alone. In g5s the
@@ -374,11 +383,9 @@ figures come from.
        on a pin without access point (``DRT-1231``, which it also does on
        that database with no change), the step runs again from the start
        with that pin's net rerouted.
-     - r14 and g5s sign-off ``antenna`` and ``electrical``; trials e1 to
-       e5 and run r15 (``runs/r15_closure.rst``)
-     - open: r14 (and g5s, the same database) fails ``antenna`` (1 net) and
-       ``electrical`` (1 net). On r14's ECO database: e3 (reroute of the
-       antenna net) left 13 router violations; e4 passed ``antenna`` and
-       ``electrical`` but missed setup by 0.112 ns through the step's
-       ``buf_4`` repeaters; e5 (``buf_12``) gave SIGNOFF PASS. No clean
-       run of the current flow yet
+     - r14 and g5s sign-off ``antenna`` and ``electrical``; trials e1
+       to e5 and run r15 (``runs/r15_closure.rst``); r16 (release run)
+       sign-off ``antenna`` and ``electrical``
+     - r16: 0 antenna nets and no slew or capacitance miss at sign-off;
+       the last ECO step buffered ``net288`` and added a diode on
+       ``net5668``: passed

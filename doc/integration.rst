@@ -5,37 +5,32 @@ Jordanite-TNR integration notes
 against the previous filtered frame. It takes one pair of pixels per ``clk``
 cycle on the west edge together with the co-located reference pair from the
 frame-store DMA, and it presents the filtered pair on the east edge one input
-line plus 14 cycles later, while the filtered pair and its new state go back
-to the frame store on a second stream. The registers sit behind an APB3 slave
-on the north edge and the scan ports on the south edge. The SoC carries one
-instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2) and holds eight
-SRAM macros.
+line plus 14 cycles later, while the filtered pair and its new state go back to
+the frame store on a second stream. The registers sit behind an APB3 slave on
+the north edge and the scan ports on the south edge. The SoC carries one
+instance. The die is 3,367.28 by 1,683.64 um (5.669 mm2) and holds eight SRAM
+macros.
 
 These notes give what the top level needs to place, connect, time and program
 the block. The register map, the stream formats and the exact port behaviour
-are in the interface note (``doc/interface.rst``), and we refer to its
-sections rather than repeat them.
+are in the interface note (``doc/interface.rst``), and we refer to its sections
+rather than repeat them.
 
-The block is not signed off yet, so these notes are a preview. They give the
-figures of r14, the newest whole sign-off, which passes every check but two:
-one net over the antenna rule and one over-loaded net, the wire from the
-``scan_in[0]`` input buffer to the head of scan chain 0 (see `Sign-off
-status`_). The flow has since gained a last ECO step for both, and the views
-that the top balances against will be those of the run that signs the block
-off.
+The block is signed off: r16, the release run of release 1.0, ends in SIGNOFF
+PASS (see `Sign-off status`_), and the views that these notes describe are
+r16's.
 
-Every figure here comes from r14 (``make signoff`` from a clean checkout of
-be26b19; ``runs/r14_closure.rst``) unless it names another run. Figures on
+Every figure here comes from r16 (``make signoff`` from a clean checkout of
+72765f7; ``runs/r16_release.rst``) unless it names another run. Figures on
 paths through the SRAMs, the SRAM power and so the IR drop rest on the
 typical-only SRAM models and are estimates.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into
-``build/tnr/views``. The Liberty model and the SPEF of each corner are written
-in an OpenROAD session of their own, so that each model carries the delays of
-its own corner.
+``make views`` writes the views of the final database into ``build/tnr/views``.
+The Liberty model and the SPEF of each corner are written in an OpenROAD
+session of their own, so that each model carries the delays of its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +64,12 @@ its own corner.
      - IHP SG13G2 netlist of the same RTL, synthesized only
      - reference for simulation, not for implementation
 
-The corners are used as in the block's sign-off, with setup at ss_100C_1v60
-and maximum RC, hold at every corner, and power and clock-pin slew at
-tt_025C_1v80. The Liberty models are written in ``func`` only. Each model
-leaves the clock ports undriven, because the top drives them with its own
-tree. The SRAMs have a typical Liberty view only, which every corner reads, so
-every arc through a macro is an estimate.
+The corners are used as in the block's sign-off, with setup at ss_100C_1v60 and
+maximum RC, hold at every corner, and power and clock-pin slew at tt_025C_1v80.
+The Liberty models are written in ``func`` only. Each model leaves the clock
+ports undriven, because the top drives them with its own tree. The SRAMs have a
+typical Liberty view only, which every corner reads, so every arc through a
+macro is an estimate.
 
 The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clock ports from one 25 MHz source).
@@ -101,13 +96,13 @@ Clocks
      - 50 MHz (20.0 ns)
      - APB bridge only, asynchronous to ``clk``
 
-The two clocks may have any phase and ratio. Only the number of APB wait
-states depends on them. The SDC applies 0.4 ns of setup uncertainty and 50 ps
-of hold uncertainty to both.
+The two clocks may have any phase and ratio. Only the number of APB wait states
+depends on them. The SDC applies 0.4 ns of setup uncertainty and 50 ps of hold
+uncertainty to both.
 
 Each clock pin feeds a tree of its own inside the block. The table gives the
 mean arrival of the rising edge at the port registers, measured from the clock
-pin, and the largest distance of a port register from that mean (r14 sign-off,
+pin, and the largest distance of a port register from that mean (r16 sign-off,
 extracted parasitics; 443 ``clk`` and 81 ``apb_pclk`` port registers).
 
 .. list-table::
@@ -134,33 +129,33 @@ extracted parasitics; 443 ``clk`` and 81 ``apb_pclk`` port registers).
      - 1.592
      - 0.034
 
-Sign-off allows a port register 0.5 ns from the mean (0.6 ns for
-``apb_pclk``) in ``func``, and every port register is within it at every
-corner. Over all its sinks the ``clk`` tree reaches the clock gates from
-3.062 ns, the SRAM clock pins from 4.099 to 4.844 ns (estimate)
-and the flip-flops from 3.890 to 5.503 ns at the slow corner (r14
-clock report, ``make clock-report`` on the hand-off SPEF). The clock-pin slew
-is at most 114.0 ps at tt_025C_1v80. The ``apb_pclk`` tree starts with
-a delay cell, so that in ``shift`` it comes near the ``clk`` tree.
+Sign-off allows a port register 0.5 ns from the mean (0.6 ns for ``apb_pclk``)
+in ``func``, and every port register is within it at every corner. Over all its
+sinks the ``clk`` tree reaches the clock gates from 3.062 ns, the SRAM clock
+pins from 4.099 to 4.844 ns (estimate) and the flip-flops from 3.890 to 5.503
+ns at the slow corner (r16 clock report, ``make clock-report`` on the hand-off
+SPEF). The clock-pin slew is at most 114.0 ps at tt_025C_1v80. The ``apb_pclk``
+tree starts with a delay cell, so that in ``shift`` it comes near the ``clk``
+tree.
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 4.497 ns after the edge reaches ``clk`` and 4.229 ns
-after it reaches ``apb_pclk``, and the table gives the other corners. The
-block's delay shrinks by a factor of 2.7 from the slow to the fast corner,
-which a short tree at the top will not follow exactly, so the balance must be
-checked at all three corners, hold at ff_n40C_1v95 in particular. Skew left
-between those registers and the mean comes out of the top's side of the
-budget.
+that is 4.497 ns after the edge reaches ``clk`` and 4.229 ns after it reaches
+``apb_pclk``, and the table gives the other corners. The block's delay shrinks
+by a factor of 2.7 from the slow to the fast corner, which a short tree at the
+top will not follow exactly, so the balance must be checked at all three
+corners, hold at ff_n40C_1v95 in particular. Skew left between those registers
+and the mean comes out of the top's side of the budget.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. On r7 these gave ``apb_pclk`` 1.33 to 1.43 ns at ss_100C_1v60, below the
-sign-off mean of 1.99 ns, which is not explained, so we balance against the
-table above. ``runs/views.rst`` sets the ss model of g5s, whose databases r14
-equals byte for byte from detailed routing on, against flat timing at a few
-ports of each interface.
+pins. In r16's ss_100C_1v60 model they span 3.625 to 5.161 ns (rise) on ``clk``
+and 4.092 to 4.232 ns on ``apb_pclk``, the earliest and latest register of each
+tree, around the sign-off means of the table (4.497 and 4.229 ns). The port
+budgets count from the mean, so balance against the table, not against either
+end of the arcs. ``runs/views.rst`` sets the ss model of r16 against flat
+timing at a few ports of each interface.
 
 Resets
 ------
@@ -186,18 +181,17 @@ Resets
 
 Each reset, alone or together with the other, must stay low for at least four
 cycles of ``apb_pclk`` and four cycles of ``clk``, whichever is longer (80 ns
-at the nominal clocks). Both clocks must run during a reset, because the
-length is counted in their cycles and covers the synchronizers and the
-handshake between the domains. The two resets may be asserted and released
-in any order and may overlap in any way.
+at the nominal clocks). Both clocks must run during a reset, because the length
+is counted in their cycles and covers the synchronizers and the handshake
+between the domains. The two resets may be asserted and released in any order
+and may overlap in any way.
 
 After ``rst_n`` rises, the pairs sampled at the first two ``clk`` edges are
 ignored. The first pair that the block can take is sampled at the third edge,
-and a ``sof`` there is accepted. ``ref_tready`` can first be 1 after that
-edge. On the APB side the first setup or access phase that the bridge sees is
-the one sampled at the third ``apb_pclk`` edge after ``apb_presetn`` rises.
-Until the bridge sees the core out of reset, transfers end with
-``apb_pslverr`` = 1.
+and a ``sof`` there is accepted. ``ref_tready`` can first be 1 after that edge.
+On the APB side the first setup or access phase that the bridge sees is the one
+sampled at the third ``apb_pclk`` edge after ``apb_presetn`` rises. Until the
+bridge sees the core out of reset, transfers end with ``apb_pslverr`` = 1.
 
 A core reset alone clears the pixel pipeline, both FIFOs and every register
 except the luma and chroma tables, and it holds ``ref_tready`` and every
@@ -206,30 +200,30 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r14
+checks no hold on it, so the SoC may drive the resets from any domain. In r16
 the recovery checks hold with 0.953 ns to spare at ss_100C_1v60 (the worst,
 ``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``), and the removal
-checks with 1.156 ns. In ``test_mode`` every flip-flop takes the reset ports
+checks with 1.157 ns. In ``test_mode`` every flip-flop takes the reset ports
 directly.
 
 Port timing
 -----------
 
-Input delays are the time that the top may take from the clock edge to the
-pin, and output delays the time that the top needs from the pin to its
-capturing register, setup included. The minimum delays are 0 ns. All of them
-count from the mean clock arrival at the port registers (see `Clocks`_). The
-SDC drives every input with ``sky130_fd_sc_hd__buf_4`` and loads every output
-with 20 fF, so the top's drivers must be at least that strong and its loads
-no larger. The pin positions are the centres of the pins in the r14
-abstract, with x and y from the lower left corner of the die.
+Input delays are the time that the top may take from the clock edge to the pin,
+and output delays the time that the top needs from the pin to its capturing
+register, setup included. The minimum delays are 0 ns. All of them count from
+the mean clock arrival at the port registers (see `Clocks`_). The SDC drives
+every input with ``sky130_fd_sc_hd__buf_4`` and loads every output with 20 fF,
+so the top's drivers must be at least that strong and its loads no larger. The
+pin positions are the centres of the pins in the r16 abstract, with x and y
+from the lower left corner of the die.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - edge, layer, span (r14)
+     - edge, layer, span (r16)
      - clock
      - input delay
      - output delay
@@ -280,34 +274,33 @@ abstract, with x and y from the lower left corner of the die.
      - 6.0 ns in ``func``
      - 5.3 ns in ``func``
 
-In ``shift`` every port has 10.0 ns of input or output delay against the
-40 ns period of the tester clock.
+In ``shift`` every port has 10.0 ns of input or output delay against the 40 ns
+period of the tester clock.
 
-In r14 the outputs meet their budgets at every corner, with 3.814 ns
-to spare at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds
-with 0.237 ns at ss_100C_1v60 over every path of the block, the input
-paths included. ``wb_tready`` reaches only D inputs of flip-flops and no
-clock-gate enable. The top keeps to the budgets as they stand.
+In r16 the outputs meet their budgets at every corner, with 3.814 ns to spare
+at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds with 0.237 ns at
+ss_100C_1v60 over every path of the block, the input paths included.
+``wb_tready`` reaches only D inputs of flip-flops and no clock-gate enable. The
+top keeps to the budgets as they stand.
 
 Power and routing over the block
 --------------------------------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east
-to west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
-``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of
-1.6 by 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122
-``VSS`` pins in all (``make check-floorplan`` on r14). The
-lowest ``VSS`` pin is centred at y = 32.64 um and the lowest ``VDD`` pin at
-y = 46.24 um.
+The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east to
+west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
+``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of 1.6 by
+1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122 ``VSS`` pins
+in all (``make check-floorplan`` on r16). The lowest ``VSS`` pin is centred at
+y = 32.64 um and the lowest ``VDD`` pin at y = 46.24 um.
 
-The static drop analysis of r14 feeds every pin at the ideal supply and takes
+The static drop analysis of r16 feeds every pin at the ideal supply and takes
 the power of the sustained workload (119.2 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r14)
+     - worst drop (r16)
      - at
      - share of the 3% budget
    * - ``VDD``
@@ -321,8 +314,8 @@ the power of the sustained workload (119.2 mW at tt_025C_1v80, estimate).
 
 The drops of the block and of the top add, so the top's grid may drop at most
 2.66% (about 48 mV at 1.8 V) from the chip's supply to the block's pins. The
-figure assumes that every pin is fed, so the top must join its met5 grid to
-all of them on both edges.
+figure assumes that every pin is fed, so the top must join its met5 grid to all
+of them on both edges.
 
 The block routes its signals on met1 to met4 and its power on met4 and met5,
 with met5 straps over the whole die and across the macros. The abstract
@@ -343,7 +336,7 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r14)
+     - flip-flops (r16)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
      - 931
@@ -358,10 +351,10 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
 
 Within a chain the order follows the placement, up the west half of its group
 and back down the east half, so that each chain starts and ends on the south
-side near the scan pins. The order therefore changes with every layout, and
-the test program must take it from the netlist of the delivered run. The
-lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is open while ``apb_pclk`` is low
-and passes the last APB bit to the core flip-flops half a cycle later.
+side near the scan pins. The order therefore changes with every layout, and the
+test program must take it from the netlist of the delivered run. The lockup
+latch (``sky130_fd_sc_hd__dlxtn_1``) is open while ``apb_pclk`` is low and
+passes the last APB bit to the core flip-flops half a cycle later.
 
 In shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source,
 holds ``scan_en`` and ``test_mode`` at 1 and holds ``rst_n`` and
@@ -369,63 +362,62 @@ holds ``scan_en`` and ``test_mode`` at 1 and holds ``rst_n`` and
 ports, and ``scan_en`` opens every clock gate through its test enable. The top
 must bring the tester clock to both clock pins with equal delay, because any
 skew between them adds to the block's own. In ``func`` the top must hold
-``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last
-flip-flop of each chain and has no meaning.
+``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last flip-flop
+of each chain and has no meaning.
 
-In r14 ``make scan-shift`` shifted 7,961 bits through all eight chains
-of the final netlist (7,447 flip-flops) without an error. That
-simulation has no delays. In ``shift`` the mean arrivals of the two trees are
-4.229 ns (``apb_pclk``) and 4.497 ns (``clk``) at
-ss_100C_1v60, and sign-off finds setup and hold met at every corner: hold
-+0.200 ns at ss_100C_1v60, +0.066 ns at tt_025C_1v80 and
-+0.029 ns at ff_n40C_1v95. Capture is not simulated, and no ATPG or
-fault coverage has been run.
+In r16 ``make scan-shift`` shifted 7,961 bits through all eight chains of the
+final netlist (7,447 flip-flops) without an error. That simulation has no
+delays. In ``shift`` the mean arrivals of the two trees are 4.229 ns
+(``apb_pclk``) and 4.497 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
+and hold met at every corner: hold +0.200 ns at ss_100C_1v60, +0.066 ns at
+tt_025C_1v80 and +0.029 ns at ff_n40C_1v95. Capture is not simulated, and no
+ATPG or fault coverage has been run.
 
 Frame-store DMA
 ---------------
 
 The reference stream and the write-back stream are AXI4-Stream with one pair
-per 64-bit beat, ``tuser`` on the beat of pair (0, 0) and ``tlast`` on the
-beat of the last pair of each line. The beat layout is in the interface note,
+per 64-bit beat, ``tuser`` on the beat of pair (0, 0) and ``tlast`` on the beat
+of the last pair of each line. The beat layout is in the interface note,
 section *Data formats*.
 
 Reference stream (read side of the DMA):
 
-- The DMA sends one beat for each input pair, in raster order. A beat must
-  be accepted no later than the edge that samples its pair, so the DMA must
-  run ahead of the pixels.
-- The skid FIFO holds four beats. With the DMA offering a beat whenever it
-  can, the FIFO fills in the blanking and holds three beats during a line, so
-  pauses of up to three cycles in all within a line cost nothing.
+- The DMA sends one beat for each input pair, in raster order. A beat must be
+  accepted no later than the edge that samples its pair, so the DMA must run
+  ahead of the pixels.
+- The skid FIFO holds four beats. With the DMA offering a beat whenever it can,
+  the FIFO fills in the blanking and holds three beats during a line, so pauses
+  of up to three cycles in all within a line cost nothing.
 - The DMA must send exactly one reference frame, starting with a ``tuser``
   beat, for every pixel frame from the first ``sof`` after a core reset,
-  including frames that run with the filter disabled and frames that the
-  block aborts or ignores. A skipped frame leaves the stream one frame behind
-  the pixels, and its beats are then discarded.
+  including frames that run with the filter disabled and frames that the block
+  aborts or ignores. A skipped frame leaves the stream one frame behind the
+  pixels, and its beats are then discarded.
 - A pair without its beat passes unfiltered, its count restarts from 0 and
   ``STATUS.REF_MISSING`` is set. The stream realigns at the next line end or
   frame start. Bits 63:56 of a beat are ignored.
 
 Write-back stream (write side of the DMA):
 
-- The block sends exactly one beat for each output pair, in output order.
-  The beat enters a four-beat FIFO in the cycle that presents its pair on
+- The block sends exactly one beat for each output pair, in output order. The
+  beat enters a four-beat FIFO in the cycle that presents its pair on
   ``pix_out``, and the output cannot be stalled.
-- The DMA should keep ``wb_tready`` high during an output row. The FIFO
-  absorbs three cycles of stall in all within a row, and it empties only in
-  cycles without an output pair.
+- The DMA should keep ``wb_tready`` high during an output row. The FIFO absorbs
+  three cycles of stall in all within a row, and it empties only in cycles
+  without an output pair.
 - A beat that finds the FIFO full is replaced by a filler, and so is every
-  later beat of that row. A filler carries data, count and confidence 0 and
-  the ``tuser`` and ``tlast`` of its pair, and the DMA writes it like any
-  other beat. The next frame passes those pixels through and restarts their
-  state. ``STATUS.WB_OVERFLOW`` is set on the first filler of a run.
+  later beat of that row. A filler carries data, count and confidence 0 and the
+  ``tuser`` and ``tlast`` of its pair, and the DMA writes it like any other
+  beat. The next frame passes those pixels through and restarts their state.
+  ``STATUS.WB_OVERFLOW`` is set on the first filler of a run.
 - Fillers still pending when the next output frame begins are dropped, so the
   DMA should place beats by ``tuser`` and ``tlast`` and not by count alone.
 
-The raster must leave the blanking below, so that the line delay and the
-mask can finish each line and the previous frame can leave the blend before
-the frame-start copy. An input that breaks it aborts or ignores the frame and
-sets ``STATUS.RASTER_ERROR``.
+The raster must leave the blanking below, so that the line delay and the mask
+can finish each line and the previous frame can leave the blend before the
+frame-start copy. An input that breaks it aborts or ignores the frame and sets
+``STATUS.RASTER_ERROR``.
 
 .. list-table::
    :header-rows: 1
@@ -454,38 +446,35 @@ Register programming
 
 Every parameter register and both sigma tables are shadowed. APB writes go to
 the shadow copy and reads return it. Writing 1 to ``CTRL.UPDATE`` asks for a
-copy of every shadow word into the active copy one edge after the next
-``sof`` that the raster accepts, and the whole frame that begins there uses
-the new values. ``UPDATE`` reads 1 until the copy is made. The register map
-is in the interface note, section *Registers*.
+copy of every shadow word into the active copy one edge after the next ``sof``
+that the raster accepts, and the whole frame that begins there uses the new
+values. ``UPDATE`` reads 1 until the copy is made. The register map is in the
+interface note, section *Registers*.
 
 We program the block in this order:
 
-1. Release both resets and wait for the core to leave reset (see `Resets`_).
-   A transfer that ends with ``apb_pslverr`` = 1 because the core was still
-   in reset is repeated.
-2. Read ``INFO`` for ``SEGMENTS`` and ``LATENCY`` (14).
-3. Write all ``SEGMENTS`` words of ``LUMA`` and ``CHROMA``, which have no
-   reset value, and ``MOTION`` and ``BLEND`` where the reset values do not
-   suit.
-4. Run the first frame with ``CTRL.ENABLE`` at 0, its reset value. The frame
-   store holds nothing that the block wrote yet, and a disabled frame passes
-   the video through and writes back a fresh state.
-5. After the first frame's ``sof``, write ``CTRL`` = 0x3 (``ENABLE`` and
-   ``UPDATE``). The copy lands at the next accepted ``sof``, and filtering
-   starts with that frame.
+1. Release both resets and wait for the core to leave reset (see `Resets`_). A
+transfer that ends with ``apb_pslverr`` = 1 because the core was still in reset
+is repeated. 2. Read ``INFO`` for ``SEGMENTS`` and ``LATENCY`` (14). 3. Write
+all ``SEGMENTS`` words of ``LUMA`` and ``CHROMA``, which have no reset value,
+and ``MOTION`` and ``BLEND`` where the reset values do not suit. 4. Run the
+first frame with ``CTRL.ENABLE`` at 0, its reset value. The frame store holds
+nothing that the block wrote yet, and a disabled frame passes the video through
+and writes back a fresh state. 5. After the first frame's ``sof``, write
+``CTRL`` = 0x3 (``ENABLE`` and ``UPDATE``). The copy lands at the next accepted
+``sof``, and filtering starts with that frame.
 
-To change parameters between frames, wait until ``CTRL.UPDATE`` reads 0,
-write the new shadow words in any order, then write ``CTRL`` with ``UPDATE``
-set and ``ENABLE`` at the value wanted. The copy takes the shadow words as
-they stand when it is made, so words written while an update is pending may
-land in the frame before the rest. A write that ends (``apb_pready``) before
-the ``sof`` pair is sampled is in that frame's copy, and one that starts after
-the edge after it is not.
+To change parameters between frames, wait until ``CTRL.UPDATE`` reads 0, write
+the new shadow words in any order, then write ``CTRL`` with ``UPDATE`` set and
+``ENABLE`` at the value wanted. The copy takes the shadow words as they stand
+when it is made, so words written while an update is pending may land in the
+frame before the rest. A write that ends (``apb_pready``) before the ``sof``
+pair is sampled is in that frame's copy, and one that starts after the edge
+after it is not.
 
 ``STATUS`` holds three sticky flags that are cleared by writing 1. Where a
-clear and a new event meet in one edge, the event wins. An unmapped address,
-a table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
+clear and a new event meet in one edge, the event wins. An unmapped address, a
+table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
 ``apb_pslverr`` = 1 and have no effect. At the nominal clocks a transfer has
 four to six wait states, and six to ten when it follows the previous one at
 once.
@@ -493,23 +482,13 @@ once.
 Sign-off status
 ---------------
 
-r14 ends in SIGNOFF FAIL with 24 checks passing. Setup, hold in both modes, the
-port registers' offsets, the clock-pin slew, routing, DRC, LVS, power and IR
-all pass. Two items are open, both inside the block and both made by the
-antenna repair's diodes:
-
-- ``antenna``: one net, ``net5668`` in the chroma sigma lookup, over the rule
-  on met3 (side ratio 465.6 against 400).
-- ``electrical``: the 1.37 mm wire from the ``scan_in[0]`` input buffer to the
-  head of chain 0 carries 71 diodes, whose load gives 73 slew pins up to
-  1.552 ns (1.5 ns allowed) and 355.9 fF on the buffer (353.4 fF allowed).
-  The input itself keeps its budget; the slew is inside the block.
-
-The flow's last ECO step (``flow/eco_last.tcl``) buffers such a wire instead of
-loading it with diodes, and adds a diode beside a gate that still breaks the
-rule. ``runs/r15_closure.rst`` records its trial on r14's ECO database. r14's
-views were written and read back by ``make views`` (30 checks passed) and are
-not handed over.
+r16 ends in SIGNOFF PASS with 29 checks passing; ``lock``, ``frozen``,
+``rebuilt``, ``levels`` and ``faults`` do not apply to this block. Nothing is
+pending. Timing in both modes at every corner, the clocks and port registers,
+slew and capacitance, routing, antennas, parasitics, DRC, LVS, power and IR all
+pass. ``make views`` wrote r16's views from its final database and read them
+back (30 checks passed), and the project's own scripts (scan shift, four-state,
+kit comparison, floorplan and clock report) passed in the same run.
 
 Known weaknesses
 ----------------
@@ -518,14 +497,13 @@ The specification lists two weaknesses that the SoC has to live with:
 
 - A ``sof`` inside an open frame also starts a new frame in the reference
   unpacker. A DMA that sends one ``tuser`` beat for each stored frame sends
-  none for it, so the following frames are compared one frame number apart,
-  and lose or mix their reference, until a core reset clears both frame
-  numbers.
-- The pixel input cannot be stalled. A write-back stall that overflows the
-  FIFO therefore turns the rest of that line into fillers, and those pixels
-  lose their history.
+  none for it, so the following frames are compared one frame number apart, and
+  lose or mix their reference, until a core reset clears both frame numbers.
+- The pixel input cannot be stalled. A write-back stall that overflows the FIFO
+  therefore turns the rest of that line into fillers, and those pixels lose
+  their history.
 
-The interface note, section *Reference mismatches*, adds that beats lost
-inside a line while ``tlast`` is kept, and a lost or extra ``tlast``, are not
-detected. The pairs then take a neighbouring beat as reference until the
-next line end or frame start.
+The interface note, section *Reference mismatches*, adds that beats lost inside
+a line while ``tlast`` is kept, and a lost or extra ``tlast``, are not
+detected. The pairs then take a neighbouring beat as reference until the next
+line end or frame start.

@@ -4,14 +4,13 @@ Port note on sky130hd and IHP SG13G2
 ``tnr_top`` is built from one RTL source on both kits with ``SEGMENTS`` = 32,
 and only the kit wrappers differ. On sky130hd the block is laid out and handed
 over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
-out. The sky130 layout figures come from r14, ``make signoff`` from a clean
-checkout of be26b19 (``runs/r14_closure.rst``). r14 is not signed off (one
-antenna net and one over-loaded net are open), so no closing database exists
-yet. The synthesis figures of both kits come from
-``make ihp-timing`` in run v1 on the RTL of commit affe801
-(``runs/views.rst``), with ideal clocks and no wire parasitics. The sky130
-SRAMs have a typical Liberty view only, so every sky130 figure through a macro
-is an estimate. The IHP macros have slow and fast views.
+out. The sky130 layout figures come from r16, ``make signoff`` from a clean
+checkout of 72765f7 (``runs/r16_release.rst``). r16 is the release run of
+release 1.0 and ends in SIGNOFF PASS, so its database is the closing one. The
+synthesis figures of both kits come from ``make ihp-timing`` in the same run,
+on the RTL of commit f69cf09, with ideal clocks and no wire parasitics. The
+sky130 SRAMs have a typical Liberty view only, so every sky130 figure through a
+macro is an estimate. The IHP macros have slow and fast views.
 
 Area
 ----
@@ -20,13 +19,13 @@ Area
    :header-rows: 1
 
    * - figure
-     - IHP SG13G2, synthesis (v1)
-     - sky130hd, synthesis (v1)
-     - sky130hd, layout (r14)
+     - IHP SG13G2, synthesis (r16)
+     - sky130hd, synthesis (r16)
+     - sky130hd, layout (r16)
    * - standard-cell area (um2)
-     - 620,652
-     - 317,224
-     - 583,201
+     - 626,244
+     - 319,768
+     - 583,085
    * - macros, area (um2)
      - 8, 1,096,434
      - 8, 2,088,656
@@ -45,8 +44,8 @@ um2 for 512x32, and 96,267 against 190,713 um2 for 256x32).
 Timing at the slow corner
 -------------------------
 
-Worst slack of the core clock ``clk`` at 13.333 ns, in ns. Each kit is
-timed with its own constraints. The slow corner is ss_100C_1v60 on sky130 and
+Worst slack of the core clock ``clk`` at 13.333 ns, in ns. Each kit is timed
+with its own constraints. The slow corner is ss_100C_1v60 on sky130 and
 slow_1p08V_125C on IHP, and the fast corner ff_n40C_1v95 on sky130 and
 fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
 
@@ -58,64 +57,61 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
      - hold, slow
      - hold, fast
      - what the figure includes
-   * - sky130hd, layout (r14)
+   * - sky130hd, layout (r16)
      - +0.237
      - +0.200
      - +0.029
      - propagated clocks, extracted parasitics (maximum RC at the slow
        corner), 5% OCV, 10% derate on the SRAMs, port budgets from the mean
        clock arrival, port drivers and loads
-   * - sky130hd, synthesis (v1)
-     - 3.886
-     - 0.034
+   * - sky130hd, synthesis (r16)
+     - +3.929
+     - +0.034
      - -0.029
      - ideal clocks, pin loads only, the same SDC with its derates, drivers
        and loads
-   * - IHP SG13G2, synthesis (v1)
-     - 4.411
+   * - IHP SG13G2, synthesis (r16)
+     - +4.411
      - -0.781
      - -0.318
      - ideal clocks, pin loads only, ``ihp/tnr_ihp.sdc``, which has no
        derates, drivers or loads, so the sky130 slack is the more
        pessimistic
 
-The r14 layout meets setup at every corner (+2.612 ns at tt_025C_1v80,
-+3.542 ns at ff_n40C_1v95) and hold in both modes at every corner (+0.029 ns
-at worst, at the fast corner); the detours of the global router that made
-r9n miss by 2.874 ns are gone. Sign-off does not report the paths
-through the SRAMs apart. The sky130 synthesis of the
-r8 RTL (f69cf09) gives +3.929 ns of setup at the slow corner, against
-+3.886 ns for v1.
+The r16 layout meets setup at every corner (+2.612 ns at tt_025C_1v80, +3.542
+ns at ff_n40C_1v95) and hold in both modes at every corner (+0.029 ns at
+worst); the detours of the global router that made r9n miss by 2.874 ns are
+gone. Sign-off does not report the paths through the SRAMs apart. The synthesis
+of the RTL of affe801 (run v1, ``runs/views.rst``) gave +3.886 ns of setup on
+sky130 and +4.411 ns on IHP.
 
-At synthesis the SRAM read binds the paths out of the macros, with 5.587 ns of
-setup slack on sky130 (estimate) and 6.172 ns on IHP, because the sky130 read
-has half a period and the IHP read the full period. Paths into the macros
-leave 11.503 ns on sky130 (estimate) and 11.564 ns on IHP. The IHP hold misses
-at synthesis (-0.318 ns at the fast corner, against +0.184 ns into the sky130
-macros, estimate) are all at the macro inputs, whose hold requirement is
-larger than a register's. Hold is not repaired at synthesis, and the
-reference netlist is never repaired. The reset nets have no buffer tree at
-synthesis, so their recovery checks and the bounded crossings on sky130 are
-left out of the synthesis figures.
+At synthesis the SRAM read binds the paths out of the macros, with +5.587 ns of
+setup slack on sky130 (estimate) and +6.172 ns on IHP, because the sky130 read
+has half a period and the IHP read the full period. Paths into the macros leave
++11.503 ns on sky130 (estimate) and +11.564 ns on IHP. The IHP hold misses at
+synthesis (-0.318 ns at the fast corner, against +0.184 ns into the sky130
+macros, estimate) are all at the macro inputs, whose hold requirement is larger
+than a register's. Hold is not repaired at synthesis, and the reference netlist
+is never repaired. The reset nets have no buffer tree at synthesis, so their
+recovery checks and the bounded crossings on sky130 are left out of the
+synthesis figures.
 
 Cells
 -----
 
-IHP synthesis gives 34,997 cells (32,888 without buffers), and sky130
-synthesis 42,399 (40,586 without buffers). The two syntheses map differently.
-The sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
-platform's ABC area script. The r8 RTL synthesizes to 42,753 cells on
-sky130 (40,915 without buffers). The r14 layout places 61,630 cells without
-fill, decap and taps, and sign-off counts 40,892 logic cells without buffers
-and ties.
+IHP synthesis gives 35,397 cells (33,257 without buffers), and sky130 synthesis
+42,753 (40,915 without buffers). The two syntheses map differently. The sky130
+flow maps with ``-noabc`` and no adder map, and IHP uses the platform's ABC
+area script. The r16 layout places 61,563 cells without fill, decap and taps,
+and sign-off counts 40,892 logic cells without buffers and ties.
 
 Power on the workload
 ---------------------
 
-On the testbench's sustained workload the r14 layout draws 119.2 mW at
-tt_025C_1v80, of which 73.5 mW are in the SRAMs (estimate) and 32.8 mW in
-the clock network (16.8 mW in r7, before the gates were copied by location).
-The IHP netlist is not laid out, and its power was not measured.
+On the testbench's sustained workload the r16 layout draws 119.2 mW at
+tt_025C_1v80, of which 73.5 mW are in the SRAMs (estimate) and 32.8 mW in the
+clock network (16.8 mW in r7, before the gates were copied by location). The
+IHP netlist is not laid out, and its power was not measured.
 
 Kit wrappers
 ------------
@@ -141,16 +137,16 @@ Kit wrappers
 
 On both kits the SRAM wrapper captures the read data in a register at the
 rising edge after the access, gated by the registered read, so an access at
-edge n returns its data at edge n+1. The test enable of every clock gate is
-on ``scan_en``. We use no dedicated synchronizer cell on either kit.
+edge n returns its data at edge n+1. The test enable of every clock gate is on
+``scan_en``. We use no dedicated synchronizer cell on either kit.
 
 Latency
 -------
 
-The cycle latency is one input line plus K = 14 on both kits, because both
-SRAM wrappers return their data at the same edge. ``make compare-kits`` ran
-the sustained workload on the final r14 netlist and on the IHP netlist, built
-again from the same RTL, and found 18,432 pixel pairs and 18,432 write-back
-beats identical, at one line plus 14 cycles on every pair of both. The
-testbench also measured one line plus 14 on every pair of its ten runs on the
-RTL (``make test`` at commit a5b2a82).
+The cycle latency is one input line plus K = 14 on both kits, because both SRAM
+wrappers return their data at the same edge. ``make compare-kits`` ran the
+sustained workload on the final r16 netlist and on the IHP netlist, built again
+from the same RTL, and found 18,432 pixel pairs and 18,432 write-back beats
+identical, at one line plus 14 cycles on every pair of both. The testbench also
+measured one line plus 14 on every pair of its ten runs on the RTL (``make
+test`` at commit a5b2a82).

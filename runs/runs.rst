@@ -349,6 +349,19 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - as r14 up to the ECO
      - not measured
      - ``r15_closure.rst``
+   * - r16
+     - f69cf09
+     - ``make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"`` in a
+       clean checkout of 72765f7, whose sign-off step refused the two options
+       together, then ``signoff run --release`` on its database: the release
+       run of release 1.0, SIGNOFF PASS, 29 checks passing
+     - +0.237 (sign-off, extracted); +2.612 tt, +3.542 ff
+     - 0
+     - +0.029 func and shift (ff)
+     - 0
+     - 0 (router), 0 (KLayout deck), LVS clean; 0 antenna nets
+     - 583,085 of cells and 2,088,656 of macros
+     - ``r16_release.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -368,6 +381,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, and ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, and ``r16_release.rst`` the release run r16 of release 1.0. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

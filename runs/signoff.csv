@@ -2,7 +2,7 @@ name,figure,value
 tnr,bench_latency_extra_cycles,14
 tnr,bench_line_pixels,2048
 tnr,bench_pixels_per_cycle,2
-tnr,cell_area_um2,583201
+tnr,cell_area_um2,583085
 tnr,core_area_um2,5.47445e+06
 tnr,die_area_um2,5.66929e+06
 tnr,excepted_endpoints,5604
@@ -11,8 +11,8 @@ tnr,hold_slack_ns,0.028811
 tnr,latency_spread_cycles,0
 tnr,max_delays_ns,13.333
 tnr,period_ns,13.333
-tnr,power_mw,119.176
-tnr,setup_slack_ns,0.236835
+tnr,power_mw,119.175
+tnr,setup_slack_ns,0.236572
 tnr,synth_cells,42753
 tnr,timed_endpoints,34580
-tnr,wire_length_um,3.27569e+06
+tnr,wire_length_um,3.27567e+06

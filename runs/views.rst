@@ -452,3 +452,90 @@ flat timing by 0.17 to 0.44 ns (no derate, no uncertainty); on outputs its
 latest arrival is 0.34 to 0.43 ns early and its earliest 0.20 to 0.22 ns late.
 ``views_compare.py`` reads only the ``FLAT`` lines of the session's output,
 which were taken out with ``grep`` for this run.
+
+Views of r16 (release 1.0)
+--------------------------
+
+``make views`` inside r16 (``runs/r16_release.rst``) wrote every view from
+its final database, the closing database of release 1.0, and
+``scripts/check_views.sh`` passed all 30 checks: 0 ports in the
+netlist, LEF, GDS labels and each Liberty model; each SPEF read onto the
+netlist with no warning and no partially annotated driver; both SDC files
+read with no warning. These are the views that release 1.0 hands over.
+
+The same comparison as above on r16's views (``scripts/views_compare.tcl``
+in ``sta``, then ``scripts/views_compare.py`` on its ``FLAT`` lines). Figures
+in ns, a record, not a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - setup or late output, flat / model
+     - hold or early output, flat / model
+   * - pixel input
+     - ``pix_in_valid``
+     - -0.890 / -1.166
+     - 3.605 / 3.216
+   * - pixel input
+     - ``pix_in_data[0]``
+     - -2.817 / -2.995
+     - 3.630 / 3.251
+   * - pixel input
+     - ``pix_in_data[39]``
+     - -2.893 / -3.066
+     - 3.667 / 3.292
+   * - reference stream
+     - ``ref_tvalid``
+     - 0.676 / 0.420
+     - 3.469 / 3.062
+   * - reference stream
+     - ``ref_tdata[0]``
+     - -2.804 / -2.977
+     - 3.746 / 3.364
+   * - write-back
+     - ``wb_tready``
+     - 0.975 / 0.615
+     - 2.869 / 2.435
+   * - APB
+     - ``apb_psel``
+     - -1.122 / -1.309
+     - 3.293 / 2.928
+   * - APB
+     - ``apb_pwdata[0]``
+     - -2.016 / -2.242
+     - 3.017 / 2.629
+   * - reference stream
+     - ``ref_tready``
+     - 6.538 / 6.139
+     - 5.840 / 6.057
+   * - pixel output
+     - ``pix_out_valid``
+     - 6.266 / 5.865
+     - 5.603 / 5.803
+   * - pixel output
+     - ``pix_out_data[0]``
+     - 6.424 / 6.015
+     - 5.726 / 5.932
+   * - write-back
+     - ``wb_tvalid``
+     - 6.463 / 6.067
+     - 5.830 / 6.045
+   * - write-back
+     - ``wb_tdata[0]``
+     - 6.819 / 6.393
+     - 6.013 / 6.235
+   * - APB
+     - ``apb_pready``
+     - 5.835 / 5.481
+     - 5.274 / 5.481
+   * - APB
+     - ``apb_prdata[0]``
+     - 5.843 / 5.500
+     - 5.264 / 5.475
+
+The pattern of the earlier runs holds: on inputs the model is more lenient
+than flat timing by 0.17 to 0.43 ns (no derate, no uncertainty); on outputs
+its latest arrival is 0.34 to 0.43 ns early and its earliest
+0.20 to 0.22 ns late.
