@@ -11,15 +11,21 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)
 
 # CONSTRAINTS
-# The SDC drives every input with buf_4, the clock ports too. write_timing_model counts that
-# driver into every arc of the model, so the model is written from a copy that leaves the
-# clock ports undriven. The integrating level drives them with its own tree.
+# The SDC drives every input with buf_4. write_timing_model counts that driver into every arc
+# of the model: the clock ports' insertion, and each input's setup and hold (the hold
+# requirement of apb_psel at ss_100C_1v60 came out 0.054 ns lower with the driver). The
+# integrating level times its own driver into the pin, so with the driver in the model it would
+# be counted twice and hide hold misses at the top. The model is therefore written from a copy
+# of the SDC without the set_driving_cell line, so that every port is driven ideally.
 set channel [open $::env(VIEWS_SDC)]
 set constraints [read $channel]
 close $channel
-set matches [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $constraints {\1[all_inputs -no_clocks]} constraints]
+set matches [regsub -all -line {^set_driving_cell .*\[all_inputs\]$} $constraints {} constraints]
 if {$matches != 1} {
   error "VIEWS FAIL expected one set_driving_cell on \[all_inputs\] in $::env(VIEWS_SDC), found $matches"
+}
+if {[regexp -line {^\s*set_driving_cell} $constraints]} {
+  error "VIEWS FAIL $::env(VIEWS_SDC) has a set_driving_cell on other ports than \[all_inputs\]"
 }
 file mkdir $::env(VIEWS_DIR)/logs
 set model_sdc $::env(VIEWS_DIR)/logs/tnr_top_${corner}_model.sdc
