@@ -66,8 +66,13 @@ session of their own, so that each model carries the delays of its own corner.
 
 The corners are used as in the block's sign-off, with setup at ss_100C_1v60 and
 maximum RC, hold at every corner, and power and clock-pin slew at tt_025C_1v80.
-The Liberty models are written in ``func`` only. Each model leaves the clock
-ports undriven, because the top drives them with its own tree. The SRAMs have a
+The Liberty models are written in ``func`` only. Each model takes every input
+port as driven ideally, the clock ports too: the top times its own drivers
+into the models' pin capacitances, and drives the clock ports with its own
+tree. (Views written before 399a127 counted the SDC's ``buf_4`` into every
+data input's setup and hold arcs, which gave up to 44 ps too much hold margin
+at ff_n40C_1v95; see ``runs/views.rst``.) The models carry no derate and no
+clock uncertainty, so the top applies its own. The SRAMs have a
 typical Liberty view only, which every corner reads, so every arc through a
 macro is an estimate.
 

@@ -458,7 +458,7 @@ Views of r16 (release 1.0)
 
 ``make views`` inside r16 (``runs/r16_release.rst``) wrote every view from
 its final database, the closing database of release 1.0, and
-``scripts/check_views.sh`` passed all 30 checks: 0 ports in the
+``scripts/check_views.sh`` passed all 30 checks: 327 ports in the
 netlist, LEF, GDS labels and each Liberty model; each SPEF read onto the
 netlist with no warning and no partially annotated driver; both SDC files
 read with no warning. These are the views that release 1.0 hands over.
@@ -539,3 +539,66 @@ The pattern of the earlier runs holds: on inputs the model is more lenient
 than flat timing by 0.17 to 0.43 ns (no derate, no uncertainty); on outputs
 its latest arrival is 0.34 to 0.43 ns early and its earliest
 0.20 to 0.22 ns late.
+
+Timing models without the input driver
+--------------------------------------
+
+The models of r16 were written from a copy of the ``func`` SDC in which the
+``buf_4`` driving cell applied to every input but the clock ports.
+``write_timing_model`` counts that driver into each input's setup and hold
+arcs as well, not only into the clock ports' insertion. The integrating level
+times its own driver into the pin capacitance of the model, so it would count
+a driver twice: each input's hold requirement in the model was low by about
+the delay of ``buf_4`` into its port net, and a hold miss at the top could
+hide by as much.
+
+Two models of r16's final database at ss_100C_1v60, one from the SDC copy as
+it was and one with no ``set_driving_cell`` at all, both in OpenSTA with
+r16's ss SPEF, differed only in the input constraints; for ``apb_psel`` the
+hold requirement (rise) was 2.604 ns with the driver and 2.659 ns without.
+``scripts/views_corner.tcl`` (399a127) now writes each model from a copy of
+the SDC without its ``set_driving_cell`` line, so that every port is driven
+ideally, and fails if the SDC has no such line on ``[all_inputs]`` or another
+one besides it.
+
+``scripts/write_views.sh`` of 399a127 on r16's final database (into a
+scratch folder, one thread, 3 min 50 s) wrote GDS, LEF, both netlists, both
+SDC files and the three SPEF files the same as r16's (the SPEF files differ
+in their ``*DATE`` line alone), and ``scripts/check_views.sh`` passed all 30
+checks on them. The three models differ from r16's in the scalar setup and
+hold constraints of the inputs alone; the clock-tree-path arcs and every
+output's clock-to-output tables are the same. The change, new model minus
+r16's, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - hold requirement, 156 inputs
+     - setup requirement, 158 inputs
+   * - ss_100C_1v60
+     - +0.038 (``apb_pwdata[16]``) to +0.123 (``ref_tdata[43]``)
+     - -0.123 to -0.038
+   * - tt_025C_1v80
+     - +0.019 to +0.069 (``ref_tdata[43]``)
+     - -0.069 to -0.019
+   * - ff_n40C_1v95
+     - +0.012 (``apb_pwdata[2]``) to +0.044 (``ref_tdata[43]``)
+     - -0.044 to -0.012
+
+So at ff_n40C_1v95, where the top checks hold, r16's models gave up to 44 ps
+too much hold margin at the block's inputs. The new models' setup
+requirements are lower by the same amounts, which the top's own driver delay
+then takes up.
+
+The new check was seen to fail once on each bad input, on r16's database at
+ss_100C_1v60 with copies of the ``func`` SDC, each time with exit status 1
+and no model or SPEF written:
+
+- a second ``set_driving_cell`` on ``wb_tready`` added::
+
+      Error: views_corner.tcl, 29 VIEWS FAIL .../two_drivers.sdc has a set_driving_cell on other ports than [all_inputs]
+
+- the ``set_driving_cell`` line removed::
+
+      Error: views_corner.tcl, 26 VIEWS FAIL expected one set_driving_cell on [all_inputs] in .../no_driver.sdc, found 0
