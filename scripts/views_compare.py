@@ -1,6 +1,8 @@
 """Sets the ss Liberty model of each port beside flat timing (scripts/views_compare.tcl)."""
 import re, sys
 views, flat_report = sys.argv[1], sys.argv[2]
+# With "bare" the flat run had no clock uncertainty (VIEWS_COMPARE_BARE=1 in views_compare.tcl).
+setup_uncertainty = 0.0 if sys.argv[3:] == ["bare"] else 0.4
 lib = open(f"{views}/tnr_top_ss_100C_1v60.lib").read()
 def pin_block(name):
     start = lib.index(f'pin("{name}")')
@@ -48,7 +50,7 @@ for line in open(flat_report):
             model["min_edge"] = min(values(g, "cell_rise"), values(g, "cell_fall"))
     period = T["apb_pclk" if name.startswith("apb") else "clk"]
     if direction == "input" and delay == "max":
-        flat = period - 0.4 - slack - port_arr
+        flat = period - setup_uncertainty - slack - port_arr
         print(f"{name:16s} setup flat {flat:7.3f} model {model.get('setup_rising', float('nan')):7.3f}")
     elif direction == "input":
         flat = port_arr - slack

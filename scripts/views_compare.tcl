@@ -8,7 +8,32 @@ foreach lib [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_f
 read_verilog $::env(VIEWS_DIR)/tnr_top.v
 link_design tnr_top
 read_spef $::env(VIEWS_DIR)/tnr_top_ss_100C_1v60.spef
-read_sdc $::env(VIEWS_DIR)/tnr_top_func.sdc
+# VIEWS_COMPARE_BARE=1 times under the conditions that the models are written under: the SDC
+# without its driving cells, no derate and no clock uncertainty.
+if {[info exists ::env(VIEWS_COMPARE_BARE)] && $::env(VIEWS_COMPARE_BARE) eq "1"} {
+  set channel [open $::env(VIEWS_DIR)/tnr_top_func.sdc]
+  set constraints [read $channel]
+  close $channel
+  set drivers [regsub -all -line {^set_driving_cell .*$} $constraints {} constraints]
+  if {$drivers == 0} {
+    error "VIEWS-COMPARE FAIL no set_driving_cell in $::env(VIEWS_DIR)/tnr_top_func.sdc"
+  }
+  set bare_sdc [file tempfile bare_path .sdc]
+  puts -nonewline $bare_sdc $constraints
+  close $bare_sdc
+  read_sdc $bare_path
+  file delete $bare_path
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  foreach cell [get_lib_cells -quiet */sky130_sram_*] {
+    set_timing_derate -early -cell_delay 1.0 $cell
+    set_timing_derate -late -cell_delay 1.0 $cell
+  }
+  set_clock_uncertainty 0 [all_clocks]
+  puts "BARE $drivers driving cells removed, derates 1.0, no clock uncertainty"
+} else {
+  read_sdc $::env(VIEWS_DIR)/tnr_top_func.sdc
+}
 report_parasitic_annotation
 foreach name {pix_in_valid pix_in_data[0] pix_in_data[39] ref_tvalid ref_tdata[0] wb_tready apb_psel apb_pwdata[0] ref_tready pix_out_valid pix_out_data[0] wb_tvalid wb_tdata[0] apb_pready apb_prdata[0]} {
   set port [get_ports $name]
