@@ -7,7 +7,8 @@ routed pass (r7) showed five faults of the design itself (R15 to R19), whose
 fixes are now in the specification and the flow, the closing pass r8 two more
 (R20 and R21), the trial r10 and its ECO trial four more (R22 to R25), the ECO
 trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more
-(R29), whose fix the trials e2 to e5 tried and the release run r16 confirmed.
+(R29), whose fix the trials e2 to e5 tried and the run r16 confirmed, and a
+reading of r16's hand-off views one more (R30).
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -389,3 +390,22 @@ the commit that the README's figures come from.
      - r16: 0 antenna nets and no slew or capacitance miss at sign-off;
        the last ECO step buffered ``net288`` and added a diode on
        ``net5668``: passed
+   * - R30
+     - moderate
+     - The hand-off timing models were written with the SDC's ``buf_4``
+       driving cell on every data input. ``write_timing_model`` counts that
+       driver into each input's setup and hold arcs, and the top counts its
+       own driver again, so r16's models gave the inputs up to 44 ps too
+       much hold margin at ff_n40C_1v95 (123 ps at ss_100C_1v60).
+     - ``scripts/views_corner.tcl`` writes each model from a copy of the
+       SDC without its ``set_driving_cell`` line (399a127), so every port
+       is driven ideally; the session fails if that line is missing or
+       another one stands beside it.
+     - models of r16's database with and without the driver compared
+       input by input, the views of 399a127 on r16's database (v17) read
+       back and set against flat timing, bare and as constrained, and the
+       check's two bad inputs (``runs/views.rst``)
+     - v17: the new models differ from release 1.0's in the input
+       constraints alone, the read-back passes 30 checks, and timed bare the
+       flat netlist agrees with them within 1 ps at every compared input:
+       passed. Release 1.0 (72765f7) itself still writes the old models

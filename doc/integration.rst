@@ -69,10 +69,15 @@ maximum RC, hold at every corner, and power and clock-pin slew at tt_025C_1v80.
 The Liberty models are written in ``func`` only. Each model takes every input
 port as driven ideally, the clock ports too: the top times its own drivers
 into the models' pin capacitances, and drives the clock ports with its own
-tree. (Views written before 399a127 counted the SDC's ``buf_4`` into every
-data input's setup and hold arcs, which gave up to 44 ps too much hold margin
-at ff_n40C_1v95; see ``runs/views.rst``.) The models carry no derate and no
-clock uncertainty, so the top applies its own. The SRAMs have a
+tree. Views written before 399a127, release 1.0's among them, counted the
+SDC's ``buf_4`` into every data input's setup and hold arcs, which gave up to
+44 ps too much hold margin at ff_n40C_1v95 (review R30). Take the models that
+``make views`` writes at 399a127 or later: on r16's database (run v17) they
+differ from release 1.0's in the input constraints alone, and the other views
+are the same. The models carry no derate and no clock uncertainty, so the top
+applies its own; timed without either and without an input driver, the flat
+netlist agrees with the v17 models within 1 ps at the inputs compared in
+``runs/views.rst``, and its outputs arrive 6 to 23 ps after the models' arcs. The SRAMs have a
 typical Liberty view only, which every corner reads, so every arc through a
 macro is an estimate.
 
@@ -155,12 +160,13 @@ corners, hold at ff_n40C_1v95 in particular. Skew left between those registers
 and the mean comes out of the top's side of the budget.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. In r16's ss_100C_1v60 model they span 3.625 to 5.161 ns (rise) on ``clk``
+pins. In r16's ss_100C_1v60 model (and v17's, whose clock arcs are the same)
+they span 3.625 to 5.161 ns (rise) on ``clk``
 and 4.092 to 4.232 ns on ``apb_pclk``, the earliest and latest register of each
 tree, around the sign-off means of the table (4.497 and 4.229 ns). The port
 budgets count from the mean, so balance against the table, not against either
-end of the arcs. ``runs/views.rst`` sets the ss model of r16 against flat
-timing at a few ports of each interface.
+end of the arcs. ``runs/views.rst`` sets the ss models of r16 and v17 against
+flat timing at a few ports of each interface.
 
 Resets
 ------
@@ -492,7 +498,8 @@ r16 ends in SIGNOFF PASS with 29 checks passing; ``lock``, ``frozen``,
 pending. Timing in both modes at every corner, the clocks and port registers,
 slew and capacitance, routing, antennas, parasitics, DRC, LVS, power and IR all
 pass. ``make views`` wrote r16's views from its final database and read them
-back (30 checks passed), and the project's own scripts (scan shift, four-state,
+back (30 checks passed; its models are superseded by 399a127's, see
+`Hand-off views`_), and the project's own scripts (scan shift, four-state,
 kit comparison, floorplan and clock report) passed in the same run.
 
 Known weaknesses

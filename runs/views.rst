@@ -461,7 +461,8 @@ its final database, the closing database of release 1.0, and
 ``scripts/check_views.sh`` passed all 30 checks: 327 ports in the
 netlist, LEF, GDS labels and each Liberty model; each SPEF read onto the
 netlist with no warning and no partially annotated driver; both SDC files
-read with no warning. These are the views that release 1.0 hands over.
+read with no warning. Release 1.0 hands these over, with the three timing
+models replaced by those of v17 (below, review R30).
 
 The same comparison as above on r16's views (``scripts/views_compare.tcl``
 in ``sta``, then ``scripts/views_compare.py`` on its ``FLAT`` lines). Figures
@@ -561,8 +562,8 @@ the SDC without its ``set_driving_cell`` line, so that every port is driven
 ideally, and fails if the SDC has no such line on ``[all_inputs]`` or another
 one besides it.
 
-``scripts/write_views.sh`` of 399a127 on r16's final database (into a
-scratch folder, one thread, 3 min 50 s) wrote GDS, LEF, both netlists, both
+``scripts/write_views.sh`` of 399a127 on r16's final database (run v17, into
+a folder outside the repository, one thread, 3 min 50 s) wrote GDS, LEF, both netlists, both
 SDC files and the three SPEF files the same as r16's (the SPEF files differ
 in their ``*DATE`` line alone), and ``scripts/check_views.sh`` passed all 30
 checks on them. The three models differ from r16's in the scalar setup and
@@ -602,3 +603,108 @@ and no model or SPEF written:
 - the ``set_driving_cell`` line removed::
 
       Error: views_corner.tcl, 26 VIEWS FAIL expected one set_driving_cell on [all_inputs] in .../no_driver.sdc, found 0
+
+Both comparisons on the views that 399a127's scripts wrote from r16's
+database (v17): as before (``scripts/views_compare.tcl`` in ``sta``, then
+``scripts/views_compare.py`` on its ``FLAT`` lines), and bare
+(``VIEWS_COMPARE_BARE=1``, then ``views_compare.py`` with ``bare``), where the
+flat run reads the hand-off SDC without its 173 driving cells and times with
+derates of 1.0 and no clock uncertainty, the conditions the models are written
+under. Figures in ns, a record, not a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - port
+     - setup or late output, flat / model
+     - hold or early output, flat / model
+     - the same, bare flat / model
+   * - pixel input
+     - ``pix_in_valid``
+     - -0.890 / -1.226
+     - 3.605 / 3.273
+     - -1.226 / -1.226; 3.273 / 3.273
+   * - pixel input
+     - ``pix_in_data[0]``
+     - -2.817 / -3.050
+     - 3.630 / 3.299
+     - -3.051 / -3.050; 3.299 / 3.299
+   * - pixel input
+     - ``pix_in_data[39]``
+     - -2.893 / -3.124
+     - 3.667 / 3.344
+     - -3.124 / -3.124; 3.344 / 3.344
+   * - reference stream
+     - ``ref_tvalid``
+     - 0.676 / 0.358
+     - 3.469 / 3.114
+     - 0.357 / 0.358; 3.114 / 3.114
+   * - reference stream
+     - ``ref_tdata[0]``
+     - -2.804 / -3.029
+     - 3.746 / 3.408
+     - -3.029 / -3.029; 3.409 / 3.408
+   * - write-back
+     - ``wb_tready``
+     - 0.975 / 0.567
+     - 2.869 / 2.484
+     - 0.567 / 0.567; 2.484 / 2.484
+   * - APB
+     - ``apb_psel``
+     - -1.122 / -1.356
+     - 3.293 / 2.974
+     - -1.356 / -1.356; 2.975 / 2.974
+   * - APB
+     - ``apb_pwdata[0]``
+     - -2.016 / -2.286
+     - 3.017 / 2.684
+     - -2.286 / -2.286; 2.684 / 2.684
+   * - reference stream
+     - ``ref_tready`` (out)
+     - 6.538 / 6.139
+     - 5.840 / 6.057
+     - 6.146 / 6.139; 6.067 / 6.057
+   * - pixel output
+     - ``pix_out_valid`` (out)
+     - 6.266 / 5.865
+     - 5.603 / 5.803
+     - 5.887 / 5.865; 5.818 / 5.803
+   * - pixel output
+     - ``pix_out_data[0]`` (out)
+     - 6.424 / 6.015
+     - 5.726 / 5.932
+     - 6.038 / 6.015; 5.948 / 5.932
+   * - write-back
+     - ``wb_tvalid`` (out)
+     - 6.463 / 6.067
+     - 5.830 / 6.045
+     - 6.075 / 6.067; 6.057 / 6.045
+   * - write-back
+     - ``wb_tdata[0]`` (out)
+     - 6.819 / 6.393
+     - 6.013 / 6.235
+     - 6.414 / 6.393; 6.250 / 6.235
+   * - APB
+     - ``apb_pready`` (out)
+     - 5.835 / 5.481
+     - 5.274 / 5.481
+     - 5.499 / 5.481; 5.494 / 5.481
+   * - APB
+     - ``apb_prdata[0]`` (out)
+     - 5.843 / 5.500
+     - 5.264 / 5.475
+     - 5.506 / 5.500; 5.483 / 5.475
+
+Against flat timing with the SDC as it stands, the new models are more
+lenient on the inputs by 0.22 to 0.41 ns on setup and 0.32 to 0.39 ns on
+hold, and on the outputs their latest arrival is 0.34 to 0.43 ns early and
+their earliest 0.20 to 0.22 ns late, as before. Timed bare, the flat netlist
+agrees with the models within 1 ps on every input's setup and hold, and its
+outputs arrive 6 to 23 ps after the models' arcs at 20 fF (latest and
+earliest alike). So the differences of the first comparison are the 5%
+derates and the clock uncertainty, which the models leave to the top, and the
+SDC's input driver, which the top replaces with its own. The 6 to 23 ps on
+the outputs are not explained; ``views_compare.py`` reads the models' tables
+by linear interpolation between their load points (6.7 and 24.4 fF around 20
+fF), which may account for part of it.
