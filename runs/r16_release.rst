@@ -110,6 +110,34 @@ compare-kits`` (18432 pixel pairs and 18432 write-back beats identical, latency
 one line plus 14 cycles on sky130 and 14 on IHP), ``make fourstate`` and ``make
 ihp-timing``.
 
+A second ``make signoff`` in the same checkout
+----------------------------------------------
+
+Since the first ``make signoff`` of r16 ended with its own sign-off step
+refused, ``make NUM_CORES=14 signoff SIGNOFF_ARGS=--release`` ran again in the
+same checkout of 72765f7 from 13:14 to 14:04 UTC on 2026-12-27, beside the
+rebuild r17 (``r17_rebuild.rst``) at the lowest priority. The checkout held
+72765f7 as cloned, with the record row of r16 in ``runs/signoff.csv``, which
+is what later commits hold. ``make final`` found nothing to do, so the
+databases are r16's; the views, the project's scripts and the sign-off command
+ran again. It printed, among its step lines::
+
+    VIEWS-CHECK PASS 30 checks in build/tnr/views
+    FLOORPLAN PASS all
+    SCAN-SHIFT PASS 8 chains, 7447 flops, 7961 bits checked
+    COMPARE-KITS PASS 18432 pixel pairs and 18432 write-back beats identical, latency one line plus 14 cycles on sky130 and 14 on IHP
+    FOURSTATE PASS
+    == signoff run signoff/tnr.toml --release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    9 passed, 0 failed
+
+The sign-off figures are those of the first run's by-hand release run, apart
+from the bench's simulation time (3.852 s against 3.769 s). The views are
+byte for byte the same, the SPEF files apart from their ``*DATE`` line. So
+the release commit's ``make signoff`` with the release bars passes in full on
+its own database.
+
 Classes from the first full pass to the release
 -----------------------------------------------
 

@@ -354,7 +354,9 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - ``make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"`` in a
        clean checkout of 72765f7, whose sign-off step refused the two options
        together, then ``signoff run --release`` on its database: the release
-       run of release 1.0, SIGNOFF PASS, 29 checks passing
+       run of release 1.0, SIGNOFF PASS, 29 checks passing; a second ``make
+       NUM_CORES=14 signoff SIGNOFF_ARGS=--release`` in the same checkout
+       (nothing to rebuild): 9 of 9 steps passed, SIGNOFF PASS, 29 checks
      - +0.237 (sign-off, extracted); +2.612 tt, +3.542 ff
      - 0
      - +0.029 func and shift (ff)
