@@ -364,6 +364,31 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 (router), 0 (KLayout deck), LVS clean; 0 antenna nets
      - 583,085 of cells and 2,088,656 of macros
      - ``r16_release.rst``
+   * - v17
+     - f69cf09
+     - ``scripts/write_views.sh`` and ``scripts/check_views.sh`` of 399a127
+       on r16's final database: the timing models without the input driver
+       (R30); 30 checks passed
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - as r16
+     - ``r17_rebuild.rst``, ``views.rst``
+   * - r17
+     - f69cf09
+     - ``make NUM_CORES=14 signoff SIGNOFF_ARGS=--release`` in a clean
+       checkout of 399a127; stopped in its ECO stage (antenna round 2)
+       for the work to land; databases through detailed routing and fill
+       as r16's, ECO log as r16's up to the stop
+     - as r16 up to the ECO
+     - as r16 up to the ECO
+     - as r16 up to the ECO
+     - 0
+     - as r16 up to the ECO
+     - not measured
+     - ``r17_rebuild.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -383,6 +408,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, and ``r16_release.rst`` the release run r16 of release 1.0. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

@@ -30,24 +30,53 @@ which ends in
 
     SIGNOFF PASS tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+Then `make NUM_CORES=14 signoff SIGNOFF_ARGS=--release` ran a second time in
+the same checkout. `make final` had nothing to rebuild; the views, the
+project's scripts and the sign-off command with the release bars ran again on
+r16's database, with the same figures, and the make ended in
+
+    SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    9 passed, 0 failed
+
 Every figure in this README comes from r16 (`runs/r16_release.rst`) unless
-it names another run. Nothing is pending (`signoff/pending` is empty). The
-commits after 72765f7 change only the README, `doc/` and `runs/` (the
-records, the layout picture and the views comparison of r16). The flow reads
-none of them, and the sign-off command reads only `runs/signoff.csv`, to which
-the record run added r16's row.
+it names another run. Nothing is pending (`signoff/pending` is empty).
+
+**After the release (review R30).** Release 1.0's Liberty models count the
+SDC's `buf_4` input driver into every input's setup and hold arcs, which the
+top counts again with its own driver: they give the inputs up to 44 ps too
+much hold margin at ff_n40C_1v95. Commit 399a127 writes the models with every
+input driven ideally (`scripts/views_corner.tcl`). Run v17, `make views`'s
+script of 399a127 on r16's final database, wrote models that differ from
+release 1.0's in the input constraints alone, and GDS, LEF, netlists, SDC and
+SPEF equal to release 1.0's (the SPEF files apart from their date line); the
+read-back passed all 30 checks, and timed under the models' own conditions
+the flat netlist agrees with them within 1 ps at every compared input
+(`runs/views.rst`). The integrating level should take the models that `make
+views` writes at 399a127 or later. A clean `make signoff
+SIGNOFF_ARGS=--release` of 399a127 (r17) wrote r16's databases byte for byte
+through detailed routing and fill (the global-route database aside, which
+differs in bytes and writes the same `route.guide`) and the same ECO log lines
+and violation counts up to its stop in the ECO stage, where it was stopped so
+that this work could land (`runs/r17_rebuild.rst`).
+
+The commits after 72765f7 change the README, `doc/` and `runs/`, the views
+script of R30, and two scripts that only make records
+(`scripts/views_compare.*` and `scripts/gds_compare.py`). The flow up to the
+views reads none of them, and the sign-off command reads only
+`runs/signoff.csv`, to which the record run added r16's row.
 
 Release 1.0 hands over:
 - the layout and its views, written by `make views` from r16's final
   database and read back by `scripts/check_views.sh` (30 checks passed):
   GDS, abstract LEF, netlist, Liberty and SPEF for ss_100C_1v60,
   tt_025C_1v80 and ff_n40C_1v95 (one session each), SDC for `func` and
-  `shift`, and the IHP SG13G2 reference netlist;
+  `shift`, and the IHP SG13G2 reference netlist, with the Liberty models
+  superseded as above;
 - the integration notes (`doc/integration.rst`), the interface note
   (`doc/interface.rst`), the specification (`doc/spec.rst`) and the port
   note (`doc/port_note.rst`), all with r16's figures;
-- `runs/views.rst`, which sets r16's ss model against flat timing at a few
-  ports of each interface (a record, not a check).
+- `runs/views.rst`, which sets r16's ss model, and v17's, against flat
+  timing at a few ports of each interface (a record, not a check).
 
 How the block was closed, from the first full pass r7 (SIGNOFF OPEN with
 `slack`, `clocks`, `electrical` and `antenna` open) to r16, each class at its
@@ -82,7 +111,9 @@ cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
   check-floorplan`.
 
 CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
-checkout of commit 72765f7, the release commit: 6 passed, 0 failed (beside r16, at the lowest priority, in 23 min 42 s).
+checkout of commit 72765f7, the release commit: 6 passed, 0 failed (beside
+r16, at the lowest priority, in 23 min 42 s), and on 399a127 (beside r17, in
+24 min 13 s).
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -131,7 +162,17 @@ run: `make views` (30 checks passed), `make check-floorplan`, `make
 clock-report`, `make scan-shift`, `make compare-kits`, `make fourstate` and
 `make ihp-timing`.
 
+Read since the release: two runs that write the same databases write GDS
+files that differ only in the dates of their BGNLIB and BGNSTR records
+(`scripts/gds_compare.py` on r16's GDS against trial e5's, which come from the
+same final database). r14 against g5s, where the question arose, was not read
+again, since g5s's files are gone.
+
 Open, none of them a sign-off miss:
+- R30: release 1.0 (72765f7) itself writes the old timing models. The
+  corrected ones come from 399a127's views script on r16's database (v17);
+  no clean `make signoff` of 399a127 has run to its end (r17 was stopped in
+  its ECO stage).
 - R27: the ECO's routing could move the clock trunk after the port
   registers are balanced. It did not show in r16 (port registers within
   0.296 ns of the mean at sign-off, 0.5 ns allowed), but nothing in
@@ -140,13 +181,12 @@ Open, none of them a sign-off miss:
   (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
   so it could pick a dont-use cell; the global-route database holds none
   (checked by master name on r11's, which r12's and r14's equal up to
-  the tree), and the hook is not changed.
+  the tree), nor do r16's tree and final databases
+  (`runs/r17_rebuild.rst`), and the hook is not changed.
 - Not read: why the detailed router finds no access point on some pins of
   the ECO's database in a new session (`DRT-1231`, `runs/r14_closure.rst`).
   The last ECO step works round it by rerouting the pin's net and running
   again, as the flow's log of r16 shows (its first run stopped on `u_output/pix_out_data[17]$_DFF_PN0_/RESET_B`, and its second rerouted `net5241` and went through).
-- Not read: why two runs that write the same databases write GDS files
-  that differ in bytes (r14 against g5s).
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
@@ -165,8 +205,12 @@ Known weaknesses, found by reasoning and written into the specification:
 - A write-back stall that overflows the 4-beat FIFO turns the rest of that
   line into fillers (count 0), because the input cannot be stalled.
 - The Liberty models carry no derate or uncertainty, so they are more
-  lenient than flat timing on inputs by 0.17 to 0.44 ns (`runs/views.rst`);
-  an integrator adds both. On r7 the models gave the `apb_pclk` clock arcs
+  lenient than flat timing on inputs (399a127's models of r16's database,
+  v17: by 0.22 to 0.41 ns on setup and 0.32 to 0.39 ns on hold;
+  `runs/views.rst`); an integrator adds both. Timed without derates,
+  uncertainty and input driver, the flat netlist agrees with them within
+  1 ps on the inputs, and its outputs arrive 6 to 23 ps after the models'
+  arcs, which is not explained. On r7 the models gave the `apb_pclk` clock arcs
   about 0.6 ns less insertion than sign-off's mean arrival; in r16's ss
   model the arcs span 4.092 to 4.232 ns around a mean of 4.229 ns.
 - The placement estimate of the clock tree and the routed one differ by up to
