@@ -708,3 +708,10 @@ SDC's input driver, which the top replaces with its own. The 6 to 23 ps on
 the outputs are not explained; ``views_compare.py`` reads the models' tables
 by linear interpolation between their load points (6.7 and 24.4 fF around 20
 fF), which may account for part of it.
+
+The bare run stops where the hand-off SDC has no driving cell to take out,
+so that an SDC other than the one the views were written with does not pass
+unnoticed. On a copy of v17's views with the driving cells taken out of
+``tnr_top_func.sdc`` it stopped with exit status 1::
+
+    Error: views_compare.tcl, 36 VIEWS-COMPARE FAIL no set_driving_cell in .../tnr_top_func.sdc
