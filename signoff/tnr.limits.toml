@@ -108,3 +108,7 @@ max = 0
 figure = "die_area_um2"
 min = 5530000
 max = 5770000
+
+[[goal]]
+figure = "power_mw"
+max = 105.0
