@@ -23,7 +23,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count clock-report ihp-netlist views ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
+  layout-image cell-count clock-report census ihp-netlist views ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,7 +64,9 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE
 CTS_HOOKS = flow/cts.mk flow/pre_cts.tcl flow/legalize.tcl flow/sram_drivers.tcl flow/clock_split.tcl \
-  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl flow/clock_ports.tcl flow/clock_ungated.tcl
+  flow/clock_gates.tcl flow/post_cts.tcl flow/clock_root.tcl flow/clock_leaves.tcl flow/clock_apb.tcl flow/clock_ports.tcl \
+  flow/port_registers.tcl flow/clock_ungated.tcl flow/clock_sizes.tcl \
+  flow/clock_strays.tcl
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(SDC_FILES)
 	$(ORFS) do-cts
@@ -86,7 +88,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # parasitics extracted from it, takes the diodes off the nets that its antenna rounds overloaded or
 # left over the rule, and writes 5_route.odb. It runs again from the start when the detailed
 # router stops on a pin without access point (see flow/eco_last.tcl), at most eight times.
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl $(SDC_FILES)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl \
+  flow/port_registers.tcl $(SDC_FILES)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TNR_ECO_DB=5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -155,6 +158,29 @@ layout-image: $(RESULTS)/$(IMAGE_STAGE).odb
 	klayout -zz -rd def_file=$(WORK)/$(IMAGE_STAGE).def -rd "lef_files=$(LAYOUT_LEFS)" \
 	  -rd layer_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
   -r scripts/layout_image.py
+
+# CLOCK POWER CENSUS
+# Power of a stage's database by function on the workload's gate duty, at tt (power, slew) and
+# ss (insertion, skew, port registers). Placement parasitics before routing, the hand-off SPEF
+# of the final database.
+CENSUS_STAGE ?= 4_cts
+CENSUS_CORNERS = tt_025C_1v80 ss_100C_1v60
+CENSUS_OUT ?= $(WORK)/census
+
+$(WORK)/power/gate_duty.txt: $(RTL_FILES) tb/tnr_tb.sv tests/power/sky130_clock_gate_duty.v scripts/gate_duty.sh
+	GATE_DUTY_OUT=$(WORK)/power scripts/gate_duty.sh
+
+census: $(RESULTS)/$(CENSUS_STAGE).odb $(WORK)/power/gate_duty.txt $(KIT_FILES) scripts/clock_census.tcl
+	mkdir -p $(CENSUS_OUT)
+	for corner in $(CENSUS_CORNERS); do \
+	  TNR_CENSUS_DB=$(RESULTS)/$(CENSUS_STAGE).odb TNR_CENSUS_CORNER=$$corner TNR_CENSUS_DUTY=$(WORK)/power/gate_duty.txt \
+	    TNR_CENSUS_SPEF=$(if $(filter 6_final,$(CENSUS_STAGE)),$(VIEWS)/tnr_top_$$corner.spef) \
+	    TNR_CENSUS_LIBS="$(SKY130_LIBS)/sky130_fd_sc_hd__$$corner.lib $(filter %.lib,$(KIT_FILES))" \
+	    TNR_SDC=$(FUNC_SDC) TNR_CENSUS_OUT=$(CENSUS_OUT)/$(CENSUS_STAGE)_$$corner \
+	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_census.tcl \
+	    > $(CENSUS_OUT)/$(CENSUS_STAGE)_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CENSUS_OUT)/$(CENSUS_STAGE)_$$corner.log; exit 1; }; \
+	done
 
 # IHP REFERENCE NETLIST
 # The same RTL with the IHP wrappers, synthesized for SG13G2 and not laid out.

@@ -3,6 +3,7 @@
 # before the clk tree at the slow corner (r7), so 2,083 paths from the APB flops into the core
 # missed hold. Delay cells beside the apb_pclk pin bring its mean arrival up to that of clk, one
 # at a time, until it is within half a cell of it.
+source flow/port_registers.tcl
 set delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,18 +11,6 @@ set pin_box [[lindex [[$block findBTerm apb_pclk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set delay_y [expr {([$core yMax] - 10 * $dbu) / double($dbu)}]
-
-proc tnr_mean_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) > 1e9} continue
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
 
 set inserted 0
 set step 0.0

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set gate_span [expr {$::env(TNR_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
+  if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]] || [string match static_clkbuf_* [$inst getName]]} continue
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} continue
   # A leaf drives flops and the tree builder's dummy loads only, and no further clock buffer or gate.

@@ -1,26 +1,31 @@
 # CLOCK DRIVER SPLIT
 # Sinks are grouped by location, and each group past the first gets a copy of its driver.
+# A macro's clock pin is taken where the pin lies, not at the centre of the macro.
 proc tnr_centre {iterm} {
+  if {[[$iterm getInst] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Groups are halved across the longer side of their bounding box, at the median, until each
-# fits the span.
-proc tnr_split_sinks {sinks span} {
+# fits the span and holds at most the given number of sinks.
+proc tnr_split_sinks {sinks span {most 0}} {
   set xs [lmap sink $sinks { lindex [tnr_centre $sink] 0 }]
   set ys [lmap sink $sinks { lindex [tnr_centre $sink] 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || $width + $height <= $span} {
+  if {[llength $sinks] < 2 || ($width + $height <= $span && ($most == 0 || [llength $sinks] <= $most))} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap sink $sinks { list [lindex [tnr_centre $sink] $axis] [$sink getId] $sink }]
   set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 2 }]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [tnr_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [tnr_split_sinks [lrange $sorted $half end] $span]]
+  return [concat [tnr_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+    [tnr_split_sinks [lrange $sorted $half end] $span $most]]
 }
 
 proc tnr_place_at_centre {inst sinks} {
@@ -37,7 +42,7 @@ proc tnr_place_at_centre {inst sinks} {
   $inst setPlacementStatus PLACED
 }
 
-proc tnr_split_driver {driver inputs output span} {
+proc tnr_split_driver {driver inputs output span {most 0}} {
   set block [ord::get_db_block]
   set name [$driver getName]
   set clock_net [[$driver findITerm $output] getNet]
@@ -47,7 +52,7 @@ proc tnr_split_driver {driver inputs output span} {
     set iterm
   }]
   if {![llength $sinks]} { return 0 }
-  set groups [tnr_split_sinks $sinks $span]
+  set groups [tnr_split_sinks $sinks $span $most]
   tnr_place_at_centre $driver [lindex $groups 0]
 
   set index 1

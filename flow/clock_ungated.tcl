@@ -5,10 +5,22 @@
 # the slow corner on placement parasitics, and copying their leaf drivers higher in the tree
 # overloaded the branch's nets (r9n, trial p8). Here the chain is shortened by whichever number of
 # buffers, from none to all, brings the port registers nearest the mean clk arrival.
+# The tree builder names the branch's root buffer clkbuf_regs_N_, with N varying from run to run, so
+# the root is the one of those that has delay buffers ahead of it and clocks clk registers.
 set block [ord::get_db_block]
 set root ""
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_regs_0_* [$inst getName]]} { set root $inst }
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} continue
+  set output_pin [get_pins [string map {\\ {}} [$inst getName]]/X]
+  if {[lsearch -exact [lmap clock [get_property $output_pin clocks] {get_name $clock}] clk] < 0} continue
+  set root $inst
 }
 set chain {}
 if {$root ne ""} {

@@ -6,9 +6,32 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TNR_SDC = $(FUNC_SDC)
 
-# Largest half-perimeter of the flops behind one clock gate or one leaf buffer. With 250 um the
-# clock-pin slew stayed under 0.19 ns at the slow corner (trial f1).
+# Largest half-perimeter of the flops behind one leaf buffer. With 250 um the clock-pin slew
+# stayed under 0.19 ns at the slow corner (trial f1).
 export TNR_GATE_SPAN = 250
+# Register-file and APB bridge gates are not split (flow/clock_gates.tcl). Every other gate copy
+# drives its flops directly, at most TNR_GATE_FLOPS of them within TNR_GATE_LEAF_SPAN um.
+export TNR_GATE_WHOLE = u_regfile/* u_apb_bridge/*
+TNR_GATE_LEAF_SPAN ?= 100
+TNR_GATE_FLOPS ?= 8
+export TNR_GATE_LEAF_SPAN TNR_GATE_FLOPS
+# The buffers below a whole gate drive at most TNR_STATIC_FLOPS flops within TNR_STATIC_SPAN um.
+TNR_STATIC_SPAN ?= 250
+TNR_STATIC_FLOPS ?= 16
+export TNR_STATIC_SPAN TNR_STATIC_FLOPS
+# Slowest clock-pin slew at the slow corner that a leaf gate may give (flow/clock_sizes.tcl).
+export TNR_GATE_SLEW = 0.19
+
+# TREE BUILDER
+# The stock settings took clkbuf_16 for every buffer and at least two levels below every gate
+# copy, however few its flops (r16: 5,062 clkbuf_16 for 7,447 flops). The tree builder now builds
+# the free-running trees alone (flow/clock_gates.tcl), from three buffer sizes. Its latency
+# balancing still puts a chain of delay buffers ahead of the ungated branch, whatever
+# -delay_buffer_derate says (trials t15 and t16), and flow/clock_ungated.tcl shortens it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -root_buf sky130_fd_sc_hd__clkbuf_16
+
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -29,9 +29,8 @@ proc tnr_load_procs {file names} {
     uplevel #0 [join $body \n]
   }
 }
-tnr_load_procs flow/clock_ports.tcl {tnr_sequential tnr_walk tnr_port_registers tnr_arrival
-  tnr_group_error tnr_group_slew tnr_group_arrival}
-tnr_load_procs flow/clock_apb.tcl {tnr_mean_arrival}
+source flow/port_registers.tcl
+tnr_load_procs flow/clock_ports.tcl {tnr_arrival tnr_group_error tnr_group_slew tnr_group_arrival}
 tnr_load_procs flow/clock_split.tcl {tnr_centre}
 
 # A configuration is a chain of cells from the group's old net to its clock pins: one cell, or a

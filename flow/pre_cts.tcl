@@ -1,3 +1,7 @@
+# The stock stage sets the dont-use list only after this hook, and the repair below must not pick
+# one of those cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 source flow/legalize.tcl
 source flow/sram_drivers.tcl
 source flow/clock_gates.tcl

@@ -1,0 +1,84 @@
+# LEAF DRIVER SIZES
+# Every clock gate copy and every buffer below a whole gate gets the smallest size that keeps the
+# clock-pin slew of its loads within TNR_GATE_SLEW ns at the slow corner. All start at the
+# smallest size, and those over the bound move up one size a round.
+set block [ord::get_db_block]
+set ladders {
+  sdlclkp {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  clkbuf {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+}
+set drivers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {__sdlclkp_\d+$} $master]} {
+    dict set drivers [$inst getName] [list $inst sdlclkp GCLK]
+  } elseif {[string match static_clkbuf_* [$inst getName]]} {
+    dict set drivers [$inst getName] [list $inst clkbuf X]
+  }
+}
+
+proc tnr_load_slew {inst output} {
+  set slew 0.0
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} { return 0.0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+# The first pass starts every driver from the smallest size. A later pass, after repair and
+# legalization, only upsizes the drivers that these left over the bound.
+set size {}
+dict for {name entry} $drivers {
+  lassign $entry inst ladder output
+  set cells [dict get $ladders $ladder]
+  if {[info exists ::tnr_leaf_sizes_done]} {
+    dict set size $name [lsearch -exact $cells [[$inst getMaster] getName]]
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $cells 0]]
+    dict set size $name 0
+  }
+}
+set ::tnr_leaf_sizes_done 1
+# A larger leaf loads the net above it, so a driver can fall over the bound again after the
+# round that upsized the leaves below it. The rounds go on while any driver below its largest
+# size is over.
+set largest 2
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set over {}
+  set grown 0
+  dict for {name entry} $drivers {
+    lassign $entry inst ladder output
+    if {[tnr_load_slew $inst $output] <= $::env(TNR_GATE_SLEW)} continue
+    lappend over $name
+    if {[dict get $size $name] < $largest} {
+      dict incr size $name
+      $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $ladders $ladder] [dict get $size $name]]]
+      incr grown
+    }
+  }
+  puts [format "Leaf sizes: round %d, %d of %d drivers over %.2f ns, %d upsized" $round [llength $over] \
+    [dict size $drivers] $::env(TNR_GATE_SLEW) $grown]
+  if {!$grown} break
+}
+set counts {}
+dict for {name index} $size {
+  lassign [dict get $drivers $name] inst ladder output
+  dict incr counts [string map {sky130_fd_sc_hd__ {}} [lindex [dict get $ladders $ladder] $index]]
+}
+set worst {0.0 ""}
+dict for {name entry} $drivers {
+  lassign $entry inst ladder output
+  set slew [tnr_load_slew $inst $output]
+  if {$slew > [lindex $worst 0]} { set worst [list $slew $name] }
+}
+puts "Leaf sizes: $counts"
+puts [format "Leaf sizes: slowest load slew %.3f ns below %s" {*}$worst]
+foreach name $over {
+  lassign [dict get $drivers $name] inst ladder output
+  puts [format "Leaf sizes: %s still at %.3f ns" $name [tnr_load_slew $inst $output]]
+}
