@@ -8,7 +8,9 @@ fixes are now in the specification and the flow, the closing pass r8 two more
 (R20 and R21), the trial r10 and its ECO trial four more (R22 to R25), the ECO
 trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more
 (R29), whose fix the trials e2 to e5 tried and the run r16 confirmed, and a
-reading of r16's hand-off views one more (R30).
+reading of r16's hand-off views one more (R30). For release 1.1 the census of
+r16's power added R31, the tree-stage trials R32 and R39, and a review of the
+new clock-structure section against the requirements R33 to R38.
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -409,3 +411,115 @@ the commit that the README's figures come from.
        constraints alone, the read-back passes 30 checks, and timed bare the
        flat netlist agrees with them within 1 ps at every compared input:
        passed. Release 1.0 (72765f7) itself still writes the old models
+   * - R31
+     - serious
+     - The clock network drew 32.8 mW of r16's 119.2 mW, against the
+       specification's 105 mW goal. The tree builder took ``clkbuf_16`` for
+       every buffer and built at least two levels below every gate copy,
+       however few its flip-flops (5,062 ``clkbuf_16`` for 7,447
+       flip-flops), the 250 um gate split made 1,507 copies, 1,296 of them
+       behind gates that are off in nearly every cycle, and 402 delay
+       buffers balanced the branches.
+     - The clock structure of the specification: static gates kept whole
+       with two buffer levels below them on a branch of their own, leaf gate
+       copies of at most 8 flip-flops that drive them directly, every leaf
+       driver sized to its load, the tree builder confined to the
+       free-running trees, and no delay buffers for balancing.
+     - ``make census`` on r16 and on the tree-stage trials t1 to t18
+       (``runs/p1_clock_power.rst``); sign-off ``power`` and the goal
+       ``power_mw``
+     - open: 33.8 mW in r16 and 14.7 mW in t18 on placement parasitics;
+       no routed run of the new tree yet
+   * - R32
+     - serious
+     - Trial t11 put the APB bridge's gates, which belong to ``apb_pclk``,
+       on the static branch of ``clk``, because the flow chose the static
+       gates by hierarchy. The bridge's registers were then clocked by
+       ``clk``, and the trial's timing showed ``apb_psel`` into a gate
+       enable timed against ``clk``.
+     - Only gates whose clock pin is on the ``clk`` port net join the
+       static branch. The specification gives each gate family its clock
+       and branch in a table.
+     - trials t12 to t18 (the bridge's gates on ``apb_pclk``); sign-off
+       ``crossings`` and ``slack``
+     - open: fixed from t12 on; not yet through sign-off
+   * - R33
+     - serious
+     - Review of the clock-structure section: the slew bound (0.19 ns at
+       ss_100C_1v60 on placement) binds only the loads of leaf drivers. An
+       8-flop copy at the bound gains load once routed, and nothing bounds
+       the static root nets, the gate outputs or the SRAM clock pins. In t17
+       a static root gave 714 ps at ss at its leaf buffers' inputs, and an
+       SRAM clock pin 942 ps.
+     - Every leaf driver is sized again after the tree stage's repairs,
+       which had upsized flip-flops below 177 drivers in t17. SRAM clock
+       pins get a buffer of their own beside the pin. ``make census``
+       reports the slowest slew at register clock pins, SRAM clock pins and
+       clock buffer and gate inputs. The static root nets carry no register
+       clock pin and stay under the 1.5 ns design limit; they are listed.
+     - ``make census`` on t17 and t18; sign-off ``clocks`` and
+       ``electrical`` on the routed layout
+     - open: t18 on placement parasitics only
+   * - R34
+     - serious
+     - Review: nothing balanced the static flip-flops, two buffers below
+       their gates, against the leaf flip-flops, and most flip-flops are
+       static, so they would set the mean that the port budgets count from.
+       In t8, without the branch, the static flip-flops came 0.95 ns after
+       the others at ss and the port registers 0.61 ns from the mean.
+     - The static branch from the root net; the tree stage reports both
+       means (``make census``).
+     - trials t8 to t18 (``runs/p1_clock_power.rst``)
+     - open: t15 and t18 on placement parasitics only
+   * - R35
+     - moderate
+     - Review: the gated flip-flops sit one gate delay below the ungated
+       ones, and with no delay buffers the tree builder cannot absorb it.
+     - The ungated branch's delay chain is shortened to the length that
+       brings the port registers nearest the mean, and the port registers
+       are placed on the tree after it.
+     - trials t15 to t18; sign-off ``clocks`` and ``slack``
+     - open: placement parasitics only
+   * - R36
+     - moderate
+     - Review: the reference mean of the port budgets and of the port
+       register moves was not defined.
+     - The specification defines it as the mean rising edge at every
+       ``clk`` register clock pin at the corner in question, as the SDC's
+       ``at_mean_arrival`` takes it, and the moves take it again after each
+       move.
+     - sign-off ``clocks`` and ``sdc``
+     - open: not yet through sign-off
+   * - R37
+     - serious
+     - Review: in ``shift`` the hold between the ``clk`` and ``apb_pclk``
+       trees rests on their mean arrivals.
+     - Unchanged from release 1.0: the APB flip-flops head one chain
+       behind a lockup latch, and the tree stage and the ECO repair hold in
+       ``shift`` at every corner.
+     - sign-off ``slack`` (shift, every corner)
+     - open: not yet through sign-off with the new trees
+   * - R38
+     - minor
+     - Review: a late port group behind a static gate could only move one
+       buffer up, and the section named no test enable.
+     - No port register lies behind a static gate (t8 to t18 list none),
+       and the ECO balances port registers again on extracted parasitics.
+       The section names ``scan_en`` as the test enable.
+     - trials t8 to t18
+     - passed on placement parasitics
+   * - R39
+     - moderate
+     - The tree builder balances the ungated branch against the gated ones
+       with a chain of delay buffers whatever ``-delay_buffer_derate``
+       says: t15 (0, also set by ``cts::set_delay_buffer_derate``) and t16
+       (1) inserted the same 12 delay buffers. The option's Tcl reads
+       ``info exists info exists keys(-delay_buffer_derate)``, which we did
+       not trace further. In t12 the flow's chain search looked for the
+       root buffer by the tree builder's instance number and found the
+       wrong chain, which left the ungated flip-flops up to 3.6 ns late.
+     - The ungated branch's chain is shortened after the tree is built,
+       found by its driver and clock rather than by the tree builder's
+       instance number, which t12 showed to vary.
+     - trials t12, t15, t16, t17
+     - passed on placement parasitics: 9 of 10 buffers removed in t17

@@ -558,42 +558,95 @@ measured ones.
 Clock structure
 ---------------
 
-- ``clk`` drives one tree. Its root buffer (``clkbuf_16``) sits beside the
-  pin and drives the trunk into the channel.
-- Placement spreads the flip-flops of one clock gate over the channel, since
-  each follows its data. Before the tree is built, the flip-flops of each gate
-  are split by location into groups of at most 250 um of half-perimeter, and
-  every group gets its own copy of the gate on the same clock, enable and test
-  enable, placed at the centre of its flip-flops. With this span every register clock
-  pin stayed at or under 0.19 ns of slew at ss_100C_1v60 in trial f1, and at
-  or under 121.3 ps at tt_025C_1v80 in r8n, against the 150 ps limit. Leaf buffers of the ungated
-  flip-flops are split by the same rule after the tree is built.
-- The tree builder balances the gate copies against the ungated branch. No
-  buffers are added ahead of a gate afterwards. In r8n the gated flip-flops
-  still spread from 4.26 to 6.48 ns at ss_100C_1v60, which left port
-  registers up to 1.0 ns from the mean.
+The clock network is laid out for power as well as for timing. Most of the
+flip-flops hold table and parameter words of the register file, which load
+only on an APB write or a frame-start copy, so their clock is off in nearly
+every cycle of the workload. The datapath gates pass 19 to 87% of the cycles
+(``scripts/gate_duty.sh`` on the sustained workload). Each gate family gets
+the structure that suits its activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - clock
+     - structure below the gate
+     - where the gate hangs
+   * - register file (``u_regfile``)
+     - ``clk``
+     - one gate, a root buffer, leaf buffers of at most 16 flip-flops
+       within 250 um
+     - the static branch ``clk_static``
+   * - APB bridge (``u_apb_bridge``)
+     - ``apb_pclk``
+     - as for the register file
+     - the ``apb_pclk`` tree
+   * - every other gate
+     - ``clk``
+     - none: the flip-flops are split into groups of at most 8 within
+       100 um, and each group has its own copy of the gate
+     - the main ``clk`` tree
+   * - no gate (ungated flip-flops, SRAM clock pins)
+     - ``clk``
+     - none
+     - the main ``clk`` tree
+
+- A gate copy keeps the clock, enable and test enable (``scan_en``) of its
+  gate and is placed at the centre of its flip-flops. The root and leaf
+  buffers of a static gate are placed at the centre of their loads.
+- Each leaf gate copy and each leaf buffer of a static gate gets the
+  smallest size (``sdlclkp_1``, ``_2``, ``_4``; ``clkbuf_4``, ``_8``,
+  ``_16``) that keeps the clock-pin slew of its loads at or under 0.19 ns at
+  ss_100C_1v60 on placement parasitics, once after the tree is built and
+  again after the tree stage's repairs. The bound is the tree stage's
+  stand-in for the sign-off limit of 150 ps at tt_025C_1v80 on the routed
+  layout. In r8n it held every register clock pin at or under 121.3 ps
+  there.
+- ``clk`` enters through a root buffer (``clkbuf_16``) beside its pin, and
+  ``apb_pclk`` through a ``clkbuf_8`` beside its own. The tree builder
+  builds only the free-running trees, from ``clkbuf_4``, ``clkbuf_8`` and
+  ``clkbuf_16``. Its sinks are the leaf gate copies, the ungated
+  flip-flops, the SRAM clock pins and the static gates. A sink that it
+  leaves on a net that also drives clock buffers is moved to the nearest
+  of those buffers.
+- Below a static gate the flip-flops are two buffers further from the root
+  than below a leaf gate. The static gates of ``clk`` therefore hang on a
+  branch of their own (``clk_static``), fed from the root net beside the
+  root buffer. The branch has about a tenth of the main tree's sinks, so it
+  reaches the static gates earlier, and that makes up the two buffers. No
+  buffer is spent on delay for it.
+- The tree builder's latency balancing puts a chain of delay buffers ahead
+  of the ungated branch. The chain is shortened by the number of buffers
+  that brings the port registers nearest the mean.
+- The mean arrival is the mean of the rising edge at every ``clk``
+  register clock pin, at the corner in question. The port budgets count
+  from it (the SDC's ``at_mean_arrival``), so the insertion delay of the
+  tree does not enter them.
 - The port registers (every register that a functional port reaches, or
-  that reaches one, through logic only) are therefore placed on the tree
-  after it is built (``flow/clock_ports.tcl``). Each group of them on one
-  clock net that lies more than 0.25 ns from the mean ``clk`` arrival at
-  ss_100C_1v60 is moved: a late group gets a copy of one cell of its clock
-  path, fed from a net higher in the tree through plain buffers only, so it
-  stays behind the same clock gate; an early group gets a delay cell between
-  its net and its clock pins. Before that, the tree builder's chain of delay
-  buffers ahead of the ungated branch is shortened by the number of buffers
-  that brings the port registers nearest the mean (two of six on the r9
-  placement), which leaves few late groups and, in r9's trial p9, no copy.
-  A move must keep its group's clock-pin slew at or under 0.19 ns at the slow
-  corner. Sign-off allows 0.5 ns at every corner.
+  that reaches one, through logic only) are then placed on the tree
+  (``flow/clock_ports.tcl``). Each group of them on one clock net that lies
+  more than 0.25 ns from the mean at ss_100C_1v60 is moved: a late group
+  gets a copy of one cell of its clock path, fed from a net higher in the
+  tree through plain buffers only, so it stays behind the same clock gate;
+  an early group gets a delay cell between its net and its clock pins. The
+  mean is taken again after each move. A move must keep its group's
+  clock-pin slew at or under 0.19 ns at the slow corner. Sign-off allows
+  0.5 ns at every corner, and the ECO balances the port registers again on
+  extracted parasitics.
 - ``apb_pclk`` has a small tree of its own. In ``shift`` one source drives
-  both clocks, so the APB tree gets delay cells (``clkdlybuf4s50_1``) beside
-  its pin until its mean arrival is within half a cell of the ``clk`` mean at
-  ss_100C_1v60. Hold between the two trees is then met without buffers on the
-  scan paths.
-- The port budgets count from the mean clock arrival at the port registers,
-  so the insertion delay of the tree does not enter them. The measured
-  insertion and skew per clock, mode and corner are in ``runs/`` and the
-  integration notes.
+  both clocks, so the APB tree gets delay cells beside its pin until its
+  mean arrival is within half a cell of the ``clk`` mean at ss_100C_1v60,
+  after the port registers are placed. The APB flip-flops head one scan
+  chain behind a lockup latch, and hold between the two trees is repaired
+  in ``shift`` at every corner.
+
+Each tree is judged at the tree stage, on placement parasitics, by four
+figures (``make census``): the power of the workload, the clock-pin slew,
+the spread of the ``clk`` flip-flops and the spread of the port registers
+about the mean. In release 1.0 (r16) the network drew 33.8 mW on that
+estimate and 32.8 mW at sign-off, out of 119.2 mW: 5,062 ``clkbuf_16`` for
+7,447 flip-flops, 1,507 gate copies and 402 delay buffers that balanced
+them (``runs/p1_clock_power.rst``).
 
 Electrical limits
 -----------------
