@@ -65,6 +65,30 @@ for {set round 0} {$round < 8} {incr round} {
     [dict size $drivers] $::env(TNR_GATE_SLEW) $grown]
   if {!$grown} break
 }
+# A driver still over the bound at its largest size has too many loads or too long a net: its
+# loads are halved by location, and the new copy takes the largest size too.
+set halved 0
+foreach name $over {
+  lassign [dict get $drivers $name] inst ladder output
+  if {[dict get $size $name] < $largest} continue
+  set loads [llength [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]]
+  if {$loads < 2} continue
+  set inputs [expr {$ladder eq "sdlclkp" ? {CLK GATE SCE} : {A}}]
+  incr halved [tnr_split_driver $inst $inputs $output 1e12 [expr {($loads + 1) / 2}] _half]
+}
+if {$halved} {
+  estimate_parasitics -placement
+  set over [lmap name $over {
+    lassign [dict get $drivers $name] inst ladder output
+    if {[tnr_load_slew $inst $output] <= $::env(TNR_GATE_SLEW)} continue
+    set name
+  }]
+  puts "Leaf sizes: $halved drivers halved, [llength $over] still over"
+}
+
 set counts {}
 dict for {name index} $size {
   lassign [dict get $drivers $name] inst ladder output

@@ -42,7 +42,7 @@ proc tnr_place_at_centre {inst sinks} {
   $inst setPlacementStatus PLACED
 }
 
-proc tnr_split_driver {driver inputs output span {most 0}} {
+proc tnr_split_driver {driver inputs output span {most 0} {suffix ""}} {
   set block [ord::get_db_block]
   set name [$driver getName]
   set clock_net [[$driver findITerm $output] getNet]
@@ -57,11 +57,11 @@ proc tnr_split_driver {driver inputs output span {most 0}} {
 
   set index 1
   foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$driver getMaster] "${name}_$index"]
+    set copy [odb::dbInst_create $block [$driver getMaster] "${name}${suffix}_$index"]
     foreach pin $inputs {
       [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
     }
-    set copy_net [odb::dbNet_create $block "[$clock_net getName]_$index"]
+    set copy_net [odb::dbNet_create $block "[$clock_net getName]${suffix}_$index"]
     $copy_net setSigType CLOCK
     [$copy findITerm $output] connect $copy_net
     foreach sink $group {
