@@ -1,4 +1,4 @@
-Clock power: census of r16 and tree trials t1 to t19
+Clock power: census of r16 and tree trials t1 to t20
 ====================================================
 
 Release 1.0 (r16) drew 119.2 mW at tt_025C_1v80 on the sustained workload,
@@ -178,6 +178,25 @@ repair.
      - 140.0
      - 53
      - +0.27
+   * - t19
+     - t18 with the stray sinks moved after the branch is joined to the root
+     - 14.77
+     - 3.948
+     - 2.482
+     - 0.267
+     - 140.0
+     - 53
+     - +0.05
+   * - t20
+     - t19 with the loads of a driver still over the bound at its largest
+       size halved
+     - 14.87
+     - 3.948
+     - 2.482
+     - 0.268
+     - 124.5
+     - 53
+     - +0.05
 
 What each step showed:
 
@@ -218,6 +237,36 @@ What each step showed:
   sinks before the static branch was joined to the root, so that four
   flip-flops landed on the branch's root net and slowed the branch by
   0.6 ns, which set the port registers 0.41 ns from the mean.
+
+- t19: with the stray sinks moved after the branch is joined to the root,
+  the branch reached the static gates early again and the port registers
+  came within 0.267 ns at ss. Twelve leaf gates stayed over the bound at
+  ``sdlclkp_4`` (0.226 ns at ss, 140 ps at tt).
+- t20: halving the loads of those twelve left no driver over the bound, and
+  the slowest register clock pin came to 124.5 ps at tt.
+
+The flow of commit 698e2d2 is t20. Against r16 on the same estimate the
+network draws 14.9 mW instead of 33.8 mW. Its four figures, on placement
+parasitics:
+
+.. code-block:: text
+
+   # t20, 4_cts.odb, placement estimate, ss_100C_1v60
+   clk registers 7368, mean arrival 3.948 ns, spread 2.482 ns
+   earliest 2.916 ns at u_regfile/active_enable$_DFF_PN0_/CLK, latest 5.398 ns at u_blend/valid_s10$_DFF_PN0_/CLK
+   clk port registers 430, furthest 0.268 ns from the mean at u_ref_unpack/entry[151]$_DFF_P_/CLK
+   # t20, tt_025C_1v80
+   slowest register clock-pin slew 124.5 ps at u_raster/ctl_s9[13]$_DFF_PN0_/CLK
+   slowest SRAM clock-pin slew 53.4 ps at u_line_delay/g_bank[3].u_sram/u_macro/clk0
+
+The spread is set by one ungated register of the blend
+(``valid_s10``), which the one delay buffer kept ahead of the ungated branch
+leaves 1.45 ns after the mean at ss. It is no port register, and the stage's
+repair met setup on it. The slowest input slew in the tree is 1.05 ns at ss,
+at a leaf copy of the ungated branch that ``flow/clock_leaves.tcl`` placed
+far out on its branch net. It lies within the 1.5 ns design limit and drives
+registers within the bound, and it is listed. The static root nets reach
+0.7 ns at ss at their leaf buffers' inputs (review R33).
 
 Still unchecked in all of these: routing. The tree-stage bound on slew
 (0.19 ns at ss) has held at 150 ps at tt once routed in earlier runs, but
