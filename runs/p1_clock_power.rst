@@ -259,10 +259,10 @@ parasitics:
    slowest register clock-pin slew 124.5 ps at u_raster/ctl_s9[13]$_DFF_PN0_/CLK
    slowest SRAM clock-pin slew 53.4 ps at u_line_delay/g_bank[3].u_sram/u_macro/clk0
 
-The spread is set by one ungated register of the blend
-(``valid_s10``), which the one delay buffer kept ahead of the ungated branch
-leaves 1.45 ns after the mean at ss. It is no port register, and the stage's
-repair met setup on it. The slowest input slew in the tree is 1.05 ns at ss,
+The spread is set by one ungated register of the blend (``valid_s10``) at
+the far end of the ungated branch, 1.45 ns after the mean at ss. It is no
+port register, and the stage's repair met setup on it; why its leaf is that
+late was not read. The slowest input slew in the tree is 1.05 ns at ss,
 at a leaf copy of the ungated branch that ``flow/clock_leaves.tcl`` placed
 far out on its branch net. It lies within the 1.5 ns design limit and drives
 registers within the bound, and it is listed. The static root nets reach
