@@ -10,6 +10,19 @@ reference netlist of the same RTL.
 
 <img src="runs/r16_route.png" alt="Layout of tnr (run r16, release 1.0)" width="600">
 
+**Release 1.1 is in progress and not signed off.** The locked limits now
+carry a power goal of 105 mW on the sustained workload, which release 1.0
+misses at 119.2 mW (`tnr:goals:power_mw` in `tb/pending`, the one list of
+open items). The clock network drew 32.8 mW of that, and the head rebuilds
+it for power (specification, "Clock structure"; `runs/p1_clock_power.rst`).
+On r16's placement and on placement parasitics, `make census` gives the head's
+tree (trial t20, commit 698e2d2) 14.9 mW against 33.8 mW for r16's tree on
+the same estimate, with the port registers within 0.268 ns of the mean at
+ss_100C_1v60 and every register clock pin at or under 124.5 ps at
+tt_025C_1v80. These are tree-stage estimates. No layout of the new tree has
+been through sign-off yet, so release 1.0 (below) stays the signed-off
+release, and every sign-off figure in this README is r16's.
+
 **Release 1.0 is commit 72765f7. The block is signed off.** The release run
 r16 is `make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"` from a
 clean checkout of 72765f7 with an empty `build/`, which built the layout,
@@ -39,7 +52,7 @@ r16's database, with the same figures, and the make ended in
     9 passed, 0 failed
 
 Every figure in this README comes from r16 (`runs/r16_release.rst`) unless
-it names another run. Nothing is pending (`signoff/pending` is empty).
+it names another run. At release 1.0 nothing was pending.
 
 **After the release (review R30).** Release 1.0's Liberty models count the
 SDC's `buf_4` input driver into every input's setup and hold arcs, which the
@@ -139,7 +152,8 @@ an estimate.
 | slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes) | sign-off `electrical` |
 | routing, antennas, parasitics | clean | routing clean (0 router markers); 0 antenna nets; every loaded net has parasitics at all three corners (passes) | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | clean (passes) | sign-off `drc`, `lvs` |
-| power on the sustained workload | reported | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW; an estimate, since the SRAM model is typical-only) | sign-off `power` |
+| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): misses the goal, listed in `tb/pending` | sign-off `power`, goal `power_mw` |
+| clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.9 mW in the head's (t20); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
 | static IR drop | under 3% per rail | 0.342% (6.16 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
@@ -246,6 +260,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
+| `make census` | power of a stage's database by function (`CENSUS_STAGE`, default `4_cts`), with every clock net below a gate at that gate's duty on the workload (`scripts/gate_duty.sh`): the clock buffers by size and tree level, the gates, each gate copy's flops and insertion delay, and the tree's mean, spread, port registers and slowest slews |
 | `make ihp-netlist ihp-timing` | the IHP SG13G2 reference netlist into `build/ihp`, and synthesis timing on both kits |
 | `make layout-image timing-summary` | the layout picture of a stage and the placed timing summary |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
