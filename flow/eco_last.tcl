@@ -131,7 +131,19 @@ foreach name $antenna_nets {
   lappend rediode_nets $name
 }
 puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; diodes added: $rediode_nets"
-if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0} {
+
+# PORT REGISTER CLOCKS AGAIN
+# The ECO's routes after its balance can give clock nets other wires: in r16 the ECO did so to 1,346
+# of the 6,549 clock nets that it did not change, clknet_0_clk among them. This stage reads the
+# ECO's database with its own extraction, so the port registers are measured again here, and each
+# group that has come out early gets a delay cell as in the ECO (flow/port_clock_eco.tcl). The
+# stage's own route is small: in trial k0 a route of the ECO's balance alone (376 nets) left every
+# other clock net as it was. Holding the clock nets as special nets in the ECO's routes instead
+# started the same route from 5,185 violations in place of 105, and the router stopped at its end
+# (DRT-0300, preferred access point not found; trials k1 and k1b).
+source flow/port_clock_eco.tcl
+set early_groups [tnr_port_clock_eco 0]
+if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0 && $early_groups == 0} {
   puts "ECO last: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -143,6 +155,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+if {$early_groups > 0} { tnr_port_clock_eco }
 set touched {}
 foreach name $split_nets {
   set net [$block findNet $name]

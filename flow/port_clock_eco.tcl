@@ -101,7 +101,8 @@ proc tnr_port_clock_detach {iterms cells} {
   }
 }
 
-proc tnr_port_clock_eco {} {
+# With apply 0 the registers are only measured, and the number of early groups is returned.
+proc tnr_port_clock_eco {{apply 1}} {
   set tolerance $::env(TNR_PORT_CLOCK_TOL)
   set clk_pins {}
   foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
@@ -148,6 +149,7 @@ proc tnr_port_clock_eco {} {
   }
   puts [format "ECO port clocks: %d clk port registers, mean %.3f ns, worst %.3f ns from it, %d early groups (%d registers), %d late registers" \
     [llength $port_pins] $mean $worst [dict size $early] [llength [concat {*}[dict values $early]]] $late]
+  if {!$apply} { return [dict size $early] }
   set groups {}
   set index 0
   dict for {net_name iterms} $early {
