@@ -93,7 +93,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/ec
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TNR_ECO_DB=5_3_fillcell.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb flow/eco_last.tcl flow/port_clock_eco.tcl flow/route.mk
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb flow/eco_last.tcl flow/port_clock_eco.tcl flow/port_registers.tcl flow/route.mk
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract TNR_ECO_DB=5_4_eco.odb
 	rm -f $(RESULTS)/5_5_eco_last_access.txt
 	for try in 1 2 3 4 5 6 7 8; do \
