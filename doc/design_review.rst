@@ -10,7 +10,8 @@ trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more
 (R29), whose fix the trials e2 to e5 tried and the run r16 confirmed, and a
 reading of r16's hand-off views one more (R30). For release 1.1 the census of
 r16's power added R31, the tree-stage trials R32 and R39, and a review of the
-new clock-structure section against the requirements R33 to R38.
+new clock-structure section against the requirements R33 to R38, and a
+reading of r16's routing and ECO databases R40 and R41.
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -342,15 +343,19 @@ the commit that the README's figures come from.
        anew (met4 before, met1 to met3 after), its slew fell from 0.662 to
        0.324 ns, and the mean arrival at ss fell from 4.989 to 4.609 ns, so
        registers balanced to the old mean ended late (``stage2_q`` 0.430 ns).
-     - None yet: the balance is not measured again after the ECO's routing.
-       Candidates are a second balance step after routing, or clock nets
-       held fixed in the ECO's detailed route.
+     - The last ECO step, which reads the ECO's database with its own
+       extraction, measures the port registers again and gives each group
+       that has come out early a delay cell (``flow/eco_last.tcl``). Holding
+       the clock nets as special nets in the ECO's routes was tried and
+       rejected: the route started from 5,185 violations in place of 105 and
+       the router stopped with ``DRT-0300`` (trials k1 and k1b,
+       ``runs/k1_clock_nets.rst``).
      - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off
        ``clocks``; r16 (release run) sign-off ``clocks``
-     - open: in r16 the port registers ended within 0.296 ns of the
-       mean at sign-off (0.311 ns in the ECO's view after its balance),
-       so the drift did not show; nothing in the flow yet keeps it from
-       recurring
+     - open: on r16's ECO database the step finds 444 port registers
+       within 0.311 ns of the mean and no early group, and writes r16's
+       ``5_route.odb`` byte for byte (trials m1 and e6); a late group is
+       still only reported, and no full run has used the step
    * - R28
      - serious
      - The global-route stage repaired slew and capacitance on the global
@@ -523,3 +528,35 @@ the commit that the README's figures come from.
        instance number, which t12 showed to vary.
      - trials t12, t15, t16, t17
      - passed on placement parasitics: 9 of 10 buffers removed in t17
+   * - R40
+     - moderate
+     - The routing stage left 158 antenna nets to the ECO (r16), whose
+       antenna rounds took most of its 2 h 56 min, although the global-route
+       repair runs with a 30% margin. On a global route the checker joins a
+       gate's wire to its driver's diffusion, which lifts the side-area
+       limit from 400 to about 2,800, and the detailed router often reaches
+       the driver through a jog on the next layer up, where the limit is
+       400 again: 164 of the 209 violations had passed at global route that
+       way.
+     - Every gate whose wire on one layer is over 280 (70% of 400) at
+       global route gets a diode beside it unless one of its net's diodes
+       is within 10 um, and the stock repair runs once more
+       (``flow/post_global_route.tcl``).
+     - trial a1 on r16's tree (``runs/a1_grt_antennas.rst``); trial a2 on
+       r18's tree
+     - open: a1 left 58 antenna nets after detailed routing against 158, with
+       10 router violations against 1; not yet through the ECO
+   * - R41
+     - minor
+     - The detailed router of the last ECO step stopped in its first
+       iteration on a pin of a net that the step had not touched
+       (``DRT-1231`` on ``u_output/pix_out_data[17]$_DFF_PN0_/RESET_B``).
+       The ECO's reroute had ended a wire of that net exactly on a worker
+       edge that crosses the pin's met1 strap, and the router in a new
+       session finds no access point for the pin.
+     - None in the flow: the cause lies in the router. The last ECO step
+       keeps its work-round of rerouting the named net and running again.
+     - trials p1 and p2 on r16's ECO database
+       (``runs/d1_access_point.rst``)
+     - passed: p1 stops as r16 did, and p2, with that one wire end moved,
+       routes through with no violation
