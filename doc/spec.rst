@@ -596,12 +596,15 @@ the structure that suits its activity:
   buffers of a static gate are placed at the centre of their loads.
 - Each leaf gate copy and each leaf buffer of a static gate gets the
   smallest size (``sdlclkp_1``, ``_2``, ``_4``; ``clkbuf_4``, ``_8``,
-  ``_16``) that keeps the clock-pin slew of its loads at or under 0.19 ns at
+  ``_16``) that keeps the clock-pin slew of its loads within a bound at
   ss_100C_1v60 on placement parasitics, once after the tree is built and
-  again after the tree stage's repairs. The bound is the tree stage's
-  stand-in for the sign-off limit of 150 ps at tt_025C_1v80 on the routed
-  layout. In r8n it held every register clock pin at or under 121.3 ps
-  there.
+  again after the tree stage's repairs. A driver still over the bound at its
+  largest size has its loads halved by location. The bounds are the tree
+  stage's stand-in for the sign-off limit of 150 ps at tt_025C_1v80 on the
+  routed layout: 0.18 ns for a gate copy and 0.16 ns for a leaf buffer of a
+  static gate, whose net spans more and gains more once routed. At 0.19 ns
+  for both, r18's routed layout reached 151.2 ps below a static gate and
+  140 ps below a gate copy.
 - ``clk`` enters through a root buffer (``clkbuf_16``) beside its pin, and
   ``apb_pclk`` through a ``clkbuf_8`` beside its own. The tree builder
   builds only the free-running trees, from ``clkbuf_4``, ``clkbuf_8`` and

@@ -1,6 +1,8 @@
 # LEAF DRIVER SIZES
 # Every clock gate copy and every buffer below a whole gate gets the smallest size that keeps the
-# clock-pin slew of its loads within TNR_GATE_SLEW ns at the slow corner. All start at the
+# clock-pin slew of its loads within its bound at the slow corner: TNR_GATE_SLEW ns for a gate,
+# TNR_STATIC_SLEW ns for a buffer below a whole gate, whose net spans more and gains more once
+# routed. All start at the
 # smallest size, and those over the bound move up one size a round.
 set block [ord::get_db_block]
 set ladders {
@@ -11,9 +13,9 @@ set drivers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {__sdlclkp_\d+$} $master]} {
-    dict set drivers [$inst getName] [list $inst sdlclkp GCLK]
+    dict set drivers [$inst getName] [list $inst sdlclkp GCLK $::env(TNR_GATE_SLEW)]
   } elseif {[string match static_clkbuf_* [$inst getName]]} {
-    dict set drivers [$inst getName] [list $inst clkbuf X]
+    dict set drivers [$inst getName] [list $inst clkbuf X $::env(TNR_STATIC_SLEW)]
   }
 }
 
@@ -33,7 +35,7 @@ proc tnr_load_slew {inst output} {
 # legalization, only upsizes the drivers that these left over the bound.
 set size {}
 dict for {name entry} $drivers {
-  lassign $entry inst ladder output
+  lassign $entry inst ladder output bound
   set cells [dict get $ladders $ladder]
   if {[info exists ::tnr_leaf_sizes_done]} {
     dict set size $name [lsearch -exact $cells [[$inst getMaster] getName]]
@@ -52,8 +54,8 @@ for {set round 0} {$round < 8} {incr round} {
   set over {}
   set grown 0
   dict for {name entry} $drivers {
-    lassign $entry inst ladder output
-    if {[tnr_load_slew $inst $output] <= $::env(TNR_GATE_SLEW)} continue
+    lassign $entry inst ladder output bound
+    if {[tnr_load_slew $inst $output] <= $bound} continue
     lappend over $name
     if {[dict get $size $name] < $largest} {
       dict incr size $name
@@ -61,15 +63,15 @@ for {set round 0} {$round < 8} {incr round} {
       incr grown
     }
   }
-  puts [format "Leaf sizes: round %d, %d of %d drivers over %.2f ns, %d upsized" $round [llength $over] \
-    [dict size $drivers] $::env(TNR_GATE_SLEW) $grown]
+  puts [format "Leaf sizes: round %d, %d of %d drivers over their bound, %d upsized" $round [llength $over] \
+    [dict size $drivers] $grown]
   if {!$grown} break
 }
 # A driver still over the bound at its largest size has too many loads or too long a net: its
 # loads are halved by location, and the new copy takes the largest size too.
 set halved 0
 foreach name $over {
-  lassign [dict get $drivers $name] inst ladder output
+  lassign [dict get $drivers $name] inst ladder output bound
   if {[dict get $size $name] < $largest} continue
   set loads [llength [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -82,8 +84,8 @@ foreach name $over {
 if {$halved} {
   estimate_parasitics -placement
   set over [lmap name $over {
-    lassign [dict get $drivers $name] inst ladder output
-    if {[tnr_load_slew $inst $output] <= $::env(TNR_GATE_SLEW)} continue
+    lassign [dict get $drivers $name] inst ladder output bound
+    if {[tnr_load_slew $inst $output] <= $bound} continue
     set name
   }]
   puts "Leaf sizes: $halved drivers halved, [llength $over] still over"
@@ -91,18 +93,18 @@ if {$halved} {
 
 set counts {}
 dict for {name index} $size {
-  lassign [dict get $drivers $name] inst ladder output
+  lassign [dict get $drivers $name] inst ladder output bound
   dict incr counts [string map {sky130_fd_sc_hd__ {}} [lindex [dict get $ladders $ladder] $index]]
 }
 set worst {0.0 ""}
 dict for {name entry} $drivers {
-  lassign $entry inst ladder output
+  lassign $entry inst ladder output bound
   set slew [tnr_load_slew $inst $output]
   if {$slew > [lindex $worst 0]} { set worst [list $slew $name] }
 }
 puts "Leaf sizes: $counts"
 puts [format "Leaf sizes: slowest load slew %.3f ns below %s" {*}$worst]
 foreach name $over {
-  lassign [dict get $drivers $name] inst ladder output
+  lassign [dict get $drivers $name] inst ladder output bound
   puts [format "Leaf sizes: %s still at %.3f ns" $name [tnr_load_slew $inst $output]]
 }

@@ -19,8 +19,14 @@ export TNR_GATE_LEAF_SPAN TNR_GATE_FLOPS
 TNR_STATIC_SPAN ?= 250
 TNR_STATIC_FLOPS ?= 16
 export TNR_STATIC_SPAN TNR_STATIC_FLOPS
-# Slowest clock-pin slew at the slow corner that a leaf gate may give (flow/clock_sizes.tcl).
-export TNR_GATE_SLEW = 0.19
+# Slowest clock-pin slew at the slow corner on placement parasitics that a leaf gate and a leaf
+# buffer below a whole gate may give (flow/clock_sizes.tcl). At 0.19 ns for both, r18's routed
+# layout before its ECO had 2 register clock pins at 151.2 ps at tt_025C_1v80 and 16 from 140 to
+# 150 ps, all below whole gates, whose leaf nets span up to 250 um, and the leaf gates reached
+# 140 ps; the bounds leave room for that growth.
+TNR_GATE_SLEW ?= 0.18
+TNR_STATIC_SLEW ?= 0.16
+export TNR_GATE_SLEW TNR_STATIC_SLEW
 
 # TREE BUILDER
 # The stock settings took clkbuf_16 for every buffer and at least two levels below every gate
