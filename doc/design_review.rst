@@ -348,8 +348,8 @@ the commit that the README's figures come from.
        that has come out early a delay cell (``flow/eco_last.tcl``). Holding
        the clock nets as special nets in the ECO's routes was tried and
        rejected: the route started from 5,185 violations in place of 105 and
-       the router stopped with ``DRT-0300`` (trials k1 and k1b,
-       ``runs/k1_clock_nets.rst``).
+       the router stopped with ``DRT-0300`` (trials h1 and h1b,
+       ``runs/h1_clock_nets.rst``).
      - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off
        ``clocks``; r16 (release run) sign-off ``clocks``
      - open: on r16's ECO database the step finds 444 port registers
@@ -542,9 +542,9 @@ the commit that the README's figures come from.
        global route gets a diode beside it unless one of its net's diodes
        is within 10 um, and the stock repair runs once more
        (``flow/post_global_route.tcl``).
-     - trial a1 on r16's tree (``runs/a1_grt_antennas.rst``); trial a2 on
+     - trial n1 on r16's tree (``runs/n1_grt_antennas.rst``); trial n2 on
        r18's tree
-     - open: a1 left 58 antenna nets after detailed routing against 158, with
+     - open: n1 left 58 antenna nets after detailed routing against 158, with
        10 router violations against 1; not yet through the ECO
    * - R41
      - minor
@@ -556,7 +556,7 @@ the commit that the README's figures come from.
        session finds no access point for the pin.
      - None in the flow: the cause lies in the router. The last ECO step
        keeps its work-round of rerouting the named net and running again.
-     - trials p1 and p2 on r16's ECO database
+     - trials d1 and d2 on r16's ECO database
        (``runs/d1_access_point.rst``)
-     - passed: p1 stops as r16 did, and p2, with that one wire end moved,
+     - passed: d1 stops as r16 did, and d2, with that one wire end moved,
        routes through with no violation

@@ -137,10 +137,10 @@ puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets]
 # of the 6,549 clock nets that it did not change, clknet_0_clk among them. This stage reads the
 # ECO's database with its own extraction, so the port registers are measured again here, and each
 # group that has come out early gets a delay cell as in the ECO (flow/port_clock_eco.tcl). The
-# stage's own route is small: in trial k0 a route of the ECO's balance alone (376 nets) left every
+# stage's own route is small: in trial h0 a route of the ECO's balance alone (376 nets) left every
 # other clock net as it was. Holding the clock nets as special nets in the ECO's routes instead
 # started the same route from 5,185 violations in place of 105, and the router stopped at its end
-# (DRT-0300, preferred access point not found; trials k1 and k1b).
+# (DRT-0300, preferred access point not found; trials h1 and h1b).
 source flow/port_clock_eco.tcl
 set early_groups [tnr_port_clock_eco 0]
 if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0 && $early_groups == 0} {

@@ -1,4 +1,4 @@
-The router's stop on a pin without access point, trials p1 and p2
+The router's stop on a pin without access point, trials d1 and d2
 ==================================================================
 
 In r14, in the trials e1 to e5 and in r16, the detailed router of the last
@@ -83,12 +83,12 @@ side by side.
    * - trial
      - database
      - result
-   * - p1
+   * - d1
      - r16's ``5_4_eco.odb`` as written
      - stops after 90% of the 0th iteration, with 0 violations so far::
 
            [ERROR DRT-1231] Pin u_output/pix_out_data\[17\]$_DFF_PN0_/RESET_B does not have access point
-   * - p2
+   * - d2
      - the same, with that one wire of ``net5241`` rewritten to start at
        x = 2,559.83 um as in ``5_3_fillcell.odb`` (every other shape of the
        net the same, checked shape by shape)
@@ -99,7 +99,7 @@ edge of a 0th-iteration worker, over a pin that crosses the edge and whose
 access points all lie on the other side, occurs at three more places in
 the ECO's database and at four in the routing stage's (vertical wires
 ending on y = 1,062.60 um, among them at ``u_motion/_10957_/B``). None of
-those stops the router (p2 here, e1 on the routing stage's database), so
+those stops the router (d2 here, e1 on the routing stage's database), so
 the edge alone is not the whole condition. We did not read further what else is needed;
 in ``net5241`` the part to the right reaches the rest of the net only
 through the pin.

@@ -1,4 +1,4 @@
-Antennas at global route, trial a1
+Antennas at global route, trial n1
 ==================================
 
 The routing stage of r16 left 158 nets over the antenna rule to the ECO
@@ -7,7 +7,7 @@ The routing stage of r16 left 158 nets over the antenna rule to the ECO
 found 2. The ECO's three antenna rounds then restarted the detailed router
 from thousands of violations, a large part of its 2 h 56 min. This
 record reads why those nets pass at global route, and tries a change at
-global route with a whole detailed route (trial a1).
+global route with a whole detailed route (trial n1).
 
 Why the nets pass at global route
 ---------------------------------
@@ -101,7 +101,7 @@ cells, and some of the nets that the router takes again then break the rule
 (73 nets in the first try of the change), so the stock repair runs once more
 after them.
 
-Trial a1
+Trial n1
 --------
 
 The routing stage of branch h1 on a copy of r16's ``4_cts.odb``: ``make
@@ -117,7 +117,7 @@ runs. The global-route stage printed::
 
    * - figure
      - r16 (14 threads)
-     - a1 (4 threads)
+     - n1 (4 threads)
    * - diodes after global route
      - 8,238
      - 14,090 (4,274 from the new step, 1,578 from the second repair)
@@ -143,7 +143,7 @@ runs. The global-route stage printed::
      - 158 (209 violations on 208 pins)
      - **58** (79 violations on 79 pins, 3 of them SRAM inputs)
 
-The detailed router's own lines at the end of a1::
+The detailed router's own lines at the end of n1::
 
     [INFO DRT-0199]   Number of violations = 10.
     Took 6144 seconds: detailed_route ... -droute_end_iter 24 -verbose 1 -drc_report_iter_step 5
@@ -151,13 +151,13 @@ The detailed router's own lines at the end of a1::
     [INFO ANT-0001] Found 79 pin violations.
 
 Only 18 of the 58 nets were among r16's 158. The 79 violations, set against
-a1's own global route as above:
+n1's own global route as above:
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - violations (a1)
+     - violations (n1)
      - side-area ratio at global route (median)
      - the same after detailed routing (median)
    * - limit lifted at global route only
@@ -194,7 +194,7 @@ What is not settled
 - The 13 pins of the first group that were over 280 at global route got a
   diode, or had one within 10 um, and still broke the rule; we did not
   read how the router joined those diodes.
-- The ECO stage was not run on a1's routing, so its antenna rounds and its
+- The ECO stage was not run on n1's routing, so its antenna rounds and its
   time with the change are not measured.
 - The 5,852 diodes more add 14,644 um2 of cells (35,259 against 20,615,
   2.5% of r16's cell area) and load their nets. Slew and capacitance were

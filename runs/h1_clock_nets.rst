@@ -1,4 +1,4 @@
-Clock nets after the ECO's balance, trials k0, k1, k1b, m1 and e6
+Clock nets after the ECO's balance, trials h0, h1, h1b, m1 and e6
 ==================================================================
 
 Review R27: the ECO stage (``flow/eco.tcl``) balances the port registers on
@@ -43,7 +43,7 @@ behind from the configurations that its balance tried and took back
 Trials on r16's ECO input
 -------------------------
 
-Trials k0, k1 and k1b run the ECO's port-register balance alone on a copy of
+Trials h0, h1 and h1b run the ECO's port-register balance alone on a copy of
 r16's ``5_3_fillcell.odb`` with its extracted SPEF and the func SDC, then
 its legalization, its rerouting of the changed nets and one detailed route,
 at 2 threads (``openroad -threads 2`` through the flow's ``run`` target).
@@ -53,7 +53,7 @@ The balance printed what r16's ECO printed::
     ECO port clocks: 26 groups changed; mean 4.708 ns, worst port register 0.311 ns from it, 0 over 0.5 ns (slow corner, derated)
     TRIAL: 376 nets rerouted
 
-k1 and k1b hold the clock nets during the route. A held net is made
+h1 and h1b hold the clock nets during the route. A held net is made
 special, with a copy of its shapes as a special wire, its own wire detached
 and its guides taken off (with the guides left on, the router stopped at
 once with ``DRT-0218``, guide not connected to design, on the held nets);
@@ -67,9 +67,9 @@ help.
    :header-rows: 1
 
    * - figure
-     - k0 (no hold)
-     - k1 (clock nets held)
-     - k1b (as k1, one iteration)
+     - h0 (no hold)
+     - h1 (clock nets held)
+     - h1b (as h1, one iteration)
    * - clock nets held
      - none
      - 6,557
@@ -88,7 +88,7 @@ help.
      - not reached
      - not reached
 
-In k1 the 0th iteration ended at::
+In h1 the 0th iteration ended at::
 
     [INFO DRT-0199]   Number of violations = 5185.
     Viol/Layer        met1    via   met2   via2   met3   met4
@@ -97,7 +97,7 @@ In k1 the 0th iteration ended at::
     Recheck              4      0      9      0      4      0
     Short               40      1     25      1     12      1
 
-and k0's at::
+and h0's at::
 
     [INFO DRT-0199]   Number of violations = 105.
     Viol/Layer        met1    via   met2   via2   met3   met4
@@ -124,7 +124,7 @@ the ECO's own procedure (``tnr_port_clock_eco 0`` in
 changing anything) and, where a group has come out more than
 ``TNR_PORT_CLOCK_TOL`` (0.25 ns) early, gives it a delay cell as the ECO
 does, before its own legalization and route. The step's route is small, of
-the kind that moved no clock net in k0. The Makefile's rule for
+the kind that moved no clock net in h0. The Makefile's rule for
 ``5_route.odb`` now depends on ``flow/port_clock_eco.tcl``.
 
 Trial m1 is that measurement on r16's ``5_4_eco.odb`` with r16's own
