@@ -389,6 +389,40 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - as r16 up to the ECO
      - not measured
      - ``r17_rebuild.rst``
+   * - t1 to t21
+     - f69cf09
+     - tree trials of the power tree on r16's placement (placement
+       parasitics; t21 is the tree of f12afd1)
+     - t21: +0.05 after the stage's repair
+     - t21: 0.00
+     - t21: +0.03
+     - not routed
+     - not routed
+     - not measured
+     - ``p1_clock_power.rst``
+   * - r18
+     - f69cf09
+     - ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a clean checkout
+       of 9301596 from r16's placement; detailed routing done, stopped in
+       its ECO stage for the work to land
+     - -0.58 at global route
+     - -5.14 at global route
+     - +0.06 at global route
+     - 0
+     - 0
+     - as r18n
+     - ``r18_first_route.rst``
+   * - r18n
+     - f69cf09
+     - r18's routed database before the ECO through the final stage and the
+       whole sign-off (SIGNOFF FAIL, 23 passed; 100.14 mW)
+     - +0.192 (ss)
+     - 0 (ss)
+     - -0.002 (func, ff), -0.853 (shift, ss)
+     - 0
+     - 0 router markers; 128 antenna nets
+     - 458,342 (cells)
+     - ``r18_first_route.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -408,6 +442,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17, ``p1_clock_power.rst`` the census and the tree trials t1 to t21 of the power tree, ``r18_first_route.rst`` its first routing r18 and r18n, ``n1_grt_antennas.rst`` the antenna trial n1, ``h1_clock_nets.rst`` the clock-net trials h0 to e6 of review R27 and ``d1_access_point.rst`` the trials d1 and d2 of ``DRT-1231``. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.

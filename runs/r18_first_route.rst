@@ -1,0 +1,103 @@
+First routing of the power tree, r18 and r18n
+=============================================
+
+r18 is ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a clean checkout
+of 9301596, the first commit of the power tree. Synthesis, floorplan and
+placement have the same inputs as r16's, so r16's results of those stages were
+copied in and dated after the checkout, and the run started at the tree. It
+took 8 min for the tree, 6 min for global route and its repair, and 30 min for
+detailed routing, which ended at 0 violations (r16: 73 min at 14 threads, 1
+marker). Its ECO stage was still running when this work landed and gave no
+figure. r18n is r18's routed database before the ECO (``5_3_fillcell.odb``),
+taken through the final stage and the whole sign-off command, as r12n was for
+r12.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:42:52, elapsed time = 00:27:56, memory = 3809.92 (MB), peak = 4231.03 (MB)
+
+   PASS  power        4 of 4 items passed, 229 s
+   FAIL  clocks       14 of 16 items passed, 245 s
+           fail slew/func/tt_025C_1v80: 151.19 ps (at most 150), u_regfile/g_channel[0].g_word[9].active[7]$_DFF_P_/CLK; 2 of 7448 pins over
+   FAIL  goals        7 of 8 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row tnr:goals:power_mw: remove the row
+   SIGNOFF FAIL tnr (not signed off): 23 passed; failed: antenna, slack, clocks, electrical, goals, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Power
+-----
+
+Both runs on the workload at tt_025C_1v80, from sign-off's ``power`` check.
+The macro figure is the SRAM Liberty plus the specification's macro budget,
+so every total is an estimate. r18n has no ECO yet, which adds hold buffers,
+diodes and repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r16 (release 1.0)
+     - r18n (before the ECO)
+   * - total
+     - 119.18 mW
+     - 100.14 mW
+   * - SRAM macros
+     - 73.52 mW
+     - 73.52 mW
+   * - clock network
+     - 32.80 mW
+     - 13.77 mW
+   * - sequential
+     - 7.51 mW
+     - 7.50 mW
+   * - combinational
+     - 5.34 mW
+     - 5.34 mW
+   * - mean ``clk`` arrival at ss_100C_1v60
+     - 4.497 ns
+     - 3.703 ns
+   * - mean ``apb_pclk`` arrival at ss_100C_1v60
+     - 4.229 ns
+     - 3.639 ns
+   * - placed cells
+     - 61,563
+     - 57,099
+   * - cell area
+     - 583,085 um2
+     - 458,342 um2
+   * - wire length
+     - 3,275,667 um
+     - 3,111,273 um
+   * - slowest register clock pin at tt_025C_1v80
+     - 114.0 ps
+     - 151.2 ps
+   * - port registers from the mean, worst corner
+     - 0.296 ns
+     - 0.349 ns
+
+On the census of r18's routed database with its own SPEF the clock network
+comes to 14.3 mW, against 14.8 mW on r16's placement at the tree stage
+(t19), so the tree-stage estimate held once routed.
+
+What failed, and what follows
+-----------------------------
+
+- ``clocks``: 2 register clock pins at 151.19 ps at tt, both below a whole
+  gate, and 16 more from 140 to 150 ps, all of them below whole gates, whose
+  leaf nets span up to 250 um. The gate copies reached 140 ps. Commit
+  f12afd1 bounds the leaf buffers below whole gates at 0.16 ns and the gate
+  copies at 0.18 ns at ss on placement parasitics (trial t21: 113.9 ps at
+  tt on placement parasitics).
+- ``slack``: hold in ``shift`` -0.853 ns at ss, on the request synchronizer
+  between the two trees (``u_apb_bridge/req`` into
+  ``u_regfile/u_req_sync/stage1_q``), and -0.002 ns in ``func`` at ff. The
+  ECO repairs both; in r18 it reported ``ECO shift hold after repair:
+  0.054 ns`` before it was stopped. Setup passes at +0.192 ns at ss.
+- ``antenna`` (128 nets) and ``electrical`` (27 slew pins, all on diodes,
+  and 2 capacitance pins) are left to the ECO, as in r12n. Commit a65ad96
+  adds diodes at global route for the gates that the checker there passes on
+  their driver's diffusion (review R40), run as trial n2 on r18's tree.
+- ``goals``: the power goal passes, so sign-off asks for the pending row to
+  be removed. It stays until a run of the head goes through the ECO and
+  sign-off.
+- ``record``: the figures moved from r16's record, as expected.
