@@ -15,13 +15,17 @@ carry a power goal of 105 mW on the sustained workload, which release 1.0
 misses at 119.2 mW (`tnr:goals:power_mw` in `tb/pending`, the one list of
 open items). The clock network drew 32.8 mW of that, and the head rebuilds
 it for power (specification, "Clock structure"; `runs/p1_clock_power.rst`).
-On r16's placement and on placement parasitics, `make census` gives the head's
-tree (trial t20, commit 698e2d2) 14.9 mW against 33.8 mW for r16's tree on
-the same estimate, with the port registers within 0.268 ns of the mean at
-ss_100C_1v60 and every register clock pin at or under 124.5 ps at
-tt_025C_1v80. These are tree-stage estimates. No layout of the new tree has
-been through sign-off yet, so release 1.0 (below) stays the signed-off
-release, and every sign-off figure in this README is r16's.
+The first routing of the new tree (r18, commit 9301596, from r16's
+placement) took 30 min of detailed routing to 0 violations, and its routed
+database before the ECO (r18n) gave at sign-off 100.14 mW, the clock
+network 13.77 mW, setup +0.192 ns at ss_100C_1v60 and the mean `clk` arrival
+3.703 ns at ss against r16's 4.497 ns (`runs/r18_first_route.rst`). r18n is
+not a sign-off: it has no ECO, so it fails on hold, antennas, slew and on
+2 register clock pins at 151.19 ps at tt_025C_1v80, which the head's leaf
+bounds answer (trial t21: 113.9 ps on placement parasitics). No run of the
+head has been through the ECO and sign-off, so release 1.0 (below) stays the
+signed-off release, and every figure in this README is r16's unless it
+names another run.
 
 **Release 1.0 is commit 72765f7. The block is signed off.** The release run
 r16 is `make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"` from a
@@ -152,8 +156,8 @@ an estimate.
 | slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes) | sign-off `electrical` |
 | routing, antennas, parasitics | clean | routing clean (0 router markers); 0 antenna nets; every loaded net has parasitics at all three corners (passes) | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | clean (passes) | sign-off `drc`, `lvs` |
-| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): misses the goal, listed in `tb/pending` | sign-off `power`, goal `power_mw` |
-| clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.9 mW in the head's (t20); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
+| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): misses the goal, listed in `tb/pending`. r18n, the power tree before its ECO: 100.14 mW (macros 73.52, clock 13.77, sequential 7.50, combinational 5.34 mW), not signed off | sign-off `power`, goal `power_mw` |
+| clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.7 mW in the head's (t21); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
 | static IR drop | under 3% per rail | 0.342% (6.16 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
@@ -183,25 +187,44 @@ files that differ only in the dates of their BGNLIB and BGNSTR records
 same final database). r14 against g5s, where the question arose, was not read
 again, since g5s's files are gone.
 
-Open, none of them a sign-off miss:
+Release 1.1, done at the head and run as far as stated:
+- The census (`make census`) and the workload's gate duty
+  (`scripts/gate_duty.sh`), run on r16's tree and final databases and on
+  every trial (`runs/p1_clock_power.rst`). Both fail on a bad input: a duty
+  file that lacks gates, an unparsed duty line and a missing SRAM model were
+  each seen to stop them.
+- The clock structure for power, designed from the census, reviewed
+  (R31 to R39) and judged at the tree stage by trials t1 to t21.
+- R27: the last ECO step measures the port registers again on its own
+  extraction and delays any group that came out early (trials m1 and e6 on
+  r16's ECO database, `runs/h1_clock_nets.rst`). A late group is still
+  only reported, and no ECO of the new tree has run to its end.
+- The dont-use list is set before the tree stage's first repair
+  (`flow/pre_cts.tcl`); t19's tree database holds no dont-use cell.
+- `DRT-1231` read (R41, `runs/d1_access_point.rst`): the ECO's reroute
+  ends a wire exactly on a worker edge across the pin, and the router does
+  not read it back in a new session. The cause lies in the router, so the
+  last ECO step keeps its work-round.
+- Antennas before detailed routing (R40): diodes at global route for gates
+  that pass there only on their driver's diffusion (commit a65ad96). On
+  r16's tree (trial n1) the routing stage left 58 antenna nets against 158;
+  no ECO has run on such a routing yet.
+
+Open:
+- The power goal: no run of the head has been through the ECO and sign-off.
+  The next step is a clean `make signoff SIGNOFF_ARGS=--release` at the
+  release 1.1 commit.
 - R30: release 1.0 (72765f7) itself writes the old timing models. The
-  corrected ones come from 399a127's views script on r16's database (v17);
-  no clean `make signoff` of 399a127 has run to its end (r17 was stopped in
-  its ECO stage).
-- R27: the ECO's routing could move the clock trunk after the port
-  registers are balanced. It did not show in r16 (port registers within
-  0.296 ns of the mean at sign-off, 0.5 ns allowed), but nothing in
-  the flow keeps it from recurring.
-- Found by reasoning: the tree stage's repair before the tree
-  (`flow/pre_cts.tcl`) runs before the stock stage sets the dont-use list,
-  so it could pick a dont-use cell; the global-route database holds none
-  (checked by master name on r11's, which r12's and r14's equal up to
-  the tree), nor do r16's tree and final databases
-  (`runs/r17_rebuild.rst`), and the hook is not changed.
-- Not read: why the detailed router finds no access point on some pins of
-  the ECO's database in a new session (`DRT-1231`, `runs/r14_closure.rst`).
-  The last ECO step works round it by rerouting the pin's net and running
-  again, as the flow's log of r16 shows (its first run stopped on `u_output/pix_out_data[17]$_DFF_PN0_/RESET_B`, and its second rerouted `net5241` and went through).
+  corrected ones come from 399a127's views script on r16's database (v17).
+  No clean `make signoff` with that script has been recorded here to its
+  end; the release 1.1 run will be the first.
+- The port note, the integration notes and the hand-off views still carry
+  r16's figures; the clock arrivals at the ports change with the new tree.
+- Weaknesses of the new tree, listed in `runs/p1_clock_power.rst`: the
+  static root nets reach 0.7 ns of slew at ss at their leaf buffers' inputs,
+  a leaf copy of the ungated branch 1.05 ns, both within the 1.5 ns design
+  limit, and one ungated register of the blend sits 1.45 ns after the mean
+  at ss for a reason not read.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
