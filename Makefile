@@ -86,12 +86,18 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # Repairs what the routed database still misses, on extracted parasitics, or passes it on unchanged.
 # The ECO (flow/eco.tcl) writes 5_4_eco.odb; the last step (flow/eco_last.tcl) reads it with
 # parasitics extracted from it, takes the diodes off the nets that its antenna rounds overloaded or
-# left over the rule, and writes 5_route.odb. It runs again from the start when the detailed
-# router stops on a pin without access point (see flow/eco_last.tcl), at most eight times.
+# left over the rule, and writes 5_route.odb. Each runs again from the start when the detailed
+# router stops on a pin without access point (see flow/eco.tcl and flow/eco_last.tcl), at most
+# eight times.
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco_extract.tcl flow/eco.tcl flow/hold_leftovers.tcl flow/port_clock_eco.tcl \
   flow/port_registers.tcl $(SDC_FILES)
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TNR_ECO_DB=5_3_fillcell.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(RESULTS)/5_4_eco_access.txt
+	for try in 1 2 3 4 5 6 7 8; do \
+	  rm -f $(RESULTS)/5_4_eco.retry; \
+	  if $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$try; then exit 0; fi; \
+	  test -f $(RESULTS)/5_4_eco.retry || exit 1; \
+	done; echo "the ECO still stopped on pins without access points after 8 runs"; exit 1
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb flow/eco_last.tcl flow/port_clock_eco.tcl flow/port_registers.tcl flow/route.mk
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract TNR_ECO_DB=5_4_eco.odb

@@ -167,6 +167,20 @@ foreach name [dict keys $drc_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set touched $name $net }
 }
+# Nets whose pin stopped the router in an earlier run of this stage (see ROUTING below).
+set access_file $::env(RESULTS_DIR)/5_4_eco_access.txt
+set access_nets {}
+if {[file exists $access_file]} {
+  set f [open $access_file]
+  foreach name [split [string trim [read $f]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO: no net $name, listed in 5_4_eco_access.txt" }
+    dict set access_nets $name $net
+    dict set touched $name $net
+  }
+  close $f
+  puts "ECO: nets rerouted after DRT-1231 in an earlier run: [dict keys $access_nets]"
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -181,8 +195,41 @@ puts "ECO: [dict size $touched] nets rerouted"
 # and the signal nets of each violation left then lose their wires and get a new global route and
 # detailed route, up to three times. Violations that remain after that stay in the report, and
 # sign-off's routing check reads them.
+#
+# ROUTING
+# The router can also stop here in its first iteration with DRT-1231 on a pin that nothing here
+# touched: r18's ECO stopped on u_output/pix_out_data[17]$_DFF_PN0_/RESET_B, the pin of r16's last
+# ECO step, whose cause lies in the router (review R41, runs/d1_access_point.rst). As in the last
+# ECO step, the net of each such pin goes to 5_4_eco_access.txt, the stage stops with the file
+# 5_4_eco.retry, and the Makefile runs it again from the start with those nets rerouted. A net
+# that stops the router twice stops the flow.
 proc tnr_detailed_route {iterations} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $iterations -verbose 1
+  set block [ord::get_db_block]
+  set log $::env(REPORTS_DIR)/5_4_eco_drt_session.log
+  set failed [catch {
+    tee -file $log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $iterations -verbose 1]
+  } message]
+  if {!$failed} return
+  set f [open $log]
+  set text [read $f]
+  close $f
+  set pins [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {[llength $pins] == 0} { error "ECO: detailed route stopped: $message" }
+  set f [open $::access_file a]
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "ECO: DRT-1231 names $pin, which is no instance pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "ECO: DRT-1231 names $pin, which has no net" }
+    set name [$net getName]
+    if {[dict exists $::access_nets $name]} { error "ECO: $pin stopped the router again after its net $name was rerouted" }
+    puts "ECO: the router stopped on $pin (DRT-1231); its net $name gets a new route in the next run"
+    puts $f $name
+  }
+  close $f
+  close [open $::env(RESULTS_DIR)/5_4_eco.retry w]
+  exit 1
 }
 proc tnr_reroute_violations {} {
   for {set round 1} {$round <= 3} {incr round} {
