@@ -7,10 +7,19 @@ placement have the same inputs as r16's, so r16's results of those stages were
 copied in and dated after the checkout, and the run started at the tree. It
 took 8 min for the tree, 6 min for global route and its repair, and 30 min for
 detailed routing, which ended at 0 violations (r16: 73 min at 14 threads, 1
-marker). Its ECO stage was still running when this work landed and gave no
-figure. r18n is r18's routed database before the ECO (``5_3_fillcell.odb``),
-taken through the final stage and the whole sign-off command, as r12n was for
-r12.
+marker). Its ECO stage stopped in its first detailed route on the pin of
+r16's last ECO step (review R41), which the ECO stage did not yet handle, so
+the make wrote no final database and ended in ``3 passed, 6 failed``:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_output/pix_out_data\[17\]$_DFF_PN0_/RESET_B does not have access point
+   Error: eco.tcl, 201 DRT-1231
+
+Commit 32af7ed gives the ECO stage the last step's work-round (trial e7 on
+r18's database). r18n is r18's routed database before the ECO
+(``5_3_fillcell.odb``), taken through the final stage and the whole sign-off
+command, as r12n was for r12.
 
 .. code-block:: text
 
@@ -92,7 +101,7 @@ What failed, and what follows
   between the two trees (``u_apb_bridge/req`` into
   ``u_regfile/u_req_sync/stage1_q``), and -0.002 ns in ``func`` at ff. The
   ECO repairs both; in r18 it reported ``ECO shift hold after repair:
-  0.054 ns`` before it was stopped. Setup passes at +0.192 ns at ss.
+  0.054 ns`` before its router stopped. Setup passes at +0.192 ns at ss.
 - ``antenna`` (128 nets) and ``electrical`` (27 slew pins, all on diodes,
   and 2 capacitance pins) are left to the ECO, as in r12n. Commit a65ad96
   adds diodes at global route for the gates that the checker there passes on

@@ -403,8 +403,8 @@ from g1 on that of the global router. DRC is the detailed router's count.
    * - r18
      - f69cf09
      - ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--record`` in a clean checkout
-       of 9301596 from r16's placement; detailed routing done, stopped in
-       its ECO stage for the work to land
+       of 9301596 from r16's placement; detailed routing done, the ECO
+       stage stopped on ``DRT-1231`` and no final database was written
      - -0.58 at global route
      - -5.14 at global route
      - +0.06 at global route

@@ -16,8 +16,10 @@ misses at 119.2 mW (`tnr:goals:power_mw` in `tb/pending`, the one list of
 open items). The clock network drew 32.8 mW of that, and the head rebuilds
 it for power (specification, "Clock structure"; `runs/p1_clock_power.rst`).
 The first routing of the new tree (r18, commit 9301596, from r16's
-placement) took 30 min of detailed routing to 0 violations, and its routed
-database before the ECO (r18n) gave at sign-off 100.14 mW, the clock
+placement) took 30 min of detailed routing to 0 violations. Its ECO stage
+then stopped on the router's `DRT-1231` (review R41), which commit 32af7ed
+now handles there too. Its routed database before the ECO (r18n) gave at
+sign-off 100.14 mW, the clock
 network 13.77 mW, setup +0.192 ns at ss_100C_1v60 and the mean `clk` arrival
 3.703 ns at ss against r16's 4.497 ns (`runs/r18_first_route.rst`). r18n is
 not a sign-off: it has no ECO, so it fails on hold, antennas, slew and on
