@@ -547,16 +547,19 @@ the commit that the README's figures come from.
      - open: n1 left 58 antenna nets after detailed routing against 158, with
        10 router violations against 1; not yet through the ECO
    * - R41
-     - minor
+     - serious
      - The detailed router of the last ECO step stopped in its first
        iteration on a pin of a net that the step had not touched
        (``DRT-1231`` on ``u_output/pix_out_data[17]$_DFF_PN0_/RESET_B``).
        The ECO's reroute had ended a wire of that net exactly on a worker
        edge that crosses the pin's met1 strap, and the router in a new
        session finds no access point for the pin.
-     - None in the flow: the cause lies in the router. The last ECO step
-       keeps its work-round of rerouting the named net and running again.
+     - The cause lies in the router. The last ECO step keeps its work-round
+       of rerouting the named net and running again, and the ECO stage now
+       has the same work-round (32af7ed): r18's ECO stopped on the same pin
+       in its first detailed route, and its make wrote no final database.
      - trials d1 and d2 on r16's ECO database
-       (``runs/d1_access_point.rst``)
-     - passed: d1 stops as r16 did, and d2, with that one wire end moved,
-       routes through with no violation
+       (``runs/d1_access_point.rst``); r18; trial e7, the head's ECO stage
+       on r18's routed database
+     - open: d1 stops as r16 did, and d2, with that one wire end moved,
+       routes through with no violation; e7 not finished
