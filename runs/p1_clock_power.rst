@@ -1,4 +1,4 @@
-Clock power: census of r16 and tree trials t1 to t20
+Clock power: census of r16 and tree trials t1 to t21
 ====================================================
 
 Release 1.0 (r16) drew 119.2 mW at tt_025C_1v80 on the sustained workload,
@@ -197,6 +197,16 @@ repair.
      - 124.5
      - 53
      - +0.05
+   * - t21
+     - t20 with bounds of 0.18 ns for gate copies and 0.16 ns for the leaf
+       buffers below whole gates
+     - 14.71
+     - 3.912
+     - 1.384
+     - 0.332
+     - 113.9
+     - 53
+     - +0.05
 
 What each step showed:
 
@@ -245,9 +255,16 @@ What each step showed:
 - t20: halving the loads of those twelve left no driver over the bound, and
   the slowest register clock pin came to 124.5 ps at tt.
 
-The flow of commit 698e2d2 is t20. Against r16 on the same estimate the
-network draws 14.9 mW instead of 33.8 mW. Its four figures, on placement
-parasitics:
+- t21: r18's routed layout (``r18_first_route.rst``) had two register
+  clock pins at 151.19 ps at tt, below whole gates, so the leaf buffers there
+  got a bound of 0.16 ns and the gate copies one of 0.18 ns. Thirty drivers
+  were halved, the slowest register clock pin came to 113.9 ps at tt, and
+  the port registers to 0.332 ns from the mean at ss (0.185 ns at tt), where
+  sign-off allows 0.5 ns and the ECO balances them again.
+
+The tree of commit f12afd1 is t21. Against r16 on the same estimate the
+network draws 14.7 mW instead of 33.8 mW. The four figures of t20, on
+placement parasitics:
 
 .. code-block:: text
 
