@@ -545,7 +545,8 @@ the commit that the README's figures come from.
      - trial n1 on r16's tree (``runs/n1_grt_antennas.rst``); trial n2 on
        r18's tree
      - open: n1 left 58 antenna nets after detailed routing against 158, with
-       10 router violations against 1; not yet through the ECO
+       10 router violations against 1; n2 on r18's tree 54 against 128, with
+       no router violation; neither through the ECO
    * - R41
      - serious
      - The detailed router of the last ECO step stopped in its first

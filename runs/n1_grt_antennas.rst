@@ -199,3 +199,40 @@ What is not settled
 - The 5,852 diodes more add 14,644 um2 of cells (35,259 against 20,615,
   2.5% of r16's cell area) and load their nets. Slew and capacitance were
   not read after them, beyond the stage's own timing figures above.
+
+Trial n2, on the power tree
+---------------------------
+
+n2 is the routing stage of a65ad96 (global route with the diodes, then
+detailed routing and fill) on r18's tree (``4_cts.odb`` of 9301596), at 4
+threads. r18 is the same tree routed without the diodes, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18
+     - n2
+   * - gate pins over 280 on one layer at global route, diodes added
+     - none added
+     - 6,341 pins, 4,633 diodes
+   * - setup, hold, TNS at global route
+     - -0.58, +0.06, -5.14 ns
+     - -0.63, +0.05, -5.54 ns
+   * - router violations at the end
+     - 0
+     - 0
+   * - antenna nets after detailed routing
+     - 128 (165 pins)
+     - 54 (60 pins)
+   * - detailed routing time
+     - 30 min at 8 threads
+     - 49 min at 4 threads
+
+.. code-block:: text
+
+   # n2, 5_2_route.log
+   [INFO ANT-0002] Found 54 net violations.
+   [INFO ANT-0001] Found 60 pin violations.
+
+The ECO was not run on n2's routing, so its antenna rounds were not timed.
