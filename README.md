@@ -208,9 +208,10 @@ Release 1.1, done at the head and run as far as stated:
   not read it back in a new session. The cause lies in the router, so the
   last ECO step keeps its work-round.
 - Antennas before detailed routing (R40): diodes at global route for gates
-  that pass there only on their driver's diffusion (commit a65ad96). On
-  r16's tree (trial n1) the routing stage left 58 antenna nets against 158;
-  no ECO has run on such a routing yet.
+  that pass there only on their driver's diffusion (commit a65ad96). The
+  routing stage then left 58 antenna nets against 158 on r16's tree (trial
+  n1) and 54 against 128 on r18's (trial n2); no ECO has run on such a
+  routing yet.
 
 Open:
 - The power goal: no run of the head has been through the ECO and sign-off.
