@@ -110,3 +110,68 @@ What failed, and what follows
   be removed. It stays until a run of the head goes through the ECO and
   sign-off.
 - ``record``: the figures moved from r16's record, as expected.
+
+The head's tree routed, r19 and r19n
+------------------------------------
+
+r19 is a clean checkout of f12afd1 with r16's placement and trial t21's tree
+copied in (the same inputs, dated after the checkout), then the routing stage
+of a65ad96 with its diodes at global route (10 min at 4 threads) and detailed
+routing (47 min at 4 threads, 0 violations, 49 antenna nets). r19n is its
+routed database before the ECO through the final stage and the whole
+sign-off command. It was not taken through the ECO before this work landed.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 169 s
+   PASS  power        4 of 4 items passed, 209 s
+   PASS  clocks       16 of 16 items passed, 241 s
+   FAIL  electrical   15 of 19 items passed, 165 s
+           fail slew/func/ss_100C_1v60: 156 pins over; worst u_line_delay/g_bank[3].u_sram/u_macro/din0[2] 1.838 ns (at most 1.5), u_line_delay/g_bank[3].u_sram/u_macro/din0[0] 1.726 ns (at most 1.5)
+   SIGNOFF FAIL tnr (not signed off): 25 passed; failed: antenna, electrical, goals, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r18n
+     - r19n
+   * - total power
+     - 100.14 mW
+     - 100.40 mW
+   * - clock network
+     - 13.77 mW
+     - 13.75 mW
+   * - combinational
+     - 5.34 mW
+     - 5.59 mW
+   * - setup, worst hold (every corner and mode)
+     - +0.192, -0.853 ns
+     - +0.051, +0.001 ns
+   * - slowest register clock pin at tt_025C_1v80
+     - 151.2 ps
+     - 127.0 ps
+   * - port registers from the mean, worst corner
+     - 0.349 ns
+     - 0.430 ns
+   * - mean ``clk`` arrival at ss_100C_1v60
+     - 3.703 ns
+     - 3.700 ns
+   * - antenna nets
+     - 128
+     - 49
+   * - slew and capacitance pins over
+     - 27 and 2
+     - 156 and 2
+   * - placed cells (with diodes)
+     - 57,099
+     - 63,082
+
+The leaf bounds of f12afd1 brought every register clock pin under the limit
+(127.0 ps), and ``slack`` passes before any ECO, ``shift`` hold included.
+The diodes of a65ad96 took the antenna nets from 128 to 49 but load the
+nets that they sit on: 156 pins over the 1.5 ns slew limit against 27,
+the worst on the data pins of a line-delay bank, and 0.26 mW more of
+combinational power. Those nets are what the ECO's repair and its last step
+(diodes off an overloaded net, repeaters instead) are for, but no ECO has run
+on such a routing yet.

@@ -423,6 +423,29 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0 router markers; 128 antenna nets
      - 458,342 (cells)
      - ``r18_first_route.rst``
+   * - r19
+     - f69cf09
+     - clean checkout of f12afd1 with r16's placement and t21's tree, the
+       routing stage of a65ad96 (4 threads); not taken through the ECO
+     - as r19n
+     - as r19n
+     - as r19n
+     - 0
+     - 0 router markers; 49 antenna nets
+     - as r19n
+     - ``r18_first_route.rst``
+   * - r19n
+     - f69cf09
+     - r19's routed database before the ECO through the final stage and the
+       whole sign-off (SIGNOFF FAIL, 25 passed; 100.40 mW; slack and clocks
+       pass)
+     - +0.051 (ss)
+     - 0 (ss)
+     - +0.001
+     - 0
+     - 0; 49 antenna nets; 156 slew pins
+     - 475,760 (cells)
+     - ``r18_first_route.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
