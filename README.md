@@ -23,11 +23,14 @@ sign-off 100.14 mW, the clock
 network 13.77 mW, setup +0.192 ns at ss_100C_1v60 and the mean `clk` arrival
 3.703 ns at ss against r16's 4.497 ns (`runs/r18_first_route.rst`). r18n is
 not a sign-off: it has no ECO, so it fails on hold, antennas, slew and on
-2 register clock pins at 151.19 ps at tt_025C_1v80, which the head's leaf
-bounds answer (trial t21: 113.9 ps on placement parasitics). No run of the
-head has been through the ECO and sign-off, so release 1.0 (below) stays the
-signed-off release, and every figure in this README is r16's unless it
-names another run.
+2 register clock pins at 151.19 ps at tt_025C_1v80. The head's tree (r19,
+commit f12afd1 with the antenna diodes of a65ad96, from r16's placement)
+answers the last: before its ECO (r19n) it passes `slack` (setup
++0.051 ns, hold +0.001 ns in both modes), `clocks` (127.0 ps), `power`
+(100.40 mW), `drc` and `lvs`, and leaves 49 antenna nets and 156 slew pins
+to the ECO. No run of the head has been through the ECO and sign-off, so
+release 1.0 (below) stays the signed-off release, and every figure in this
+README is r16's unless it names another run.
 
 **Release 1.0 is commit 72765f7. The block is signed off.** The release run
 r16 is `make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"` from a
