@@ -175,3 +175,27 @@ the worst on the data pins of a line-delay bank, and 0.26 mW more of
 combinational power. Those nets are what the ECO's repair and its last step
 (diodes off an overloaded net, repeaters instead) are for, but no ECO has run
 on such a routing yet.
+
+The ECO on the power tree, trial e7
+-----------------------------------
+
+e7 runs the head's ECO stage (32af7ed, with its work-round for
+``DRT-1231``) and last ECO step on r18's routed database, at 5 and 6
+threads, then the final stage and the whole sign-off command. Its first run
+stopped on the same pin as r18 and listed the pin's net, and its second ran
+through:
+
+.. code-block:: text
+
+   ECO: the router stopped on u_output/pix_out_data\[17\]$_DFF_PN0_/RESET_B (DRT-1231); its net net5241 gets a new route in the next run
+   ECO: nets rerouted after DRT-1231 in an earlier run: net5241
+   ECO shift hold after repair: 0.054 ns
+   ECO: antenna round 1, 291 diodes added
+   ECO: antenna round 2, 37 diodes added
+   ECO: antenna round 3, 3 diodes added
+   ECO last: 0 antenna nets left:
+
+The ECO's second run took 31 min with its three antenna rounds, and the last
+step 19 min with its extraction (r16: 2 h 56 min and 11 min). The router's
+work is much smaller on this layout than on r16's, whose rounds restarted
+from thousands of violations.
