@@ -199,3 +199,20 @@ The ECO's second run took 31 min with its three antenna rounds, and the last
 step 19 min with its extraction (r16: 2 h 56 min and 11 min). The router's
 work is much smaller on this layout than on r16's, whose rounds restarted
 from thousands of violations.
+
+e7's sign-off, after its ECO:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=4.5958e+05 wire_length_um=3.115e+06 power_mw=100.17 period_ns=13.333 setup_slack_ns=0.21564 hold_slack_ns=0.027506 ...
+   SIGNOFF FAIL tnr (not signed off): 23 passed; failed: gatesim, size, equiv, clocks, goals, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+After the ECO, ``antenna``, ``electrical``, ``slack``, ``routing``, ``drc``,
+``lvs``, ``ir`` and ``power`` pass: 100.17 mW, setup +0.216 ns, hold
++0.028 ns. ``clocks`` fails on 5 register clock pins at up to 151.06 ps at
+tt, all below whole gates of r18's tree, which predates the leaf bounds of
+f12afd1 (r19n: 127.0 ps). ``gatesim``, ``size`` and ``equiv`` stopped on the
+missing synthesis netlist, which the trial's folder did not copy, and
+``goals`` asks for the pending row to go. So the ECO works on the power tree;
+what no run has shown yet is the head's tree and the global-route diodes
+through the ECO together.

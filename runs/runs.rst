@@ -446,6 +446,18 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0; 49 antenna nets; 156 slew pins
      - 475,760 (cells)
      - ``r18_first_route.rst``
+   * - e7
+     - f69cf09
+     - the ECO stage and last step of 32af7ed on r18's routed database, the
+       final stage and the whole sign-off (SIGNOFF FAIL, 23 passed; clocks
+       on r18's older tree, and checks without the synthesis netlist)
+     - +0.216 (ss)
+     - 0
+     - +0.028
+     - 0
+     - 0; 0 antenna nets
+     - 459,580 (cells)
+     - ``r18_first_route.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed

@@ -28,7 +28,11 @@ commit f12afd1 with the antenna diodes of a65ad96, from r16's placement)
 answers the last: before its ECO (r19n) it passes `slack` (setup
 +0.051 ns, hold +0.001 ns in both modes), `clocks` (127.0 ps), `power`
 (100.40 mW), `drc` and `lvs`, and leaves 49 antenna nets and 156 slew pins
-to the ECO. No run of the head has been through the ECO and sign-off, so
+to the ECO. The head's ECO stage, run on r18's routed database (trial e7,
+31 min with its antenna rounds against r16's 2 h 56 min), passed `antenna`,
+`electrical`, `slack`, `drc` and `lvs` there at 100.17 mW, with `clocks`
+failing only on r18's older tree. No run of the head has been through the
+ECO and sign-off, so
 release 1.0 (below) stays the signed-off release, and every figure in this
 README is r16's unless it names another run.
 
