@@ -167,6 +167,10 @@ sign-off command. It was not taken through the ECO before this work landed.
      - 57,099
      - 63,082
 
+.. image:: r19n_route.png
+   :alt: Layout of r19n, the head's tree routed, before the ECO
+   :width: 600
+
 The leaf bounds of f12afd1 brought every register clock pin under the limit
 (127.0 ps), and ``slack`` passes before any ECO, ``shift`` hold included.
 The diodes of a65ad96 took the antenna nets from 128 to 49 but load the
