@@ -15,26 +15,28 @@ carry a power goal of 105 mW on the sustained workload, which release 1.0
 misses at 119.2 mW (`tnr:goals:power_mw` in `tb/pending`, the one list of
 open items). The clock network drew 32.8 mW of that, and the head rebuilds
 it for power (specification, "Clock structure"; `runs/p1_clock_power.rst`).
-The first routing of the new tree (r18, commit 9301596, from r16's
-placement) took 30 min of detailed routing to 0 violations. Its ECO stage
-then stopped on the router's `DRT-1231` (review R41), which commit 32af7ed
-now handles there too. Its routed database before the ECO (r18n) gave at
-sign-off 100.14 mW, the clock
-network 13.77 mW, setup +0.192 ns at ss_100C_1v60 and the mean `clk` arrival
-3.703 ns at ss against r16's 4.497 ns (`runs/r18_first_route.rst`). r18n is
-not a sign-off: it has no ECO, so it fails on hold, antennas, slew and on
-2 register clock pins at 151.19 ps at tt_025C_1v80. The head's tree (r19,
-commit f12afd1 with the antenna diodes of a65ad96, from r16's placement)
-answers the last: before its ECO (r19n) it passes `slack` (setup
-+0.051 ns, hold +0.001 ns in both modes), `clocks` (127.0 ps), `power`
-(100.40 mW), `drc` and `lvs`, and leaves 49 antenna nets and 156 slew pins
-to the ECO. The head's ECO stage, run on r18's routed database (trial e7,
-31 min with its antenna rounds against r16's 2 h 56 min), passed `antenna`,
-`electrical`, `slack`, `drc` and `lvs` there at 100.17 mW, with `clocks`
-failing only on r18's older tree. No run of the head has been through the
-ECO and sign-off, so
-release 1.0 (below) stays the signed-off release, and every figure in this
-README is r16's unless it names another run.
+The runs so far all start from r16's placement, whose inputs are unchanged
+(`runs/r18_first_route.rst`):
+
+- r18 (commit 9301596) routed the new tree in 30 min of detailed routing to
+  0 violations. Its ECO stage stopped on the router's `DRT-1231` (review
+  R41), which the ECO stage now handles too (32af7ed).
+- r18n, r18's routed database before the ECO, gave at sign-off 100.14 mW,
+  the clock network 13.77 mW against r16's 32.80 mW, and the mean `clk`
+  arrival 3.703 ns at ss_100C_1v60 against 4.497 ns. It missed `clocks` on
+  2 register clock pins at 151.19 ps at tt_025C_1v80.
+- r19n, the head's tree (f12afd1, with the antenna diodes of a65ad96) routed
+  and before its ECO, passes `slack` (setup +0.051 ns, hold +0.001 ns in
+  both modes), `clocks` (127.0 ps), `power` (100.40 mW), `drc` and `lvs`,
+  and leaves 49 antenna nets and 156 slew pins to the ECO.
+- e7, the head's ECO stage on r18's routed database, took 31 min with its
+  antenna rounds (r16: 2 h 56 min) and then passed `antenna`,
+  `electrical`, `slack`, `drc` and `lvs` at 100.17 mW, with `clocks`
+  failing only on r18's older tree.
+
+No run of the head has been through the ECO and sign-off, so release 1.0
+(below) stays the signed-off release, and every figure in this README is
+r16's unless it names another run.
 
 **Release 1.0 is commit 72765f7. The block is signed off.** The release run
 r16 is `make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"` from a
