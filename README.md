@@ -142,9 +142,9 @@ CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
 checkout of commit 72765f7, the release commit: 6 passed, 0 failed (beside
 r16, at the lowest priority, in 23 min 42 s), on 399a127 (beside r17, in
 24 min 13 s) and on 3292139 (in 16 min 28 s). For release 1.1 it passed
-with 6 passed, 0 failed on clean checkouts of 8e58466 and ae59a19; the
-commits after ae59a19 change only records, `doc/`, this README, a picture
-and `tb/pending`.
+with 6 passed, 0 failed on clean checkouts of 8e58466, ae59a19 and
+8fc661e; the commits after 8fc661e change only this README and a record
+picture.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
