@@ -36,15 +36,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export TNR_GRT_SLEW_MARGIN = 40
 export TNR_GRT_CAP_MARGIN = 30
 
-# ANTENNAS AT GLOBAL ROUTE (flow/post_global_route.tcl)
-# A gate whose wire on one layer has a side-area ratio over 280, 70% of the kit's limit without
-# diffusion, gets a diode beside it unless one of its net's diodes lies within 10 um. On r16's tree
-# that gave 4,274 diodes for 5,755 gate pins, and the detailed route left 58 nets over the rule
-# where r16's had left 158 (trial n1).
-export TNR_GRT_BARE_RATIO = 280
-export TNR_GRT_DIODE = sky130_fd_sc_hd__diode_2
-export TNR_GRT_DIODE_REACH = 10
-
 # LAST ECO STEP (flow/eco_last.tcl)
 # A net over its slew or capacitance limit that carries diodes gets a repeater every 400 um from its
 # driver towards its loads, in place of its diodes. r14's net288 ran 1,376 um from the scan_in[0]
