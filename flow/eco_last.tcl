@@ -153,9 +153,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-remove_fillers
 global_route -start_incremental
+# The delay cells go in ahead of remove_fillers: with the fillers removed first, the first
+# insert_buffer of this step stopped with EST-0104 (inconsistent parasitics state) on r20's ECO
+# database, the first on which the step found early groups, and in this order it ran (runs/r20_release.rst).
 if {$early_groups > 0} { tnr_port_clock_eco }
+remove_fillers
 set touched {}
 foreach name $split_nets {
   set net [$block findNet $name]
