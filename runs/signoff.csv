@@ -2,17 +2,17 @@ name,figure,value
 tnr,bench_latency_extra_cycles,14
 tnr,bench_line_pixels,2048
 tnr,bench_pixels_per_cycle,2
-tnr,cell_area_um2,583085
+tnr,cell_area_um2,462885
 tnr,core_area_um2,5.47445e+06
 tnr,die_area_um2,5.66929e+06
-tnr,excepted_endpoints,5604
+tnr,excepted_endpoints,4444
 tnr,exceptions,12
-tnr,hold_slack_ns,0.028811
+tnr,hold_slack_ns,0.040284
 tnr,latency_spread_cycles,0
 tnr,max_delays_ns,13.333
 tnr,period_ns,13.333
-tnr,power_mw,119.175
-tnr,setup_slack_ns,0.236572
+tnr,power_mw,100.299
+tnr,setup_slack_ns,0.225064
 tnr,synth_cells,42753
-tnr,timed_endpoints,34580
-tnr,wire_length_um,3.27567e+06
+tnr,timed_endpoints,33232
+tnr,wire_length_um,3.11115e+06
