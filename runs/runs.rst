@@ -458,6 +458,67 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - 0; 0 antenna nets
      - 459,580 (cells)
      - ``r18_first_route.rst``
+   * - r20a
+     - f69cf09
+     - ``make NUM_CORES=7 signoff SIGNOFF_ARGS=--release`` in a clean
+       checkout of 308a0aa (diodes at global route); the last ECO step
+       stopped on ``EST-0104`` and no final database was written
+     - +0.055 after detailed routing, +0.418 after the ECO (ss)
+     - 0
+     - +0.013 after detailed routing, +0.040 after the ECO
+     - 0
+     - 0; 49 antenna nets before the ECO
+     - not measured
+     - ``r20_release.rst``
+   * - r20b
+     - f69cf09
+     - as r20a in a clean checkout of 37cbd5b (no diodes at global route);
+       stopped in the same place
+     - +0.241 after detailed routing, +0.229 after the ECO (ss)
+     - 0
+     - +0.009 after detailed routing, +0.040 after the ECO
+     - 0
+     - 0; 131 antenna nets before the ECO
+     - as e8
+     - ``r20_release.rst``
+   * - e8
+     - f69cf09
+     - the last ECO step of ba01896 on a copy of r20b's ECO database, the
+       final stage, the project's scripts and the record run (SIGNOFF PASS,
+       28 passed; 100.30 mW)
+     - +0.225 (ss)
+     - 0
+     - +0.040 (ff)
+     - 0
+     - 0; 0 antenna nets
+     - 462,885 (cells)
+     - ``r20_release.rst``
+   * - r21
+     - f69cf09
+     - ``make NUM_CORES=7 signoff SIGNOFF_ARGS=--release`` in a clean
+       checkout of ba01896, stopped after the final stage (databases byte
+       for byte e8's); then, moved to 1fc90c7, ``make signoff
+       SIGNOFF_ARGS=--release`` on those databases (r21r, SIGNOFF PASS, 29
+       passed)
+     - as e8
+     - as e8
+     - as e8
+     - 0
+     - as e8
+     - as e8
+     - ``r20_release.rst``
+   * - r22
+     - f69cf09
+     - the release run of release 1.1: ``make NUM_CORES=7 signoff
+       SIGNOFF_ARGS=--release`` in a clean checkout of 1fc90c7 (SIGNOFF
+       PASS, 29 passed; 100.30 mW)
+     - +0.225 (ss)
+     - 0
+     - +0.040 (ff)
+     - 0
+     - 0; 0 antenna nets
+     - 462,885 (cells)
+     - ``r20_release.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -477,6 +538,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17, ``p1_clock_power.rst`` the census and the tree trials t1 to t21 of the power tree, ``r18_first_route.rst`` its first routing r18 and r18n, ``n1_grt_antennas.rst`` the antenna trial n1, ``h1_clock_nets.rst`` the clock-net trials h0 to e6 of review R27 and ``d1_access_point.rst`` the trials d1 and d2 of ``DRT-1231``. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17, ``p1_clock_power.rst`` the census and the tree trials t1 to t21 of the power tree, ``r18_first_route.rst`` its first routing r18 and r18n, ``n1_grt_antennas.rst`` the antenna trial n1, ``h1_clock_nets.rst`` the clock-net trials h0 to e6 of review R27 and ``d1_access_point.rst`` the trials d1 and d2 of ``DRT-1231``, and ``r20_release.rst`` the clean runs r20a, r20b, r21 and r22 and the trials dbg1 to dbg3 and e8 of release 1.1. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.
