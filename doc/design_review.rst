@@ -11,7 +11,8 @@ trial r10f two more (R26 and R27), r12 one more (R28), and g5s and r14 one more
 reading of r16's hand-off views one more (R30). For release 1.1 the census of
 r16's power added R31, the tree-stage trials R32 and R39, and a review of the
 new clock-structure section against the requirements R33 to R38, and a
-reading of r16's routing and ECO databases R40 and R41.
+reading of r16's routing and ECO databases R40 and R41, and the first clean
+runs of the new tree R42.
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -352,10 +353,12 @@ the commit that the README's figures come from.
        ``runs/h1_clock_nets.rst``).
      - r10f sign-off ``clocks`` (passed); r14 and g5s sign-off
        ``clocks``; r16 (release run) sign-off ``clocks``
-     - open: on r16's ECO database the step finds 444 port registers
+     - passed: on r16's ECO database the step finds 444 port registers
        within 0.311 ns of the mean and no early group, and writes r16's
-       ``5_route.odb`` byte for byte (trials m1 and e6); a late group is
-       still only reported, and no full run has used the step
+       ``5_route.odb`` byte for byte (trials m1 and e6). In e8 and r22 it found
+       2 early groups (3 registers) after the ECO, delayed them, and
+       sign-off found every port register within 0.368 ns of the mean. A
+       late group is still only reported (1 register in e8)
    * - R28
      - serious
      - The global-route stage repaired slew and capacitance on the global
@@ -415,7 +418,8 @@ the commit that the README's figures come from.
      - v17: the new models differ from release 1.0's in the input
        constraints alone, the read-back passes 30 checks, and timed bare the
        flat netlist agrees with them within 1 ps at every compared input:
-       passed. Release 1.0 (72765f7) itself still writes the old models
+       passed. e8's ``make views`` on the release 1.1 database passed its 30
+       checks, and so did the clean release run r22. Release 1.0 (72765f7) itself still writes the old models
    * - R31
      - serious
      - The clock network drew 32.8 mW of r16's 119.2 mW, against the
@@ -433,8 +437,9 @@ the commit that the README's figures come from.
      - ``make census`` on r16 and on the tree-stage trials t1 to t18
        (``runs/p1_clock_power.rst``); sign-off ``power`` and the goal
        ``power_mw``
-     - open: 33.8 mW in r16 and 14.7 mW in t18 on placement parasitics;
-       no routed run of the new tree yet
+     - passed: 33.8 mW in r16 and 14.7 mW in t18 on placement parasitics;
+       at sign-off 13.93 mW of 100.30 mW in e8 and r22, against 32.80 of
+       119.18 mW in r16, and the goal met
    * - R32
      - serious
      - Trial t11 put the APB bridge's gates, which belong to ``apb_pclk``,
@@ -447,7 +452,8 @@ the commit that the README's figures come from.
        and branch in a table.
      - trials t12 to t18 (the bridge's gates on ``apb_pclk``); sign-off
        ``crossings`` and ``slack``
-     - open: fixed from t12 on; not yet through sign-off
+     - passed: fixed from t12 on; sign-off ``crossings`` and ``slack`` pass
+       in e8 and r22
    * - R33
      - serious
      - Review of the clock-structure section: the slew bound (0.19 ns at
@@ -464,7 +470,10 @@ the commit that the README's figures come from.
        clock pin and stay under the 1.5 ns design limit; they are listed.
      - ``make census`` on t17 and t18; sign-off ``clocks`` and
        ``electrical`` on the routed layout
-     - open: t18 on placement parasitics only
+     - passed: sign-off ``clocks`` (126.4 ps at worst at tt) and
+       ``electrical`` pass in e8 and r22. The upper nets of the ungated branch
+       reach 0.931 ns at ss (``clkbuf_2_3_0_clk_regs``), under the 1.5 ns
+       design limit, and are listed in the README
    * - R34
      - serious
      - Review: nothing balanced the static flip-flops, two buffers below
@@ -475,7 +484,8 @@ the commit that the README's figures come from.
      - The static branch from the root net; the tree stage reports both
        means (``make census``).
      - trials t8 to t18 (``runs/p1_clock_power.rst``)
-     - open: t15 and t18 on placement parasitics only
+     - passed: port registers within 0.368 ns of the mean at sign-off in
+       e8 and r22
    * - R35
      - moderate
      - Review: the gated flip-flops sit one gate delay below the ungated
@@ -484,7 +494,7 @@ the commit that the README's figures come from.
        brings the port registers nearest the mean, and the port registers
        are placed on the tree after it.
      - trials t15 to t18; sign-off ``clocks`` and ``slack``
-     - open: placement parasitics only
+     - passed: sign-off ``clocks`` and ``slack`` pass in e8 and r22
    * - R36
      - moderate
      - Review: the reference mean of the port budgets and of the port
@@ -494,7 +504,7 @@ the commit that the README's figures come from.
        ``at_mean_arrival`` takes it, and the moves take it again after each
        move.
      - sign-off ``clocks`` and ``sdc``
-     - open: not yet through sign-off
+     - passed: sign-off ``clocks`` and ``sdc`` pass in e8 and r22
    * - R37
      - serious
      - Review: in ``shift`` the hold between the ``clk`` and ``apb_pclk``
@@ -503,7 +513,8 @@ the commit that the README's figures come from.
        behind a lockup latch, and the tree stage and the ECO repair hold in
        ``shift`` at every corner.
      - sign-off ``slack`` (shift, every corner)
-     - open: not yet through sign-off with the new trees
+     - passed: shift hold +0.214 ns at ss, +0.102 ns at tt and +0.040 ns
+       at ff in e8 and r22
    * - R38
      - minor
      - Review: a late port group behind a static gate could only move one
@@ -541,12 +552,19 @@ the commit that the README's figures come from.
      - Every gate whose wire on one layer is over 280 (70% of 400) at
        global route gets a diode beside it unless one of its net's diodes
        is within 10 um, and the stock repair runs once more
-       (``flow/post_global_route.tcl``).
+       (``flow/post_global_route.tcl``, a65ad96, taken out again in
+       37cbd5b).
      - trial n1 on r16's tree (``runs/n1_grt_antennas.rst``); trial n2 on
        r18's tree
-     - open: n1 left 58 antenna nets after detailed routing against 158, with
-       10 router violations against 1; n2 on r18's tree 54 against 128, with
-       no router violation; neither through the ECO
+     - withdrawn: n1 left 58 antenna nets after detailed routing against 158,
+       with 10 router violations against 1, and n2 on r18's tree 54 against
+       128. The clean runs r20a (with the diodes) and r20b (without) then
+       went through the ECO on the same tree. r20a entered the ECO with 49
+       antenna nets and 156 slew misses, r20b with 131 and 46, and the ECO
+       took 23 min of routing and antenna rounds in r20a (after a first try
+       that stopped on ``DRT-1231``) against 24 min in r20b. The diodes
+       bought no time, so 37cbd5b takes them out again
+       (``runs/r20_release.rst``)
    * - R41
      - serious
      - The detailed router of the last ECO step stopped in its first
@@ -562,5 +580,26 @@ the commit that the README's figures come from.
      - trials d1 and d2 on r16's ECO database
        (``runs/d1_access_point.rst``); r18; trial e7, the head's ECO stage
        on r18's routed database
-     - open: d1 stops as r16 did, and d2, with that one wire end moved,
-       routes through with no violation; e7 not finished
+     - passed with the work-round: d1 stops as r16 did, and d2, with that
+       one wire end moved, routes through with no violation. e7 stopped
+       once and ran through on its second try, and so did r20a's ECO stage
+       (``u_ref_unpack/s1_cur[34]$_DFF_PN0_/RESET_B``). The cause in the
+       router is not mended here
+   * - R42
+     - serious
+     - The last ECO step stopped with ``EST-0104`` (inconsistent parasitics
+       state) at its first ``insert_buffer`` in r20a and r20b, the first
+       runs in which it found port registers early after the ECO (2 groups
+       of 3 and 2 registers). Make then wrote no ``5_route.odb``, so neither
+       run reached sign-off. The step removed the fillers before it inserted
+       the delay cells. The ECO stage makes the same calls in the same order
+       without the error, and the estimator's source is not on this machine,
+       so the cause inside the tool was not read further.
+     - The last ECO step inserts the delay cells ahead of ``remove_fillers``
+       (ba01896).
+     - trials dbg1 to dbg3 on r20b's ECO database; e8, the last ECO step of
+       ba01896 on that database through the final stage and sign-off; r21
+       and r22, clean runs (``runs/r20_release.rst``)
+     - passed: dbg1 and dbg2 stopped as r20a and r20b did, and dbg3 took
+       both delay cells. e8, r21 and r22 ran the step to its end, and r22's
+       sign-off passed
