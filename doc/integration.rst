@@ -16,14 +16,17 @@ the block. The register map, the stream formats and the exact port behaviour
 are in the interface note (``doc/interface.rst``), and we refer to its sections
 rather than repeat them.
 
-The block is signed off: r16, the release run of release 1.0, ends in SIGNOFF
+The block is signed off: r22, the release run of release 1.1, ends in SIGNOFF
 PASS (see `Sign-off status`_), and the views that these notes describe are
-r16's.
+r22's. Release 1.1 rebuilds the clock trees for power and keeps the RTL, the
+outline, the pins and the port budgets of release 1.0 (r16). It does change
+the clock arrival at the ports, so a top that was balanced to release 1.0's
+views must be balanced again to release 1.1's (see `Clocks`_).
 
-Every figure here comes from r16 (``make signoff`` from a clean checkout of
-72765f7; ``runs/r16_release.rst``) unless it names another run. Figures on
-paths through the SRAMs, the SRAM power and so the IR drop rest on the
-typical-only SRAM models and are estimates.
+Every figure here comes from r22 (``make signoff`` from a clean checkout of
+1fc90c7; ``runs/r20_release.rst``) unless it names another run. Figures on paths
+through the SRAMs, the SRAM power and so the IR drop rest on the typical-only
+SRAM models and are estimates.
 
 Hand-off views
 --------------
@@ -69,17 +72,16 @@ maximum RC, hold at every corner, and power and clock-pin slew at tt_025C_1v80.
 The Liberty models are written in ``func`` only. Each model takes every input
 port as driven ideally, the clock ports too: the top times its own drivers
 into the models' pin capacitances, and drives the clock ports with its own
-tree. Views written before 399a127, release 1.0's among them, counted the
-SDC's ``buf_4`` into every data input's setup and hold arcs, which gave up to
-44 ps too much hold margin at ff_n40C_1v95 (review R30). Take the models that
-``make views`` writes at 399a127 or later: on r16's database (run v17) they
-differ from release 1.0's in the input constraints alone, and the other views
-are the same. The models carry no derate and no clock uncertainty, so the top
-applies its own; timed without either and without an input driver, the flat
-netlist agrees with the v17 models within 1 ps at the inputs compared in
-``runs/views.rst``, and its outputs arrive 6 to 23 ps after the models' arcs. The SRAMs have a
-typical Liberty view only, which every corner reads, so every arc through a
-macro is an estimate.
+tree. Release 1.0's models counted the SDC's ``buf_4`` into every data
+input's setup and hold arcs, which gave up to 44 ps too much hold margin at
+ff_n40C_1v95 (review R30). Release 1.1's models are written without it.
+
+The models carry no derate and no clock uncertainty, so the top applies its
+own. ``runs/views.rst`` compares the models with flat timing on r16's
+database (run v17), where they agree within 1 ps at the compared inputs and
+the outputs arrive 6 to 23 ps after the models' arcs. That comparison was not
+repeated on r22's views. The SRAMs have a typical Liberty view only, which
+every corner reads, so every arc through a macro is an estimate.
 
 The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clock ports from one 25 MHz source).
@@ -110,10 +112,20 @@ The two clocks may have any phase and ratio. Only the number of APB wait states
 depends on them. The SDC applies 0.4 ns of setup uncertainty and 50 ps of hold
 uncertainty to both.
 
-Each clock pin feeds a tree of its own inside the block. The table gives the
-mean arrival of the rising edge at the port registers, measured from the clock
-pin, and the largest distance of a port register from that mean (r16 sign-off,
-extracted parasitics; 443 ``clk`` and 81 ``apb_pclk`` port registers).
+Each clock pin feeds a tree of its own inside the block. ``clk`` enters
+through a ``clkbuf_16`` root buffer beside its pin. The clock gates of the
+register file hang on a branch of their own (``clk_static``), each with a root
+buffer and leaf buffers below it. Every other clock gate is copied once for
+each group of at most eight nearby flip-flops, and the copy drives them
+directly. ``apb_pclk`` passes a ``clkbuf_2`` and two delay cells
+(``clkdlybuf4s50_1``) before its ``clkbuf_8`` root buffer, so that in
+``shift`` its tree arrives near the ``clk`` tree. The bridge's gates are built
+like those of the register file.
+
+The table gives the mean arrival of the rising edge at the port registers,
+measured from the clock pin, and the largest distance of a port register from
+that mean (r22 sign-off, extracted parasitics; 443 ``clk`` and 81
+``apb_pclk`` port registers).
 
 .. list-table::
    :header-rows: 1
@@ -124,49 +136,57 @@ extracted parasitics; 443 ``clk`` and 81 ``apb_pclk`` port registers).
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 4.497
-     - 0.296
-     - 4.229
-     - 0.078
+     - 3.691
+     - 0.368
+     - 3.587
+     - 0.058
    * - tt_025C_1v80
-     - 2.517
-     - 0.165
-     - 2.424
-     - 0.047
+     - 2.053
+     - 0.182
+     - 2.045
+     - 0.031
    * - ff_n40C_1v95
-     - 1.664
-     - 0.112
-     - 1.592
-     - 0.034
+     - 1.337
+     - 0.101
+     - 1.366
+     - 0.020
 
 Sign-off allows a port register 0.5 ns from the mean (0.6 ns for ``apb_pclk``)
 in ``func``, and every port register is within it at every corner. Over all its
-sinks the ``clk`` tree reaches the clock gates from 3.062 ns, the SRAM clock
-pins from 4.099 to 4.844 ns (estimate) and the flip-flops from 3.890 to 5.503
-ns at the slow corner (r16 clock report, ``make clock-report`` on the hand-off
-SPEF). The clock-pin slew is at most 114.0 ps at tt_025C_1v80. The ``apb_pclk``
-tree starts with a delay cell, so that in ``shift`` it comes near the ``clk``
-tree.
+sinks the ``clk`` tree reaches the clock gates from 2.446 ns, the SRAM clock
+pins from 3.523 to 3.826 ns (estimate) and the flip-flops from 2.883 to 4.364
+ns at the slow corner (r22 clock report, ``make clock-report`` on the hand-off
+SPEF). The clock-pin slew is at most 126.4 ps at tt_025C_1v80 (r22 sign-off).
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 4.497 ns after the edge reaches ``clk`` and 4.229 ns after it reaches
+that is 3.691 ns after the edge reaches ``clk`` and 3.587 ns after it reaches
 ``apb_pclk``, and the table gives the other corners. The block's delay shrinks
-by a factor of 2.7 from the slow to the fast corner, which a short tree at the
+by a factor of 2.8 from the slow to the fast corner, which a short tree at the
 top will not follow exactly, so the balance must be checked at all three
 corners, hold at ff_n40C_1v95 in particular. Skew left between those registers
 and the mean comes out of the top's side of the budget.
 
+Release 1.1 moves these arrivals. In release 1.0 (r16) the means were 4.497,
+2.517 and 1.664 ns on ``clk`` and 4.229, 2.424 and 1.592 ns on ``apb_pclk``
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The edge now arrives 0.807 ns
+earlier on ``clk`` and 0.641 ns earlier on ``apb_pclk`` at the slow corner,
+and 0.326 and 0.226 ns earlier at the fast one. A top balanced to release
+1.0's views would clock its own port registers that much after the block's,
+which eats into the setup budget of every input and the hold margin of every
+output. It must be balanced again to release 1.1's views and timed at all
+three corners.
+
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. In r16's ss_100C_1v60 model (and v17's, whose clock arcs are the same)
-they span 3.625 to 5.161 ns (rise) on ``clk``
-and 4.092 to 4.232 ns on ``apb_pclk``, the earliest and latest register of each
-tree, around the sign-off means of the table (4.497 and 4.229 ns). The port
-budgets count from the mean, so balance against the table, not against either
-end of the arcs. ``runs/views.rst`` sets the ss models of r16 and v17 against
-flat timing at a few ports of each interface.
+pins. In r22's ss_100C_1v60 model they span 2.665 to 4.075 ns (rise) on
+``clk`` and 3.470 to 3.582 ns on ``apb_pclk``, the earliest and latest
+register of each tree. The ``apb_pclk`` mean of the table (3.587 ns) lies
+just above its latest arc. Sign-off takes the means with its 5% late derate
+and the models carry none, which we take to be the reason, but we have not
+checked it. The port budgets count from the mean, so
+balance against the table, not against either end of the arcs.
 
 Resets
 ------
@@ -211,11 +231,13 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r16
-the recovery checks hold with 0.953 ns to spare at ss_100C_1v60 (the worst,
-``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``), and the removal
-checks with 1.157 ns. In ``test_mode`` every flip-flop takes the reset ports
-directly.
+checks no hold on it, so the SoC may drive the resets from any domain. In r22
+the recovery checks hold with 1.562 ns to spare at ss_100C_1v60 (the worst,
+``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``). The removal
+checks hold with 0.264 ns at ss_100C_1v60 and 0.071 ns at ff_n40C_1v95, the
+worst (``u_core_reset/stage2_q$_DFF_PN0_`` to
+``u_output/fillers_q[13]$_DFF_PN0_/RESET_B``). In ``test_mode`` every
+flip-flop takes the reset ports directly.
 
 Port timing
 -----------
@@ -226,15 +248,16 @@ register, setup included. The minimum delays are 0 ns. All of them count from
 the mean clock arrival at the port registers (see `Clocks`_). The SDC drives
 every input with ``sky130_fd_sc_hd__buf_4`` and loads every output with 20 fF,
 so the top's drivers must be at least that strong and its loads no larger. The
-pin positions are the centres of the pins in the r16 abstract, with x and y
-from the lower left corner of the die.
+pin positions are the centres of the pins in the r22 abstract, with x and y
+from the lower left corner of the die. That abstract is the same file as
+r16's, so no pin has moved since release 1.0.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - edge, layer, span (r16)
+     - edge, layer, span (r22)
      - clock
      - input delay
      - output delay
@@ -288,8 +311,8 @@ from the lower left corner of the die.
 In ``shift`` every port has 10.0 ns of input or output delay against the 40 ns
 period of the tester clock.
 
-In r16 the outputs meet their budgets at every corner, with 3.814 ns to spare
-at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds with 0.237 ns at
+In r22 the outputs meet their budgets at every corner, with 3.837 ns to spare
+at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds with 0.225 ns at
 ss_100C_1v60 over every path of the block, the input paths included.
 ``wb_tready`` reaches only D inputs of flip-flops and no clock-gate enable. The
 top keeps to the budgets as they stand.
@@ -301,30 +324,30 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east to
 west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of 1.6 by
 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122 ``VSS`` pins
-in all (``make check-floorplan`` on r16). The lowest ``VSS`` pin is centred at
+in all (``make check-floorplan`` on r22). The lowest ``VSS`` pin is centred at
 y = 32.64 um and the lowest ``VDD`` pin at y = 46.24 um.
 
-The static drop analysis of r16 feeds every pin at the ideal supply and takes
-the power of the sustained workload (119.2 mW at tt_025C_1v80, estimate).
+The static drop analysis of r22 feeds every pin at the ideal supply and takes
+the power of the sustained workload (100.3 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r16)
+     - worst drop (r22)
      - at
      - share of the 3% budget
    * - ``VDD``
-     - 0.340% (6.12 mV, estimate)
-     - ``clkbuf_0_u_regfile/g_channel[1].g_word[12].active_gclk`` at (1,600.8, 930.2) um
-     - 11%
+     - 0.296% (5.33 mV, estimate)
+     - ``u_line_delay/g_bank[4].u_sram/u_macro`` at (2,262.3, 226.6) um
+     - 10%
    * - ``VSS``
-     - 0.342% (6.16 mV, estimate)
+     - 0.290% (5.23 mV, estimate)
      - ``u_line_delay/g_bank[1].u_sram/u_macro`` at (2,262.3, 1,457.0) um
-     - 11%
+     - 10%
 
 The drops of the block and of the top add, so the top's grid may drop at most
-2.66% (about 48 mV at 1.8 V) from the chip's supply to the block's pins. The
+2.70% (about 48.7 mV at 1.8 V) from the chip's supply to the block's pins. The
 figure assumes that every pin is fed, so the top must join its met5 grid to all
 of them on both edges.
 
@@ -347,7 +370,7 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r16)
+     - flip-flops (r22)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
      - 931
@@ -376,12 +399,12 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last flip-flop
 of each chain and has no meaning.
 
-In r16 ``make scan-shift`` shifted 7,961 bits through all eight chains of the
+In r22 ``make scan-shift`` shifted 7,961 bits through all eight chains of the
 final netlist (7,447 flip-flops) without an error. That simulation has no
-delays. In ``shift`` the mean arrivals of the two trees are 4.229 ns
-(``apb_pclk``) and 4.497 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
-and hold met at every corner: hold +0.200 ns at ss_100C_1v60, +0.066 ns at
-tt_025C_1v80 and +0.029 ns at ff_n40C_1v95. Capture is not simulated, and no
+delays. In ``shift`` the mean arrivals of the two trees are 3.587 ns
+(``apb_pclk``) and 3.691 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
+and hold met at every corner: hold +0.214 ns at ss_100C_1v60, +0.102 ns at
+tt_025C_1v80 and +0.040 ns at ff_n40C_1v95. Capture is not simulated, and no
 ATPG or fault coverage has been run.
 
 Frame-store DMA
@@ -493,14 +516,16 @@ once.
 Sign-off status
 ---------------
 
-r16 ends in SIGNOFF PASS with 29 checks passing; ``lock``, ``frozen``,
-``rebuilt``, ``levels`` and ``faults`` do not apply to this block. Nothing is
-pending. Timing in both modes at every corner, the clocks and port registers,
-slew and capacitance, routing, antennas, parasitics, DRC, LVS, power and IR all
-pass. ``make views`` wrote r16's views from its final database and read them
-back (30 checks passed; its models are superseded by 399a127's, see
-`Hand-off views`_), and the project's own scripts (scan shift, four-state,
-kit comparison, floorplan and clock report) passed in the same run.
+r22's sign-off with the release bars ends in SIGNOFF PASS with 29 checks
+passing. ``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not
+apply to that run. Nothing is pending. Timing in both modes at every corner,
+the clocks and port registers, slew and capacitance, routing, antennas,
+parasitics, DRC, LVS, power and IR all pass. The DRC deck ran without its
+density rules, and DRC and LVS take the SRAM macros as black boxes. ``make
+views`` wrote r22's views from its final database and read them back (30
+checks passed), and the project's own scripts (scan shift, four-state, kit
+comparison, floorplan, clock report and IHP timing) passed on the same
+database.
 
 Known weaknesses
 ----------------

@@ -649,7 +649,9 @@ the spread of the ``clk`` flip-flops and the spread of the port registers
 about the mean. In release 1.0 (r16) the network drew 33.8 mW on that
 estimate and 32.8 mW at sign-off, out of 119.2 mW: 5,062 ``clkbuf_16`` for
 7,447 flip-flops, 1,507 gate copies and 402 delay buffers that balanced
-them (``runs/p1_clock_power.rst``).
+them (``runs/p1_clock_power.rst``). In release 1.1 (r22) it draws 13.9 mW at
+sign-off out of 100.3 mW, and the mean ``clk`` arrival at ss_100C_1v60 is
+3.691 ns against 4.497 ns (``runs/r20_release.rst``).
 
 Electrical limits
 -----------------
