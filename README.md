@@ -8,116 +8,85 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r16_route.png" alt="Layout of tnr (run r16, release 1.0)" width="600">
+<img src="runs/r22_route.png" alt="Layout of tnr (release 1.1)" width="600">
 
-**Release 1.1 is in progress and not signed off.** The locked limits now
-carry a power goal of 105 mW on the sustained workload, which release 1.0
-misses at 119.2 mW (`tnr:goals:power_mw` in `tb/pending`, the one list of
-open items). The clock network drew 32.8 mW of that, and the head rebuilds
-it for power (specification, "Clock structure"; `runs/p1_clock_power.rst`).
-The runs so far all start from r16's placement, whose inputs are unchanged
-(`runs/r18_first_route.rst`):
-
-- r18 (commit 9301596) routed the new tree in 30 min of detailed routing to
-  0 violations. Its ECO stage stopped on the router's `DRT-1231` (review
-  R41), which the ECO stage now handles too (32af7ed).
-- r18n, r18's routed database before the ECO, gave at sign-off 100.14 mW,
-  the clock network 13.77 mW against r16's 32.80 mW, and the mean `clk`
-  arrival 3.703 ns at ss_100C_1v60 against 4.497 ns. It missed `clocks` on
-  2 register clock pins at 151.19 ps at tt_025C_1v80.
-- r19n, the head's tree (f12afd1, with the antenna diodes of a65ad96) routed
-  and before its ECO, passes `slack` (setup +0.051 ns, hold +0.001 ns in
-  both modes), `clocks` (127.0 ps), `power` (100.40 mW), `drc` and `lvs`,
-  and leaves 49 antenna nets and 156 slew pins to the ECO.
-- e7, the head's ECO stage on r18's routed database, took 31 min with its
-  antenna rounds (r16: 2 h 56 min) and then passed `antenna`,
-  `electrical`, `slack`, `drc` and `lvs` at 100.17 mW, with `clocks`
-  failing only on r18's older tree.
-
-No run of the head has been through the ECO and sign-off, so release 1.0
-(below) stays the signed-off release, and every figure in this README is
-r16's unless it names another run.
-
-**Release 1.0 is commit 72765f7. The block is signed off.** The release run
-r16 is `make NUM_CORES=14 signoff SIGNOFF_ARGS="--record --release"` from a
-clean checkout of 72765f7 with an empty `build/`, which built the layout,
-wrote the views and ran the project's scripts (all passed), followed by
-`signoff run signoff/tnr.toml --release` on its final database, which ends in
-
-    SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-
-The sign-off step inside that `make signoff` did not run, because the
-command refuses the two options together:
-
-    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
-
-So the release bars were applied in the run above, and the record
-(`runs/signoff.csv`) was written by a second run on the same database,
-`signoff run signoff/tnr.toml --record --out build/signoff/tnr_record`,
-which ends in
-
-    SIGNOFF PASS tnr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Then `make NUM_CORES=14 signoff SIGNOFF_ARGS=--release` ran a second time in
-the same checkout. `make final` had nothing to rebuild; the views, the
-project's scripts and the sign-off command with the release bars ran again on
-r16's database, with the same figures, and the make ended in
+**Release 1.1 is commit 1fc90c7. The block is signed off.** The release run r22 is `make
+NUM_CORES=7 signoff SIGNOFF_ARGS=--release` from a clean checkout of
+1fc90c7 with an empty `build/`. It built the layout, wrote the views, ran
+the project's scripts (all passed) and ended in
 
     SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     9 passed, 0 failed
 
-Every figure in this README comes from r16 (`runs/r16_release.rst`) unless
-it names another run. At release 1.0 nothing was pending.
+with the power goal met at 100.30 mW (`runs/r20_release.rst`). Its
+databases are byte for byte those of e8, whose record run wrote the row of
+`runs/signoff.csv` that 1fc90c7 commits, and of r21, a clean build of
+ba01896. Every figure in this README is r22's unless it names another run.
 
-**After the release (review R30).** Release 1.0's Liberty models count the
-SDC's `buf_4` input driver into every input's setup and hold arcs, which the
-top counts again with its own driver: they give the inputs up to 44 ps too
-much hold margin at ff_n40C_1v95. Commit 399a127 writes the models with every
-input driven ideally (`scripts/views_corner.tcl`). Run v17, `make views`'s
-script of 399a127 on r16's final database, wrote models that differ from
-release 1.0's in the input constraints alone, and GDS, LEF, netlists, SDC and
-SPEF equal to release 1.0's (the SPEF files apart from their date line); the
-read-back passed all 30 checks, and timed under the models' own conditions
-the flat netlist agrees with them within 1 ps at every compared input
-(`runs/views.rst`). The integrating level should take the models that `make
-views` writes at 399a127 or later. A clean `make signoff
-SIGNOFF_ARGS=--release` of 399a127 (r17) wrote r16's databases byte for byte
-through detailed routing and fill (the global-route database aside, which
-differs in bytes and writes the same `route.guide`) and the same ECO log lines
-and violation counts up to its stop in the ECO stage, where it was stopped so
-that this work could land (`runs/r17_rebuild.rst`).
+Release 1.1 rebuilds the clock network for power. The locked limits gained a
+goal of at most 105 mW on the sustained workload after release 1.0, which
+drew 119.2 mW, 32.8 mW of it in the clock network. The new tree keeps the
+register-file and bridge gates whole behind sized leaf buffers, splits every
+other gate into copies of at most eight flip-flops that drive them directly,
+and builds buffered trees only for the free-running nets (specification,
+"Clock structure"; the census and trials in `runs/p1_clock_power.rst`).
 
-The commits after 72765f7 change the README, `doc/` and `runs/`, the views
-script of R30, and two scripts that only make records
-(`scripts/views_compare.*` and `scripts/gds_compare.py`). The flow up to the
-views reads none of them, and the sign-off command reads only
-`runs/signoff.csv`, to which the record run added r16's row.
+| figure | release 1.0 (r16) | release 1.1 (r22) |
+|---|---|---|
+| power on the workload, tt_025C_1v80 (estimate) | 119.18 mW | 100.30 mW |
+| SRAM macros (estimate) | 73.52 mW | 73.52 mW |
+| clock network | 32.80 mW | 13.93 mW |
+| sequential | 7.51 mW | 7.51 mW |
+| combinational | 5.34 mW | 5.34 mW |
+| mean `clk` insertion at ss_100C_1v60 | 4.497 ns | 3.691 ns |
+| placed cells (without fill, decap and taps) | 61,563 | 57,644 |
 
-Release 1.0 hands over:
-- the layout and its views, written by `make views` from r16's final
-  database and read back by `scripts/check_views.sh` (30 checks passed):
-  GDS, abstract LEF, netlist, Liberty and SPEF for ss_100C_1v60,
-  tt_025C_1v80 and ff_n40C_1v95 (one session each), SDC for `func` and
-  `shift`, and the IHP SG13G2 reference netlist, with the Liberty models
-  superseded as above;
-- the integration notes (`doc/integration.rst`), the interface note
-  (`doc/interface.rst`), the specification (`doc/spec.rst`) and the port
-  note (`doc/port_note.rst`), all with r16's figures;
-- `runs/views.rst`, which sets r16's ss model, and v17's, against flat
-  timing at a few ports of each interface (a record, not a check).
+Power comes from the sign-off `power` check on the bench's workload. The
+SRAM figure is the Liberty's typical view plus the specification's macro
+budget, so it and the total are estimates.
 
-How the block was closed, from the first full pass r7 (SIGNOFF OPEN with
+**Release 1.0 is commit 72765f7 (run r16)** and stays buildable from that
+commit. r16 was `make NUM_CORES=14 signoff` in a clean checkout of 72765f7
+with an empty `build/`, and its sign-off with the release bars ended in
+SIGNOFF PASS with 29 checks passing (setup +0.237 ns, hold +0.029 ns,
+119.18 mW; `runs/r16_release.rst`). The timing models that release 1.0
+itself writes count the SDC's input driver into every input arc, which gives
+the inputs up to 44 ps too much hold margin at ff_n40C_1v95 (review R30).
+Release 1.1 writes its models with every input driven ideally, so the
+integrating level should take release 1.1's views.
+
+How release 1.1 was reached (`runs/r18_first_route.rst` and
+`runs/r20_release.rst`, review R31 to R42):
+- The census (`make census`) split r16's power by function with the
+  workload's gate duty. 862 `clkbuf_16` below the datapath gates drew
+  8.4 mW, 402 delay buffers 7 mW, and 1,296 copies of gates that never open
+  3 mW. The trials t1 to t21 judged each tree at the tree stage.
+- The dont-use list is set before the tree stage's first repair.
+- The ECO keeps the port registers balanced after its routes. The last ECO
+  step measures them again on its own extraction and delays any group that
+  came out early (R27). Holding the clock nets fixed through the ECO's
+  routes was tried instead and left the router at 5,185 violations and then
+  `DRT-0300` (trials h1 and h1b, `runs/h1_clock_nets.rst`). e8 was the first
+  run in which the step delayed a group (2 groups, 3 registers).
+- `DRT-1231` lies in the router (R41), so the ECO stage and the last step
+  keep their work-round of rerouting the named net and running again.
+- The antenna diodes at global route (R40) cut the antenna nets that reached
+  the ECO from 131 to 49 in r20a but saved no ECO time and tripled the slew
+  misses, so they were taken out again (37cbd5b). The ECO stage now takes
+  24 minutes, against 2 h 56 min in r16.
+- The first clean runs, r20a and r20b, stopped in the last ECO step on
+  `EST-0104` as soon as it had early port registers to delay (R42). ba01896
+  inserts the delay cells before the fillers are removed.
+
+Release 1.0 was closed from the first full pass r7 (SIGNOFF OPEN with
 `slack`, `clocks`, `electrical` and `antenna` open) to r16, each class at its
 cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
 
-- **Clock trees** (R16, R17, R21, `runs/c5_clock_structure.rst`, the
-  specification's clock structure): the root buffer beside the pin, the
-  clock gates copied by location so that no copy's flip-flops span more
-  than 250 um, the port registers moved onto the tree by their measured
-  arrival, and delay cells at the `apb_pclk` root so that in `shift` the two
-  trees meet. Clock-pin slew went from 1,543.8 ps in r7 to 114.0
-  ps at tt, and the port registers from 1.170 ns off the mean to
-  0.296 ns.
+- **Clock trees** (R16, R17, R21, `runs/c5_clock_structure.rst`): the root
+  buffer beside the pin, the port registers moved onto the tree by their
+  measured arrival, and the two trees made to meet in `shift`. Clock-pin
+  slew went from 1,543.8 ps in r7 to 114.0 ps at tt, and the port registers
+  from 1.170 ns off the mean to 0.296 ns.
 - **Setup at ss** (R15, R20, R22): `wb_tready` off the write-back FIFO's
   clock-gate enables (RTL, f69cf09), and global-route layer adjustments that
   removed the overflow detours round the register-file cluster. -2.215 ns in
@@ -139,39 +108,40 @@ cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
   check-floorplan`.
 
 CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
-checkout of commit 72765f7, the release commit: 6 passed, 0 failed (beside
-r16, at the lowest priority, in 23 min 42 s), on 399a127 (beside r17, in
-24 min 13 s) and on 3292139 (in 16 min 28 s). For release 1.1 it passed
-with 6 passed, 0 failed on clean checkouts of 8e58466, ae59a19 and
-8fc661e; the commits after 8fc661e change only this README and a record
-picture.
+checkout of 1fc90c7, the release 1.1 commit: 6 passed, 0 failed, in 19 min
+at the lowest priority beside r21 and r22. For release 1.0 it passed on
+72765f7, the release commit, on 399a127 and on 3292139 (6 passed, 0 failed
+each). The commits after 1fc90c7 change only this README, `doc/`, `runs/`
+and the record picture.
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
-clock-gate enables (review R15).
+clock-gate enables (review R15). Release 1.1 changes no RTL, so every cycle
+at the ports is as in release 1.0 (the locked bench, `make compare-kits` and
+the latency figure below).
 
 ## Targets and results
 
-Figures come from r16, the release run (RTL f69cf09, flow and configuration
-of 72765f7; `runs/r16_release.rst`). Timing uses extracted parasitics with 5%
-OCV. Every path through an SRAM rests on the typical-only SRAM models and is
-an estimate.
+Figures come from r22, the release run of release 1.1 (RTL f69cf09, flow and
+configuration of 1fc90c7; `runs/r20_release.rst`). Timing uses
+extracted parasitics with 5% OCV. Every path through an SRAM rests on the
+typical-only SRAM models and is an estimate.
 
-| target | required | measured (r16) | source |
+| target | required | measured (r22) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.237 ns (passes) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +2.612 ns at tt_025C_1v80, +3.542 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | +0.200 ns (ss), +0.066 ns (tt), +0.029 ns (ff) (passes) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | setup +15.872 ns, hold +0.029 ns at worst (passes) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.225 ns (passes) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +2.766 ns at tt_025C_1v80, +3.757 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.227 ns (ss), +0.102 ns (tt), +0.040 ns (ff) (passes) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +16.459 ns, hold +0.040 ns at worst (passes) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.296 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 114.0 ps at worst; mean `clk` arrival 4.497 ns at ss, 2.517 ns at tt, 1.664 ns at ff; `apb_pclk` 4.229, 2.424 and 1.592 ns | sign-off `clocks` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.368 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 126.4 ps at worst; mean `clk` arrival 3.691 ns at ss, 2.053 ns at tt, 1.337 ns at ff; `apb_pclk` 3.587, 2.045 and 1.366 ns | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes) | sign-off `electrical` |
 | routing, antennas, parasitics | clean | routing clean (0 router markers); 0 antenna nets; every loaded net has parasitics at all three corners (passes) | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | clean (passes) | sign-off `drc`, `lvs` |
-| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 119.2 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 32.8 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): misses the goal, listed in `tb/pending`. r18n, the power tree before its ECO: 100.14 mW (macros 73.52, clock 13.77, sequential 7.50, combinational 5.34 mW), not signed off | sign-off `power`, goal `power_mw` |
-| clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.7 mW in the head's (t21); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
-| static IR drop | under 3% per rail | 0.342% (6.16 mV), fed at the met5 block pins | sign-off `ir` |
+| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 100.3 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 13.9 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): meets the goal. Release 1.0 (r16): 119.2 mW | sign-off `power`, goal `power_mw` |
+| clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.7 mW in release 1.1's (t21); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
+| static IR drop | under 3% per rail | 0.296% (5.33 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
@@ -181,64 +151,60 @@ an estimate.
 | coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
 | outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 40,892 logic cells (61,563 placed, with the clock tree, repair, diodes and taps); 49.8% utilization | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 40,892 logic cells (57,644 placed, with the clock tree, repair, diodes and taps); 47.6% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
-Closed in r16, each by its fix at the cause: every sign-off check (`slack`,
-`clocks`, `electrical`, `antenna`, `routing`, `drc`, `lvs` and the rest,
-SIGNOFF PASS with `--release`), and the project's own scripts in the same
-run: `make views` (30 checks passed), `make check-floorplan`, `make
-clock-report`, `make scan-shift`, `make compare-kits`, `make fourstate` and
-`make ihp-timing`.
+Closed in release 1.1 (r22), each by its fix at the cause: every sign-off
+check with the release bars, the power goal among them (`slack`, `clocks`,
+`electrical`, `antenna`, `routing`, `drc`, `lvs`, `goals` and the rest), and
+the project's own scripts in the same run: `make views` (30 checks passed),
+`make check-floorplan`, `make clock-report`, `make scan-shift`, `make
+compare-kits`, `make fourstate` and `make ihp-timing`. Nothing is pending
+(`tb/pending` is empty).
 
-Read since the release: two runs that write the same databases write GDS
-files that differ only in the dates of their BGNLIB and BGNSTR records
-(`scripts/gds_compare.py` on r16's GDS against trial e5's, which come from the
-same final database). r14 against g5s, where the question arose, was not read
-again, since g5s's files are gone.
-
-Release 1.1, done at the head and run as far as stated:
+Release 1.1's work, each with its run:
 - The census (`make census`) and the workload's gate duty
   (`scripts/gate_duty.sh`), run on r16's tree and final databases and on
   every trial (`runs/p1_clock_power.rst`). Both fail on a bad input: a duty
   file that lacks gates, an unparsed duty line and a missing SRAM model were
   each seen to stop them.
 - The clock structure for power, designed from the census, reviewed
-  (R31 to R39) and judged at the tree stage by trials t1 to t21.
+  (R31 to R39), judged at the tree stage by trials t1 to t21, and signed off
+  in e8 and r22.
 - R27: the last ECO step measures the port registers again on its own
-  extraction and delays any group that came out early (trials m1 and e6 on
-  r16's ECO database, `runs/h1_clock_nets.rst`). A late group is still
-  only reported, and no ECO of the new tree has run to its end.
+  extraction and delays any group that came out early. In e8 and r22 it
+  delayed 2 groups (3 registers), and sign-off found every port register
+  within 0.368 ns of the mean.
 - The dont-use list is set before the tree stage's first repair
-  (`flow/pre_cts.tcl`); t19's tree database holds no dont-use cell.
+  (`flow/pre_cts.tcl`).
 - `DRT-1231` read (R41, `runs/d1_access_point.rst`): the ECO's reroute
   ends a wire exactly on a worker edge across the pin, and the router does
   not read it back in a new session. The cause lies in the router, so the
-  last ECO step keeps its work-round.
-- Antennas before detailed routing (R40): diodes at global route for gates
-  that pass there only on their driver's diffusion (commit a65ad96). The
-  routing stage then left 58 antenna nets against 158 on r16's tree (trial
-  n1) and 54 against 128 on r18's (trial n2); no ECO has run on such a
-  routing yet.
+  ECO stage and the last ECO step keep their work-round. r20a met it once.
+- Antennas before detailed routing (R40): tried with diodes at global route
+  (a65ad96) and withdrawn (37cbd5b), since in r20a they saved no ECO time.
+  The ECO stage of the new tree takes 24 minutes with its antenna rounds.
+- R42: the last ECO step's `EST-0104`, mended by ordering (ba01896).
+- R30: the clean run r22 wrote the views with the corrected models script.
+- The port note and the integration notes carry r22's figures.
 
 Open:
-- The power goal: no run of the head has been through the ECO and sign-off.
-  The next step is a clean `make signoff SIGNOFF_ARGS=--release` at the
-  release 1.1 commit.
-- R30: release 1.0 (72765f7) itself writes the old timing models. The
-  corrected ones come from 399a127's views script on r16's database (v17).
-  No clean `make signoff` with that script has been recorded here to its
-  end; the release 1.1 run will be the first.
-- The port note, the integration notes and the hand-off views still carry
-  r16's figures; the clock arrivals at the ports change with the new tree.
-- Weaknesses of the new tree, listed in `runs/p1_clock_power.rst`: the
-  static root nets reach 0.7 ns of slew at ss at their leaf buffers' inputs,
-  a leaf copy of the ungated branch 1.05 ns, both within the 1.5 ns design
-  limit, and one ungated register of the blend sits 1.45 ns after the mean
-  at ss for a reason not read.
+- R42's cause inside the tool was not read (its source is not on this
+  machine), and the order that avoids it was found by trial.
+- Why the ECO's antenna rounds now cost minutes where r16's cost hours was
+  not read (r16 entered its ECO with 158 antenna nets, r20b with 131).
+- R27: a port register that comes out late after the ECO is still only
+  reported (1 in e8), and sign-off judges it.
+- The upper nets of the ungated branch are slow at ss:
+  `clkbuf_2_3_0_clk_regs` drives 622 fF with 0.931 ns of slew at
+  ss_100C_1v60, within the 1.5 ns design limit. The tree-stage figures of
+  `runs/p1_clock_power.rst` (static root nets up to 0.7 ns, one ungated
+  blend register 1.45 ns after the mean at ss) were not measured again on
+  the routed database.
+- Release 1.0 (72765f7) itself writes the old timing models of R30.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
@@ -263,14 +229,17 @@ Known weaknesses, found by reasoning and written into the specification:
   uncertainty and input driver, the flat netlist agrees with them within
   1 ps on the inputs, and its outputs arrive 6 to 23 ps after the models'
   arcs, which is not explained. On r7 the models gave the `apb_pclk` clock arcs
-  about 0.6 ns less insertion than sign-off's mean arrival; in r16's ss
-  model the arcs span 4.092 to 4.232 ns around a mean of 4.229 ns.
+  about 0.6 ns less insertion than sign-off's mean arrival; in r22's ss
+  model the arcs span 3.470 to 3.582 ns, and sign-off's mean is 3.587 ns.
+  The comparison with flat timing was made on r16's database (v17) and not
+  repeated on r22's.
 - The placement estimate of the clock tree and the routed one differ by up to
   0.8 ns on the `apb_pclk` branch (r9: 0.79 ns apart from `clk` on placement
   parasitics, 1.35 ns once routed), which the tree stage cannot see.
-- Each antenna round of the ECO restarts the detailed router from thousands
-  of violations (g5s: 23,615 after 342 diodes), so the rounds cost about
-  90 minutes of the ECO's 2 h 45 min (g5s, 6 threads).
+- In release 1.0 each antenna round of the ECO restarted the detailed router
+  from thousands of violations (g5s: 23,615 after 342 diodes), so the rounds
+  cost about 90 minutes of the ECO's 2 h 45 min (g5s, 6 threads). In r20b
+  the whole ECO stage took 24 minutes.
 
 ## Conditional rules of the requirements
 
@@ -293,7 +262,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; the flow pins 14 threads (`NUM_CORES`), and its databases do not depend on the count (r16 at 14 against r14 and e5 at 8). Times in r16 (14 threads): 32 min from synthesis through the tree, 8 min for global route and its repair, 1 h 13 min for detailed routing, 2 h 56 min for the ECO stage (most of it its detailed routes and three antenna rounds), 11 min for the last ECO step with its extraction, 4 min for the final stage and 13 min for the views and the project's scripts, and 29 min for the sign-off command |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; `NUM_CORES` sets the threads, and the databases do not depend on the count (r16 at 14 against r14 and e5 at 8; r22 at 7). Times in r22 (7 threads, 2 h 5 min in all): 23 min from synthesis through the tree, 7 min for global route and its repair, 30 min for detailed routing, 24 min for the ECO stage, 12 min for the last ECO step with its extraction, 3 min for the final stage and 26 min for the views, the project's scripts and the sign-off command |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
@@ -303,10 +272,13 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 
 `make signoff SIGNOFF_ARGS=...` passes its options to the sign-off command.
-That command refuses `--record` together with `--release`, so a release takes
-`make signoff SIGNOFF_ARGS=--release`, and the record a run of its own on the
-same database (`signoff run signoff/tnr.toml --record --out
-build/signoff/tnr_record`), as in r16.
+That command refuses `--record` together with `--release`, and with the
+release bars it compares the run's main figures with `runs/signoff.csv`
+within 2%. After a change that moves them, the record therefore comes first,
+from a run of its own on the new database (`signoff run signoff/tnr.toml
+--record --out build/signoff/tnr_record`), and is committed. The release run
+`make signoff SIGNOFF_ARGS=--release` then starts from that commit. Release
+1.1 was cut so (e8's record in 1fc90c7, then r22).
 
 `SEGMENTS` comes from the default of `tnr_top` in `rtl/tnr_top.sv`; the flow,
 the cases and the IHP netlist all read it from there.
