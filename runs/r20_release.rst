@@ -64,7 +64,7 @@ The last ECO step
 
 In both runs the last ECO step found port registers that the ECO's routes
 had left early, the first time in any run, and stopped at the first delay
-cell::
+cell (r20b's log; r20a's entered at setup +0.418 ns with 2 early groups)::
 
     ECO last before: setup 0.229 ns, hold 0.040 ns, 71 slew and 0 capacitance misses
     ECO last: 0 antenna nets, 1 nets over slew or capacitance; buffered: net288; diodes added:
@@ -127,7 +127,7 @@ r21, the clean run at ba01896, started at 03:24 and wrote its GDS at 05:04
 ``5_route.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are byte
 for byte e8's, so the copy that e8 started from gave the same layout as a
 clean build. Its own sign-off step would have compared with r16's record,
-so it was stopped after the final stage, the checkout was moved to 1fc90c7
+so it was stopped while it wrote the views, the checkout was moved to 1fc90c7
 (which differs in ``runs/signoff.csv`` alone, a file that the flow does not
 read), and ``make NUM_CORES=7 signoff SIGNOFF_ARGS=--release`` ran in it from
 05:06 to 05:32 (r21r). ``make final`` found nothing to do, and the views, the

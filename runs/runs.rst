@@ -496,7 +496,7 @@ from g1 on that of the global router. DRC is the detailed router's count.
    * - r21
      - f69cf09
      - ``make NUM_CORES=7 signoff SIGNOFF_ARGS=--release`` in a clean
-       checkout of ba01896, stopped after the final stage (databases byte
+       checkout of ba01896, stopped in its views (databases byte
        for byte e8's); then, moved to 1fc90c7, ``make signoff
        SIGNOFF_ARGS=--release`` on those databases (r21r, SIGNOFF PASS, 29
        passed)
