@@ -23,7 +23,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count clock-report census ihp-netlist views ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
+  layout-image cell-count clock-report census ihp-netlist views views-compare clock-nets ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,6 +204,39 @@ ihp-netlist: $(IHP_RESULTS)/1_synth.odb
 views: $(RESULTS)/6_final.gds $(IHP_RESULTS)/1_synth.odb $(KIT_FILES) scripts/write_views.sh scripts/check_views.sh
 	IHP_RESULTS=$(IHP_RESULTS) KIT_DIR=$(KIT_DIR) THREADS=$(NUM_CORES) scripts/write_views.sh $(RESULTS) $(VIEWS)
 	KIT_DIR=$(KIT_DIR) scripts/check_views.sh $(VIEWS)
+
+# RECORDS ON THE VIEWS
+# Not part of make signoff. views-compare times the hand-off netlist flat with its SPEF at each
+# corner, with the SDC as it stands and bare (no driving cells, derates or uncertainty), times
+# each Liberty model as a cell, and sets them side by side. clock-nets reports each clock-tree
+# net's slew and the sinks' arrivals at ss and tt. Both write into $(VIEWS)/records.
+VIEWS_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_RECORDS = $(VIEWS)/records
+
+views-compare: scripts/views_compare.tcl scripts/views_compare.py scripts/views_model_timing.tcl
+	mkdir -p $(VIEWS_RECORDS)
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_DIR=$(VIEWS) KIT_DIR=$(KIT_DIR) VIEWS_COMPARE_CORNER=$$corner \
+	    sta -no_splash -exit scripts/views_compare.tcl > $(VIEWS_RECORDS)/flat_$$corner.log 2>&1 || exit 1; \
+	  VIEWS_DIR=$(VIEWS) KIT_DIR=$(KIT_DIR) VIEWS_COMPARE_CORNER=$$corner VIEWS_COMPARE_BARE=1 \
+	    sta -no_splash -exit scripts/views_compare.tcl > $(VIEWS_RECORDS)/bare_$$corner.log 2>&1 || exit 1; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner \
+	    sta -no_splash -exit scripts/views_model_timing.tcl > $(VIEWS_RECORDS)/model_$$corner.log 2>&1 || exit 1; \
+	  grep '^FLAT' $(VIEWS_RECORDS)/flat_$$corner.log > $(VIEWS_RECORDS)/flat_$$corner.txt || exit 1; \
+	  grep '^FLAT' $(VIEWS_RECORDS)/bare_$$corner.log > $(VIEWS_RECORDS)/bare_$$corner.txt || exit 1; \
+	  python3 scripts/views_compare.py $(VIEWS) $(VIEWS_RECORDS)/flat_$$corner.txt --corner $$corner \
+	    --model $(VIEWS_RECORDS)/model_$$corner.log > $(VIEWS_RECORDS)/compare_$$corner.txt || exit 1; \
+	  python3 scripts/views_compare.py $(VIEWS) $(VIEWS_RECORDS)/bare_$$corner.txt bare --corner $$corner \
+	    --model $(VIEWS_RECORDS)/model_$$corner.log > $(VIEWS_RECORDS)/compare_bare_$$corner.txt || exit 1; \
+	done
+
+clock-nets: scripts/clock_net_slew.tcl
+	mkdir -p $(VIEWS_RECORDS)
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  VIEWS_DIR=$(VIEWS) KIT_DIR=$(KIT_DIR) VIEWS_CORNER=$$corner \
+	    sta -no_splash -exit scripts/clock_net_slew.tcl > $(VIEWS_RECORDS)/clock_nets_$$corner.txt 2>&1 \
+	    || { tail -n 3 $(VIEWS_RECORDS)/clock_nets_$$corner.txt; exit 1; }; \
+	done
 
 # TIMING AT SYNTHESIS ON BOTH KITS
 IHP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib

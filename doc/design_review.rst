@@ -12,7 +12,7 @@ reading of r16's hand-off views one more (R30). For release 1.1 the census of
 r16's power added R31, the tree-stage trials R32 and R39, and a review of the
 new clock-structure section against the requirements R33 to R38, and a
 reading of r16's routing and ECO databases R40 and R41, and the first clean
-runs of the new tree R42.
+runs of the new tree R42, and a reading of release 1.1's views R43.
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -603,3 +603,21 @@ the commit that the README's figures come from.
      - passed: dbg1 and dbg2 stopped as r20a and r20b did, and dbg3 took
        both delay cells. e8, r21 and r22 ran the step to its end, and r22's
        sign-off passed
+   * - R43
+     - minor
+     - The comparison of the hand-off timing models with flat timing read
+       each output's clock-to-output table at the SDC's 0.020 pF, and found
+       the flat outputs 6 to 23 ps later than the models on r16's views
+       (v17), with no cause. An integrator's timer loads the model's output
+       pin with the pin's own capacitance as well, so the comparison did
+       not show what a top would see, and a fast model with the slow
+       corner's delays would have been judged only by its table.
+     - ``scripts/views_model_timing.tcl`` times each corner's model as a cell
+       in OpenSTA with propagated clocks, and ``scripts/views_compare.py``
+       sets its figures beside flat timing; ``scripts/views_compare.tcl``
+       takes the corner.
+     - v22, on r22's views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
+       and on v17's at ss_100C_1v60 (``runs/v22_release_reads.rst``)
+     - passed: timed bare, flat timing and each model agree within 1 ps on
+       all 30 figures at every corner, and the ff model gives
+       ``pix_out_data[0]`` 1.788 ns against 5.114 at ss

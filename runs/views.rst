@@ -715,3 +715,19 @@ unnoticed. On a copy of v17's views with the driving cells taken out of
 ``tnr_top_func.sdc`` it stopped with exit status 1::
 
     Error: views_compare.tcl, 36 VIEWS-COMPARE FAIL no set_driving_cell in .../tnr_top_func.sdc
+
+Views of r22 (release 1.1)
+--------------------------
+
+``make views`` inside r22 (``runs/r20_release.rst``) wrote every view from
+release 1.1's final database, and ``scripts/check_views.sh`` passed all 30
+checks. Run v22 (``runs/v22_release_reads.rst``) repeated the comparison with
+flat timing on these views at all three corners, and timed each model as a
+cell in OpenSTA (``scripts/views_model_timing.tcl``). Timed bare, flat timing
+and the models agree within 1 ps on every input and output at every corner.
+The 6 to 23 ps on v17's outputs came from ``views_compare.py`` reading the
+tables at 0.020 pF, where OpenSTA adds the model pin's own capacitance (2.2 to
+6.4 fF on the seven ports at ss_100C_1v60) to the load. With the hand-off SDC
+as it stands the models are more lenient than flat timing by the derates, the
+uncertainty and the input driver: at ff_n40C_1v95 by 0.135 to 0.154 ns on the
+inputs' hold.

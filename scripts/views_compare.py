@@ -1,9 +1,39 @@
-"""Sets the ss Liberty model of each port beside flat timing (scripts/views_compare.tcl)."""
-import re, sys
-views, flat_report = sys.argv[1], sys.argv[2]
+"""Sets a Liberty model of each port beside flat timing (scripts/views_compare.tcl).
+
+usage: views_compare.py VIEWS FLAT_REPORT [bare] [--corner CORNER] [--model MODEL_REPORT]
+
+"table" is the model's own table read here at the SDC's 0.020 pF. OpenSTA loads a model's
+output pin with that load and the pin's own capacitance as well, so with --model the figures
+of scripts/views_model_timing.tcl (the model timed as a cell) are set beside them as "sta".
+"""
+import argparse, re, sys
+parser = argparse.ArgumentParser()
+parser.add_argument("views")
+parser.add_argument("flat_report")
+parser.add_argument("bare", nargs="?", choices=["bare"])
+parser.add_argument("--corner", default="ss_100C_1v60")
+parser.add_argument("--model")
+args = parser.parse_args()
+views, flat_report = args.views, args.flat_report
 # With "bare" the flat run had no clock uncertainty (VIEWS_COMPARE_BARE=1 in views_compare.tcl).
-setup_uncertainty = 0.0 if sys.argv[3:] == ["bare"] else 0.4
-lib = open(f"{views}/tnr_top_ss_100C_1v60.lib").read()
+setup_uncertainty = 0.0 if args.bare else 0.4
+lib = open(f"{views}/tnr_top_{args.corner}.lib").read()
+sta = {}
+if args.model:
+    for line in open(args.model):
+        f = line.split()
+        if f and f[0] == "MODEL":
+            if len(f) != 5:
+                sys.exit(f"VIEWS-COMPARE FAIL unparsed line in {args.model}: {line.strip()}")
+            sta[(f[1], f[3])] = float(f[4])
+    if not sta:
+        sys.exit(f"VIEWS-COMPARE FAIL no MODEL line in {args.model}")
+def sta_figure(name, delay):
+    if not args.model:
+        return ""
+    if (name, delay) not in sta:
+        sys.exit(f"VIEWS-COMPARE FAIL no MODEL figure for {name} {delay} in {args.model}")
+    return f" sta {sta[(name, delay)]:7.3f}"
 def pin_block(name):
     start = lib.index(f'pin("{name}")')
     depth = 0
@@ -34,8 +64,12 @@ def values(group, table):
         if xs[k] <= x <= xs[k+1]:
             return vals[k] + (vals[k+1]-vals[k])*(x-xs[k])/(xs[k+1]-xs[k])
 T = {"clk": 13.333, "apb_pclk": 20.0}
+rows = 0
 for line in open(flat_report):
     f = line.split()
+    if len(f) != 14 or f[0] != "FLAT":
+        sys.exit(f"VIEWS-COMPARE FAIL unparsed line in {flat_report}: {line.strip()}")
+    rows += 1
     name, direction, delay = f[1], f[2], f[3]
     slack, port_arr, end_arr = float(f[5]), float(f[7]), float(f[9])
     block = pin_block(name)
@@ -51,11 +85,13 @@ for line in open(flat_report):
     period = T["apb_pclk" if name.startswith("apb") else "clk"]
     if direction == "input" and delay == "max":
         flat = period - setup_uncertainty - slack - port_arr
-        print(f"{name:16s} setup flat {flat:7.3f} model {model.get('setup_rising', float('nan')):7.3f}")
+        print(f"{name:16s} setup flat {flat:7.3f} table {model.get('setup_rising', float('nan')):7.3f}{sta_figure(name, delay)}")
     elif direction == "input":
         flat = port_arr - slack
-        print(f"{name:16s} hold  flat {flat:7.3f} model {model.get('hold_rising', float('nan')):7.3f}")
+        print(f"{name:16s} hold  flat {flat:7.3f} table {model.get('hold_rising', float('nan')):7.3f}{sta_figure(name, delay)}")
     elif delay == "max":
-        print(f"{name:16s} c2q max flat {end_arr:7.3f} model {model['rising_edge']:7.3f}")
+        print(f"{name:16s} c2q max flat {end_arr:7.3f} table {model['rising_edge']:7.3f}{sta_figure(name, delay)}")
     else:
-        print(f"{name:16s} c2q min flat {end_arr:7.3f} model {model['min_edge']:7.3f}")
+        print(f"{name:16s} c2q min flat {end_arr:7.3f} table {model['min_edge']:7.3f}{sta_figure(name, delay)}")
+if rows == 0:
+    sys.exit(f"VIEWS-COMPARE FAIL no FLAT line in {flat_report}")

@@ -1,13 +1,18 @@
 # MODEL AGAINST FLAT TIMING
-# Flat timing of the hand-off netlist at ss_100C_1v60 with its SPEF, at a few ports of each
-# interface. scripts/views_compare.py sets the ss Liberty model beside it. A record, not a check.
-foreach lib [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+# Flat timing of the hand-off netlist at one corner with its SPEF, at a few ports of each
+# interface: VIEWS_COMPARE_CORNER, ss_100C_1v60 unless set. scripts/views_compare.py sets the
+# Liberty model of the same corner beside it. A record, not a check.
+set corner ss_100C_1v60
+if {[info exists ::env(VIEWS_COMPARE_CORNER)] && $::env(VIEWS_COMPARE_CORNER) ne ""} {
+  set corner $::env(VIEWS_COMPARE_CORNER)
+}
+foreach lib [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib \
   $::env(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $::env(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib] {
   read_liberty $lib
 }
 read_verilog $::env(VIEWS_DIR)/tnr_top.v
 link_design tnr_top
-read_spef $::env(VIEWS_DIR)/tnr_top_ss_100C_1v60.spef
+read_spef $::env(VIEWS_DIR)/tnr_top_$corner.spef
 # VIEWS_COMPARE_BARE=1 times under the conditions that the models are written under: the SDC
 # without its driving cells, no derate and no clock uncertainty.
 if {[info exists ::env(VIEWS_COMPARE_BARE)] && $::env(VIEWS_COMPARE_BARE) eq "1"} {
