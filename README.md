@@ -111,8 +111,10 @@ CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
 checkout of 1fc90c7, the release 1.1 commit: 6 passed, 0 failed, in 19 min
 at the lowest priority beside r21 and r22, and again on 6c5bec5 in 13 min. For release 1.0 it passed on
 72765f7, the release commit, on 399a127 and on 3292139 (6 passed, 0 failed
-each). The commits after 1fc90c7 change only this README, `doc/`, `runs/`
-and the record picture.
+each). The commits after 1fc90c7 change only this README, `doc/`, `runs/`,
+the record picture, and record scripts that no stage of `make signoff`
+runs (`make views-compare` and `make clock-nets`, and
+`scripts/route_log_summary.py`).
 
 The RTL is frozen at commit affe801. Since then one change was made, with its
 reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
@@ -190,20 +192,46 @@ Release 1.1's work, each with its run:
 - R42: the last ECO step's `EST-0104`, mended by ordering (ba01896).
 - R30: the clean run r22 wrote the views with the corrected models script.
 - The port note and the integration notes carry r22's figures.
+- R43 and the reads v22 of r22's views and logs (`runs/v22_release_reads.rst`):
+  - Each corner's model, timed as a cell in OpenSTA (`make views-compare`),
+    agrees with flat timing within 1 ps on every compared input and output
+    at ss, tt and ff when both are timed bare. The ff model carries ff
+    delays (`pix_out_data[0]` 1.788 ns, 5.114 at ss), as one session a
+    corner ensures. The 6 to 23 ps that v17 left unexplained on r16's
+    outputs came from the comparison reading the tables at 0.020 pF without
+    the model pin's own capacitance; on v17's views too the outputs agree
+    within 1 ps once the model is timed as a cell.
+  - The routed tree (`make clock-nets`): the slowest tree net is
+    `clknet_2_3_0_clk_regs` at 0.941 ns at ss (0.590 at tt), the register
+    file's static root nets reach 0.815 ns (0.1 ns over the tree stage's
+    estimate), all within the 1.5 ns design limit and all driving buffer
+    inputs only. The blend register that trial t20 put 1.45 ns after the
+    mean arrives 0.374 ns before it; the latest `clk` sink is 0.467 ns
+    after the mean of all 7,368 `clk` sinks.
+  - The ECO's time: r16 and r22 made the same four detailed-routing calls
+    with edits of about the same size (507 and 544 nets rerouted; 342 and
+    284 diodes in the first antenna round). After the timing edits r16's
+    router stood at 9,767 violations and needed 22 iterations (61 min), r22's
+    at 282 and 4 (1.2 min). So the hours went to the violations each edit
+    left in r16's denser routing, not to the number of rounds.
 
 Open:
 - R42's cause inside the tool was not read (its source is not on this
   machine), and the order that avoids it was found by trial.
-- Why the ECO's antenna rounds now cost minutes where r16's cost hours was
-  not read (r16 entered its ECO with 158 antenna nets, r20b with 131).
+- Why the same size of edit left 35 times as many violations in r16's
+  routing as in r22's was not read: which nets the shorts lie on, and
+  whether wire or cell density round the edits sets their number.
 - R27: a port register that comes out late after the ECO is still only
   reported (1 in e8), and sign-off judges it.
-- The upper nets of the ungated branch are slow at ss:
-  `clkbuf_2_3_0_clk_regs` drives 622 fF with 0.931 ns of slew at
-  ss_100C_1v60, within the 1.5 ns design limit. The tree-stage figures of
-  `runs/p1_clock_power.rst` (static root nets up to 0.7 ns, one ungated
-  blend register 1.45 ns after the mean at ss) were not measured again on
-  the routed database.
+- The upper nets of the ungated branch and the register file's static root
+  nets are slow at ss: `clknet_2_3_0_clk_regs` carries 622 fF with 0.941 ns
+  of slew and `static_root_62_net` 548 fF with 0.815 ns at ss_100C_1v60
+  (v22), within the 1.5 ns design limit. They cost insertion delay and
+  short-circuit current in the buffers they drive; the tree was not
+  rebuilt for them.
+- Where between trial t20 and r22's final database the blend register
+  `u_blend/valid_s10` moved from 1.45 ns after the mean to 0.374 ns before
+  it was not read.
 - Release 1.0 (72765f7) itself writes the old timing models of R30.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
@@ -227,12 +255,15 @@ Known weaknesses, found by reasoning and written into the specification:
   v17: by 0.22 to 0.41 ns on setup and 0.32 to 0.39 ns on hold;
   `runs/views.rst`); an integrator adds both. Timed without derates,
   uncertainty and input driver, the flat netlist agrees with them within
-  1 ps on the inputs, and its outputs arrive 6 to 23 ps after the models'
-  arcs, which is not explained. On r7 the models gave the `apb_pclk` clock arcs
-  about 0.6 ns less insertion than sign-off's mean arrival; in r22's ss
-  model the arcs span 3.470 to 3.582 ns, and sign-off's mean is 3.587 ns.
-  The comparison with flat timing was made on r16's database (v17) and not
-  repeated on r22's.
+  1 ps on the inputs; its outputs agree within 1 ps too once each model is
+  timed as a cell in OpenSTA, which adds the model pin's own capacitance to
+  the load (v22, R43). On r22's views at ff_n40C_1v95, where the top checks
+  hold, the models are more lenient than flat timing with the SDC by 0.135
+  to 0.154 ns on the inputs' hold and 61 to 69 ps on the outputs' earliest
+  arrival (`runs/v22_release_reads.rst`). On r7 the models gave the
+  `apb_pclk` clock arcs about 0.6 ns less insertion than sign-off's mean
+  arrival; in r22's ss model the arcs span 3.470 to 3.582 ns, and sign-off's
+  mean is 3.587 ns.
 - The placement estimate of the clock tree and the routed one differ by up to
   0.8 ns on the `apb_pclk` branch (r9: 0.79 ns apart from `clk` on placement
   parasitics, 1.35 ns once routed), which the tree stage cannot see.
@@ -266,6 +297,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
+| `make views-compare clock-nets` | records on the views, not part of `make signoff`: each corner's flat timing (with the SDC and bare) beside its Liberty model timed as a cell, and each clock-tree net's slew and the sinks' arrivals, into `build/tnr/views/records` |
 | `make census` | power of a stage's database by function (`CENSUS_STAGE`, default `4_cts`), with every clock net below a gate at that gate's duty on the workload (`scripts/gate_duty.sh`): the clock buffers by size and tree level, the gates, each gate copy's flops and insertion delay, and the tree's mean, spread, port registers and slowest slews |
 | `make ihp-netlist ihp-timing` | the IHP SG13G2 reference netlist into `build/ihp`, and synthesis timing on both kits |
 | `make layout-image timing-summary` | the layout picture of a stage and the placed timing summary |
