@@ -109,7 +109,8 @@ cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
 
 CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
 checkout of 1fc90c7, the release 1.1 commit: 6 passed, 0 failed, in 19 min
-at the lowest priority beside r21 and r22, and again on 6c5bec5 in 13 min. For release 1.0 it passed on
+at the lowest priority beside r21 and r22, again on 6c5bec5 in 13 min, and
+on d0d4635 (the reads v22) in 14 min. For release 1.0 it passed on
 72765f7, the release commit, on 399a127 and on 3292139 (6 passed, 0 failed
 each). The commits after 1fc90c7 change only this README, `doc/`, `runs/`,
 the record picture, and record scripts that no stage of `make signoff`
