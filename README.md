@@ -234,6 +234,9 @@ Open:
   `u_blend/valid_s10` moved from 1.45 ns after the mean to 0.374 ns before
   it was not read.
 - Release 1.0 (72765f7) itself writes the old timing models of R30.
+- The reset removal checks keep less margin than in release 1.0: +0.264 ns
+  at ss and +0.071 ns at ff in r22, against +1.157 and +0.397 ns in r16
+  (`runs/r20_release.rst`); they pass, and their cause was not read.
 
 One mutant of the signoff draw survives (29 of 30 caught, above the bar):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
