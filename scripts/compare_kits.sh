@@ -10,6 +10,7 @@ out=${COMPARE_KITS_OUT:-build/compare-kits}
 jobs=${COMPARE_KITS_JOBS:-3}
 build_limit=${COMPARE_KITS_BUILD_SECONDS:-900}
 run_limit=${COMPARE_KITS_RUN_SECONDS:-600}
+tests=${COMPARE_KITS_TESTS:-workload}
 
 fail() {
   echo "COMPARE-KITS FAIL $1"
@@ -29,7 +30,7 @@ ihp_macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ihp_core=$ihp_macros/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 for file in "$sky130_netlist" "$ihp_netlist" "$sky130_lib" "$ihp_lib" "$ihp_core" \
             tb/tnr_tb.sv tests/kits/tnr_kits_tb.sv tests/kits/sky130_clock_gate.v tests/kits/ihp_clock_gate.v \
-            tests/cases/workload/count.memh; do
+            $(for test in $tests; do echo "tests/cases/$test/count.memh"; done); do
   [ -s "$file" ] || fail "missing or empty $file"
 done
 
@@ -107,13 +108,17 @@ simulate() {
     > "$dir/build.log" 2>&1 || fail "$kit build failed or timed out after $build_limit s, see $dir/build.log"
   echo "$kit build $(( $(date +%s) - start )) s" >> "$out/times.txt"
 
-  start=$(date +%s)
-  timeout "$run_limit" "$dir/obj/tnr_kits_tb" +test=workload +record="$dir/streams.txt" \
-    +verilator+rand+reset+2 +verilator+seed+5 > "$dir/sim.log" 2>&1
-  local status=$?
-  echo "$kit run $(( $(date +%s) - start )) s" >> "$out/times.txt"
-  [ "$status" != 124 ] || fail "$kit simulation timed out after $run_limit s, see $dir/sim.log"
-  [ "$status" = 0 ] || fail "$kit simulation exited with $status, see $dir/sim.log"
+  for test in $tests; do
+    mkdir -p "$dir/$test"
+    start=$(date +%s)
+    timeout "$run_limit" "$dir/obj/tnr_kits_tb" +test="$test" +record="$dir/$test/streams.txt" \
+      +verilator+rand+reset+2 +verilator+seed+5 > "$dir/$test/sim.log" 2>&1
+    local status=$?
+    echo "$kit run $test $(( $(date +%s) - start )) s" >> "$out/times.txt"
+    [ "$status" != 124 ] || fail "$kit simulation of $test timed out after $run_limit s, see $dir/$test/sim.log"
+    # A failing bench ends with a non-zero status, which the verdicts below report.
+    echo "$status" > "$dir/$test/status"
+  done
 }
 
 rm -f "$out/times.txt"
@@ -123,45 +128,55 @@ simulate sky130 "$sky130_netlist"
 simulate ihp "$ihp_netlist"
 
 # VERDICTS AND RECORDS
+# Each test is judged on its own, and the first failure of each is printed.
 declare -A latency
 failures=()
-for kit in sky130 ihp; do
-  log=$out/$kit/sim.log
-  record=$out/$kit/streams.txt
-  # Verilator adds its own report after the bench's verdict.
-  [ "$(grep -cx 'BENCH PASS' "$log")" = 1 ] && ! grep -qE '^(BENCH FAIL|%Error|%Fatal)|Assertion failed' "$log" \
-    || failures+=("$kit bench: $(grep -m 1 -E '^(MISMATCH|BENCH FAIL|%Error|%Fatal)|Assertion failed' "$log" \
-                                 || echo "no verdict in $log")")
-  [ -s "$record" ] || fail "$kit wrote no stream record"
-  # Every recorded pair must also have been timed by the bench, all at one latency.
-  latency[$kit]=$(awk '$1 == "pix" { pairs++ } $1 == "latency" && $2 == $3 && $5 == pairs { print $2 }' "$record")
-  [ -n "${latency[$kit]}" ] \
-    || failures+=("$kit latency: $(grep '^latency' "$record" || echo 'not recorded') for $(grep -c '^pix ' "$record") recorded pairs")
+summary=()
+for test in $tests; do
+  test_failures=()
+  for kit in sky130 ihp; do
+    log=$out/$kit/$test/sim.log
+    record=$out/$kit/$test/streams.txt
+    # Verilator adds its own report after the bench's verdict.
+    [ "$(grep -cx 'BENCH PASS' "$log")" = 1 ] && ! grep -qE '^(BENCH FAIL|%Error|%Fatal)|Assertion failed' "$log" \
+      && [ "$(cat "$out/$kit/$test/status")" = 0 ] \
+      || test_failures+=("$kit bench: $(grep -m 1 -E '^(MISMATCH|BENCH FAIL|%Error|%Fatal)|Assertion failed' "$log" \
+                                        || echo "no verdict in $log")")
+    [ -s "$record" ] || fail "$kit wrote no stream record for $test"
+    # Every recorded pair must also have been timed by the bench, all at one latency.
+    latency[$kit]=$(awk '$1 == "pix" { pairs++ } $1 == "latency" && $2 == $3 && $5 == pairs { print $2 }' "$record")
+    [ -n "${latency[$kit]}" ] \
+      || test_failures+=("$kit latency: $(grep '^latency' "$record" || echo 'not recorded') for $(grep -c '^pix ' "$record") recorded pairs")
+  done
+
+  sky130_record=$out/sky130/$test/streams.txt
+  ihp_record=$out/ihp/$test/streams.txt
+  pairs=$(grep -c '^pix ' "$sky130_record")
+  beats=$(grep -c '^wb ' "$sky130_record")
+  [ "$pairs" -gt 0 ] && [ "$beats" -gt 0 ] || test_failures+=("sky130 record holds $pairs pairs and $beats beats")
+  grep -q '^total ' "$sky130_record" && grep -q '^total ' "$ihp_record" \
+    || test_failures+=("a record has no total line, so the run did not end cleanly")
+
+  # The first differing line is printed from both records.
+  if ! cmp -s "$sky130_record" "$ihp_record"; then
+    line=$(awk 'NR == FNR { first[FNR] = $0; count = FNR; next }
+                FNR > count || first[FNR] != $0 { print FNR; found = 1; exit }
+                END { if (!found) print FNR + 1 }' "$sky130_record" "$ihp_record")
+    test_failures=("record line $line: sky130 '$(sed -n "${line}p" "$sky130_record")' ihp '$(sed -n "${line}p" "$ihp_record")'" \
+                   "${test_failures[@]}")
+  fi
+
+  if [ "${#test_failures[@]}" -gt 0 ]; then
+    echo "COMPARE-KITS FAIL $test: ${test_failures[0]}"
+    for failure in "${test_failures[@]:1}"; do
+      echo "also: $failure"
+    done
+    failures+=("$test")
+  else
+    summary+=("$test: $pairs pixel pairs and $beats write-back beats identical, latency one line plus ${latency[sky130]} cycles on sky130 and ${latency[ihp]} on IHP")
+    echo "COMPARE-KITS PASS ${summary[-1]}"
+  fi
 done
 
-sky130_record=$out/sky130/streams.txt
-ihp_record=$out/ihp/streams.txt
-pairs=$(grep -c '^pix ' "$sky130_record")
-beats=$(grep -c '^wb ' "$sky130_record")
-[ "$pairs" -gt 0 ] && [ "$beats" -gt 0 ] || failures+=("sky130 record holds $pairs pairs and $beats beats")
-grep -q '^total ' "$sky130_record" && grep -q '^total ' "$ihp_record" \
-  || failures+=("a record has no total line, so the run did not end cleanly")
-
-# The first differing line is printed from both records.
-if ! cmp -s "$sky130_record" "$ihp_record"; then
-  line=$(awk 'NR == FNR { first[FNR] = $0; count = FNR; next }
-              FNR > count || first[FNR] != $0 { print FNR; found = 1; exit }
-              END { if (!found) print FNR + 1 }' "$sky130_record" "$ihp_record")
-  failures=("record line $line: sky130 '$(sed -n "${line}p" "$sky130_record")' ihp '$(sed -n "${line}p" "$ihp_record")'" \
-            "${failures[@]}")
-fi
-
-if [ "${#failures[@]}" -gt 0 ]; then
-  for failure in "${failures[@]:1}"; do
-    echo "also: $failure"
-  done
-  fail "${failures[0]}"
-fi
-
-echo "COMPARE-KITS PASS $pairs pixel pairs and $beats write-back beats identical," \
-  "latency one line plus ${latency[sky130]} cycles on sky130 and ${latency[ihp]} on IHP"
+[ "${#failures[@]}" = 0 ] || fail "${failures[*]}"
+echo "COMPARE-KITS PASS ${summary[*]}"
