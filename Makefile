@@ -6,6 +6,8 @@ NUM_CORES ?= 14
 SEGMENTS ?= $(shell sed -n 's/^ *parameter int SEGMENTS = \([0-9]*\).*/\1/p' rtl/tnr_top.sv)
 WORK ?= build/tnr
 KIT_DIR ?= build/kit
+# SRAM input slew bound in ns (specification, "SRAM input slew")
+SRAM_INPUT_SLEW ?= 0.20
 SKY130_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEWS ?= $(WORK)/views
 FUNC_SDC ?= constraints/tnr_func.sdc
@@ -32,7 +34,7 @@ all: place
 kit: $(KIT_FILES)
 
 $(KIT_FILES) &: flow/kit.tcl
-	tclsh flow/kit.tcl $(KIT_DIR)
+	tclsh flow/kit.tcl $(KIT_DIR) $(SRAM_INPUT_SLEW)
 
 # SYNTHESIS
 $(RESULTS)/1_2_yosys.v: $(RTL_FILES) flow/synth.mk $(COMMON)

@@ -64,7 +64,9 @@
       "+test=core_reset",
       "+test=registers",
       "+test=apb_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=registers +case=realign",
+      "+test=registers +case=realign_stored"
     ]
   },
   "spec": "doc/spec.rst",

@@ -18,28 +18,44 @@ proc spill {path text} {
 }
 
 # LIBERTY
-# Drop the 0.04 ns max_transition of the address and write-mask buses. No sky130hd driver
-# meets it at the slow corner, and repair would stop on it. The SDC sets a limit they reach.
+# The kit limits address and write-mask slew to 0.04 ns, which no sky130hd driver meets at the
+# slow corner, and repair would stop on it. Every port-0 input gets the bound of the
+# specification's SRAM input slew instead, so that repair holds the pins to it. The port-1
+# inputs are tied off and keep no limit of their own.
+set bound [lindex $argv 1]
+if {![string is double -strict $bound] || $bound <= 0.04} {
+  error "SRAM input slew bound '$bound' is not a number above 0.04 ns"
+}
+set bounded {addr0 din0 wmask0 csb0 web0}
+
 foreach master $masters {
   set lines {}
-  set bus ""
+  set group ""
   set removed {}
+  set limited {}
   foreach line [split [slurp $sram/lib/${master}_TT_1p8V_25C.lib] \n] {
-    regexp {^\s*bus\s*\(\s*(\w+)\s*\)} $line -> bus
+    regexp {^\s*(?:bus|pin)\s*\(\s*(\w+)\s*\)\s*\{} $line -> group
     if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
-      if {![string match addr* $bus] && ![string match wmask* $bus]} {
-        error "$master: 0.04 ns limit on bus $bus, which is neither address nor mask"
+      if {![string match addr* $group] && ![string match wmask* $group]} {
+        error "$master: 0.04 ns limit on $group, which is neither address nor mask"
       }
-      lappend removed $bus
+      lappend removed $group
       continue
     }
     lappend lines $line
+    if {[lsearch -exact $bounded $group] >= 0 && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+      lappend lines "${indent}max_transition : $bound ;"
+      lappend limited $group
+    }
   }
   if {[lsort $removed] ne {addr0 addr1 wmask0}} {
     error "$master: expected the limit on addr0, addr1 and wmask0, found it on [list $removed]"
   }
+  if {[lsort $limited] ne [lsort $bounded]} {
+    error "$master: the bound went onto [list $limited], not onto each of $bounded"
+  }
   spill $out/${master}_TT_1p8V_25C.lib [join $lines \n]
-  puts "$master: max_transition 0.04 removed from [join $removed {, }]"
+  puts "$master: max_transition 0.04 removed from [join $removed {, }], $bound set on [join $limited {, }]"
 }
 
 # LEF

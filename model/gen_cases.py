@@ -625,9 +625,11 @@ def reference(segments):
     info = normal(edge + 70)
 
     # A core reset in line 2 with the DMA mid-line. The DMA pauses for three
-    # short frames and then sends the rest of its frame without a tuser beat.
-    # Those beats count from line 0 of frame 0, so they wait ahead of frame 3
-    # and serve frame 4 (frame number 0 again) from its line 0.
+    # short frames and then sends the rest of its frame without a tuser beat,
+    # against the DMA rules. The eofs of the short frames keep the beat count
+    # at most one frame behind, so those beats are discarded as late. The
+    # next reference frame, which the DMA offers at once, then serves the
+    # fourth frame, and the frame after it has none.
     rows = image()
     case.reference(beats_of(rows))
     stale = case.frame(info["next"] + 30, rows, period)
@@ -661,10 +663,11 @@ def reference(segments):
     result = case.build()
     require(result["accepted"][marks["late_before"]] == late["starts"][0] + 1,
             "reference: the late tuser beat is not accepted one edge after sof")
-    starts = marks["wrapped"]["starts"]
-    missing = flags_between(result, starts[0], starts[0] + 2) | flags_between(result, starts[1], starts[3])
-    require(not missing & REF_MISSING,
-            "reference: the beats sent after the second reset do not serve lines 0 to 2 of the fourth frame")
+    wrapped = marks["wrapped"]
+    require(not flags_between(result, wrapped["starts"][0], wrapped["eof"] + 2) & REF_MISSING,
+            "reference: the fourth frame after the second reset lost its reference")
+    require(flags_between(result, wrapped["next"], result["edges"]) & REF_MISSING,
+            "reference: the frame after the fourth had a reference")
     return case
 
 
@@ -917,8 +920,248 @@ def core_reset(segments):
     return case
 
 
+# REALIGNMENT
+
+def realignment(name, segments, seed, stored):
+    case = Case(name, segments, seed=seed)
+    rng = case.rng
+    case.program(luma=smooth_table(segments, 2.0, 3.0), chroma=smooth_table(segments, 1.5, 2.0), gain=0x14,
+                 blend=(0x28, 14, 11), ctrl=ENABLE | UPDATE)
+    width = 24
+    height = 4
+    period = 40
+    lead = 1               # edges from the offer of a beat to its pair
+    store = {}             # (row, column) -> the frame store's beat
+    written = []           # position of each write-back beat
+    frames = []            # last pair edge of each pixel frame
+    offers = []            # earliest offer edge of each beat
+    faults = []
+
+    def image(lines=height):
+        return textured(rng, width, lines, noise=4.0)
+
+    def loose(pairs):
+        return noisy_reference(rng, [pairs], 4.0)[0]
+
+    # The frame store holds the write-back of each position from the last
+    # stored frame that reached it.
+    def reference_rows(rows):
+        if not stored:
+            return noisy_reference(rng, rows, 4.0)
+        if not store:
+            return copy_reference(rows)
+        return [[store[(row, column)] for column in range(width)] for row in range(len(rows))]
+
+    # A beat whose markers a fault changes carries data of its own, which no
+    # pair can use.
+    def marked(item, pair, tuser, tlast):
+        if isinstance(item, tuple):
+            item = loose([pair])[0]
+        return (item, tuser, tlast)
+
+    # The DMA is paced by the pixels. It offers beat c of line r no earlier
+    # than one edge before pair c of that line, and a reference frame no
+    # earlier than the edge after the last pair of the frame before, so an
+    # unpacker that discards beats faster, as release 1.1's does after a
+    # fault, cannot draw the next reference frame in early.
+    def send(beat_rows, start, late=None):
+        release = frames[-1] + 1 if frames else 0
+        for row_index, row in enumerate(beat_rows):
+            for column, item in enumerate(row):
+                if not isinstance(item, tuple):
+                    item = (item, int(row_index == 0 and column == 0), int(column == len(row) - 1))
+                case.beats.append(item)
+                edge = start + row_index * period + column - lead
+                if late and row_index == late[0] and column >= late[1]:
+                    edge += late[2]
+                offers.append(max(edge, release))
+
+    def send_per_pixel(rows, start):
+        if not stored:
+            send(reference_rows(rows), start)
+
+    def keep(lines):
+        for row in range(lines):
+            for column in range(width):
+                store[(row, column)] = ("wb", len(written))
+                written.append((row, column))
+
+    def taken_frame(start, rows, beat_rows, late=None):
+        send(beat_rows, start, late)
+        info = case.frame(start, rows, [period])
+        frames.append(info["eof"])
+        keep(height)
+        return info
+
+    def clean(start):
+        rows = image()
+        return taken_frame(start, rows, reference_rows(rows))
+
+    # two clean frames after each fault
+    def fault(label, start, lossy=None):
+        faults.append({"name": label, "start": start, "last": frames[-1], "lossy": lossy})
+        info = clean(frames[-1] + period + SOF_SPACING + 30)
+        return clean(info["next"] + 20)
+
+    # clean start
+    edge = 16
+    for _ in range(3):
+        info = clean(edge)
+        edge = info["next"] + 20
+    case.read(edge, STATUS)
+    edge += 120
+
+    # sof where line 2 of an open frame would start
+    rows = image()
+    send(reference_rows(rows), edge)
+    case.line(edge, rows[0], sof=True)
+    frames.append(case.line(edge + period, rows[1]) - 1)
+    keep(1)
+    rows = image()
+    send_per_pixel(rows, edge + 2 * period)
+    info = case.frame(edge + 2 * period, rows, [period])
+    frames.append(info["eof"])
+    info = fault("early sof", edge)
+    edge = info["next"] + 20
+
+    # reference frame without tuser
+    rows = image()
+    beat_rows = reference_rows(rows)
+    beat_rows[0][0] = marked(beat_rows[0][0], rows[0][0], 0, 0)
+    taken_frame(edge, rows, beat_rows)
+    info = fault("tuser missing", edge, lossy=True)
+
+    # sof while the flush row of the frame before is pending
+    rows = image()
+    start = info["virtual_end"] + 5
+    send_per_pixel(rows, start)
+    frames.append(case.frame(start, rows, [period])["eof"])
+    info = fault("refused sof", start)
+    edge = info["next"] + 20
+
+    # a cycle without a pair in line 0
+    rows = image()
+    send_per_pixel(rows, edge)
+    case.line(edge, rows[0][:10], sof=True, eol=False)
+    case.line(edge + 11, rows[0][10:])
+    for row in range(1, height):
+        last = case.line(edge + row * period, rows[row], eof=row == height - 1) - 1
+    frames.append(last)
+    info = fault("first line aborted", edge)
+    edge = info["next"] + 20
+
+    # one-line frame
+    rows = image(1)
+    send_per_pixel(rows, edge)
+    frames.append(case.line(edge, rows[0], sof=True, eof=True) - 1)
+    info = fault("one line", edge)
+    edge = info["next"] + 20
+
+    # DMA eight edges late from pair 6 of line 2
+    rows = image()
+    taken_frame(edge, rows, reference_rows(rows), late=(2, 6, 8))
+    info = fault("DMA late", edge, lossy=True)
+    edge = info["next"] + 20
+
+    # short and long reference lines
+    rows = image()
+    beat_rows = reference_rows(rows)
+    beat_rows[1] = beat_rows[1][:17] + [marked(beat_rows[1][17], rows[1][17], 0, 1)]
+    taken_frame(edge, rows, beat_rows)
+    info = fault("short line", edge, lossy=True)
+    edge = info["next"] + 20
+    rows = image()
+    beat_rows = reference_rows(rows)
+    extra = loose(rows[3][:3])
+    beat_rows[2] = (beat_rows[2][:-1] + [marked(beat_rows[2][-1], rows[2][-1], 0, 0)]
+                    + [(extra[0], 0, 0), (extra[1], 0, 0), (extra[2], 0, 1)])
+    taken_frame(edge, rows, beat_rows)
+    info = fault("long line", edge, lossy=True)
+    edge = info["next"] + 20
+
+    # short and long reference frames
+    rows = image()
+    taken_frame(edge, rows, reference_rows(rows)[:height - 2])
+    info = fault("short frame", edge, lossy=True)
+    edge = info["next"] + 20
+    rows = image()
+    taken_frame(edge, rows, reference_rows(rows) + [loose(rows[0])])
+    info = fault("long frame", edge, lossy=False)
+    edge = info["next"] + 20
+
+    # tlast lost at the end of line 1, then an extra tlast in the last line
+    rows = image()
+    beat_rows = reference_rows(rows)
+    beat_rows[1][-1] = marked(beat_rows[1][-1], rows[1][-1], 0, 0)
+    taken_frame(edge, rows, beat_rows)
+    info = fault("tlast lost", edge, lossy=True)
+    edge = info["next"] + 20
+    rows = image()
+    beat_rows = reference_rows(rows)
+    beat_rows[3][20] = marked(beat_rows[3][20], rows[3][20], 0, 1)
+    taken_frame(edge, rows, beat_rows)
+    info = fault("extra tlast", edge, lossy=True)
+    edge = info["next"] + 20
+
+    # three beats lost inside line 1
+    rows = image()
+    beat_rows = reference_rows(rows)
+    beat_rows[1] = beat_rows[1][:8] + beat_rows[1][11:]
+    taken_frame(edge, rows, beat_rows)
+    info = fault("beats lost", edge, lossy=True)
+    case.read(info["next"] + 20, STATUS)
+
+    # offer edges
+    schedule = []
+    for offer in offers:
+        schedule.append(max(offer, schedule[-1] + 1) if schedule else offer)
+    case.at(schedule[-1])
+    case.fill("ref_en", 0, len(case.cycles), 0)
+    for edge in schedule:
+        case.at(edge)["ref_en"] = 1
+    result = case.build()
+    require(result["accepted"] == schedule, f"{name}: the FIFO held back a reference beat")
+
+    positions = []
+    row, column, line_end = 0, 0, False
+    for _, _, sof, eol, _, _ in result["pix"]:
+        if sof:
+            row, column = 0, 0
+        elif line_end:
+            row, column = row + 1, 0
+        else:
+            column += 1
+        line_end = eol
+        positions.append((row, column))
+    require(len(result["wb"]) == len(positions) and positions == written,
+            f"{name}: the write-back stream does not hold the stored positions")
+
+    starts = [fault_mark["start"] for fault_mark in faults] + [result["edges"]]
+    require(not flags_between(result, 0, starts[0] + 1) & REF_MISSING,
+            f"{name}: a frame before the first fault lost its reference")
+    for index, fault_mark in enumerate(faults):
+        label = fault_mark["name"]
+        after = [sof for sof in result["sofs"] if sof > fault_mark["last"]]
+        require(len(after) >= 2 and not flags_between(result, after[1] + 1, starts[index + 1] + 1) & REF_MISSING,
+                f"{name}: a frame from the second after the {label} fault lost its reference")
+        if fault_mark["lossy"] is not None:
+            missing = flags_between(result, fault_mark["start"] + 1, fault_mark["last"] + 2) & REF_MISSING
+            require(bool(missing) == fault_mark["lossy"],
+                    f"{name}: the {label} frame {'lost' if missing else 'kept'} its reference")
+    return case
+
+
+def realign(segments):
+    return realignment("realign", segments, seed=8, stored=False)
+
+
+def realign_stored(segments):
+    return realignment("realign_stored", segments, seed=9, stored=True)
+
+
 CASES = {"workload": workload, "raster": raster, "raster_period": raster_period, "reference": reference,
-         "writeback": writeback, "tables": tables, "core_reset": core_reset}
+         "writeback": writeback, "tables": tables, "core_reset": core_reset, "realign": realign,
+         "realign_stored": realign_stored}
 
 
 def main():

@@ -209,10 +209,81 @@ class UnpackerTest(unittest.TestCase):
             self.unpacker.reset()
             for frame in range(skipped):
                 self.unpacker.push(0, 1, 1)
-                self.unpacker.fifo.clear()
+                self.unpacker.pop()
             self.push_line(30, 2, tuser=True)
             self.unpacker.match(None)
             self.assertEqual(len(self.unpacker.fifo) == 2, kept, f"beat {skipped} frames ahead")
+
+    # REALIGNMENT
+    def frame_of_lines(self, lines, columns, taken=True):
+        served = []
+        for line in range(lines):
+            for column in range(columns):
+                last = column == columns - 1
+                beat = self.unpacker.match(pair(sof=int(line == 0 and column == 0), eol=int(last),
+                                                eof=int(last and line == lines - 1)), taken)
+                served.append(None if beat is None else beat[0])
+        return served
+
+    def test_frame_not_taken_without_reference_costs_no_later_frame(self):
+        self.push_line(10, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [10, 11])
+        self.assertEqual(self.frame_of_lines(1, 2, taken=False), [None, None])
+        self.push_line(30, 2, tuser=True)
+        self.unpacker.match(None)
+        self.assertEqual(len(self.unpacker.fifo), 2)
+        self.assertEqual(self.frame_of_lines(1, 2), [30, 31])
+
+    def test_late_reference_frame_is_discarded(self):
+        self.push_line(10, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [10, 11])
+        self.assertEqual(self.frame_of_lines(1, 2), [None, None])
+        self.push_line(20, 2, tuser=True)
+        self.unpacker.match(None)
+        self.unpacker.match(None)
+        self.assertEqual(len(self.unpacker.fifo), 0)
+        self.push_line(30, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [30, 31])
+
+    def test_missing_tuser_costs_its_frame(self):
+        self.push_line(10, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [10, 11])
+        self.push_line(20, 2)
+        self.assertEqual(self.frame_of_lines(1, 2), [None, None])
+        self.assertEqual(len(self.unpacker.fifo), 0)
+        self.push_line(30, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [30, 31])
+
+    def test_eof_clears_line_and_column(self):
+        self.push_line(10, 2, tuser=True)
+        self.push_line(12, 2)
+        self.assertEqual(self.frame_of_lines(1, 2), [10, 11])
+        self.assertEqual((self.unpacker.beat_frame, self.unpacker.beat_line, self.unpacker.beat_column), (1, 0, 0))
+        self.unpacker.match(None)
+        self.assertEqual((self.unpacker.beat_line, self.unpacker.beat_column), (0, 1))
+
+    def test_sof_pair_with_eof_realigns(self):
+        self.assertIsNone(self.unpacker.match(pair(sof=1, eof=1), False))
+        self.assertEqual(self.unpacker.beat_frame, 1)
+        self.push_line(30, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [30, 31])
+
+    # Once beats have come in since the last eof, a tuser beat after the
+    # last pair of its frame cannot be told from the next frame's, so it
+    # serves the next frame.
+    def test_late_tuser_after_stale_beats_serves_next_frame(self):
+        self.push_line(10, 1)
+        self.assertEqual(self.frame_of_lines(1, 2), [None, None])
+        self.push_line(20, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [20, 21])
+
+    def test_extra_tuser_shifts_later_frames(self):
+        self.push_line(10, 1, tuser=True)
+        self.push_line(12, 1, tuser=True)
+        self.assertEqual(self.frame_of_lines(2, 1), [10, None])
+        self.push_line(20, 1, tuser=True)
+        self.push_line(21, 1)
+        self.assertEqual(self.frame_of_lines(2, 1), [12, None])
 
     def test_beats_before_first_tuser_belong_to_frame_zero(self):
         self.push_line(10, 2)
@@ -242,9 +313,9 @@ class UnpackerTest(unittest.TestCase):
     def test_columns_saturate(self):
         for column in range(1100):
             self.unpacker.push(column, int(column == 0), 0)
-            self.unpacker.fifo.clear()
+            self.unpacker.pop()
         self.unpacker.push(7, 0, 1)
-        self.assertEqual(self.unpacker.fifo[0][3], (1, 0, 1023))
+        self.assertEqual(self.unpacker.head_position(), (1, 0, 1023))
 
     def test_beat_can_serve_pair_of_its_own_edge(self):
         case = new_case()

@@ -276,19 +276,35 @@ class ReferenceUnpacker:
         self.beat_frame = 0
         self.beat_line = 0
         self.beat_column = 0
+        self.after_end = False
+        self.last_height = 0
+        self.stray_wait = False
 
     def push(self, tdata, tuser, tlast):
-        if tuser:
-            self.beat_frame = (self.beat_frame + 1) & 3
-            self.beat_line = 0
-            self.beat_column = 0
-        position = (self.beat_frame, self.beat_line, self.beat_column)
-        if tlast:
-            self.beat_line = min(self.beat_line + 1, 2047)
-            self.beat_column = 0
+        self.fifo.append((tdata, tuser, tlast))
+
+    # Beat positions are counted as beats leave the FIFO, since the frame
+    # count can be realigned while beats wait in it. A tuser beat that comes
+    # after a whole frame's height of beats without one, counted from an eof
+    # pair that its beat served, starts the frame after next.
+    def head_position(self):
+        if self.fifo[0][1]:
+            skipped = self.after_end and (self.beat_line, self.beat_column) == (self.last_height, 0)
+            return ((self.beat_frame + 1 + skipped) & 3, 0, 0)
+        return (self.beat_frame, self.beat_line, self.beat_column)
+
+    def pop(self):
+        frame, line, column = self.head_position()
+        beat = self.fifo.popleft()
+        if beat[1]:
+            self.after_end = False
+        if beat[2]:
+            line = min(line + 1, 2047)
+            column = 0
         else:
-            self.beat_column = min(self.beat_column + 1, 1023)
-        self.fifo.append((tdata, tuser, tlast, position))
+            column = min(column + 1, 1023)
+        self.beat_frame, self.beat_line, self.beat_column = frame, line, column
+        return beat
 
     def expected(self):
         if self.pair_open:
@@ -297,12 +313,21 @@ class ReferenceUnpacker:
 
     # Stage 1 of a pair, or of a cycle without one. Returns the beat that
     # serves the pair, or None.
-    def match(self, pair):
+    def match(self, pair, taken_before=True):
         if pair is None or not (pair["sof"] or self.pair_open):
-            if self.fifo and compare_position(self.fifo[0][3], self.expected()) < 0:
-                self.fifo.popleft()
+            order = compare_position(self.head_position(), self.expected()) if self.fifo else 1
+            waiting = order == 0 and self.fifo[0][1]
+            if pair is not None:
+                # A frame that lost its sof while its reference frame waited
+                # for it from its first pair
+                self.stray_wait = self.stray_wait and waiting
+                if self.stray_wait and pair["eof"]:
+                    self.pair_frame = (self.pair_frame + 1) & 3
+            if order < 0:
+                self.pop()
             return None
 
+        self.stray_wait = True
         if pair["sof"]:
             self.pair_frame = (self.pair_frame + 1) & 3
             self.pair_line = 0
@@ -317,14 +342,27 @@ class ReferenceUnpacker:
         if pair["eof"]:
             self.pair_open = False
 
-        if not self.fifo:
-            return None
-        order = compare_position(self.fifo[0][3], position)
-        if order > 0:
-            return None
-        beat = self.fifo.popleft()
-        if order < 0 or beat[2] != pair["eol"]:
-            return None
+        beat = None
+        if self.fifo:
+            order = compare_position(self.head_position(), position)
+            if order <= 0:
+                beat = self.pop()
+                if order < 0 or beat[2] != pair["eol"]:
+                    beat = None
+
+        # At an eof the beat count is brought level with the pairs when beats
+        # came in since the last eof, or when the pair before was not taken,
+        # and to one frame behind them otherwise. Line and column are then
+        # cleared to tell the next eof.
+        if pair["eof"]:
+            if (self.beat_line, self.beat_column) != (0, 0) or not taken_before:
+                self.beat_frame = position[0]
+            else:
+                self.beat_frame = (position[0] - 1) & 3
+            self.beat_line = 0
+            self.beat_column = 0
+            self.after_end = beat is not None
+            self.last_height = min(position[1] + 1, 2047)
         return beat
 
 
@@ -507,6 +545,7 @@ class Model:
         self.writeback.reset()
         self.input_register = None
         self.output_register = None
+        self.taken_before = False
         self.outputs = {}
         self.hold = 0
 
@@ -521,13 +560,14 @@ class Model:
         params = frame.params
         current = pair["data"]
         event = 0
-        if params["enable"] and beat is not None:
+        filler = beat is not None and beat[0] & (2**56 - 1) == 0
+        if params["enable"] and beat is not None and not filler:
             reference = beat[0] & (2**40 - 1)
             state = (beat[0] >> 40) & 0xFFFF
         else:
             reference = current
             state = 0
-            if params["enable"]:
+            if params["enable"] and beat is None:
                 event = REF_MISSING
         for table in ("luma", "chroma"):
             if None in params[table]:
@@ -698,7 +738,8 @@ class Model:
             if self.registers.update:
                 self.registers.copy()
             decision["frame"].params = self.registers.params()
-        beat = self.unpacker.match(pair)
+        beat = self.unpacker.match(pair, self.taken_before)
+        self.taken_before = "taken" in decision
         if accepted:
             entry = self.resolve(beats[sent], stream)
             resolved.append(entry)

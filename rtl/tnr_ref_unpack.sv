@@ -13,6 +13,8 @@ module tnr_ref_unpack (
   input  logic        s0_eol,
   input  logic        s0_eof,
   input  logic [39:0] s0_data,
+  input  logic        s1_valid,
+  input  logic        s1_virt,
   input  logic        enable_s1,
   output logic [39:0] s1_cur,
   output logic [39:0] s1_ref,
@@ -92,16 +94,22 @@ module tnr_ref_unpack (
   end
 
   // POSITIONS
-  // beat_next is where the next beat stands unless it carries tuser.
-  position_t beat_next;
-  position_t pair_next;
-  logic      pair_open;
-  position_t head_pos;
-  position_t target;
-  logic      frame_start;
+  // beat_next is where the next beat stands unless it carries tuser. A tuser beat after a whole
+  // frame's height of beats without one, counted from an eof pair that its beat served, starts
+  // the frame after next, because the frame before it lost its tuser.
+  position_t   beat_next;
+  position_t   pair_next;
+  logic        pair_open;
+  logic        after_end;                   // the last eof was served, and no tuser beat left since
+  logic [10:0] last_height;
+  logic        skipped;
+  position_t   head_pos;
+  position_t   target;
+  logic        frame_start;
 
   assign frame_start = s0_sof | ~pair_open;
-  assign head_pos = head.tuser ? {beat_next.frame + 2'd1, 11'd0, 10'd0} : beat_next;
+  assign skipped = after_end & (beat_next.line == last_height) & (beat_next.col == 10'd0);
+  assign head_pos = head.tuser ? {beat_next.frame + {skipped, ~skipped}, 11'd0, 10'd0} : beat_next;
   assign target = frame_start ? {pair_next.frame + 2'd1, 11'd0, 10'd0} : pair_next;
 
   function automatic position_t advance(position_t pos, logic line_end);
@@ -136,27 +144,77 @@ module tnr_ref_unpack (
   // A pair outside a frame counts as a cycle without a pair.
   assign pop = behind | (in_frame & at_target);
 
+  // REALIGNMENT
+  logic beats_moved;
+  logic s1_taken;
+  logic stray_served;
+
+  assign beats_moved = pop | (beat_next.line != 11'd0) | (beat_next.col != 10'd0);
+  assign s1_taken = s1_valid & ~s1_virt;
+  logic stray_wait;                          // a reference frame waited at every stray pair
+  logic stray_waiting;
+
+  assign stray_waiting = stray_wait & at_target & head.tuser;
+  assign stray_served = s0_valid & s0_eof & ~in_frame & stray_waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_next <= '0;
       pair_next <= '0;
       pair_open <= 1'b0;
+      after_end <= 1'b0;
+      last_height <= 11'd0;
+      stray_wait <= 1'b0;
     end else begin
       if (pop) begin
         beat_next <= advance(head_pos, head.tlast);
       end
+
+      if (pop & head.tuser) begin
+        after_end <= 1'b0;
+      end
+
+      // A frame without a tuser beat of its own would leave the beat count a frame behind for
+      // good. Its eof brings the count level with the pairs when beats came in since the last
+      // eof, or when the raster did not take the pair before it, and one frame behind them
+      // otherwise, so that a late reference frame is discarded. Line and column are not read
+      // after an eof, so they are cleared to count the beats that come in until the next one.
+      if (in_frame & s0_eof) begin
+        beat_next.line <= 11'd0;
+        beat_next.col <= 10'd0;
+        beat_next.frame <= (beats_moved | ~s1_taken) ? target.frame : target.frame - 2'd1;
+        after_end <= matched;
+        last_height <= (target.line == LINE_MAX) ? LINE_MAX : target.line + 11'd1;
+      end
+
       if (in_frame) begin
         pair_next <= advance(target, s0_eol);
         pair_open <= ~s0_eof;
+      end
+
+      // The eof of a frame without sof, while a reference frame has waited for it from its first
+      // pair, counts that frame. Strays right after a reset belong to the frame that it cut.
+      if (in_frame) begin
+        stray_wait <= 1'b1;
+      end else if (s0_valid) begin
+        stray_wait <= stray_waiting;
+      end
+
+      if (stray_served) begin
+        pair_next.frame <= pair_next.frame + 2'd1;
       end
     end
   end
 
   // SUBSTITUTION AND DIFFERENCES
+  // A filler written back in the frame before comes back with data and state 0, and is used as a
+  // missing reference without the flag.
+  logic        filler;
   logic        use_ref;
   logic [39:0] diff;
 
-  assign use_ref = matched & enable_s1;
+  assign filler = ({head.state, head.pair} == 56'd0);
+  assign use_ref = matched & enable_s1 & ~filler;
 
   for (genvar comp = 0; comp < 4; comp++) begin : g_diff
     logic [9:0]  cur;

@@ -198,6 +198,8 @@ module tnr_top import tnr_pkg::*; #(
     .s0_eol     (s0_eol),
     .s0_eof     (s0_eof),
     .s0_data    (s0_data),
+    .s1_valid   (ctl_s1.valid),
+    .s1_virt    (ctl_s1.virt),
     .enable_s1  (enable_s1),
     .s1_cur     (s1_cur),
     .s1_ref     (s1_ref),
