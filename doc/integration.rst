@@ -108,8 +108,10 @@ Clocks
      - 50 MHz (20.0 ns)
      - APB bridge only, asynchronous to ``clk``
 
-The two clocks may have any phase and ratio. Only the number of APB wait states
-depends on them. The SDC applies 0.4 ns of setup uncertainty and 50 ps of hold
+Each clock may run at up to its frequency in the port table, in any phase, as
+long as ``apb_pclk`` is at most twice as fast as ``clk``. Only the number of
+APB wait states depends on them. ``apb_pclk`` may stop between transfers, and
+the core filters on. The SDC applies 0.4 ns of setup uncertainty and 50 ps of hold
 uncertainty to both.
 
 Each clock pin feeds a tree of its own inside the block. ``clk`` enters
@@ -421,16 +423,26 @@ Reference stream (read side of the DMA):
   accepted no later than the edge that samples its pair, so the DMA must run
   ahead of the pixels.
 - The skid FIFO holds four beats. With the DMA offering a beat whenever it can,
-  the FIFO fills in the blanking and holds three beats during a line, so pauses
-  of up to three cycles in all within a line cost nothing.
-- The DMA must send exactly one reference frame, starting with a ``tuser``
-  beat, for every pixel frame from the first ``sof`` after a core reset,
-  including frames that run with the filter disabled and frames that the block
-  aborts or ignores. A skipped frame leaves the stream one frame behind the
-  pixels, and its beats are then discarded.
+  the FIFO fills in the blanking and holds three beats during a line, one of
+  them for the pair being matched, so pauses of up to two cycles in all within
+  a line cost nothing.
+- The DMA sends one reference frame, starting with a ``tuser`` beat, for
+  every pixel frame from the first ``sof`` after a core reset, including
+  frames that run with the filter disabled and frames that the block aborts
+  or ignores, or one for each frame that the block stored. A reference frame
+  that is skipped, or that lacks its ``tuser``, costs at most that frame and
+  the next one, and the block then matches every frame to its own reference
+  frame again without software action (interface note, *Reference
+  mismatches*, for each case).
+- Start each reference frame in the vertical blanking before its pixel frame.
+  A DMA that offers the next reference frame as soon as the last one is sent
+  also works, but then stray pairs without ``sof`` cost the next frame its
+  reference.
 - A pair without its beat passes unfiltered, its count restarts from 0 and
   ``STATUS.REF_MISSING`` is set. The stream realigns at the next line end or
-  frame start. Bits 63:56 of a beat are ignored.
+  frame start once the late beats are dropped, one a cycle in the blanking,
+  so a lag of L beats at B cycles of horizontal blanking costs the next
+  ceil(L / B) - 1 lines as well. Bits 63:56 of a beat are ignored.
 
 Write-back stream (write side of the DMA):
 
@@ -443,7 +455,8 @@ Write-back stream (write side of the DMA):
 - A beat that finds the FIFO full is replaced by a filler, and so is every
   later beat of that row. A filler carries data, count and confidence 0 and the
   ``tuser`` and ``tlast`` of its pair, and the DMA writes it like any other
-  beat. The next frame passes those pixels through and restarts their state.
+  beat. The next frame passes those pixels through and restarts their state,
+  and they give their neighbours no motion.
   ``STATUS.WB_OVERFLOW`` is set on the first filler of a run.
 - Fillers still pending when the next output frame begins are dropped, so the
   DMA should place beats by ``tuser`` and ``tlast`` and not by count alone.
@@ -510,8 +523,8 @@ after it is not.
 clear and a new event meet in one edge, the event wins. An unmapped address, a
 table index at or above ``SEGMENTS`` and a write to ``INFO`` end with
 ``apb_pslverr`` = 1 and have no effect. At the nominal clocks a transfer has
-four to six wait states, and six to ten when it follows the previous one at
-once.
+four to six wait states, and six to ten when it follows at once a transfer
+that the core carried out.
 
 Sign-off status
 ---------------

@@ -211,16 +211,18 @@ most three beats after edge n. A beat accepted at edge n can serve the pair
 sampled at the same edge, and it must be accepted no later than that. At most
 one beat leaves the FIFO at each edge, matched or discarded. With the DMA
 offering a beat whenever it can, the FIFO fills to four beats in the blanking
-and holds three during a line, so a pause of up to three cycles inside a line
-costs nothing.
+and holds three during a line, one of them for the pair being matched, so
+pauses of up to two cycles in all within a line cost nothing.
 
 Each beat is matched to a pair by its position, counted from ``tuser`` and
 ``tlast`` (see `Reference mismatches`_). A pair without a matching beat, and
 every pair while the frame's ``CTRL.ENABLE`` is 0, takes the current pair as
 its reference, with count and confidence 0. It then passes unchanged, its motion
 level is 0, and its written-back state restarts from count 0 through the normal
-update. Beats are matched and consumed in the same way whether the filter is
-enabled or not.
+update. A beat whose ``tdata[55:0]`` is all 0, which is how a write-back filler
+returns from the frame store, is matched and consumed like any beat, and its
+pair is then treated the same way, without ``REF_MISSING``. Beats are matched
+and consumed in the same way whether the filter is enabled or not.
 
 Write-back stream
 -----------------
@@ -311,7 +313,7 @@ ignored. Reserved bits read 0 and ignore writes.
      - RO
      - SEGMENTS, 14
      - table words per channel (the parameter of ``tnr_top``, 32 to 96,
-       default 64) and K in cycles
+       default 32) and K in cycles
    * - 0x400 + 4i
      - ``LUMA[i]``
      - [15:0] base, [31:16] slope
@@ -349,8 +351,8 @@ The bridge starts a transfer on ``apb_psel`` whenever it is idle, whatever
 ``apb_pslverr`` and ``apb_prdata`` are valid in that cycle only and are 0 at
 all other times. ``apb_prdata`` is also 0 for writes and errors. At the nominal
 clocks a transfer has four to six wait states, and six to ten when it follows
-the previous transfer at once, because the bridge first waits for the last
-acknowledge to fall.
+at once a transfer that the core carried out, because the bridge first waits
+for the last acknowledge to fall.
 
 Each access lands in the core at one ``clk`` edge inside the transfer, after
 the ``apb_pclk`` edge that starts it and before ``apb_pready`` rises. A read
@@ -538,7 +540,7 @@ output row stops early and carries no ``eol`` or ``eof``.
 
 The unpacker follows the markers of all pairs from a ``sof`` to an ``eof``,
 taken or not, so the reference stays aligned through an aborted or ignored
-frame as long as the DMA sends a reference frame for each pixel frame.
+frame.
 
 Reference mismatches
 ~~~~~~~~~~~~~~~~~~~~
@@ -563,7 +565,21 @@ At an edge without a pair in a frame, a head beat behind the next expected
 position is discarded. A pair outside a frame is not matched. A beat behind the
 pixels is thus free to discard in the blanking. Met by a pair, it costs that
 pair its reference, and because the stream cannot overtake the pixels inside a
-line, the rest of that line as well.
+line, the rest of that line as well. The blanking drops late beats one a
+cycle, so a lag of L beats at B cycles of blanking also costs the next
+ceil(L / B) - 1 lines whole. A lost ``tlast`` leaves a lag of W beats.
+
+The two counts run apart when one side has a frame that the other lacks. At
+each ``eof`` pair, and at the ``eof`` of stray pairs that a reference frame
+waited for, the unpacker brings them back into step (the specification's
+*Realignment*), so a frame missing on either side costs at most the frame in
+which it happens and the next frame that the raster takes. From then on every
+frame is matched to its own reference frame, without a core reset or software
+action. The last rows of the table give the two cases that the block cannot
+tell from others.
+The frame-store DMA may send one reference frame for each pixel frame (every
+``sof`` pair, taken or not) or one for each stored frame (each frame whose
+pair (0, 0) is written back), and the table gives the outcome for both.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +603,26 @@ line, the rest of that line as well.
        or long reference frame
    * - ``tuser`` missing
      - the whole frame, whose beats count as lines of the frame before and are
+       discarded. Every later frame has its own
+   * - a reference frame that the DMA does not send
+     - that frame. The next reference frame, if it comes after the last pair of
+       the missed frame, is discarded as late, and the frames after it have
+       their own
+   * - reference frame after the last pair of its pixel frame
+     - that frame. The late beats are discarded, and the next reference frame
+       serves the next frame if it comes in time
+   * - ``sof`` inside an open frame, one reference frame for each pixel frame
+     - the rest of the aborted frame. The frame that the ``sof`` starts is not
+       taken, and its reference frame is matched and discarded with it
+   * - ``sof`` inside an open frame, one reference frame for each stored frame
+     - the rest of the aborted frame. The frame that the ``sof`` starts gets
+       no reference frame, and its ``eof`` brings the counts into step, so the
+       next frame has its own when its reference frame comes after that
+       ``eof``
+   * - a frame without ``sof`` (stray pairs, ``RASTER_ERROR``) that the DMA
+       serves
+     - none beyond that frame when its reference frame waits from its first
+       pair. The stray ``eof`` counts the frame, and its reference frame is
        discarded
    * - k beats lost inside a line, ``tlast`` kept
      - the last k+1 pairs of the line. The loss itself is not detected, and the
@@ -594,7 +630,17 @@ line, the rest of that line as well.
    * - ``tlast`` lost, or an extra ``tlast``
      - the pairs at the slip. The line count is then one off, and the later
        lines of the frame are matched to the wrong reference line without a
-       flag until the next ``tuser``.
+       flag until the next ``tuser``. A lost ``tlast`` also leaves a lag of W
+       beats, which costs lines as a late DMA does
+   * - a frame without ``sof`` that the DMA does not serve
+     - none. With a DMA that offers the next reference frame before the stray
+       pairs end, that reference frame is taken for the stray frame and the
+       next frame loses it
+   * - reference frame of exactly twice its pixel frame's height
+     - none in that frame. Its second half cannot be told from a reference
+       frame without ``tuser``, so the next frame loses its reference, and
+       from then on every frame takes the reference frame before its own,
+       without a flag, until a core reset
 
 Write-back backpressure and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,7 +660,9 @@ shrinks only in cycles that present no output pair, so a stall that overflows
 the FIFO turns the rest of its line into fillers, and they drain in the
 blanking. A backlog longer than the blanking carries on into the next line.
 The replaced pixels arrive in the next frame with count 0 and pass through, so
-only they lose their history.
+only they lose their history. The unpacker takes a returning filler as a pair
+without reference (see `Reference stream`_), so it gives no motion to its
+neighbours.
 
 At the edge that presents output pair (0, 0), the fillers still pending are
 dropped. By then the DMA has stalled through the vertical blanking, and the
@@ -627,8 +675,10 @@ Where the order is free
 
 - The resets may be released in either order and may overlap in any way, as
   long as each meets the minimum length.
-- The phase and ratio of ``clk`` and ``apb_pclk`` are free. Only the number of
-  wait states depends on them.
+- Each clock may run at up to its frequency in the port table, in any phase,
+  as long as ``apb_pclk`` is at most twice as fast as ``clk``. Only the number
+  of wait states depends on them. ``apb_pclk`` may stop between transfers, and
+  the core filters on.
 - Shadow writes and the ``UPDATE`` request may come in any order before the
   ``sof`` that should see them, because the copy takes the shadow copy as it
   stands at edge s.

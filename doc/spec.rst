@@ -248,12 +248,8 @@ is itself not taken, so the virtual row of the previous frame completes.
 
 The reference unpacker follows the markers of every pair in a frame whether or
 not the raster takes it, so that the reference stream stays aligned through an
-aborted or ignored frame. Note that a ``sof`` inside an open frame also starts
-a new frame in the unpacker. A DMA that sends one ``tuser`` beat for each frame
-of the frame store sends none for it, so the following frames are compared
-one frame number apart until the numbers meet again. Their pairs then lose
-their reference or take the next frame's, until the frame store is restarted
-with the block (a core reset clears both frame numbers).
+aborted or ignored frame. A ``sof`` inside an open frame also starts a new
+frame in the unpacker.
 
 Reference unpacker
 ------------------
@@ -280,8 +276,56 @@ frame minus the pair's frame is 0 (same frame, compare line and then column),
 1023 and lines at 2047. After reset both frame numbers are 0, and beats before
 the first ``tuser`` belong to frame 0.
 
+A beat takes its position when it reaches the head of the FIFO, from the beat
+that left before it (b is that beat's frame), because the realignment below
+can change b while beats wait.
+
 The expected position is that of the next pair: the current position within a
 frame, or frame f+1, line 0, column 0 while no frame is open.
+
+Realignment
+~~~~~~~~~~~
+
+The pair count and the beat count run apart whenever one side has a frame
+that the other lacks: a reference frame without ``tuser``, a reference frame
+that the DMA does not send, a pixel frame without ``sof`` that the DMA serves,
+or a ``sof`` inside an open frame with a DMA that sends one reference frame
+for each stored frame. Three rules bring them back into step, so that such a
+fault costs at most the frame in which it happens and the next frame that the
+raster takes.
+
+- At every ``eof`` pair that the unpacker follows (taken or not, and a
+  ``sof`` pair with ``eof`` too), after that pair's match, the beat line and
+  column are cleared. b is set to the pair's frame f when a beat has left the
+  FIFO since the previous ``eof`` pair, this one's match included, or when the
+  raster did not take the pair before this one, and to f-1 otherwise. In
+  normal operation this changes nothing, because the frame's own ``tuser``
+  beat has already set b to f. A reference frame that arrives after the last
+  pair of its frame, with no beat in between, is then still behind and is
+  discarded with the other late beats.
+- A ``tuser`` beat starts frame b+2 instead of b+1 when the ``eof`` pair
+  before it was served by its beat and exactly H lines of beats without
+  ``tuser`` have left since, H being that frame's height. Those lines were a
+  reference frame whose ``tuser`` was lost, so the next reference frame
+  belongs to the frame after next.
+- An ``eof`` pair outside a frame (its frame lost its ``sof``) counts as a
+  frame of the pair count when a ``tuser`` beat stood at the expected position
+  at every pair since the last pair that the unpacker followed, that is, when
+  the DMA sent a reference frame for it. That reference frame is then behind
+  and is discarded. Strays right after a core reset never count, since they
+  belong to the frame that the reset cut.
+
+Between an ``eof`` and the next ``tuser`` beat every beat is behind whatever
+its line and column, so clearing them changes no match. The rules need
+eleven bits for H and two flags.
+
+Two faults cannot be told apart from others. A reference frame of exactly
+twice its pixel frame's height, followed by the next reference frame, looks
+like a frame whose successor lost its ``tuser``, so from then on every frame
+takes the reference frame before its own, without a flag, until a core reset.
+With a DMA that offers the next reference frame before the stray pairs of a
+frame without ``sof`` have ended, stray pairs for which it sends nothing look
+like a frame that it served, and the next frame loses its reference.
 
 Matching
 ~~~~~~~~
@@ -301,8 +345,8 @@ cycle without a pair. The unpacker matches and discards beats the same way
 whatever ``CTRL.ENABLE`` is, and the enable only selects the substitution.
 
 This realigns the stream at the next line end or frame start after any
-mismatch, and it never discards a ``tuser`` beat of a later frame or a beat of
-a later line. A late ``tuser`` beat of the current frame is behind the pairs
+mismatch inside a frame, and it never discards a ``tuser`` beat of a later
+frame or a beat of a later line. A late ``tuser`` beat of the current frame is behind the pairs
 that have already passed and is discarded with the other late beats. A short
 reference line costs the pairs from its end to the pixel line's end, a long
 one its own extra beats and the pair at column W-1, whose beat has no
@@ -321,6 +365,14 @@ exactly, its motion level is 0, and its written-back state restarts from a
 count of 0 through the normal update, at the same latency. A pair that the
 raster takes without a reference while the filter is enabled sets the sticky
 flag ``STATUS.REF_MISSING``.
+
+A write-back filler returns from the frame store as a beat whose
+``tdata[55:0]`` (data, counts and confidences) is all 0. The unpacker matches
+it like any beat and then substitutes the current pair for it, so the pair
+has motion 0 and does not spread motion to its neighbours. It does not set
+``REF_MISSING``, since ``WB_OVERFLOW`` was set when the filler was written. A
+real pair gives such a beat only with all four components 0, count 0 and
+confidence 0, and it is then taken for a filler too.
 
 Motion detector
 ---------------
