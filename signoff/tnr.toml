@@ -102,4 +102,4 @@ reason = "the core reset state enters the APB domain through a two-flop synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge*xfer_addr", "u_apb_bridge*xfer_wdata", "u_apb_bridge*xfer_write", "u_regfile*resp_rdata", "u_regfile*resp_error"]
-reason = "the transfer registers have no reset, load only when a transfer starts and are held stable while the request or acknowledge is high, and the other domain samples them only after the synchronized request or acknowledge"
+reason = "the transfer registers have no reset and the other domain samples them only after the synchronized request or acknowledge. The bridge loads its registers whenever it starts a transfer, a refused one too, and the core loads its response before it raises the acknowledge. The core reads xfer_addr and xfer_wdata one clk edge after it raises the acknowledge, at the edge where its registered write strobe loads the word, and a core reset can clear the acknowledge before that edge. The registers are then still stable only because the bridge cannot start another transfer within that clk cycle, which holds while apb_pclk is at most twice as fast as clk, the clock limit that the interface note states"
