@@ -65,8 +65,7 @@
       "+test=registers",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=registers +case=realign",
-      "+test=registers +case=realign_stored"
+      "+test=both_resets +case=realign"
     ]
   },
   "spec": "doc/spec.rst",

@@ -193,12 +193,14 @@ class Case:
         self.read(edge, STATUS)
         return start + STATUS_CHECK_EDGES
 
-    def build(self, strict=True):
-        stim = [stim_word(**cycle) for cycle in self.cycles]
+    def ordered_operations(self):
         timed = sorted((operation for operation in self.operations if not operation["setup"]),
                        key=lambda operation: operation["start"])
-        operations = [operation for operation in self.operations if operation["setup"]] + timed
-        self.result = Model(self.segments).run(stim, self.beats, operations, strict=strict)
+        return [operation for operation in self.operations if operation["setup"]] + timed
+
+    def build(self, strict=True):
+        stim = [stim_word(**cycle) for cycle in self.cycles]
+        self.result = Model(self.segments).run(stim, self.beats, self.ordered_operations(), strict=strict)
         length = max(len(stim), self.result["edges"] + 16)
         self.stim = stim + [IDLE_WORD] * (length - len(stim))
         return self.result
@@ -922,246 +924,260 @@ def core_reset(segments):
 
 # REALIGNMENT
 
-def realignment(name, segments, seed, stored):
-    case = Case(name, segments, seed=seed)
-    rng = case.rng
-    case.program(luma=smooth_table(segments, 2.0, 3.0), chroma=smooth_table(segments, 1.5, 2.0), gain=0x14,
-                 blend=(0x28, 14, 11), ctrl=ENABLE | UPDATE)
-    width = 24
-    height = 4
-    period = 40
-    lead = 1               # edges from the offer of a beat to its pair
-    store = {}             # (row, column) -> the frame store's beat
-    written = []           # position of each write-back beat
-    frames = []            # last pair edge of each pixel frame
-    offers = []            # earliest offer edge of each beat
-    faults = []
+REFERENCE_LEAD = 40        # edges from the first offer of a reference frame to the sof of its frame
 
-    def image(lines=height):
-        return textured(rng, width, lines, noise=4.0)
 
-    def loose(pairs):
-        return noisy_reference(rng, [pairs], 4.0)[0]
+# Reference frame k carries count 1 + k % 14 and confidence 2 (k // 14 % 8)
+# in every beat. With motion 0 the written-back count is one more and the
+# confidence 8 + k // 14 % 8, so each written-back pair names the reference
+# frame that it used. Count 1 with confidence 8 is a pair without one.
+def label_state(label):
+    count = 1 + label % 14
+    confidence = 2 * (label // 14 % 8)
+    return join_state(count, confidence, count, confidence)
 
-    # The frame store holds the write-back of each position from the last
-    # stored frame that reached it.
-    def reference_rows(rows):
-        if not stored:
-            return noisy_reference(rng, rows, 4.0)
-        if not store:
-            return copy_reference(rows)
-        return [[store[(row, column)] for column in range(width)] for row in range(len(rows))]
 
-    # A beat whose markers a fault changes carries data of its own, which no
-    # pair can use.
-    def marked(item, pair, tuser, tlast):
-        if isinstance(item, tuple):
-            item = loose([pair])[0]
-        return (item, tuser, tlast)
+def used_label(state):
+    count, confidence = state & 15, (state >> 4) & 15
+    if (count, confidence) == (1, 8):
+        return None
+    return count - 2 + 14 * (confidence - 8)
 
-    # The DMA is paced by the pixels. It offers beat c of line r no earlier
-    # than one edge before pair c of that line, and a reference frame no
-    # earlier than the edge after the last pair of the frame before, so an
-    # unpacker that discards beats faster, as release 1.1's does after a
-    # fault, cannot draw the next reference frame in early.
-    def send(beat_rows, start, late=None):
-        release = frames[-1] + 1 if frames else 0
-        for row_index, row in enumerate(beat_rows):
-            for column, item in enumerate(row):
-                if not isinstance(item, tuple):
-                    item = (item, int(row_index == 0 and column == 0), int(column == len(row) - 1))
-                case.beats.append(item)
-                edge = start + row_index * period + column - lead
-                if late and row_index == late[0] and column >= late[1]:
-                    edge += late[2]
-                offers.append(max(edge, release))
 
-    def send_per_pixel(rows, start):
-        if not stored:
-            send(reference_rows(rows), start)
+# output pair (row, column) of a whole frame by the edge of its pair below
+def output_positions(info, width):
+    places = {}
+    starts = info["starts"]
+    for row, start in enumerate(starts[1:]):
+        for column in range(width):
+            places[start + column] = (row, column)
+    for column in range(width):
+        places[info["virtual_end"] - width + 1 + column] = (len(starts) - 1, column)
+    return places
 
-    def keep(lines):
-        for row in range(lines):
-            for column in range(width):
-                store[(row, column)] = ("wb", len(written))
-                written.append((row, column))
 
-    def taken_frame(start, rows, beat_rows, late=None):
-        send(beat_rows, start, late)
-        info = case.frame(start, rows, [period])
-        frames.append(info["eof"])
-        keep(height)
-        return info
+# A DMA that offers beat j from edge windows[j] on, once beat j-1 is taken,
+# whenever the FIFO takes a beat. The model reads the stimulus one edge at a
+# time and a beat only when it accepts it, so the offer at each edge can
+# follow what was accepted before it. The offers go into the case, and an
+# ordinary build must then accept the beats at the same edges.
+class PacedBeats(list):
+    def __init__(self, beats):
+        super().__init__(beats)
+        self.taken = 0
 
-    def clean(start):
-        rows = image()
-        return taken_frame(start, rows, reference_rows(rows))
+    def __getitem__(self, index):
+        self.taken = max(self.taken, index + 1)
+        return super().__getitem__(index)
 
-    # two clean frames after each fault
-    def fault(label, start, lossy=None):
-        faults.append({"name": label, "start": start, "last": frames[-1], "lossy": lossy})
-        info = clean(frames[-1] + period + SOF_SPACING + 30)
-        return clean(info["next"] + 20)
 
-    # clean start
-    edge = 16
-    for _ in range(3):
-        info = clean(edge)
-        edge = info["next"] + 20
-    case.read(edge, STATUS)
-    edge += 120
+class PacedStimulus(list):
+    def __init__(self, case, beats, windows):
+        super().__init__(case.cycles)
+        self.beats = beats
+        self.windows = windows
 
-    # sof where line 2 of an open frame would start
-    rows = image()
-    send(reference_rows(rows), edge)
-    case.line(edge, rows[0], sof=True)
-    frames.append(case.line(edge + period, rows[1]) - 1)
-    keep(1)
-    rows = image()
-    send_per_pixel(rows, edge + 2 * period)
-    info = case.frame(edge + 2 * period, rows, [period])
-    frames.append(info["eof"])
-    info = fault("early sof", edge)
-    edge = info["next"] + 20
+    def __getitem__(self, edge):
+        cycle = super().__getitem__(edge)
+        taken = self.beats.taken
+        cycle["ref_en"] = int(taken < len(self.windows) and edge >= self.windows[taken])
+        return stim_word(**cycle)
 
-    # reference frame without tuser
-    rows = image()
-    beat_rows = reference_rows(rows)
-    beat_rows[0][0] = marked(beat_rows[0][0], rows[0][0], 0, 0)
-    taken_frame(edge, rows, beat_rows)
-    info = fault("tuser missing", edge, lossy=True)
 
-    # sof while the flush row of the frame before is pending
-    rows = image()
-    start = info["virtual_end"] + 5
-    send_per_pixel(rows, start)
-    frames.append(case.frame(start, rows, [period])["eof"])
-    info = fault("refused sof", start)
-    edge = info["next"] + 20
-
-    # a cycle without a pair in line 0
-    rows = image()
-    send_per_pixel(rows, edge)
-    case.line(edge, rows[0][:10], sof=True, eol=False)
-    case.line(edge + 11, rows[0][10:])
-    for row in range(1, height):
-        last = case.line(edge + row * period, rows[row], eof=row == height - 1) - 1
-    frames.append(last)
-    info = fault("first line aborted", edge)
-    edge = info["next"] + 20
-
-    # one-line frame
-    rows = image(1)
-    send_per_pixel(rows, edge)
-    frames.append(case.line(edge, rows[0], sof=True, eof=True) - 1)
-    info = fault("one line", edge)
-    edge = info["next"] + 20
-
-    # DMA eight edges late from pair 6 of line 2
-    rows = image()
-    taken_frame(edge, rows, reference_rows(rows), late=(2, 6, 8))
-    info = fault("DMA late", edge, lossy=True)
-    edge = info["next"] + 20
-
-    # short and long reference lines
-    rows = image()
-    beat_rows = reference_rows(rows)
-    beat_rows[1] = beat_rows[1][:17] + [marked(beat_rows[1][17], rows[1][17], 0, 1)]
-    taken_frame(edge, rows, beat_rows)
-    info = fault("short line", edge, lossy=True)
-    edge = info["next"] + 20
-    rows = image()
-    beat_rows = reference_rows(rows)
-    extra = loose(rows[3][:3])
-    beat_rows[2] = (beat_rows[2][:-1] + [marked(beat_rows[2][-1], rows[2][-1], 0, 0)]
-                    + [(extra[0], 0, 0), (extra[1], 0, 0), (extra[2], 0, 1)])
-    taken_frame(edge, rows, beat_rows)
-    info = fault("long line", edge, lossy=True)
-    edge = info["next"] + 20
-
-    # short and long reference frames
-    rows = image()
-    taken_frame(edge, rows, reference_rows(rows)[:height - 2])
-    info = fault("short frame", edge, lossy=True)
-    edge = info["next"] + 20
-    rows = image()
-    taken_frame(edge, rows, reference_rows(rows) + [loose(rows[0])])
-    info = fault("long frame", edge, lossy=False)
-    edge = info["next"] + 20
-
-    # tlast lost at the end of line 1, then an extra tlast in the last line
-    rows = image()
-    beat_rows = reference_rows(rows)
-    beat_rows[1][-1] = marked(beat_rows[1][-1], rows[1][-1], 0, 0)
-    taken_frame(edge, rows, beat_rows)
-    info = fault("tlast lost", edge, lossy=True)
-    edge = info["next"] + 20
-    rows = image()
-    beat_rows = reference_rows(rows)
-    beat_rows[3][20] = marked(beat_rows[3][20], rows[3][20], 0, 1)
-    taken_frame(edge, rows, beat_rows)
-    info = fault("extra tlast", edge, lossy=True)
-    edge = info["next"] + 20
-
-    # three beats lost inside line 1
-    rows = image()
-    beat_rows = reference_rows(rows)
-    beat_rows[1] = beat_rows[1][:8] + beat_rows[1][11:]
-    taken_frame(edge, rows, beat_rows)
-    info = fault("beats lost", edge, lossy=True)
-    case.read(info["next"] + 20, STATUS)
-
-    # offer edges
-    schedule = []
-    for offer in offers:
-        schedule.append(max(offer, schedule[-1] + 1) if schedule else offer)
-    case.at(schedule[-1])
-    case.fill("ref_en", 0, len(case.cycles), 0)
-    for edge in schedule:
-        case.at(edge)["ref_en"] = 1
+def paced_build(case, windows):
+    beats = PacedBeats(case.beats)
+    paced = Model(case.segments).run(PacedStimulus(case, beats, windows), beats, case.ordered_operations())
     result = case.build()
-    require(result["accepted"] == schedule, f"{name}: the FIFO held back a reference beat")
-
-    positions = []
-    row, column, line_end = 0, 0, False
-    for _, _, sof, eol, _, _ in result["pix"]:
-        if sof:
-            row, column = 0, 0
-        elif line_end:
-            row, column = row + 1, 0
-        else:
-            column += 1
-        line_end = eol
-        positions.append((row, column))
-    require(len(result["wb"]) == len(positions) and positions == written,
-            f"{name}: the write-back stream does not hold the stored positions")
-
-    starts = [fault_mark["start"] for fault_mark in faults] + [result["edges"]]
-    require(not flags_between(result, 0, starts[0] + 1) & REF_MISSING,
-            f"{name}: a frame before the first fault lost its reference")
-    for index, fault_mark in enumerate(faults):
-        label = fault_mark["name"]
-        after = [sof for sof in result["sofs"] if sof > fault_mark["last"]]
-        require(len(after) >= 2 and not flags_between(result, after[1] + 1, starts[index + 1] + 1) & REF_MISSING,
-                f"{name}: a frame from the second after the {label} fault lost its reference")
-        if fault_mark["lossy"] is not None:
-            missing = flags_between(result, fault_mark["start"] + 1, fault_mark["last"] + 2) & REF_MISSING
-            require(bool(missing) == fault_mark["lossy"],
-                    f"{name}: the {label} frame {'lost' if missing else 'kept'} its reference")
-    return case
+    require(result["accepted"] == paced["accepted"] and len(result["accepted"]) == len(case.beats),
+            f"{case.name}: the paced DMA schedule does not replay")
+    return result
 
 
 def realign(segments):
-    return realignment("realign", segments, seed=8, stored=False)
+    case = Case("realign", segments, seed=8)
+    rng = case.rng
+    settings = {"gain": 0, "ctrl": ENABLE | UPDATE}
+    case.program(luma=smooth_table(segments, 2.0, 3.0), chroma=smooth_table(segments, 1.5, 2.0), **settings)
+    frames = []            # pixel frames in edge order
+    references = []        # reference frames in stream order
+    positions = {}         # edge of the pair below -> (frame, output row, column)
+    scenarios = {}         # scenario -> frame number -> index in frames
+    faults = []            # edges of the pairs that may set RASTER_ERROR
+    resets = []
 
+    # The label of a frame is its index in frames. The DMA offers the frame's
+    # reference frame from its window on, or from edge 0 when it has none.
+    def record(scenario, number, start, sent):
+        label = len(frames)
+        frames.append({"scenario": scenario, "number": number, "start": start, "own": label if sent else None})
+        scenarios.setdefault(scenario, {})[number] = label
+        return label
 
-def realign_stored(segments):
-    return realignment("realign_stored", segments, seed=9, stored=True)
+    def send(rows, label, window, tuser=True):
+        first = len(case.beats)
+        for row_index, row in enumerate(rows):
+            for column, data in enumerate(row):
+                components = [clip(value + rng.randint(-6, 6)) for value in split_pair(data)]
+                tdata = join_pair(components) | (label_state(label) << 40)
+                case.beats.append((tdata, int(tuser and row_index == 0 and column == 0),
+                                   int(column == len(row) - 1)))
+        references.append({"label": label, "first": first, "stop": len(case.beats), "window": window or 0})
+
+    def pixel(scenario, number, start, width, height, period, sent=True, window=None, tuser=True, sof=True):
+        label = record(scenario, number, start, sent)
+        rows = textured(rng, width, height, noise=4.0)
+        if sent:
+            send(rows, label, window, tuser)
+        info = case.frame(start, rows, [period])
+        for edge, place in output_positions(info, width).items():
+            positions[edge] = (label,) + place
+        if not sof:
+            case.at(start)["sof"] = 0
+            faults.append((start, info["eof"]))
+        return info
+
+    def restart(edge):
+        resets.append(edge)
+        first = case.reset(edge)
+        return case.program(first + 20, **settings) + 70
+
+    def close(info):
+        edge = case.read(info["next"] + 20, STATUS)
+        return restart(edge + 80)
+
+    # a) Frames 0 to 5 with line periods of W + 8 and W + 30. Reference frame
+    # 1 has no tuser, and the DMA offers beats as fast as the FIFO takes them.
+    edge = 16
+    for number, (width, blanking) in enumerate(((16, 8), (10, 30), (24, 8), (13, 30), (20, 30), (11, 8))):
+        info = pixel("a", number, edge, width, 5, width + blanking, tuser=number != 1)
+        edge = info["next"] + 3 * width + 60
+    edge = close(info)
+
+    # Frames of b) to f): 12 pairs by 2 lines, a line period of 20 and 80
+    # cycles of vertical blanking beyond the minimum. The DMA starts each
+    # reference frame 40 cycles before the sof of its frame.
+    def small(scenario, number, edge, **options):
+        options.setdefault("window", edge - REFERENCE_LEAD)
+        return pixel(scenario, number, edge, 12, 2, 20, **options)
+
+    # b) no reference frame for frame 2, later none for frames 6 and 7
+    for number in range(1, 11):
+        info = small("b", number, edge, sent=number not in (2, 6, 7))
+        edge = info["next"] + 80
+    edge = close(info)
+
+    # c) pixel frame 2 without sof, its reference frame sent as usual
+    for number in range(1, 6):
+        info = small("c", number, edge, sof=number != 2)
+        edge = info["next"] + 80
+    edge = close(info)
+
+    # d) pixel frame 2 without sof and without a reference frame
+    for number in range(1, 5):
+        info = small("d", number, edge, sof=number != 2, sent=number != 2)
+        edge = info["next"] + 80
+    edge = close(info)
+
+    # e) A sof at column 6 of line 1 of frame 2 aborts it and starts frame 3,
+    # which the raster does not take. The DMA sends a reference frame for
+    # every pixel frame, and then only for each stored frame, which leaves
+    # out frame 3.
+    for scenario in ("e", "e stored"):
+        for number in range(1, 7):
+            if number == 2:
+                rows = textured(rng, 12, 2, noise=4.0)
+                label = record(scenario, 2, edge, True)
+                send(rows, label, edge - REFERENCE_LEAD)
+                case.line(edge, rows[0], sof=True)
+                case.line(edge + 20, rows[1][:6], eol=False)
+                for column in range(6):
+                    positions[edge + 20 + column] = (label, 0, column)
+                edge += 26
+            elif number == 3:
+                info = small(scenario, 3, edge, sent=scenario == "e")
+                faults.append((edge, info["eof"]))
+                edge = info["next"] + 80
+            else:
+                info = small(scenario, number, edge)
+                edge = info["next"] + 80
+        edge = close(info)
+
+    # f) the tuser beat of frame 2 offered one edge after its sof
+    for number in range(1, 4):
+        window = edge + 1 if number == 2 else edge - REFERENCE_LEAD
+        info = small("f", number, edge, window=window)
+        edge = info["next"] + 80
+    case.read(info["next"] + 20, STATUS)
+
+    windows = []
+    for reference in references:
+        windows += [reference["window"]] * (reference["stop"] - reference["first"])
+    result = paced_build(case, windows)
+    accepted = result["accepted"]
+
+    # the reference frame of every written-back pair
+    require(len(result["wb"]) == len(result["pix"]), "realign: write-back beats and output pairs differ in number")
+    used = [{} for _ in frames]
+    for pix, beat in zip(result["pix"], result["wb"]):
+        label, row, column = positions[pix[1]]
+        state = (beat[0] >> 40) & 0xFFFF
+        require(state >> 8 == state & 0xFF, f"realign: the pixels of pair ({row}, {column}) of frame {label} differ")
+        used[label][(row, column)] = used_label(state & 0xFF)
+
+    def name(scenario, number):
+        return f"realign {scenario}: frame {number}"
+
+    def own(scenario, numbers):
+        for number in numbers:
+            label = scenarios[scenario][number]
+            require(used[label] and set(used[label].values()) == {label},
+                    f"{name(scenario, number)} does not have its own reference frame")
+
+    def without(scenario, numbers):
+        for number in numbers:
+            label = scenarios[scenario][number]
+            require(used[label] and set(used[label].values()) == {None},
+                    f"{name(scenario, number)} has a reference frame")
+
+    def untaken(scenario, number):
+        require(not used[scenarios[scenario][number]], f"{name(scenario, number)} was taken")
+
+    own("a", [0, 3, 4, 5])
+    own("b", [1, 4, 5, 9, 10])
+    without("b", [2, 6, 7])
+    own("c", [1, 4, 5])
+    untaken("c", 2)
+    own("d", [1, 3, 4])
+    untaken("d", 2)
+    for scenario in ("e", "e stored"):
+        own(scenario, [1, 5, 6])
+        untaken(scenario, 3)
+    stored = [number for number, label in scenarios["e stored"].items() if (0, 0) in used[label]]
+    require(stored == [1, 2, 4, 5, 6], f"realign e stored: frames {stored} stored")
+
+    late = scenarios["f"][2]
+    first = next(reference["first"] for reference in references if reference["label"] == late)
+    require(accepted[first] == frames[late]["start"] + 1,
+            "realign f: the tuser beat of frame 2 is not taken one edge after its sof")
+    require({used[late][place] for place in used[late] if place[0] == 0} == {None}
+            and {used[late][place] for place in used[late] if place[0] > 0} == {late},
+            "realign f: frame 2 keeps the late tuser beat or loses more than line 0")
+    own("f", [1, 3])
+
+    for reset in resets:
+        taken = [reference for reference in references if frames[reference["label"]]["start"] < reset]
+        require(accepted[taken[-1]["stop"] - 1] < reset, f"realign: beats before the core reset at {reset} not taken")
+    for edge, events in result["flags"]:
+        require(not events & RASTER_ERROR or any(start < edge <= stop + 1 for start, stop in faults),
+                f"realign: RASTER_ERROR at edge {edge}")
+    for start, _ in faults:
+        require(flags_between(result, start + 1, start + 2) & RASTER_ERROR,
+                f"realign: the pair at edge {start} did not set RASTER_ERROR")
+    return case
 
 
 CASES = {"workload": workload, "raster": raster, "raster_period": raster_period, "reference": reference,
-         "writeback": writeback, "tables": tables, "core_reset": core_reset, "realign": realign,
-         "realign_stored": realign_stored}
+         "writeback": writeback, "tables": tables, "core_reset": core_reset, "realign": realign}
 
 
 def main():
