@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=both_resets +case=realign"
+      "+test=both_resets +case=realign",
+      "+test=both_resets +case=filler"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1176,8 +1176,68 @@ def realign(segments):
     return case
 
 
+# FILLERS
+
+def filler(segments):
+    case = Case("filler", segments, seed=9)
+    rng = case.rng
+    width = 40
+    height = 9
+    period = [80]
+    sigma = [table_word(8 * 16, 0)] * segments
+    case.program(luma=sigma, chroma=sigma, gain=0x10, ctrl=ENABLE | UPDATE)
+    scene = textured(rng, width, height, noise=0.0)
+    size = width * height
+
+    def shaken():
+        return [[join_pair([clip(value + rng.randint(-3, 3)) for value in split_pair(pair)]) for pair in row]
+                for row in scene]
+
+    # The frame store returns each frame's write-back as the next reference.
+    frames = []
+    edge = 16
+    for index in range(6):
+        rows = shaken()
+        if index == 0:
+            case.reference(copy_reference(rows))
+        else:
+            case.beats += [("wb", (index - 1) * size + position) for position in range(size)]
+        info = case.frame(edge, rows, period)
+        frames.append((rows, info))
+        edge = info["next"] + 40
+
+        # a stall in the fifth frame while output pairs (4, 10) to (4, 15) are shown
+        if index == 4:
+            stall = info["starts"][5] + 10 + LATENCY
+            case.fill("wb_ready", stall, stall + 6, 0)
+            edge = case.status_check(edge)
+    case.read(edge + 40, STATUS)
+    result = case.build()
+
+    require(len(result["wb"]) == len(frames) * size, "filler: write-back beats were dropped")
+    fillers = {(4, column) for column in range(14, width)}
+    written = [result["wb"][4 * size + position] for position in range(size)]
+    found = {divmod(position, width) for position, beat in enumerate(written) if beat[0] & (2**56 - 1) == 0}
+    require(found == fillers, f"filler: the fifth frame has fillers at {sorted(found)}")
+
+    rows, info = frames[5]
+    places = output_positions(info, width)
+    for pix, beat in zip(result["pix"][5 * size:], result["wb"][5 * size:]):
+        row, column = places[pix[1]]
+        state = (beat[0] >> 40) & 0xFFFF
+        counts = (state & 15, (state >> 8) & 15)
+        if (row, column) in fillers:
+            require(counts == (1, 1) and pix[5] == rows[row][column],
+                    f"filler: pair ({row}, {column}) of the sixth frame does not restart unfiltered")
+        else:
+            require(counts == (6, 6), f"filler: pair ({row}, {column}) of the sixth frame lost its history")
+    require(not flags_between(result, info["starts"][0], result["edges"]) & REF_MISSING,
+            "filler: a filler returned as a reference set REF_MISSING")
+    return case
+
+
 CASES = {"workload": workload, "raster": raster, "raster_period": raster_period, "reference": reference,
-         "writeback": writeback, "tables": tables, "core_reset": core_reset, "realign": realign}
+         "writeback": writeback, "tables": tables, "core_reset": core_reset, "realign": realign, "filler": filler}
 
 
 def main():
