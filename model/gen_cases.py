@@ -1107,6 +1107,14 @@ def realign(segments):
         window = edge + 1 if number == 2 else edge - REFERENCE_LEAD
         info = small("f", number, edge, window=window)
         edge = info["next"] + 80
+    edge = close(info)
+
+    # g) The first reference frame after the reset has no tuser, and the DMA
+    # offers beats as fast as the FIFO takes them from the end of the reset.
+    opened = edge - 60
+    for number in range(1, 6):
+        info = pixel("g", number, edge, 12, 2, 20, window=opened, tuser=number != 1)
+        edge = info["next"] + 80
     case.read(info["next"] + 20, STATUS)
 
     windows = []
@@ -1163,6 +1171,7 @@ def realign(segments):
             and {used[late][place] for place in used[late] if place[0] > 0} == {late},
             "realign f: frame 2 keeps the late tuser beat or loses more than line 0")
     own("f", [1, 3])
+    own("g", [3, 4, 5])
 
     for reset in resets:
         taken = [reference for reference in references if frames[reference["label"]]["start"] < reset]

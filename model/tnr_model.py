@@ -276,28 +276,30 @@ class ReferenceUnpacker:
         self.beat_frame = 0
         self.beat_line = 0
         self.beat_column = 0
-        self.after_end = False
-        self.last_height = 0
+        self.clean_count = True
+        self.before_ok = False
+        self.lines_before = 0
+        self.skip_next = False
         self.stray_wait = False
 
     def push(self, tdata, tuser, tlast):
         self.fifo.append((tdata, tuser, tlast))
 
     # Beat positions are counted as beats leave the FIFO, since the frame
-    # count can be realigned while beats wait in it. A tuser beat that comes
-    # after a whole frame's height of beats without one, counted from an eof
-    # pair that its beat served, starts the frame after next.
+    # count can be realigned while beats wait in it.
     def head_position(self):
         if self.fifo[0][1]:
-            skipped = self.after_end and (self.beat_line, self.beat_column) == (self.last_height, 0)
-            return ((self.beat_frame + 1 + skipped) & 3, 0, 0)
+            return ((self.beat_frame + 1 + self.skip_next) & 3, 0, 0)
         return (self.beat_frame, self.beat_line, self.beat_column)
 
     def pop(self):
         frame, line, column = self.head_position()
         beat = self.fifo.popleft()
         if beat[1]:
-            self.after_end = False
+            self.lines_before = self.beat_line
+            self.before_ok = self.clean_count and self.beat_column == 0
+            self.clean_count = False
+            self.skip_next = False
         if beat[2]:
             line = min(line + 1, 2047)
             column = 0
@@ -328,6 +330,7 @@ class ReferenceUnpacker:
             return None
 
         self.stray_wait = True
+        before = (self.before_ok, self.lines_before, self.beat_frame)
         if pair["sof"]:
             self.pair_frame = (self.pair_frame + 1) & 3
             self.pair_line = 0
@@ -355,14 +358,21 @@ class ReferenceUnpacker:
         # and to one frame behind them otherwise. Line and column are then
         # cleared to tell the next eof.
         if pair["eof"]:
-            if (self.beat_line, self.beat_column) != (0, 0) or not taken_before:
+            if (self.beat_line, self.beat_column) != (0, 0) or not taken_before or self.skip_next:
                 self.beat_frame = position[0]
             else:
                 self.beat_frame = (position[0] - 1) & 3
             self.beat_line = 0
             self.beat_column = 0
-            self.after_end = beat is not None
-            self.last_height = min(position[1] + 1, 2047)
+            # Exactly this frame's height of beats without tuser before the
+            # tuser beat of this frame, counted from a clean start: they were
+            # a reference frame whose tuser was lost, so the stream is a frame
+            # ahead and the next tuser beat starts the frame after next.
+            before_ok, lines_before, frame_before = before
+            self.skip_next = (before_ok and frame_before == position[0]
+                              and lines_before == min(position[1] + 1, 2047))
+            self.clean_count = beat is not None and pair["eol"]
+            self.before_ok = False
         return beat
 
 

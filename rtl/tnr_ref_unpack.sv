@@ -94,22 +94,17 @@ module tnr_ref_unpack (
   end
 
   // POSITIONS
-  // beat_next is where the next beat stands unless it carries tuser. A tuser beat after a whole
-  // frame's height of beats without one, counted from an eof pair that its beat served, starts
-  // the frame after next, because the frame before it lost its tuser.
+  // beat_next is where the next beat stands unless it carries tuser.
   position_t   beat_next;
   position_t   pair_next;
   logic        pair_open;
-  logic        after_end;                   // the last eof was served, and no tuser beat left since
-  logic [10:0] last_height;
-  logic        skipped;
+  logic        skip_next;                   // the next tuser beat starts the frame after next
   position_t   head_pos;
   position_t   target;
   logic        frame_start;
 
   assign frame_start = s0_sof | ~pair_open;
-  assign skipped = after_end & (beat_next.line == last_height) & (beat_next.col == 10'd0);
-  assign head_pos = head.tuser ? {beat_next.frame + {skipped, ~skipped}, 11'd0, 10'd0} : beat_next;
+  assign head_pos = head.tuser ? {beat_next.frame + {skip_next, ~skip_next}, 11'd0, 10'd0} : beat_next;
   assign target = frame_start ? {pair_next.frame + 2'd1, 11'd0, 10'd0} : pair_next;
 
   function automatic position_t advance(position_t pos, logic line_end);
@@ -145,12 +140,20 @@ module tnr_ref_unpack (
   assign pop = behind | (in_frame & at_target);
 
   // REALIGNMENT
-  logic beats_moved;
-  logic s1_taken;
+  logic        beats_moved;
+  logic        s1_taken;
+  logic        clean_count;                 // the beat count started at a reset or at a line end served
+  logic        before_ok;                   // the last tuser beat followed whole lines of it
+  logic [10:0] lines_before;
+  logic        tuser_lost;
   logic stray_served;
 
   assign beats_moved = pop | (beat_next.line != 11'd0) | (beat_next.col != 10'd0);
   assign s1_taken = s1_valid & ~s1_virt;
+  logic [10:0] height;
+
+  assign height = (target.line == LINE_MAX) ? LINE_MAX : target.line + 11'd1;
+  assign tuser_lost = before_ok & (beat_next.frame == target.frame) & (lines_before == height);
   logic stray_wait;                          // a reference frame waited at every stray pair
   logic stray_waiting;
 
@@ -162,8 +165,10 @@ module tnr_ref_unpack (
       beat_next <= '0;
       pair_next <= '0;
       pair_open <= 1'b0;
-      after_end <= 1'b0;
-      last_height <= 11'd0;
+      skip_next <= 1'b0;
+      clean_count <= 1'b1;
+      before_ok <= 1'b0;
+      lines_before <= 11'd0;
       stray_wait <= 1'b0;
     end else begin
       if (pop) begin
@@ -171,7 +176,10 @@ module tnr_ref_unpack (
       end
 
       if (pop & head.tuser) begin
-        after_end <= 1'b0;
+        lines_before <= beat_next.line;
+        before_ok <= clean_count & (beat_next.col == 10'd0);
+        clean_count <= 1'b0;
+        skip_next <= 1'b0;
       end
 
       // A frame without a tuser beat of its own would leave the beat count a frame behind for
@@ -179,12 +187,16 @@ module tnr_ref_unpack (
       // eof, or when the raster did not take the pair before it, and one frame behind them
       // otherwise, so that a late reference frame is discarded. Line and column are not read
       // after an eof, so they are cleared to count the beats that come in until the next one.
+      // When exactly this frame's height of beats without tuser came before its own tuser beat,
+      // they were a reference frame that lost its tuser. The stream is then a frame ahead, so the
+      // next tuser beat starts the frame after next until the next eof brings the count level.
       if (in_frame & s0_eof) begin
         beat_next.line <= 11'd0;
         beat_next.col <= 10'd0;
-        beat_next.frame <= (beats_moved | ~s1_taken) ? target.frame : target.frame - 2'd1;
-        after_end <= matched;
-        last_height <= (target.line == LINE_MAX) ? LINE_MAX : target.line + 11'd1;
+        beat_next.frame <= (beats_moved | ~s1_taken | skip_next) ? target.frame : target.frame - 2'd1;
+        clean_count <= matched & s0_eol;
+        before_ok <= 1'b0;
+        skip_next <= tuser_lost;
       end
 
       if (in_frame) begin
