@@ -603,7 +603,9 @@ pair (0, 0) is written back), and the table gives the outcome for both.
        or long reference frame
    * - ``tuser`` missing
      - the whole frame, whose beats count as lines of the frame before and are
-       discarded. Every later frame has its own
+       discarded. When the DMA has sent the next reference frame before the
+       frame starts, the frame takes it instead, and the next frame has none.
+       Every later frame has its own
    * - a reference frame that the DMA does not send
      - that frame. The next reference frame, if it comes after the last pair of
        the missed frame, is discarded as late, and the frames after it have
@@ -637,10 +639,11 @@ pair (0, 0) is written back), and the table gives the outcome for both.
        pairs end, that reference frame is taken for the stray frame and the
        next frame loses it
    * - reference frame of exactly twice its pixel frame's height
-     - none in that frame. Its second half cannot be told from a reference
-       frame without ``tuser``, so the next frame loses its reference, and
-       from then on every frame takes the reference frame before its own,
-       without a flag, until a core reset
+     - none in that frame or the next, when the next frame has the same
+       height. The second half cannot be told from a reference frame without
+       ``tuser``, so the frame after next loses its reference, and from then
+       on every frame takes the reference frame before its own, without a
+       flag, until a core reset
 
 Write-back backpressure and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
