@@ -303,11 +303,13 @@ raster takes.
   beat has already set b to f. A reference frame that arrives after the last
   pair of its frame, with no beat in between, is then still behind and is
   discarded with the other late beats.
-- A ``tuser`` beat starts frame b+2 instead of b+1 when the ``eof`` pair
-  before it was served by its beat and exactly H lines of beats without
-  ``tuser`` have left since, H being that frame's height. Those lines were a
-  reference frame whose ``tuser`` was lost, so the next reference frame
-  belongs to the frame after next.
+- The beat lines counted from a clean start (a core reset, or an ``eof`` pair
+  whose beat served it with ``tlast``) up to the next ``tuser`` beat are kept.
+  At the ``eof`` pair of frame f, when f's own ``tuser`` beat came after
+  exactly H such lines, H being f's height, those lines were a reference
+  frame whose ``tuser`` was lost, and the stream is a frame ahead. The next
+  ``tuser`` beat then starts frame b+2 instead of b+1, and the next ``eof``
+  pair sets b to its pair's frame as if beats had left.
 - An ``eof`` pair outside a frame (its frame lost its ``sof``) counts as a
   frame of the pair count when a ``tuser`` beat stood at the expected position
   at every pair since the last pair that the unpacker followed, that is, when
@@ -316,13 +318,14 @@ raster takes.
   belong to the frame that the reset cut.
 
 Between an ``eof`` and the next ``tuser`` beat every beat is behind whatever
-its line and column, so clearing them changes no match. The rules need
-eleven bits for H and two flags.
+its line and column, so clearing them changes no match. The rules add
+fifteen flip-flops to the unpacker.
 
 Two faults cannot be told apart from others. A reference frame of exactly
-twice its pixel frame's height, followed by the next reference frame, looks
-like a frame whose successor lost its ``tuser``, so from then on every frame
-takes the reference frame before its own, without a flag, until a core reset.
+twice its pixel frame's height, when the next frame has that height too, looks
+like a frame whose successor lost its ``tuser``. The frame after next then
+loses its reference, and from then on every frame takes the reference frame
+before its own, without a flag, until a core reset.
 With a DMA that offers the next reference frame before the stray pairs of a
 frame without ``sof`` have ended, stray pairs for which it sends nothing look
 like a frame that it served, and the next frame loses its reference.
