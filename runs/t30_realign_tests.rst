@@ -6,8 +6,12 @@ covers the three rules of the specification's section *Realignment* and the
 late ``tuser`` beat of section *Matching*. ``filler`` covers a write-back
 filler that returns from the frame store as a reference (section
 *Substitution*). Both were written from the specification and the interface
-note, and each must pass on the RTL of db1633f and fail on the RTL of release
-1.1, which is unchanged from 1fc90c7 to 6038119.
+note, and each must pass on the current RTL and fail on the RTL of release
+1.1, which is unchanged from 1fc90c7 to 6038119. They were first run on the
+RTL of db1633f. That run found that the lost-``tuser`` rule of db1633f could
+not act on the first reference frame after a core reset (see the end of this
+record), so 13c8af0 mended the rule and added scenario g, and both cases were
+run again on 13c8af0.
 
 In ``realign`` the filter runs with ``MOTION_GAIN`` 0, so every motion level
 is 0. Every beat of reference frame k carries a count and confidence of its
@@ -19,7 +23,7 @@ on, as fast as the FIFO takes beats. The model reads its stimulus one edge at
 a time, so the generator sets ``ref_en`` from the beats taken so far, and an
 ordinary build must then take every beat at the same edge.
 
-Scenarios b to f use frames of 12 pairs by 2 lines with a line period of 20
+Scenarios b to g use frames of 12 pairs by 2 lines with a line period of 20
 and 80 cycles of vertical blanking beyond the minimum. Unless noted, the DMA
 starts each reference frame 40 cycles before the ``sof`` of its frame.
 
@@ -42,11 +46,15 @@ e stored   the same, reference frames only for the stored   1, 5, 6 own; stored 
            frames                                           1, 2, 4, 5, 6
 f          the ``tuser`` beat of frame 2 taken one edge     2: line 0 none, line 1 own;
            after its ``sof``                                1, 3 own
+g          right after a core reset, reference frame 1      3, 4, 5 own
+           without ``tuser``, the DMA offering from the
+           end of the reset
 ========== ================================================ ====================================
 
-The frames with no requirement came out in the model as follows: frame 1 of a
-without a reference, 2 of a with its own, 3 and 8 of b without one, 3 of c,
-and 4 of e and of e stored, with their own. ``RASTER_ERROR`` must be set at
+The frames with no requirement came out in the model of 13c8af0 as follows:
+frame 1 of a and of g with the next frame's reference frame, 2 of a and of g
+without one, 3 and 8 of b without one, 3 of c, and 4 of e and of e stored,
+with their own. ``RASTER_ERROR`` must be set at
 the first pair of frame 2 of c and d and at the inner ``sof`` of e, and
 nowhere else.
 
@@ -81,36 +89,35 @@ of 6038119 that had this ``design.json`` and the two new cases copied in::
     signoff run signoff/tnr.toml --only design,bench --out /var/cache/s30/tb/bench_old
 
 ==================================== ================= =========================
-run                                  RTL of db1633f    RTL of release 1.1
+run                                  RTL of 13c8af0    RTL of release 1.1
 ==================================== ================= =========================
 the ten other runs                   pass              pass
-``test=both_resets,case=realign``    pass              fail, 1875 mismatches
+``test=both_resets,case=realign``    pass              fail, 1856 mismatches
 ``test=both_resets,case=filler``     pass              fail, 136 mismatches
-simulation time of all runs          4.1 s             3.1 s
 ==================================== ================= =========================
 
-On db1633f::
+On 13c8af0::
 
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        16 of 16 items passed, 14 s
-    SIGNOFF PARTIAL tnr (not signed off): 2 passed; not run: lock, coverage, ...
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 16 s
 
 On release 1.1::
 
-    FAIL  bench        14 of 16 items passed, 13 s
-            fail run/test=both_resets,case=realign: BENCH FAIL, after: MISMATCH at 120059.336 ns: output pair 80 at edge 331: data 539fc1a452 sof/eol/eof 100, expected 5220a1f052 100; see /var/cache/s30/tb/bench_old/bench/run.test=both_resets,case=realign.log
-            fail run/test=both_resets,case=filler: BENCH FAIL, after: MISMATCH at 177368.868 ns: output pair 1933 at edge 4629: data 5f5f85cd71 sof/eol/eof 000, expected 5edf95d971 000; see /var/cache/s30/tb/bench_old/bench/run.test=both_resets,case=filler.log
+    FAIL  bench        14 of 16 items passed, 17 s
+            fail run/test=both_resets,case=realign: BENCH FAIL, after: MISMATCH at 124179.542 ns: output pair 130 at edge 640: data 519ff1d052 sof/eol/eof 100, expected 539f91a050 100; ...
+            fail run/test=both_resets,case=filler: BENCH FAIL, after: MISMATCH at 177368.868 ns: output pair 1933 at edge 4629: data 5f5f85cd71 sof/eol/eof 000, expected 5edf95d971 000; ...
     SIGNOFF FAIL tnr (not signed off): 1 passed; failed: bench; not run: lock, coverage, ...
 
 The first write-back mismatch of each run log is the beat of the same pair::
 
-    MISMATCH at 120059.336 ns: write-back beat 80 at edge 331: 008484539fc1a452 user 1 last 0, expected 0081815220a1f052 user 1 last 0
+    MISMATCH at 124179.542 ns: write-back beat 130 at edge 640: 008585519ff1d052 user 1 last 0, expected 008181539f91a050 user 1 last 0
     MISMATCH at 177368.868 ns: write-back beat 1933 at edge 4629: 0080f65f5f85cd71 user 0 last 0, expected 00f6f65edf95d971 user 0 last 0
 
-Output pair 80 of ``realign`` is pair (0, 0) of frame 1 of a. Release 1.1
-wrote it back with state 0x8484 (reference frame 2) where the model has
+Output pair 130 of ``realign`` is pair (0, 0) of frame 2 of a. Release 1.1
+wrote it back with state 0x8585 (reference frame 3) where the model has
 0x8181 (no reference), and from there on it keeps each frame one reference
-frame off or without one. Output pair 1933 of ``filler`` is pair (3, 13) of
+frame off or without one. Frame 1 takes reference frame 2 in both, as the
+specification allows. Output pair 1933 of ``filler`` is pair (3, 13) of
 the sixth frame, written back with state 0x80f6 against 0xf6f6. Its right
 pixel restarted from count 0, because release 1.1 took the filler at (4, 14) as
 a reference of data 0, and the dilation spread that motion into rows 3 and 5.
@@ -136,18 +143,27 @@ d, e and f pass there, since release 1.1 already handled them. ``filler``
 fails 81 checks: 55 pairs in rows 3 to 5 lost their history, and the 26
 fillers were written back with count 0, not 1.
 
+The rule of db1633f after a core reset
+--------------------------------------
+
+On db1633f the specification's bound on a realignment fault (at most the
+frame in which it happens and the next frame that the raster takes) did not
+hold for a ``tuser`` lost on the first reference frame after a core reset,
+because that rule counted the lines after an ``eof`` pair served by its beat,
+and there is none before the lost frame. Five 12 by 2 frames right after the
+reset, reference frame 1 without ``tuser`` and the DMA as fast as the FIFO
+takes beats, gave in that model frame 1 without a reference on line 0 and with
+reference frame 2 on line 1, frames 2 to 4 with reference frames 3 to 5 and no
+``REF_MISSING``, and frame 5 without one. The same rule also fired on a late
+reference frame whose rest came after the ``eof``, which the locked bench's
+register run showed. 13c8af0 counts from a reset or a served line end up to
+the next ``tuser`` beat and judges the count at that frame's own ``eof``.
+Scenario g is that case, and in it frame 1 takes reference frame 2, frame 2
+has none, and frames 3 to 5 have their own.
+
 Open and unchecked
 ------------------
 
-- The specification's bound on a realignment fault (at most the frame in
-  which it happens and the next frame that the raster takes) does not hold
-  for a ``tuser`` lost on the first reference frame after a core reset. The
-  second rule needs an ``eof`` pair served by its beat before the lost
-  frame. Five 12 by 2 frames right after the reset, reference frame 1 without
-  ``tuser`` and the DMA as fast as the FIFO takes beats, give in the model:
-  frame 1 without a reference on line 0 and with reference frame 2 on line 1,
-  frames 2 to 4 with reference frames 3 to 5 and no ``REF_MISSING``, frame 5
-  without one. The RTL of db1633f passed the same case on the bench. Scenario
-  a starts with frame 0 for this reason, so ``realign`` does not cover it.
 - The frames that may lose their reference have no check of their own.
-- Only the RTL ran. Coverage, mutants and the netlists were not run.
+- This record ran the RTL only. Coverage, mutants and the netlists are judged
+  by the sign-off runs.
