@@ -136,9 +136,10 @@ model of 6038119 (both exit 1)::
     python3 /tmp/prev/gen_cases.py --case filler --out /tmp/prev/cases
     gen_cases: filler: filler: pair (3, 13) of the sixth frame lost its history
 
-With ``require()`` made to count instead of stop, ``realign`` fails 13 checks
+With ``require()`` made to count instead of stop, ``realign`` fails 16 checks
 (frames 3 to 5 of a, 4, 5, 9 and 10 of b, 4 and 5 of c, 5 and 6 of e stored,
-and the beats of b and c not all taken before the core reset that ends them).
+3 to 5 of g, and the beats of b and c not all taken before the core reset that
+ends them).
 d, e and f pass there, since release 1.1 already handled them. ``filler``
 fails 81 checks: 55 pairs in rows 3 to 5 lost their history, and the 26
 fillers were written back with count 0, not 1.
