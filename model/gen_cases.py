@@ -1115,6 +1115,25 @@ def realign(segments):
     for number in range(1, 6):
         info = pixel("g", number, edge, 12, 2, 20, window=opened, tuser=number != 1)
         edge = info["next"] + 80
+    edge = close(info)
+
+    # h) A core reset in line 2 of a frame of 4 lines whose reference frame
+    # ends after line 1, so the beat count stands at line 2 when the reset
+    # clears it, and the first frame after the reset has 2 lines.
+    rows = textured(rng, 12, 4, noise=4.0)
+    label = record("h", 0, edge, True)
+    send(rows[:2], label, edge - REFERENCE_LEAD)
+    cut = case.frame(edge, rows, [20])
+    for place_edge, place in output_positions(cut, 12).items():
+        positions[place_edge] = (label,) + place
+    cut_edge = cut["starts"][2] + 9
+    for stopped in range(cut_edge, cut["eof"] + 1):
+        case.at(stopped).update(valid=0, sof=0, eol=0, eof=0, data=0)
+    case.fill("wb_ready", cut_edge, cut_edge + RESET_CYCLES, 0)
+    edge = restart(cut_edge)
+    for number in range(1, 4):
+        info = small("h", number, edge)
+        edge = info["next"] + 80
     case.read(info["next"] + 20, STATUS)
 
     windows = []
@@ -1172,6 +1191,7 @@ def realign(segments):
             "realign f: frame 2 keeps the late tuser beat or loses more than line 0")
     own("f", [1, 3])
     own("g", [3, 4, 5])
+    own("h", [1, 2, 3])
 
     for reset in resets:
         taken = [reference for reference in references if frames[reference["label"]]["start"] < reset]
