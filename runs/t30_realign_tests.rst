@@ -49,6 +49,9 @@ f          the ``tuser`` beat of frame 2 taken one edge     2: line 0 none, line
 g          right after a core reset, reference frame 1      3, 4, 5 own
            without ``tuser``, the DMA offering from the
            end of the reset
+h          a core reset in line 2 of a 4-line frame whose   1, 2, 3 own
+           reference frame ended after line 1, then frames
+           of 2 lines
 ========== ================================================ ====================================
 
 The frames with no requirement came out in the model of 13c8af0 as follows:
@@ -161,6 +164,16 @@ register run showed. 13c8af0 counts from a reset or a served line end up to
 the next ``tuser`` beat and judges the count at that frame's own ``eof``.
 Scenario g is that case, and in it frame 1 takes reference frame 2, frame 2
 has none, and frames 3 to 5 have their own.
+
+Scenario h came after the mutants of ``make function`` on 13c8af0 left the
+beat line count's reset alive (``u_ref_unpack.beat_next is never reset``, which
+the draw applies to the 11 line bits). A reset clears that count only where a
+frame is cut between its line ends, and the count then feeds the lost-``tuser``
+rule at the first ``tuser`` beat after the reset. In h the count stands at 2
+when the reset comes and the next frame is 2 lines high, so a count that
+survives the reset skips a frame. The same mutant, made by hand in a copy of
+the RTL, fails the realign run with 97 mismatches, the first at edge 9760 in
+scenario h, and the RTL passes.
 
 Open and unchecked
 ------------------
