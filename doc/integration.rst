@@ -543,12 +543,17 @@ database.
 Known weaknesses
 ----------------
 
-The specification lists two weaknesses that the SoC has to live with:
+The specification lists these weaknesses that the SoC has to live with:
 
-- A ``sof`` inside an open frame also starts a new frame in the reference
-  unpacker. A DMA that sends one ``tuser`` beat for each stored frame sends
-  none for it, so the following frames are compared one frame number apart, and
-  lose or mix their reference, until a core reset clears both frame numbers.
+- Two reference-stream faults cannot be told apart from others. A reference
+  frame of exactly twice its pixel frame's height, with the next frame of that
+  height too, leaves every frame from the one after next taking the reference
+  frame before its own, without a flag, until a core reset. With a DMA that
+  offers the next reference frame before the stray pairs of a frame without
+  ``sof`` end, stray pairs for which it sends nothing cost the next frame its
+  reference.
+- A beat whose data, counts and confidences are all 0 is taken for a
+  returning filler and gives no motion.
 - The pixel input cannot be stalled. A write-back stall that overflows the FIFO
   therefore turns the rest of that line into fillers, and those pixels lose
   their history.
