@@ -25,7 +25,7 @@ SDC_FILES = $(FUNC_SDC) $(filter-out $(FUNC_SDC),$(wildcard constraints/*.tcl))
 COMMON = flow/config.mk $(KIT_FILES)
 
 .PHONY: all kit synth floorplan place cts route final ci-flow check-floorplan timing-summary \
-  layout-image cell-count clock-report census ihp-netlist views views-compare clock-nets ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
+  layout-image cell-count clock-report sram-slew census ihp-netlist views views-compare clock-nets ihp-timing scan-shift compare-kits model cases cases-check function fourstate early test signoff clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -154,6 +154,21 @@ clock-report: $(RESULTS)/6_final.odb $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/
 	      > $(WORK)/clock_report_$${mode}_$$corner.log 2>&1 \
 	      || { tail -n 5 $(WORK)/clock_report_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
+	done
+
+# Slew at every SRAM input pin in each mode, one corner a session on the hand-off SPEF of that
+# corner, against the bound of the specification's SRAM input slew.
+SRAM_SLEW_BOUND ?= $(SRAM_INPUT_SLEW)
+
+sram-slew: $(RESULTS)/6_final.odb $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/tnr_top_$(corner).spef)
+	for corner in $(CLOCK_CORNERS); do \
+	  TNR_SRAM_DB=$(RESULTS)/6_final.odb TNR_SRAM_CORNER=$$corner TNR_SRAM_SPEF=$(VIEWS)/tnr_top_$$corner.spef \
+	    TNR_SRAM_SDCS="constraints/tnr_func.sdc constraints/tnr_shift.sdc" TNR_SRAM_BOUND=$(SRAM_SLEW_BOUND) \
+	    TNR_SRAM_REPORT=$(WORK)/sram_slew_$$corner.txt \
+	    TNR_SRAM_LIBS="$(SKY130_LIBS)/sky130_fd_sc_hd__$$corner.lib $(filter %.lib,$(KIT_FILES))" \
+	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/sram_slew.tcl \
+	    > $(WORK)/sram_slew_$$corner.log 2>&1 \
+	    || { tail -n 5 $(WORK)/sram_slew_$$corner.log; exit 1; }; \
 	done
 
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -308,7 +323,7 @@ test:
 # SIGN-OFF
 # The layout to GDS and the hand-off views, the project's own scripts, then every check of the
 # installed sign-off command. Each step runs whatever the others give.
-SIGNOFF_STEPS = final views check-floorplan clock-report scan-shift compare-kits fourstate ihp-timing
+SIGNOFF_STEPS = final views check-floorplan clock-report sram-slew scan-shift compare-kits fourstate ihp-timing
 SIGNOFF_ARGS ?=
 
 signoff:

@@ -712,13 +712,10 @@ Electrical limits
 -----------------
 
 Both modes set a design-wide maximum transition of 1.5 ns, the limit of the
-sky130_fd_sc_hd Liberty at every corner. The SRAM Liberty limits its address
-and write-mask pins to 0.04 ns, which no sky130hd cell reaches (a ``buf_16``
-gives 0.061 ns into the bare pin at ss_100C_1v60), so these pins are held to
-the design limit, and every port-0 input of a bank is driven by its own
-``buf_4`` placed beside the pin. The SDC sets no separate limit on clock
-paths. Clock-pin slew is held to 150 ps at tt_025C_1v80 by the clock
-structure above.
+sky130_fd_sc_hd Liberty at every corner. The SRAM inputs are held to a
+tighter bound of their own (see `SRAM input slew`_). The SDC sets no separate
+limit on clock paths. Clock-pin slew is held to 150 ps at tt_025C_1v80 by the
+clock structure above.
 
 Slew, capacitance and timing are repaired at the slow corner before the
 tree, at every corner after it, again on the global route's own parasitics
@@ -727,6 +724,66 @@ kit's rules (the ECO stage). The repair on the global route exists because
 the router takes some nets of the dense cluster beside the north-east bank's
 port-0 corner round it at many times their half-perimeter, which placement
 parasitics cannot show (review R20).
+
+SRAM input slew
+~~~~~~~~~~~~~~~
+
+The SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, and
+characterizes the macro's input constraints and its read arc only up to
+0.04 ns of input slew. No sky130hd driver reaches that at ss_100C_1v60, so we
+hold each SRAM input to a bound derived from the cell that drives it. SRAM
+timing at any slew above 0.04 ns is extrapolated from the macro's tables.
+
+Each port-0 address, data, mask and control input has a ``buf_4`` of its own
+beside the pin, and each ``clk0`` a ``clkbuf_8`` (see `Clock structure`_). At
+ss_100C_1v60, with 1.77 ns at its input (above the design limit of 1.5 ns),
+the ``buf_4`` rises in 0.098 ns into 0.0067 pF and in 0.157 ns into
+0.0244 pF, and falls faster. It reaches 0.20 ns at 0.036 pF. The SRAM pin
+takes 0.0069 pF, which leaves about 0.029 pF for the wire from the buffer to
+the pin, several times what a buffer beside the pin drives. The ``clkbuf_8``
+is faster into the same load. The tt and ff tables are faster again, so one
+bound of 0.20 ns serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - driver
+     - bound
+   * - ``addr0``, ``din0``, ``csb0``, ``web0``
+     - ``buf_4`` beside the pin
+     - 0.20 ns
+   * - ``wmask0``, tied high in the wrapper
+     - ``buf_4`` beside the pin, fed by a tie cell
+     - 0.20 ns
+   * - ``clk0``
+     - ``clkbuf_8`` beside the pin
+     - 0.20 ns
+   * - ``addr1``, ``csb1``, ``clk1``
+     - a ``conb_1`` each
+     - none, the pin must be tied
+
+Port 1 is tied off in the wrapper, and each of its inputs gets a tie cell of
+its own. The tie cell has no timing arc, so the timer holds the pin at the
+cell's constant and times no check from it (``clk1`` never switches, so port 1
+has no clock). It still shows a slew there, the ramp of the tie net's RC from
+an ideal step. The port-1 pins face the die edge and the tie cells sit in the
+rows, so a tie net can run some 400 um round a bank, and that figure means
+nothing for a pin that never switches. Port 1 is therefore held to being
+tied, not to a slew.
+
+The flow holds the port-0 inputs to the bound through its run-time copy of
+the SRAM Liberty, which puts ``max_transition`` 0.20 on ``addr0``, ``din0``,
+``wmask0``, ``csb0`` and ``web0`` in place of the macro's limits
+(``SRAM_INPUT_SLEW`` in the Makefile), so every repair step sees it. The copy
+drops the limit of ``addr1``. ``clk0`` has no limit of its own there, and its
+buffer keeps it under the bound. ``make
+sram-slew`` reads the slew at every SRAM input pin on the final layout, at
+each corner and mode with that corner's extracted SPEF. It fails when a
+port-0 pin or ``clk0`` is over the bound, when a port-1 pin is not tied, and
+when a pin or a net's parasitics cannot be read. The sign-off ``electrical``
+check reads the macro's own Liberty and holds the listed address and mask
+pins to the design limit, so the bound rests on this script.
 
 Test
 ----

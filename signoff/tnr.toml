@@ -28,11 +28,11 @@ lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd cell reaches (a buf_16 gives 0.061 ns into the bare pin at ss_100C_1v60), so the flow drives these pins from strong last stages beside the macros"
+reason = "the SRAM Liberty limits address and write-mask slew to 0.04 ns, which no sky130hd driver reaches at ss_100C_1v60. Every port-0 input has a buf_4 of its own beside the pin, the flow's run-time Liberty copy holds each port-0 input to the bound of the specification's SRAM input slew instead, and make sram-slew measures that bound on the final layout at every corner and mode"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr1*"]
-reason = "the same 0.04 ns address limit on the unused read port, whose address pins the wrapper ties off through tie cells: no sky130hd cell reaches it, and r9n found 6 of these pins at up to 0.265 ns at ss_100C_1v60"
+reason = "the same 0.04 ns address limit on port 1, which is never used. The wrapper ties every port-1 input off, and each has a conb_1 of its own, so the timer holds the pin constant and times no check from it. The slew it shows there is the ramp of a tie net that never switches, so the specification's SRAM input slew holds these pins to being tied, and make sram-slew checks that each one is"
 
 # POWER
 # The sustained workload gives the activity. The drop analysis feeds each supply at its block pins,
