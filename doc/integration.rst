@@ -16,15 +16,17 @@ the block. The register map, the stream formats and the exact port behaviour
 are in the interface note (``doc/interface.rst``), and we refer to its sections
 rather than repeat them.
 
-The block is signed off: r22, the release run of release 1.1, ends in SIGNOFF
-PASS (see `Sign-off status`_), and the views that these notes describe are
-r22's. Release 1.1 rebuilds the clock trees for power and keeps the RTL, the
-outline, the pins and the port budgets of release 1.0 (r16). It does change
-the clock arrival at the ports, so a top that was balanced to release 1.0's
-views must be balanced again to release 1.1's (see `Clocks`_).
+The views that these notes describe are those of release 1.2, laid out in
+r24, which carries the mended reference unpacker. r24 passes every sign-off
+check but ``record``, which compares its figures with release 1.1's recorded
+row (see `Sign-off status`_). Release 1.1 (r22) ends in SIGNOFF PASS. Release
+1.2 keeps the outline and the port budgets of release 1.1, but it moves most
+of the pins (see `Port timing`_) and the clock arrival at the ports, so a top
+that was balanced to release 1.1's views must be balanced again to release
+1.2's (see `Clocks`_).
 
-Every figure here comes from r22 (``make signoff`` from a clean checkout of
-1fc90c7; ``runs/r20_release.rst``) unless it names another run. Figures on paths
+Every figure here comes from r24 (``make signoff`` from a clean checkout of
+13c8af0) unless it names another run. Figures on paths
 through the SRAMs, the SRAM power and so the IR drop rest on the typical-only
 SRAM models and are estimates.
 
@@ -80,8 +82,8 @@ The models carry no derate and no clock uncertainty, so the top applies its
 own. ``runs/views.rst`` compares the models with flat timing on r16's
 database (run v17), where they agree within 1 ps at the compared inputs and
 the outputs arrive 6 to 23 ps after the models' arcs. That comparison was not
-repeated on r22's views. The SRAMs have a typical Liberty view only, which
-every corner reads, so every arc through a macro is an estimate.
+repeated on r22's or r24's views. The SRAMs have a typical Liberty view only,
+which every corner reads, so every arc through a macro is an estimate.
 
 The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clock ports from one 25 MHz source).
@@ -104,7 +106,7 @@ Clocks
      - all pixel, stream and table logic
    * - APB
      - ``apb_pclk``
-     - north, met2 at x = 1,908.3 um
+     - north, met2 at x = 1,817.2 um
      - 50 MHz (20.0 ns)
      - APB bridge only, asynchronous to ``clk``
 
@@ -126,7 +128,7 @@ like those of the register file.
 
 The table gives the mean arrival of the rising edge at the port registers,
 measured from the clock pin, and the largest distance of a port register from
-that mean (r22 sign-off, extracted parasitics; 443 ``clk`` and 81
+that mean (r24 sign-off, extracted parasitics; 443 ``clk`` and 81
 ``apb_pclk`` port registers).
 
 .. list-table::
@@ -138,53 +140,55 @@ that mean (r22 sign-off, extracted parasitics; 443 ``clk`` and 81
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 3.691
-     - 0.368
-     - 3.587
-     - 0.058
+     - 3.907
+     - 0.458
+     - 3.767
+     - 0.049
    * - tt_025C_1v80
-     - 2.053
-     - 0.182
-     - 2.045
-     - 0.031
+     - 2.165
+     - 0.249
+     - 2.142
+     - 0.027
    * - ff_n40C_1v95
-     - 1.337
-     - 0.101
-     - 1.366
-     - 0.020
+     - 1.409
+     - 0.152
+     - 1.429
+     - 0.019
 
 Sign-off allows a port register 0.5 ns from the mean (0.6 ns for ``apb_pclk``)
 in ``func``, and every port register is within it at every corner. Over all its
-sinks the ``clk`` tree reaches the clock gates from 2.446 ns, the SRAM clock
-pins from 3.523 to 3.826 ns (estimate) and the flip-flops from 2.883 to 4.364
-ns at the slow corner (r22 clock report, ``make clock-report`` on the hand-off
-SPEF). The clock-pin slew is at most 126.4 ps at tt_025C_1v80 (r22 sign-off).
+sinks the ``clk`` tree reaches the clock gates from 2.617 ns, the SRAM clock
+pins from 3.724 to 4.129 ns (estimate) and the flip-flops from 3.035 to 5.246
+ns at the slow corner (r24 clock report, ``make clock-report`` on the hand-off
+SPEF). The clock-pin slew is at most 125.1 ps at tt_025C_1v80 (r24 sign-off).
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 3.691 ns after the edge reaches ``clk`` and 3.587 ns after it reaches
+that is 3.907 ns after the edge reaches ``clk`` and 3.767 ns after it reaches
 ``apb_pclk``, and the table gives the other corners. The block's delay shrinks
 by a factor of 2.8 from the slow to the fast corner, which a short tree at the
 top will not follow exactly, so the balance must be checked at all three
 corners, hold at ff_n40C_1v95 in particular. Skew left between those registers
 and the mean comes out of the top's side of the budget.
 
-Release 1.1 moves these arrivals. In release 1.0 (r16) the means were 4.497,
-2.517 and 1.664 ns on ``clk`` and 4.229, 2.424 and 1.592 ns on ``apb_pclk``
-at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The edge now arrives 0.807 ns
-earlier on ``clk`` and 0.641 ns earlier on ``apb_pclk`` at the slow corner,
-and 0.326 and 0.226 ns earlier at the fast one. A top balanced to release
-1.0's views would clock its own port registers that much after the block's,
-which eats into the setup budget of every input and the hold margin of every
-output. It must be balanced again to release 1.1's views and timed at all
-three corners.
+Release 1.2 moves these arrivals. In release 1.1 (r22) the means were 3.691,
+2.053 and 1.337 ns on ``clk`` and 3.587, 2.045 and 1.366 ns on ``apb_pclk``
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The edge now arrives 0.216 ns
+later on ``clk`` and 0.180 ns later on ``apb_pclk`` at the slow corner, and
+0.072 and 0.063 ns later at the fast one. A top balanced to release 1.1's
+views would clock its own port registers that much before the block's, which
+eats into the hold margin of every input and the setup budget of every
+output. In release 1.0 (r16) the slow-corner means were 4.497 ns on ``clk``
+and 4.229 ns on ``apb_pclk``, 0.590 and 0.462 ns later than now. A top
+balanced to either earlier release must be balanced again to release 1.2's
+views and timed at all three corners.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. In r22's ss_100C_1v60 model they span 2.665 to 4.075 ns (rise) on
-``clk`` and 3.470 to 3.582 ns on ``apb_pclk``, the earliest and latest
-register of each tree. The ``apb_pclk`` mean of the table (3.587 ns) lies
+pins. In r24's ss_100C_1v60 model they span 2.809 to 4.915 ns (rise) on
+``clk`` and 3.671 to 3.762 ns on ``apb_pclk``, the earliest and latest
+register of each tree. The ``apb_pclk`` mean of the table (3.767 ns) lies
 just above its latest arc. Sign-off takes the means with its 5% late derate
 and the models carry none, which we take to be the reason, but we have not
 checked it. The port budgets count from the mean, so
@@ -233,12 +237,12 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r22
-the recovery checks hold with 1.562 ns to spare at ss_100C_1v60 (the worst,
-``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``). The removal
-checks hold with 0.264 ns at ss_100C_1v60 and 0.071 ns at ff_n40C_1v95, the
-worst (``u_core_reset/stage2_q$_DFF_PN0_`` to
-``u_output/fillers_q[13]$_DFF_PN0_/RESET_B``). In ``test_mode`` every
+checks no hold on it, so the SoC may drive the resets from any domain. In r24
+the recovery checks hold with 1.429 ns to spare at ss_100C_1v60 (the worst,
+``apb_presetn`` to ``u_apb_reset/stage1_q$_DFF_PN0_/RESET_B``). The removal
+checks hold with 0.271 ns at ss_100C_1v60 and 0.105 ns at ff_n40C_1v95, the
+worst (``u_apb_reset/stage2_q$_DFF_PN0_`` to
+``u_apb_bridge/apb_prdata[21]$_DFF_PN0_/RESET_B``). In ``test_mode`` every
 flip-flop takes the reset ports directly.
 
 Port timing
@@ -250,56 +254,57 @@ register, setup included. The minimum delays are 0 ns. All of them count from
 the mean clock arrival at the port registers (see `Clocks`_). The SDC drives
 every input with ``sky130_fd_sc_hd__buf_4`` and loads every output with 20 fF,
 so the top's drivers must be at least that strong and its loads no larger. The
-pin positions are the centres of the pins in the r22 abstract, with x and y
-from the lower left corner of the die. That abstract is the same file as
-r16's, so no pin has moved since release 1.0.
+pin positions are the centres of the pins in the r24 abstract, with x and y
+from the lower left corner of the die. The pins of ``clk`` and of the test
+group are where they were in releases 1.0 and 1.1, and the other groups have
+moved in release 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - edge, layer, span (r22)
+     - edge, layer, span (r24)
      - clock
      - input delay
      - output delay
    * - core reset
      - ``rst_n``
-     - west, met3, y = 445.1 um
+     - west, met3, y = 1,055.7 um
      - none
      - at most 13.333 ns to the registers
      -
    * - pixel input
      - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eof``,
        ``pix_in_data[39:0]``
-     - west, met3, y = 873.5 to 1,195.8 um
+     - west, met3, y = 960.5 to 1,169.9 um
      - ``clk``
      - 6.0 ns
      -
    * - reference stream
      - ``ref_tdata[63:0]``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``,
        ``ref_tready``
-     - west, met3, y = 1,072.0 to 1,247.5 um
+     - west, met3, y = 999.9 to 1,247.5 um
      - ``clk``
      - 7.3 ns
      - 7.3 ns
    * - pixel output
      - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_eof``,
        ``pix_out_data[39:0]``
-     - east, met3, y = 748.3 to 866.7 um
+     - east, met3, y = 839.5 to 978.2 um
      - ``clk``
      -
      - 5.3 ns
    * - write-back stream
      - ``wb_tdata[63:0]``, ``wb_tvalid``, ``wb_tlast``, ``wb_tuser``,
        ``wb_tready``
-     - east, met3, y = 543.0 to 859.9 um
+     - east, met3, y = 530.7 to 979.5 um
      - ``clk``
      - 6.7 ns
      - 6.7 ns
    * - APB3 slave
      - ``apb_presetn`` and every other ``apb_*`` port but ``apb_pclk``
-     - north, met2, x = 1,460.3 to 1,915.7 um
+     - north, met2, x = 1,449.2 to 1,915.7 um
      - ``apb_pclk``
      - 8.0 ns
      - 8.0 ns
@@ -313,8 +318,8 @@ r16's, so no pin has moved since release 1.0.
 In ``shift`` every port has 10.0 ns of input or output delay against the 40 ns
 period of the tester clock.
 
-In r22 the outputs meet their budgets at every corner, with 3.837 ns to spare
-at ss_100C_1v60 (the worst, ``ref_tready``), and setup holds with 0.225 ns at
+In r24 the outputs meet their budgets at every corner, with 3.521 ns to spare
+at ss_100C_1v60 (the worst, ``wb_tdata[49]``), and setup holds with 0.105 ns at
 ss_100C_1v60 over every path of the block, the input paths included.
 ``wb_tready`` reaches only D inputs of flip-flops and no clock-gate enable. The
 top keeps to the budgets as they stand.
@@ -326,25 +331,25 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east to
 west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of 1.6 by
 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122 ``VSS`` pins
-in all (``make check-floorplan`` on r22). The lowest ``VSS`` pin is centred at
+in all (``make check-floorplan`` on r24). The lowest ``VSS`` pin is centred at
 y = 32.64 um and the lowest ``VDD`` pin at y = 46.24 um.
 
-The static drop analysis of r22 feeds every pin at the ideal supply and takes
-the power of the sustained workload (100.3 mW at tt_025C_1v80, estimate).
+The static drop analysis of r24 feeds every pin at the ideal supply and takes
+the power of the sustained workload (101.3 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r22)
+     - worst drop (r24)
      - at
      - share of the 3% budget
    * - ``VDD``
-     - 0.296% (5.33 mV, estimate)
+     - 0.292% (5.25 mV, estimate)
      - ``u_line_delay/g_bank[4].u_sram/u_macro`` at (2,262.3, 226.6) um
      - 10%
    * - ``VSS``
-     - 0.290% (5.23 mV, estimate)
+     - 0.288% (5.18 mV, estimate)
      - ``u_line_delay/g_bank[1].u_sram/u_macro`` at (2,262.3, 1,457.0) um
      - 10%
 
@@ -372,17 +377,17 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r22)
+     - flip-flops (r24)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
-     - 931
+     - 933
      - the 87 ``apb_pclk`` flip-flops, the lockup latch ``scan_lockup_0``,
-       then the westmost 844 core flip-flops
-   * - 1 to 6
-     - 931 each
+       then the westmost 846 core flip-flops
+   * - 1 to 5
+     - 933 each
      - core flip-flops, taken from west to east
-   * - 7
-     - 930
+   * - 6 and 7
+     - 932 each
      - core flip-flops, the eastmost last
 
 Within a chain the order follows the placement, up the west half of its group
@@ -401,12 +406,12 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last flip-flop
 of each chain and has no meaning.
 
-In r22 ``make scan-shift`` shifted 7,961 bits through all eight chains of the
-final netlist (7,447 flip-flops) without an error. That simulation has no
-delays. In ``shift`` the mean arrivals of the two trees are 3.587 ns
-(``apb_pclk``) and 3.691 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
-and hold met at every corner: hold +0.214 ns at ss_100C_1v60, +0.102 ns at
-tt_025C_1v80 and +0.040 ns at ff_n40C_1v95. Capture is not simulated, and no
+In r24 ``make scan-shift`` shifted 7,978 bits through all eight chains of the
+final netlist (7,462 flip-flops) without an error. That simulation has no
+delays. In ``shift`` the mean arrivals of the two trees are 3.767 ns
+(``apb_pclk``) and 3.907 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
+and hold met at every corner: hold +0.156 ns at ss_100C_1v60, +0.064 ns at
+tt_025C_1v80 and +0.049 ns at ff_n40C_1v95. Capture is not simulated, and no
 ATPG or fault coverage has been run.
 
 Frame-store DMA
@@ -529,13 +534,18 @@ that the core carried out.
 Sign-off status
 ---------------
 
-r22's sign-off with the release bars ends in SIGNOFF PASS with 29 checks
-passing. ``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not
-apply to that run. Nothing is pending. Timing in both modes at every corner,
+r24's sign-off with the release bars passes 28 checks and fails one,
+``record``, so it ends in SIGNOFF FAIL. ``record`` compares the figures with
+release 1.1's recorded row (r22, which ended in SIGNOFF PASS with 29 checks
+passing), and release 1.2's cell area (479,566 against 462,885 um2), excepted
+endpoints (4,456 against 4,444) and wire length (3.380 against 3.111 m) lie
+outside its tolerance until release 1.2's row is recorded. ``lock``,
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply to that run.
+Nothing is pending. Timing in both modes at every corner,
 the clocks and port registers, slew and capacitance, routing, antennas,
 parasitics, DRC, LVS, power and IR all pass. The DRC deck ran without its
 density rules, and DRC and LVS take the SRAM macros as black boxes. ``make
-views`` wrote r22's views from its final database and read them back (30
+views`` wrote r24's views from its final database and read them back (29
 checks passed), and the project's own scripts (scan shift, four-state, kit
 comparison, floorplan, clock report and IHP timing) passed on the same
 database.

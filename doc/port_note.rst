@@ -4,16 +4,16 @@ Port note on sky130hd and IHP SG13G2
 ``tnr_top`` is built from one RTL source on both kits with ``SEGMENTS`` = 32,
 and only the kit wrappers differ. On sky130hd the block is laid out and handed
 over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
-out. The sky130 layout figures come from r22, ``make signoff`` from a clean
-checkout of 1fc90c7 (``runs/r20_release.rst``). r22 is the release run of release 1.1
-and ends in SIGNOFF PASS, so its database is the closing one. Release 1.1
-rebuilds the clock trees for power and changes neither the RTL nor the
-synthesis, and the figures of release 1.0 (r16) are given where they differ.
-The synthesis figures of both kits come from ``make ihp-timing`` in r22, on
-the RTL of commit f69cf09, with ideal clocks and no wire parasitics, and they
-are the same as r16's. The sky130 SRAMs have a typical Liberty view only, so
-every sky130 figure through a macro is an estimate. The IHP macros have slow
-and fast views.
+out. The sky130 layout figures come from r24, ``make signoff`` from a clean
+checkout of 13c8af0, which is the layout of release 1.2 (the mended reference
+unpacker, laid out anew). r24 passes every sign-off check but ``record``, which
+compares its figures with release 1.1's recorded row. Release 1.1 is r22
+(1fc90c7, ``runs/r20_release.rst``), and the figures of r22 and of release 1.0
+(r16) are given where they differ. The synthesis figures of both kits come from
+``make ihp-timing`` in r24, on the RTL of 13c8af0, with ideal clocks and no
+wire parasitics. The sky130 SRAMs have a typical Liberty view only, so every
+sky130 figure through a macro is an estimate. The IHP macros have slow and fast
+views.
 
 Area
 ----
@@ -22,13 +22,13 @@ Area
    :header-rows: 1
 
    * - figure
-     - IHP SG13G2, synthesis (r22)
-     - sky130hd, synthesis (r22)
-     - sky130hd, layout (r22)
+     - IHP SG13G2, synthesis (r24)
+     - sky130hd, synthesis (r24)
+     - sky130hd, layout (r24)
    * - standard-cell area (um2)
-     - 626,244
-     - 319,768
-     - 462,885
+     - 629,248
+     - 320,641
+     - 479,566
    * - macros, area (um2)
      - 8, 1,096,434
      - 8, 2,088,656
@@ -36,13 +36,15 @@ Area
    * - die
      - not laid out
      -
-     - 3,367.28 x 1,683.64 um (5.669 mm2), 47.6% utilization at sign-off
+     - 3,367.28 x 1,683.64 um (5.669 mm2), 47.9% utilization at sign-off
 
-Cell area is the sum of the cell outlines. In r16 the layout's cells took
-583,085 um2 (49.8% utilization). Nearly all of the difference lies in the
-clock tree, whose buffers, delay cells and clock gates take about 155,700 um2
-in r16's netlist and 43,900 um2 in r22's, and in the hold repair (696
-``dlygate4sd3_1`` against 162).
+Cell area is the sum of the cell outlines. In r22 the layout's cells took
+462,885 um2 (47.6% utilization), and in r16 583,085 um2 (49.8%). Nearly all
+of the difference between r16 and r22 lies in the clock tree, whose buffers,
+delay cells and clock gates take about 155,700 um2 in r16's netlist and
+43,900 um2 in r22's, and in the hold repair (696 ``dlygate4sd3_1`` against
+162). The clock-tree area is r22's and was not measured again in r24, whose
+layout holds 279 ``dlygate4sd3_1``.
 
 An SG13G2 cell is about twice the area of the sky130hd cell of the same
 function (``nand2_1`` 7.26 against 3.75 um2, a flip-flop with reset 49.0
@@ -66,66 +68,67 @@ fast_1p32V_m40C (macros fast_1p32V_m55C) on IHP.
      - hold, slow
      - hold, fast
      - what the figure includes
-   * - sky130hd, layout (r22)
-     - +0.225
-     - +0.227
-     - +0.040
+   * - sky130hd, layout (r24)
+     - +0.105
+     - +0.251
+     - +0.049
      - propagated clocks, extracted parasitics (maximum RC at the slow
        corner), 5% OCV, 10% derate on the SRAMs, port budgets from the mean
        clock arrival, port drivers and loads
-   * - sky130hd, synthesis (r22)
-     - +3.929
+   * - sky130hd, synthesis (r24)
+     - +3.756
      - +0.034
      - -0.029
      - ideal clocks, pin loads only, the same SDC with its derates, drivers
        and loads
-   * - IHP SG13G2, synthesis (r22)
-     - +4.411
+   * - IHP SG13G2, synthesis (r24)
+     - +4.439
      - -0.781
      - -0.318
      - ideal clocks, pin loads only, ``ihp/tnr_ihp.sdc``, which has no
        derates, drivers or loads, so the sky130 slack is the more
        pessimistic
 
-The r22 layout meets setup at every corner (+2.766 ns at tt_025C_1v80, +3.757
-ns at ff_n40C_1v95) and hold in both modes at every corner (+0.040 ns at
-worst). In r16 the layout had +0.237 ns of setup and +0.029 ns of hold at
-worst. Sign-off does not report the paths through the SRAMs apart. The
-synthesis of the RTL of affe801 (run v1, ``runs/views.rst``) gave +3.886 ns
-of setup on sky130 and +4.411 ns on IHP.
+The r24 layout meets setup at every corner (+2.901 ns at tt_025C_1v80, +3.709
+ns at ff_n40C_1v95) and hold in both modes at every corner (+0.049 ns at
+worst). In r22 the layout had +0.225 ns of setup and +0.040 ns of hold at
+worst, and in r16 +0.237 ns and +0.029 ns. Sign-off does not report the paths
+through the SRAMs apart. The synthesis of the RTL of affe801 (run v1,
+``runs/views.rst``) gave +3.886 ns of setup on sky130 and +4.411 ns on IHP.
 
-At synthesis the SRAM read binds the paths out of the macros, with +5.587 ns of
-setup slack on sky130 (estimate) and +6.172 ns on IHP, because the sky130 read
-has half a period and the IHP read the full period. Paths into the macros leave
-+11.503 ns on sky130 (estimate) and +11.564 ns on IHP. The IHP hold misses at
-synthesis (-0.318 ns at the fast corner, against +0.184 ns into the sky130
-macros, estimate) are all at the macro inputs, whose hold requirement is larger
-than a register's. Hold is not repaired at synthesis, and the reference netlist
-is never repaired. The reset nets have no buffer tree at synthesis, so their
-recovery checks and the bounded crossings on sky130 are left out of the
-synthesis figures.
+At synthesis in r24 the SRAM read binds the paths out of the macros, with
++5.587 ns of setup slack on sky130 (estimate) and +6.172 ns on IHP, because the
+sky130 read has half a period and the IHP read the full period. Paths into the
+macros leave +11.503 ns on sky130 (estimate) and +11.564 ns on IHP. The IHP
+hold misses at synthesis (-0.318 ns at the fast corner, against +0.184 ns into
+the sky130 macros, estimate) are all at the macro inputs, whose hold
+requirement is larger than a register's. Hold is not repaired at synthesis, and
+the reference netlist is never repaired. The reset nets have no buffer tree at
+synthesis, so their recovery checks and the bounded crossings on sky130 are
+left out of the synthesis figures.
 
 Cells
 -----
 
-IHP synthesis gives 35,397 cells (33,257 without buffers), and sky130 synthesis
-42,753 (40,915 without buffers). The two syntheses map differently. The sky130
-flow maps with ``-noabc`` and no adder map, and IHP uses the platform's ABC
-area script. The r22 layout places 57,644 cells without fill, decap and taps
-(61,563 in r16), and sign-off counts 40,892 logic cells without buffers and
-ties.
+In r24 IHP synthesis gives 35,589 cells (33,438 without buffers), and sky130
+synthesis 42,864 (41,027 without buffers). The two syntheses map differently.
+The sky130 flow maps with ``-noabc`` and no adder map, and IHP uses the
+platform's ABC area script. The r24 layout places 61,251 cells without fill,
+decap and taps (57,644 in r22, 61,563 in r16), and sign-off counts 41,004 logic
+cells without buffers and ties (40,892 in r22).
 
 Power on the workload
 ---------------------
 
-On the testbench's sustained workload the r22 layout draws 100.3 mW at
-tt_025C_1v80 (estimate), of which 73.5 mW are in the SRAMs (estimate) and
-13.9 mW, or 14%, in the clock network. Release 1.0 drew 119.2 mW in r16, with
-32.8 mW (28%) in its clock network. The network draws 18.9 mW less because
-the new tree keeps the register-file and bridge gates whole behind leaf
-buffers and copies only the datapath gates by location. The sequential and
-combinational logic draw 7.5 and 5.3 mW in both runs. The IHP netlist is not
-laid out, and its power was not measured.
+On the testbench's sustained workload the r24 layout draws 101.3 mW at
+tt_025C_1v80 (estimate), of which 73.5 mW are in the SRAMs (estimate) and 14.8
+mW, or 15%, in the clock network. Release 1.1 drew 100.3 mW in r22, with 13.9
+mW in its clock network, and release 1.0 drew 119.2 mW in r16, with 32.8 mW
+(28%). The network draws 18.0 mW less than in r16 because the new tree keeps
+the register-file and bridge gates whole behind leaf buffers and copies only
+the datapath gates by location. The sequential and combinational logic draw 7.5
+and 5.4 mW in r24 (7.5 and 5.3 mW in r16 and r22). The IHP netlist is not laid
+out, and its power was not measured.
 
 Kit wrappers
 ------------
@@ -158,8 +161,8 @@ Latency
 -------
 
 The cycle latency is one input line plus K = 14 on both kits, because both SRAM
-wrappers return their data at the same edge. ``make compare-kits`` ran the
-sustained workload on the final r22 netlist and on the IHP netlist, built again
+wrappers return their data at the same edge. ``make compare-kits`` in r24 ran
+the sustained workload on its final netlist and on the IHP netlist, built again
 from the same RTL, and found 18,432 pixel pairs and 18,432 write-back beats
 identical, at one line plus 14 cycles on every pair of both. The testbench also
 measured one line plus 14 on every pair of its ten runs on the RTL (``make
