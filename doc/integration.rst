@@ -17,9 +17,9 @@ are in the interface note (``doc/interface.rst``), and we refer to its sections
 rather than repeat them.
 
 The views that these notes describe are those of release 1.2, laid out in
-r24, which carries the mended reference unpacker. r24 passes every sign-off
-check but ``record``, which compares its figures with release 1.1's recorded
-row (see `Sign-off status`_). Release 1.1 (r22) ends in SIGNOFF PASS. Release
+r24, which carries the mended reference unpacker. The block is signed off:
+r24s, the sign-off of release 1.2 with the release bars on r24's database,
+ends in SIGNOFF PASS (see `Sign-off status`_), as release 1.1's r22 did. Release
 1.2 keeps the outline and the port budgets of release 1.1, but it moves most
 of the pins (see `Port timing`_) and the clock arrival at the ports, so a top
 that was balanced to release 1.1's views must be balanced again to release
@@ -534,14 +534,13 @@ that the core carried out.
 Sign-off status
 ---------------
 
-r24's sign-off with the release bars passes 28 checks and fails one,
-``record``, so it ends in SIGNOFF FAIL. ``record`` compares the figures with
-release 1.1's recorded row (r22, which ended in SIGNOFF PASS with 29 checks
-passing), and release 1.2's cell area (479,566 against 462,885 um2), excepted
-endpoints (4,456 against 4,444) and wire length (3.380 against 3.111 m) lie
-outside its tolerance until release 1.2's row is recorded. ``lock``,
-``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply to that run.
-Nothing is pending. Timing in both modes at every corner,
+r24s, the sign-off of 16ab5e2 with the release bars on r24's database, ends
+in SIGNOFF PASS with 29 checks passing. r24's own sign-off had failed only
+``record``, which compared its figures with release 1.1's recorded row, so
+release 1.2's row was recorded first. ``lock``, ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` do not apply. The open items in ``tb/pending`` are
+the project's own (the SRAM Liberty's 0.04 ns input slew, and two
+reference-stream cases that the block cannot tell apart). Timing in both modes at every corner,
 the clocks and port registers, slew and capacitance, routing, antennas,
 parasitics, DRC, LVS, power and IR all pass. The DRC deck ran without its
 density rules, and DRC and LVS take the SRAM macros as black boxes. ``make

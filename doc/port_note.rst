@@ -6,8 +6,8 @@ and only the kit wrappers differ. On sky130hd the block is laid out and handed
 over. On IHP SG13G2 it is synthesized as the reference netlist and not laid
 out. The sky130 layout figures come from r24, ``make signoff`` from a clean
 checkout of 13c8af0, which is the layout of release 1.2 (the mended reference
-unpacker, laid out anew). r24 passes every sign-off check but ``record``, which
-compares its figures with release 1.1's recorded row. Release 1.1 is r22
+unpacker, laid out anew), and its sign-off r24s ends in SIGNOFF PASS. Release
+1.1 is r22
 (1fc90c7, ``runs/r20_release.rst``), and the figures of r22 and of release 1.0
 (r16) are given where they differ. The synthesis figures of both kits come from
 ``make ihp-timing`` in r24, on the RTL of 13c8af0, with ideal clocks and no

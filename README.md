@@ -8,42 +8,70 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r22_route.png" alt="Layout of tnr (release 1.1)" width="600">
+<img src="runs/r24_route.png" alt="Layout of tnr (release 1.2)" width="600">
 
-**Release 1.1 is commit 1fc90c7. The block is signed off.** The release run r22 is `make
-NUM_CORES=7 signoff SIGNOFF_ARGS=--release` from a clean checkout of
-1fc90c7 with an empty `build/`. It built the layout, wrote the views, ran
-the project's scripts (all passed) and ended in
+**Release 1.2 is commit 16ab5e2. The block is signed off.** Its layout
+run r24 is `make NUM_CORES=8 signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 13c8af0 with an empty `build/`. It built the layout, wrote the
+views and ran the project's scripts (all passed), and the sign-off command
+passed every check but `record`, which compares the figures with release
+1.1's row of `runs/signoff.csv`. r24's row was then recorded on its database
+(`signoff run --record`) and committed as 16ab5e2, and r24s, the sign-off of
+16ab5e2 with the release bars on the same database, ended in
 
     SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    9 passed, 0 failed
 
-with the power goal met at 100.30 mW (`runs/r20_release.rst`). Its
-databases are byte for byte those of e8, whose record run wrote the row of
-`runs/signoff.csv` that 1fc90c7 commits, and of r21, a clean build of
-ba01896. Every figure in this README is r22's unless it names another run.
+with the power goal met at 101.31 mW (`runs/r24_release.rst`). No file that
+the layout reads changed between 13c8af0 and 16ab5e2, and `make sram-slew`
+(the SRAM input slew check of release 1.2) passed on r24. Every figure in
+this README is r24's unless it names another run.
 
-Release 1.1 rebuilds the clock network for power. The locked limits gained a
-goal of at most 105 mW on the sustained workload after release 1.0, which
-drew 119.2 mW, 32.8 mW of it in the clock network. The new tree keeps the
-register-file and bridge gates whole behind sized leaf buffers, splits every
-other gate into copies of at most eight flip-flops that drive them directly,
-and builds buffered trees only for the free-running nets (specification,
-"Clock structure"; the census and trials in `runs/p1_clock_power.rst`).
+Release 1.2 mends the reference unpacker and lays the block out again:
+- The frame counts of the reference stream and of the pixels come back into
+  step after a reference frame without `tuser`, a reference frame that the
+  DMA does not send, a pixel frame without `sof` that the DMA serves, and a
+  `sof` inside an open frame with a DMA that sends one reference frame for
+  each stored frame. Each costs at most the frame in which it happens and the
+  next frame that the raster takes (specification, "Realignment"; the
+  interface note's *Reference mismatches* gives every outcome).
+- A write-back filler that returns as a reference beat gives its pair no
+  motion, so only the filler pairs lose their history (specification,
+  "Substitution").
+- Every SRAM input pin is held to a slew bound of 0.20 ns derived from the
+  driver beside it (specification, "SRAM input slew"), in the flow's Liberty
+  copy, and `make sram-slew` measures it on the final layout at every corner
+  and mode: 0.0854 ns at worst at ss_100C_1v60, 0.0497 ns at tt and
+  0.0356 ns at ff. SRAM timing at slews above the macro's 0.04 ns is
+  extrapolated from its tables, and that miss stays listed in `tb/pending`.
+- The reason of the transfer-register crossing in `signoff/tnr.toml` states
+  the clock limit it rests on (`apb_pclk` at most twice as fast as `clk`),
+  which the interface note and the integration notes now state too.
 
-| figure | release 1.0 (r16) | release 1.1 (r22) |
+The new bench cases `realign` and `filler` fail on release 1.1's RTL and
+pass on release 1.2's RTL and on r24's netlists (sign-off `bench` and
+`gatesim`; `runs/t30_realign_tests.rst`).
+
+| figure | release 1.1 (r22) | release 1.2 (r24) |
 |---|---|---|
-| power on the workload, tt_025C_1v80 (estimate) | 119.18 mW | 100.30 mW |
-| SRAM macros (estimate) | 73.52 mW | 73.52 mW |
-| clock network | 32.80 mW | 13.93 mW |
-| sequential | 7.51 mW | 7.51 mW |
-| combinational | 5.34 mW | 5.34 mW |
-| mean `clk` insertion at ss_100C_1v60 | 4.497 ns | 3.691 ns |
-| placed cells (without fill, decap and taps) | 61,563 | 57,644 |
+| setup at ss_100C_1v60 | +0.225 ns | +0.105 ns |
+| hold at ff_n40C_1v95 | +0.040 ns | +0.049 ns |
+| power on the workload, tt_025C_1v80 (estimate) | 100.30 mW | 101.31 mW |
+| clock network | 13.93 mW | 14.84 mW |
+| placed cells (sign-off `size`) | 57,644 | 61,251 |
+| logic cells | 40,892 | 41,004 |
+| mean `clk` insertion at ss_100C_1v60 | 3.691 ns | 3.907 ns |
 
 Power comes from the sign-off `power` check on the bench's workload. The
 SRAM figure is the Liberty's typical view plus the specification's macro
 budget, so it and the total are estimates.
+
+**Release 1.1 is commit 1fc90c7 (run r22)** and stays buildable from that
+commit. r22 was `make NUM_CORES=7 signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 1fc90c7 and ended in SIGNOFF PASS with 29 checks passing
+(setup +0.225 ns, hold +0.040 ns, 100.30 mW; `runs/r20_release.rst`).
+Release 1.1 rebuilt the clock network for power: the locked limits gained a
+goal of at most 105 mW on the sustained workload after release 1.0, which
+drew 119.2 mW (specification, "Clock structure"; `runs/p1_clock_power.rst`).
 
 **Release 1.0 is commit 72765f7 (run r16)** and stays buildable from that
 commit. r16 was `make NUM_CORES=14 signoff` in a clean checkout of 72765f7
@@ -107,66 +135,85 @@ cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
   row halves, where the west inputs enter the channel, held by `make
   check-floorplan`.
 
-CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean
-checkout of 1fc90c7, the release 1.1 commit: 6 passed, 0 failed, in 19 min
+CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean checkout of 16ab5e2, the release 1.2 commit: 6 passed, 0 failed, in about 20 min at low priority beside r24s. The commits
+after 16ab5e2 change only this README, `doc/` and `runs/`. For release 1.1 CI passed on a clean checkout of
+1fc90c7, the release commit: 6 passed, 0 failed, in 19 min
 at the lowest priority beside r21 and r22, again on 6c5bec5 in 13 min, and
 on d0d4635 (the reads v22) in 14 min. For release 1.0 it passed on
 72765f7, the release commit, on 399a127 and on 3292139 (6 passed, 0 failed
-each). The commits after 1fc90c7 change only this README, `doc/`, `runs/`,
-the record picture, and record scripts that no stage of `make signoff`
-runs (`make views-compare` and `make clock-nets`, and
-`scripts/route_log_summary.py`).
+each).
 
-The RTL is frozen at commit affe801. Since then one change was made, with its
-reason in the commit message: f69cf09 takes `wb_tready` off the output FIFO's
-clock-gate enables (review R15). Release 1.1 changes no RTL, so every cycle
-at the ports is as in release 1.0 (the locked bench, `make compare-kits` and
-the latency figure below).
+The RTL was frozen at commit affe801. Since then, with the reasons in the
+commit messages, f69cf09 took `wb_tready` off the output FIFO's clock-gate
+enables (review R15), and release 1.2 mends the reference unpacker (db1633f
+and 13c8af0): the frame counts of the reference stream and of the pixels come
+back into step after a frame missing on either side, and a write-back filler
+that returns as a reference gives no motion. Release 1.1 changed no RTL. With
+a reference stream that follows the DMA rules, every cycle at the ports is as
+in release 1.0 (every locked case, `make compare-kits` and the latency figure
+below).
 
 ## Targets and results
 
-Figures come from r22, the release run of release 1.1 (RTL f69cf09, flow and
-configuration of 1fc90c7; `runs/r20_release.rst`). Timing uses
+Figures come from r24, the layout run of release 1.2 (RTL, flow and
+configuration of 13c8af0; `runs/r24_release.rst`), and its sign-off r24s. Timing uses
 extracted parasitics with 5% OCV. Every path through an SRAM rests on the
 typical-only SRAM models and is an estimate.
 
-| target | required | measured (r22) | source |
+| target | required | measured (r24) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.225 ns (passes) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +2.766 ns at tt_025C_1v80, +3.757 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | +0.227 ns (ss), +0.102 ns (tt), +0.040 ns (ff) (passes) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | setup +16.459 ns, hold +0.040 ns at worst (passes) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.105 ns (passes) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +2.901 ns at tt_025C_1v80, +3.709 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.251 ns (ss), +0.111 ns (tt), +0.049 ns (ff) (passes) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +16.316 ns, hold +0.049 ns at worst (passes) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.368 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 126.4 ps at worst; mean `clk` arrival 3.691 ns at ss, 2.053 ns at tt, 1.337 ns at ff; `apb_pclk` 3.587, 2.045 and 1.366 ns | sign-off `clocks` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.458 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 125.1 ps at worst; mean `clk` arrival 3.907 ns at ss, 2.165 ns at tt, 1.409 ns at ff; `apb_pclk` 3.767, 2.142 and 1.429 ns | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes) | sign-off `electrical` |
+| SRAM input slew | the specification's 0.20 ns on every driven SRAM input | 0.0854 ns at ss, 0.0497 ns at tt, 0.0356 ns at ff, in both modes (passes); the macro's own 0.04 ns is missed at ss and tt and listed in `tb/pending` | `make sram-slew` |
 | routing, antennas, parasitics | clean | routing clean (0 router markers); 0 antenna nets; every loaded net has parasitics at all three corners (passes) | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | clean (passes) | sign-off `drc`, `lvs` |
-| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 100.3 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 13.9 mW, sequential 7.5 mW, combinational 5.3 mW; an estimate, since the SRAM model is typical-only): meets the goal. Release 1.0 (r16): 119.2 mW | sign-off `power`, goal `power_mw` |
+| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 101.3 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 14.8 mW, sequential 7.5 mW, combinational 5.4 mW; an estimate, since the SRAM model is typical-only): meets the goal. Release 1.1 (r22): 100.3 mW, release 1.0 (r16): 119.2 mW | sign-off `power`, goal `power_mw` |
 | clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.7 mW in release 1.1's (t21); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
-| static IR drop | under 3% per rail | 0.296% (5.33 mV), fed at the met5 block pins | sign-off `ir` |
+| static IR drop | under 3% per rail | 0.292% (5.25 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
 | modes | `func`, and scan shift at 25 MHz | both timed at every corner | `constraints/` |
-| scan | 8 chains, clock gating throughout | 8 chains of 930 and 931 flops, 7,961 bits shifted through at 25 MHz | `make scan-shift` on `6_final.v` |
+| scan | 8 chains, clock gating throughout | 8 chains of 932 and 933 flops, 7,978 bits shifted through at 25 MHz | `make scan-shift` on `6_final.v` |
 | no control output unknown after reset | four-state Icarus run | passed | `make fourstate` |
-| coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches | sign-off `coverage` |
+| coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 20 of 20 in control logic | sign-off `coverage` |
 | outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 40,892 logic cells (57,644 placed, with the clock tree, repair, diodes and taps); 47.6% utilization | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 41,004 logic cells (61,251 placed, with the clock tree, repair, diodes and taps); 47.9% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
+Closed in release 1.2 (r24 and r24s): every sign-off check with the release
+bars, the power goal among them, and the project's own scripts on r24's
+database: `make views` (30 checks passed), `make check-floorplan`, `make
+clock-report`, `make sram-slew`, `make scan-shift` (8 chains, 7,462 flops),
+`make compare-kits` (18,432 pixel pairs and 18,432 write-back beats
+identical on the workload), `make fourstate` and `make ihp-timing`. The
+four mended defects are listed at the top. The reset removal margins of
+release 1.1 were read (v23, `runs/v23_reset_removal.rst`): r16's hold repair
+had put a hold cell after each reset synchronizer, and r22's bare margins lay
+above the repair margin, so it added none.
+
+Pending (`tb/pending`, the project's own rows, none of them a sign-off
+check):
+- The SRAM Liberty's 0.04 ns input slew limit is missed at ss and tt
+  (0.0854 ns and 0.0497 ns at worst on r24), so SRAM timing there is
+  extrapolated from the macro's tables.
+- The two reference-stream cases that the block cannot tell apart from
+  others (see the known weaknesses below).
+
 Closed in release 1.1 (r22), each by its fix at the cause: every sign-off
 check with the release bars, the power goal among them (`slack`, `clocks`,
 `electrical`, `antenna`, `routing`, `drc`, `lvs`, `goals` and the rest), and
-the project's own scripts in the same run: `make views` (30 checks passed),
-`make check-floorplan`, `make clock-report`, `make scan-shift`, `make
-compare-kits`, `make fourstate` and `make ihp-timing`. Nothing is pending
-(`tb/pending` is empty).
+the project's own scripts in the same run.
 
 Release 1.1's work, each with its run:
 - The census (`make census`) and the workload's gate duty
@@ -192,7 +239,7 @@ Release 1.1's work, each with its run:
   The ECO stage of the new tree takes 24 minutes with its antenna rounds.
 - R42: the last ECO step's `EST-0104`, mended by ordering (ba01896).
 - R30: the clean run r22 wrote the views with the corrected models script.
-- The port note and the integration notes carry r22's figures.
+- The port note and the integration notes carried r22's figures until release 1.2.
 - R43 and the reads v22 of r22's views and logs (`runs/v22_release_reads.rst`):
   - Each corner's model, timed as a cell in OpenSTA (`make views-compare`),
     agrees with flat timing within 1 ps on every compared input and output
@@ -234,11 +281,15 @@ Open:
   `u_blend/valid_s10` moved from 1.45 ns after the mean to 0.374 ns before
   it was not read.
 - Release 1.0 (72765f7) itself writes the old timing models of R30.
-- The reset removal checks keep less margin than in release 1.0: +0.264 ns
-  at ss and +0.071 ns at ff in r22, against +1.157 and +0.397 ns in r16
-  (`runs/r20_release.rst`); they pass, and their cause was not read.
+- The reset removal checks keep less margin than in release 1.0 (+0.264 ns
+  at ss and +0.071 ns at ff in r22, against +1.157 and +0.397 ns in r16).
+  They pass, their cause was read in v23, and the base flow was not changed
+  for it. r24's margins were not read.
 
-One mutant of the signoff draw survives (29 of 30 caught, above the bar):
+One mutant of the signoff draw survives, as in release 1.1 (28 of 30 caught
+in r24's own sign-off, 29 of 30 in r24s; r24's second survivor, a lost reset
+of the beat line count, got scenario h of the `realign` case, which r24s
+plays):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
 for the last row's flush, whose 3x3 maximum is symmetric in them and whose
 two rows always exist (H is at least 2), so we know of no input that shows it.
@@ -249,9 +300,19 @@ declaration), so the scripts move that one declaration in run-time copies
 under `build/` and fail if the copies differ from the kit in anything else.
 
 Known weaknesses, found by reasoning and written into the specification:
-- A `sof` inside an open frame starts a new frame in the reference unpacker,
-  so a DMA that sends one `tuser` beat per stored frame leaves the following
-  frames compared one frame number apart until a core reset.
+- Two reference-stream faults cannot be told apart from others (the
+  specification's *Realignment*, the interface's *Reference mismatches*). A
+  reference frame of exactly twice its pixel frame's height, with the next
+  frame of that height too, looks like a frame whose successor lost its
+  `tuser`: from the frame after next on, every frame takes the reference
+  frame before its own, without a flag, until a core reset. With a DMA that
+  offers the next reference frame before the stray pairs of a frame without
+  `sof` end, stray pairs for which it sends nothing look like a frame that it
+  served, and the next frame loses its reference. Both are listed in
+  `tb/pending`.
+- A beat with `tdata[55:0]` all 0 is taken for a returning filler. A real
+  pair writes such a beat only with all four components 0 at count 0 and
+  confidence 0, and it then gives no motion either.
 - A write-back stall that overflows the 4-beat FIFO turns the rest of that
   line into fillers (count 0), because the input cannot be stalled.
 - The Liberty models carry no derate or uncertainty, so they are more
@@ -285,7 +346,7 @@ Known weaknesses, found by reasoning and written into the specification:
 | a port on a divided clock gets that clock or its phase | no | the block has no divided or generated clock |
 | flat timing across a hierarchy, and IR drop shared between levels | no | the block is flat and signed off as one level; the integration notes give the top its share of the 3% drop |
 | SBY or EQY proof of a 64-bit sum on z3 | no | no proof of that kind is part of the project |
-| an ECO asked for after the freeze (patch in `eco/`, own sign-off) | no | none was asked for; the ECO stage here is part of the flow that `make` runs |
+| an ECO asked for after the freeze (patch in `eco/`, own sign-off) | no | release 1.2's RTL, constraint and flow changes were laid out together in a new run (r24) instead of as an ECO on release 1.1's database, so there is no patch or metal-change script; the ECO stage here is part of the flow that `make` runs |
 
 ## Using the repository
 
@@ -297,10 +358,10 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; `NUM_CORES` sets the threads, and the databases do not depend on the count (r16 at 14 against r14 and e5 at 8; r22 at 7). Times in r22 (7 threads, 2 h 5 min in all): 23 min from synthesis through the tree, 7 min for global route and its repair, 30 min for detailed routing, 24 min for the ECO stage, 12 min for the last ECO step with its extraction, 3 min for the final stage and 26 min for the views, the project's scripts and the sign-off command |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; `NUM_CORES` sets the threads, and the databases do not depend on the count (r16 at 14 against r14 and e5 at 8; r22 at 7). Times in r24 (8 threads, about 2 h 40 min in all): 31 min from synthesis through the tree, 7 min for global route and its repair, 33 min for detailed routing, 29 min for the ECO stage, 11 min for the last ECO step with its extraction, 5 min for the final stage and 41 min for the views, the project's scripts and the sign-off command, 27 of them in the sign-off command |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
-| `make scan-shift compare-kits clock-report check-floorplan fourstate` | the project's own scripts |
+| `make scan-shift compare-kits clock-report sram-slew check-floorplan fourstate` | the project's own scripts |
 | `make views-compare clock-nets` | records on the views, not part of `make signoff`: each corner's flat timing (with the SDC and bare) beside its Liberty model timed as a cell, and each clock-tree net's slew and the sinks' arrivals, into `build/tnr/views/records` |
 | `make census` | power of a stage's database by function (`CENSUS_STAGE`, default `4_cts`), with every clock net below a gate at that gate's duty on the workload (`scripts/gate_duty.sh`): the clock buffers by size and tree level, the gates, each gate copy's flops and insertion delay, and the tree's mean, spread, port registers and slowest slews |
 | `make ihp-netlist ihp-timing` | the IHP SG13G2 reference netlist into `build/ihp`, and synthesis timing on both kits |
