@@ -1117,6 +1117,46 @@ def realign(segments):
         edge = info["next"] + 80
     edge = close(info)
 
+    # i) Frames of 17 pairs by 2 lines, a line period of W + 8 and 3WH + 60
+    # cycles of vertical blanking beyond the minimum. Reference frame 1 has no
+    # tuser and comes right after frame 0. The DMA then offers nothing until
+    # the tuser beat of reference frame 2, which it offers at the edge that
+    # samples the eof pair of frame 1, so that the beat leaves with that
+    # pair's match, and from there reference frames 2 to 6 as fast as the
+    # FIFO takes them.
+    opened = edge - 60
+    for number in range(0, 7):
+        if number == 1:
+            window = info["eof"] + 1
+        elif number >= 2:
+            window = tuser_edge
+        else:
+            window = opened
+        info = pixel("i", number, edge, 17, 2, 25, window=window, tuser=number != 1)
+        if number == 1:
+            tuser_edge = info["eof"]
+        edge = info["next"] + 3 * 17 * 2 + 60
+    edge = close(info)
+
+    # j) Frame 2 is one pair with sof, eol and eof, which the raster aborts.
+    # Its one-beat reference frame has no tuser and comes after frame 1. The
+    # tuser beat of reference frame 3 waits at the FIFO head for that pair,
+    # and the DMA offers reference frames 3 to 6 as fast as the FIFO takes
+    # them.
+    for number in range(1, 7):
+        if number == 2:
+            rows = textured(rng, 1, 1, noise=4.0)
+            label = record("j", 2, edge, True)
+            send(rows, label, info["eof"] + 1, tuser=False)
+            case.line(edge, rows[0], sof=True, eof=True)
+            faults.append((edge, edge))
+            ahead = edge - 10
+            edge += 80
+        else:
+            info = small("j", number, edge, **({"window": ahead} if number > 2 else {}))
+            edge = info["next"] + 80
+    edge = close(info)
+
     # h) A core reset in line 2 of a frame of 4 lines whose reference frame
     # ends after line 1, so the beat count stands at line 2 when the reset
     # clears it, and the first frame after the reset has 2 lines.
@@ -1192,6 +1232,13 @@ def realign(segments):
     own("f", [1, 3])
     own("g", [3, 4, 5])
     own("h", [1, 2, 3])
+    own("i", [0, 3, 4, 5, 6])
+    own("j", [1, 4, 5, 6])
+    untaken("j", 2)
+    late = scenarios["i"][2]
+    first = next(reference["first"] for reference in references if reference["label"] == late)
+    require(accepted[first] == tuser_edge,
+            "realign i: the tuser beat of reference frame 2 is not taken at the eof pair of frame 1")
 
     for reset in resets:
         taken = [reference for reference in references if frames[reference["label"]]["start"] < reset]

@@ -330,7 +330,6 @@ class ReferenceUnpacker:
             return None
 
         self.stray_wait = True
-        before = (self.before_ok, self.lines_before, self.beat_frame)
         if pair["sof"]:
             self.pair_frame = (self.pair_frame + 1) & 3
             self.pair_line = 0
@@ -358,19 +357,20 @@ class ReferenceUnpacker:
         # and to one frame behind them otherwise. Line and column are then
         # cleared to tell the next eof.
         if pair["eof"]:
+            # Exactly this frame's height of beats without tuser before the
+            # tuser beat of this frame, counted from a clean start: they were
+            # a reference frame whose tuser was lost, so the stream is a frame
+            # ahead and the next tuser beat starts the frame after next. A
+            # tuser beat that leaves with this pair is judged too.
+            lost = (self.before_ok and self.beat_frame == position[0]
+                    and self.lines_before == min(position[1] + 1, 2047))
             if (self.beat_line, self.beat_column) != (0, 0) or not taken_before or self.skip_next:
                 self.beat_frame = position[0]
             else:
                 self.beat_frame = (position[0] - 1) & 3
             self.beat_line = 0
             self.beat_column = 0
-            # Exactly this frame's height of beats without tuser before the
-            # tuser beat of this frame, counted from a clean start: they were
-            # a reference frame whose tuser was lost, so the stream is a frame
-            # ahead and the next tuser beat starts the frame after next.
-            before_ok, lines_before, frame_before = before
-            self.skip_next = (before_ok and frame_before == position[0]
-                              and lines_before == min(position[1] + 1, 2047))
+            self.skip_next = lost
             self.clean_count = beat is not None and pair["eol"]
             self.before_ok = False
         return beat

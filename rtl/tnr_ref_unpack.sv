@@ -153,7 +153,17 @@ module tnr_ref_unpack (
   logic [10:0] height;
 
   assign height = (target.line == LINE_MAX) ? LINE_MAX : target.line + 11'd1;
-  assign tuser_lost = before_ok & (beat_next.frame == target.frame) & (lines_before == height);
+  // A tuser beat that leaves at this edge is judged with the values that its pop stores. The pop
+  // only selects the result, to keep it off the comparisons.
+  logic        tuser_pop;
+  logic        lost_now;
+  logic        lost_before;
+
+  assign tuser_pop = pop & head.tuser;
+  assign lost_now = clean_count & (beat_next.col == 10'd0) & (head_pos.frame == target.frame)
+                    & (beat_next.line == height);
+  assign lost_before = before_ok & (beat_next.frame == target.frame) & (lines_before == height);
+  assign tuser_lost = tuser_pop ? lost_now : lost_before;
   logic stray_wait;                          // a reference frame waited at every stray pair
   logic stray_waiting;
 
@@ -175,7 +185,7 @@ module tnr_ref_unpack (
         beat_next <= advance(head_pos, head.tlast);
       end
 
-      if (pop & head.tuser) begin
+      if (tuser_pop) begin
         lines_before <= beat_next.line;
         before_ok <= clean_count & (beat_next.col == 10'd0);
         clean_count <= 1'b0;
