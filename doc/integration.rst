@@ -435,14 +435,16 @@ Reference stream (read side of the DMA):
   every pixel frame from the first ``sof`` after a core reset, including
   frames that run with the filter disabled and frames that the block aborts
   or ignores, or one for each frame that the block stored. A reference frame
-  that is skipped, or that lacks its ``tuser``, costs at most that frame and
-  the next one, and the block then matches every frame to its own reference
-  frame again without software action (interface note, *Reference
+  that lacks its ``tuser`` costs at most that frame and the next one. So does
+  one that is skipped, when each reference frame starts after the last pair
+  of the frame before. The block then matches every frame to its own
+  reference frame again without software action (interface note, *Reference
   mismatches*, for each case).
 - Start each reference frame in the vertical blanking before its pixel frame.
   A DMA that offers the next reference frame as soon as the last one is sent
-  also works, but then stray pairs without ``sof`` cost the next frame its
-  reference.
+  also works, but a reference frame that it skips, or stray pairs without
+  ``sof`` that it does not serve, then leave every later frame on the
+  reference frame that follows its own, without a flag, until a core reset.
 - A pair without its beat passes unfiltered, its count restarts from 0 and
   ``STATUS.REF_MISSING`` is set. The stream realigns at the next line end or
   frame start once the late beats are dropped, one a cycle in the blanking,
@@ -554,13 +556,15 @@ Known weaknesses
 
 The specification lists these weaknesses that the SoC has to live with:
 
-- Two reference-stream faults cannot be told apart from others. A reference
+- Three reference-stream faults cannot be told apart from others. A reference
   frame of exactly twice its pixel frame's height, with the next frame of that
   height too, leaves every frame from the one after next taking the reference
   frame before its own, without a flag, until a core reset. With a DMA that
-  offers the next reference frame before the stray pairs of a frame without
-  ``sof`` end, stray pairs for which it sends nothing cost the next frame its
-  reference.
+  offers the next reference frame as soon as the last one is sent, a
+  reference frame that it skips, or stray pairs without ``sof`` that it does
+  not serve, leave every later frame on the reference frame that follows its
+  own, without a flag, until a core reset. A DMA that starts each reference
+  frame after the last pair of the frame before avoids the last two.
 - A beat whose data, counts and confidences are all 0 is taken for a
   returning filler and gives no motion.
 - The pixel input cannot be stalled. A write-back stall that overflows the FIFO

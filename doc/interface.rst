@@ -575,8 +575,15 @@ waited for, the unpacker brings them back into step (the specification's
 *Realignment*), so a frame missing on either side costs at most the frame in
 which it happens and the next frame that the raster takes. From then on every
 frame is matched to its own reference frame, without a core reset or software
-action. The last rows of the table give the two cases that the block cannot
-tell from others.
+action. For a reference frame that the DMA does not send, and for a frame
+without ``sof`` that it does not serve, this holds when the DMA starts each
+reference frame after the last pair of the frame before. A reference frame
+offered sooner is taken in place of the missing one, and every later frame
+then takes the reference frame that follows its own, without a flag, until a
+core reset. Nothing in the stream then tells the early reference frame from
+the missing one. The last row of the table gives one more case that the block
+cannot tell from others.
+
 The frame-store DMA may send one reference frame for each pixel frame (every
 ``sof`` pair, taken or not) or one for each stored frame (each frame whose
 pair (0, 0) is written back), and the table gives the outcome for both.
@@ -609,7 +616,9 @@ pair (0, 0) is written back), and the table gives the outcome for both.
    * - a reference frame that the DMA does not send
      - that frame. The next reference frame, if it comes after the last pair of
        the missed frame, is discarded as late, and the frames after it have
-       their own
+       their own. If it comes sooner, the missed frame takes it, and every
+       later frame takes the reference frame that follows its own, without a
+       flag, until a core reset
    * - reference frame after the last pair of its pixel frame
      - that frame. The late beats are discarded, and the next reference frame
        serves the next frame if it comes in time
@@ -635,9 +644,13 @@ pair (0, 0) is written back), and the table gives the outcome for both.
        flag until the next ``tuser``. A lost ``tlast`` also leaves a lag of W
        beats, which costs lines as a late DMA does
    * - a frame without ``sof`` that the DMA does not serve
-     - none. With a DMA that offers the next reference frame before the stray
-       pairs end, that reference frame is taken for the stray frame and the
-       next frame loses it
+     - none when the next reference frame comes after the first stray pair.
+       The stray frame is neither a ``sof`` pair's frame nor a stored frame,
+       so both conventions send nothing for it. When the next reference frame
+       already waits at the FIFO head at the first stray pair, the stray
+       ``eof`` counts a frame and that reference frame is discarded with it,
+       and every later frame takes the reference frame that follows its own,
+       without a flag, until a core reset
    * - reference frame of exactly twice its pixel frame's height
      - none in that frame or the next, when the next frame has the same
        height. The second half cannot be told from a reference frame without
@@ -686,7 +699,9 @@ Where the order is free
   ``sof`` that should see them, because the copy takes the shadow copy as it
   stands at edge s.
 - The DMA may offer reference beats at any pace up to one a cycle. Only their
-  positions and the edge rule above count.
+  positions and the edge rule above count. After a reference frame that the
+  DMA does not send, or a frame without ``sof`` that it does not serve, the
+  pace decides the outcome (see `Reference mismatches`_).
 - ``wb_tready`` may follow any pattern, and the rules above fix what the
   stream carries.
 - APB traffic and pixel traffic are independent apart from the frame-start

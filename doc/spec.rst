@@ -292,7 +292,10 @@ that the DMA does not send, a pixel frame without ``sof`` that the DMA serves,
 or a ``sof`` inside an open frame with a DMA that sends one reference frame
 for each stored frame. Three rules bring them back into step, so that such a
 fault costs at most the frame in which it happens and the next frame that the
-raster takes.
+raster takes. For a reference frame that the DMA does not send, and for stray
+pairs that it does not serve, this bound needs a DMA that starts each
+reference frame after the last pair of the frame before (see the end of this
+section).
 
 - At every ``eof`` pair that the unpacker follows (taken or not, and a
   ``sof`` pair with ``eof`` too), after that pair's match, the beat line and
@@ -307,7 +310,9 @@ raster takes.
   whose beat served it with ``tlast``) up to the next ``tuser`` beat are kept.
   At the ``eof`` pair of frame f, when f's own ``tuser`` beat came after
   exactly H such lines, H being f's height, those lines were a reference
-  frame whose ``tuser`` was lost, and the stream is a frame ahead. The next
+  frame whose ``tuser`` was lost, and the stream is a frame ahead. A
+  ``tuser`` beat that leaves the FIFO at this pair's own match is judged too,
+  with the values that its leaving stores. The next
   ``tuser`` beat then starts frame b+2 instead of b+1, and the next ``eof``
   pair sets b to its pair's frame as if beats had left.
 - An ``eof`` pair outside a frame (its frame lost its ``sof``) counts as a
@@ -321,14 +326,21 @@ Between an ``eof`` and the next ``tuser`` beat every beat is behind whatever
 its line and column, so clearing them changes no match. The rules add
 fifteen flip-flops to the unpacker.
 
-Two faults cannot be told apart from others. A reference frame of exactly
+Three faults cannot be told apart from others. A reference frame of exactly
 twice its pixel frame's height, when the next frame has that height too, looks
 like a frame whose successor lost its ``tuser``. The frame after next then
 loses its reference, and from then on every frame takes the reference frame
 before its own, without a flag, until a core reset.
-With a DMA that offers the next reference frame before the stray pairs of a
-frame without ``sof`` have ended, stray pairs for which it sends nothing look
-like a frame that it served, and the next frame loses its reference.
+The other two need a DMA that offers the next reference frame before the
+missing one would have ended, for example as soon as the last one is sent.
+When the DMA does not send a reference frame, the next one then waits at the
+FIFO head from before the missed frame and is taken for it. When stray pairs
+of a frame without ``sof`` get no reference frame, the next one waits at the
+head from their first pair, so the stray ``eof`` counts a frame and that
+reference frame is discarded. In both, every later frame takes the reference
+frame that follows its own, without a flag, until a core reset. A DMA that
+starts each reference frame after the last pair of the frame before avoids
+both, and a reference frame without ``tuser`` realigns at either pace.
 
 Matching
 ~~~~~~~~

@@ -32,8 +32,10 @@ Release 1.2 mends the reference unpacker and lays the block out again:
   DMA does not send, a pixel frame without `sof` that the DMA serves, and a
   `sof` inside an open frame with a DMA that sends one reference frame for
   each stored frame. Each costs at most the frame in which it happens and the
-  next frame that the raster takes (specification, "Realignment"; the
-  interface note's *Reference mismatches* gives every outcome).
+  next frame that the raster takes, for a reference frame that the DMA does
+  not send only when the DMA starts each reference frame after the last pair
+  of the frame before (specification, "Realignment"; the interface note's
+  *Reference mismatches* gives every outcome).
 - A write-back filler that returns as a reference beat gives its pair no
   motion, so only the filler pairs lose their history (specification,
   "Substitution").
@@ -207,7 +209,7 @@ check):
 - The SRAM Liberty's 0.04 ns input slew limit is missed at ss and tt
   (0.0854 ns and 0.0497 ns at worst on r24), so SRAM timing there is
   extrapolated from the macro's tables.
-- The two reference-stream cases that the block cannot tell apart from
+- The three reference-stream cases that the block cannot tell apart from
   others (see the known weaknesses below).
 
 Closed in release 1.1 (r22), each by its fix at the cause: every sign-off
@@ -300,16 +302,19 @@ declaration), so the scripts move that one declaration in run-time copies
 under `build/` and fail if the copies differ from the kit in anything else.
 
 Known weaknesses, found by reasoning and written into the specification:
-- Two reference-stream faults cannot be told apart from others (the
+- Three reference-stream faults cannot be told apart from others (the
   specification's *Realignment*, the interface's *Reference mismatches*). A
   reference frame of exactly twice its pixel frame's height, with the next
   frame of that height too, looks like a frame whose successor lost its
   `tuser`: from the frame after next on, every frame takes the reference
   frame before its own, without a flag, until a core reset. With a DMA that
-  offers the next reference frame before the stray pairs of a frame without
-  `sof` end, stray pairs for which it sends nothing look like a frame that it
-  served, and the next frame loses its reference. Both are listed in
-  `tb/pending`.
+  offers the next reference frame as soon as the last one is sent, a
+  reference frame that it skips, or stray pairs without `sof` that it does
+  not serve, leave every later frame on the reference frame that follows its
+  own, without a flag, until a core reset. A DMA that starts each reference
+  frame after the last pair of the frame before avoids the last two, and a
+  reference frame without `tuser` realigns at either pace. All three are
+  listed in `tb/pending`.
 - A beat with `tdata[55:0]` all 0 is taken for a returning filler. A real
   pair writes such a beat only with all four components 0 at count 0 and
   confidence 0, and it then gives no motion either.
