@@ -268,6 +268,22 @@ class UnpackerTest(unittest.TestCase):
         self.push_line(30, 2, tuser=True)
         self.assertEqual(self.frame_of_lines(1, 2), [30, 31])
 
+    # A tuser beat that leaves with the eof pair's own match is judged by the
+    # lost-tuser rule: here one tuser-less line came before it, and the frame
+    # is one line high.
+    def test_tuser_beat_at_eof_pair_arms_skip(self):
+        self.push_line(10, 2, tuser=True)
+        self.push_line(12, 2)
+        self.assertEqual(self.frame_of_lines(2, 2), [10, 11, 12, 13])
+        self.push_line(20, 1)
+        self.assertIsNone(self.unpacker.match(None))
+        self.push_line(30, 1, tuser=True)
+        self.assertEqual(self.unpacker.match(pair(sof=1, eol=1, eof=1))[0], 30)
+        self.assertTrue(self.unpacker.skip_next)
+        self.push_line(40, 2, tuser=True)
+        self.assertEqual(self.frame_of_lines(1, 2), [None, None])
+        self.assertEqual(self.frame_of_lines(1, 2), [40, 41])
+
     # Once beats have come in since the last eof, a tuser beat after the
     # last pair of its frame cannot be told from the next frame's, so it
     # serves the next frame.
