@@ -656,7 +656,8 @@ pair (0, 0) is written back), and the table gives the outcome for both.
        height. The second half cannot be told from a reference frame without
        ``tuser``, so the frame after next loses its reference, and from then
        on every frame takes the reference frame before its own, without a
-       flag, until a core reset
+       flag, until a core reset. The same holds for any reference frame whose
+       extra lines number exactly the next frame's height
 
 Write-back backpressure and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

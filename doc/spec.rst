@@ -326,9 +326,10 @@ Between an ``eof`` and the next ``tuser`` beat every beat is behind whatever
 its line and column, so clearing them changes no match. The rules add
 fifteen flip-flops to the unpacker.
 
-Three faults cannot be told apart from others. A reference frame of exactly
-twice its pixel frame's height, when the next frame has that height too, looks
-like a frame whose successor lost its ``tuser``. The frame after next then
+Three faults cannot be told apart from others. A reference frame with exactly
+as many lines beyond its pixel frame's height as the next frame has (twice its
+height when the two frames are equal, or one extra line before a one-line
+frame) looks like a frame whose successor lost its ``tuser``. The frame after next then
 loses its reference, and from then on every frame takes the reference frame
 before its own, without a flag, until a core reset.
 The other two need a DMA that offers the next reference frame before the
