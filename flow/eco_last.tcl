@@ -82,7 +82,8 @@ proc tnr_electrical_nets {file} {
       set net [get_nets -quiet -of_objects $pin]
     }
     if {$net eq ""} continue
-    dict set nets [get_full_name $net] 1
+    # The database's name, which keeps the escapes of a bus bit inside a hierarchy.
+    dict set nets [[sta::sta_to_db_net $net] getName] 1
   }
   return [dict keys $nets]
 }
@@ -117,20 +118,34 @@ set antenna_violations [tnr_antenna_violations $::env(REPORTS_DIR)/5_5_eco_last_
 set antenna_nets [dict keys $antenna_violations]
 set electrical_nets [tnr_electrical_nets $::env(REPORTS_DIR)/5_5_eco_last_electrical_before.rpt]
 
-# Only nets that carry diodes are this stage's: any other miss is left to sign-off to report.
+# The output pin of a macro, driving a net over its limit.
+proc tnr_macro_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+  }
+  return {}
+}
+
+# Nets that carry diodes, and nets driven by a macro pin, are this stage's: any other miss is left
+# to sign-off to report.
 set split_nets {}
+set macro_nets {}
 set rediode_nets {}
 foreach name $electrical_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [llength [tnr_diodes $net]] == 0} continue
-  lappend split_nets $name
+  if {$net eq "NULL"} { error "ECO last: no net $name in the database" }
+  if {[llength [tnr_diodes $net]] > 0} {
+    lappend split_nets $name
+  } elseif {[tnr_macro_driver $net] ne ""} {
+    lappend macro_nets $name
+  }
 }
 foreach name $antenna_nets {
   set net [$block findNet $name]
   if {$net eq "NULL" || [llength [tnr_diodes $net]] == 0 || $name in $split_nets} continue
   lappend rediode_nets $name
 }
-puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; diodes added: $rediode_nets"
+puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets] nets over slew or capacitance; buffered: $split_nets; buffered at a macro pin: $macro_nets; diodes added: $rediode_nets"
 
 # PORT REGISTER CLOCKS AGAIN
 # The ECO's routes after its balance can give clock nets other wires: in r16 the ECO did so to 1,346
@@ -143,7 +158,7 @@ puts "ECO last: [llength $antenna_nets] antenna nets, [llength $electrical_nets]
 # (DRT-0300, preferred access point not found; trials h1 and h1b).
 source flow/port_clock_eco.tcl
 set early_groups [tnr_port_clock_eco 0]
-if {[llength $split_nets] == 0 && [llength $rediode_nets] == 0 && $early_groups == 0} {
+if {[llength $split_nets] == 0 && [llength $macro_nets] == 0 && [llength $rediode_nets] == 0 && $early_groups == 0} {
   puts "ECO last: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -242,6 +257,44 @@ foreach name $split_nets {
     $iterm disconnect
     $iterm connect $in_net
   }
+}
+
+# BUFFERS AT MACRO PINS
+# The SRAM outputs allow 27.56 fF. The router can detour such a net far beyond the Steiner tree
+# from which the resizer's repairs estimate it, and those repairs then see no miss. In r25,
+# u_mask/g_bank[1].u_sram/dout[3] ran 290 um of wire from the macro's top edge to its only load
+# 93 um north and put 38.35 fF on dout0[3] at ss_100C_1v60, through the global-route repair, the
+# ECO and this step. Such a net gets a buffer on the pin, which then drives only the buffer, and
+# the buffer takes the old loads. A buf_4 input adds 2.4 fF to the pin.
+set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+if {$pin_buffer_master eq "NULL"} { error "ECO last: no master sky130_fd_sc_hd__buf_4" }
+set pin_count 0
+foreach name $macro_nets {
+  set net [$block findNet $name]
+  set driver [tnr_macro_driver $net]
+  set loads [lmap iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set iterm
+  }]
+  incr pin_count
+  set buffer [odb::dbInst_create $block $pin_buffer_master eco_last_pin_buf_$pin_count]
+  set box [$driver getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block eco_last_pin_net_$pin_count]
+  foreach mterm [$pin_buffer_master getMTerms] {
+    set sig [$mterm getSigType]
+    set iterm [$buffer findITerm [$mterm getName]]
+    if {$sig eq "POWER" || $sig eq "GROUND"} continue
+    if {[$mterm getIoType] eq "INPUT"} { $iterm connect $net } else { $iterm connect $out_net }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  dict set touched $name $net
+  dict set touched [$out_net getName] $out_net
+  puts "ECO last: $name gets [$buffer getName] ([$pin_buffer_master getName]) on [[$driver getInst] getName]/[[$driver getMTerm] getName], which takes its [llength $loads] loads"
 }
 global_connect
 
@@ -363,6 +416,8 @@ set left [tnr_antenna_nets $::env(REPORTS_DIR)/5_5_eco_last_antenna_after.rpt]
 puts "ECO last: [llength $left] antenna nets left: $left"
 set watched [concat $split_nets $rediode_nets]
 for {set k 1} {$k <= $count} {incr k} { lappend watched eco_last_net_$k }
+lappend watched {*}$macro_nets
+for {set k 1} {$k <= $pin_count} {incr k} { lappend watched eco_last_pin_net_$k }
 foreach name $watched {
   set net [$block findNet $name]
   if {$net ne "NULL"} { puts "ECO last: $name carries [llength [tnr_diodes $net]] diodes" }
