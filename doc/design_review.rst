@@ -12,7 +12,8 @@ reading of r16's hand-off views one more (R30). For release 1.1 the census of
 r16's power added R31, the tree-stage trials R32 and R39, and a review of the
 new clock-structure section against the requirements R33 to R38, and a
 reading of r16's routing and ECO databases R40 and R41, and the first clean
-runs of the new tree R42, and a reading of release 1.1's views R43.
+runs of the new tree R42, and a reading of release 1.1's views R43. The
+first layout of release 1.3 (r25) added R44.
 The RTL change of R15 had a separate review against the specification, which
 found only that the specification's test section did not state the ungated
 output registers; it now does. Each row gives the failing case, the fix that is
@@ -621,3 +622,19 @@ the commit that the README's figures come from.
      - passed: timed bare, flat timing and each model agree within 1 ps on
        all 30 figures at every corner, and the ff model gives
        ``pix_out_data[0]`` 1.788 ns against 5.114 at ss
+   * - R44
+     - serious
+     - r25's sign-off failed ``electrical`` on one SRAM output:
+       ``u_mask/g_bank[1].u_sram/u_macro/dout0[3]`` carried 38.35 fF at
+       ss_100C_1v60 against the macro's 27.56 fF. The router gave its net
+       290 um of wire to a load 93 um away. The resizer estimates such a net
+       from its Steiner tree, so no repair saw the miss, and the last ECO
+       step buffered only nets with diodes and skipped a violator whose name
+       carries escapes.
+     - The last ECO step puts a ``buf_4`` on a macro output pin over its
+       limit, the buffer takes the pin's loads, and the step looks each net
+       up by its database name and stops on one it cannot find (3c0249a).
+     - r25e, the last ECO step of 3c0249a on r25's ECO database through the
+       final stage and sign-off (``runs/r25_release.rst``)
+     - passed: the pin carries under 5 fF, and r25e's sign-off passed
+       ``electrical`` at every corner in both modes

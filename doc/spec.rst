@@ -736,7 +736,11 @@ tree, at every corner after it, again on the global route's own parasitics
 kit's rules (the ECO stage). The repair on the global route exists because
 the router takes some nets of the dense cluster beside the north-east bank's
 port-0 corner round it at many times their half-perimeter, which placement
-parasitics cannot show (review R20).
+parasitics cannot show (review R20). The SRAM outputs allow only 27.56 fF,
+and a detour of the router can take one past that where the resizer's
+estimate sees none. The last ECO step therefore puts a ``buf_4`` on each
+macro output pin still over its limit on the extracted layout, and the
+buffer drives the pin's loads (review R44).
 
 SRAM input slew
 ~~~~~~~~~~~~~~~

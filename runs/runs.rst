@@ -576,6 +576,31 @@ from g1 on that of the global router. DRC is the detailed router's count.
      - not laid out
      - not laid out
      - ``t34_eof_tuser_tests.rst``
+   * - r25
+     - 4d8fde5
+     - ``make NUM_CORES=8 signoff SIGNOFF_ARGS=--release`` in a clean checkout
+       of f0377b4 (27 passed; ``electrical`` failed on one SRAM output pin at
+       38.35 fF, and ``record``)
+     - +0.199 (ss)
+     - 0
+     - +0.051 (ff)
+     - 0
+     - 0; 0 antenna nets
+     - 473,619 (cells)
+     - ``r25_release.rst``
+   * - r25e
+     - 4d8fde5
+     - release 1.3: the last ECO step of 3c0249a on r25's ECO database, then
+       the final stage, views, scripts and sign-off (28 passed, ``record``
+       failed against release 1.2's row; 100.68 mW), then r25s, its sign-off
+       after the record
+     - +0.199 (ss)
+     - 0
+     - +0.051 (ff)
+     - 0
+     - 0; 0 antenna nets
+     - 473,627 (cells)
+     - ``r25_release.rst``
    * - r13
      - f69cf09
      - ``make NUM_CORES=8`` in a clean checkout of 36dc9b4 up to detailed
@@ -595,6 +620,6 @@ the clock structure of r8, and ``r9_closure.rst`` the global-route repair
 trials g1 to g3 and the port-register trials p1 to p8 of r9, and
 ``r11_closure.rst`` the global-route trials g4, a1, a2 and r1 and the ECO
 trial r10e, and ``r12_closure.rst`` the ECO trial r10f, r12, r12n, r13 and
-the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17, ``p1_clock_power.rst`` the census and the tree trials t1 to t21 of the power tree, ``r18_first_route.rst`` its first routing r18 and r18n, ``n1_grt_antennas.rst`` the antenna trial n1, ``h1_clock_nets.rst`` the clock-net trials h0 to e6 of review R27 and ``d1_access_point.rst`` the trials d1 and d2 of ``DRT-1231``, and ``r20_release.rst`` the clean runs r20a, r20b, r21 and r22 and the trials dbg1 to dbg3 and e8 of release 1.1, and ``v22_release_reads.rst`` the reads v22 of release 1.1's views and logs, and ``v23_reset_removal.rst`` the reset removal reads v23, ``t30_realign_tests.rst`` the realignment and filler cases, ``r24_release.rst`` the layout r24 and sign-off r24s of release 1.2, and ``t34_eof_tuser_tests.rst`` the scenarios of a ``tuser`` beat at an ``eof`` pair's match. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
+the trials drtx and g5, and ``r14_closure.rst`` g5s, e1 and r14, ``r15_closure.rst`` the last ECO step's trials e2 to e5 and the run r15, ``r16_release.rst`` the release run r16 of release 1.0, and ``r17_rebuild.rst`` the views run v17 of review R30 and the stopped rebuild r17, ``p1_clock_power.rst`` the census and the tree trials t1 to t21 of the power tree, ``r18_first_route.rst`` its first routing r18 and r18n, ``n1_grt_antennas.rst`` the antenna trial n1, ``h1_clock_nets.rst`` the clock-net trials h0 to e6 of review R27 and ``d1_access_point.rst`` the trials d1 and d2 of ``DRT-1231``, and ``r20_release.rst`` the clean runs r20a, r20b, r21 and r22 and the trials dbg1 to dbg3 and e8 of release 1.1, and ``v22_release_reads.rst`` the reads v22 of release 1.1's views and logs, and ``v23_reset_removal.rst`` the reset removal reads v23, ``t30_realign_tests.rst`` the realignment and filler cases, ``r24_release.rst`` the layout r24 and sign-off r24s of release 1.2, ``t34_eof_tuser_tests.rst`` the scenarios of a ``tuser`` beat at an ``eof`` pair's match, and ``r25_release.rst`` the layout r25, the last ECO step r25e and the sign-off r25s of release 1.3. ``floorplan.rst`` derives the outline, macro positions, grid and pins,
 ``sizing.rst`` records the cell count and the choice of ``SEGMENTS``, and
 ``checks.rst`` the flow's own checks on bad inputs.
