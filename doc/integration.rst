@@ -16,17 +16,16 @@ the block. The register map, the stream formats and the exact port behaviour
 are in the interface note (``doc/interface.rst``), and we refer to its sections
 rather than repeat them.
 
-The views that these notes describe are those of release 1.2, laid out in
-r24, which carries the mended reference unpacker. The block is signed off:
-r24s, the sign-off of release 1.2 with the release bars on r24's database,
-ends in SIGNOFF PASS (see `Sign-off status`_), as release 1.1's r22 did. Release
-1.2 keeps the outline and the port budgets of release 1.1, but it moves most
-of the pins (see `Port timing`_) and the clock arrival at the ports, so a top
-that was balanced to release 1.1's views must be balanced again to release
-1.2's (see `Clocks`_).
+The views that these notes describe are those of release 1.3. Release 1.3 is
+r25e, laid out from f0377b4 through the ECO stage and finished by the last ECO
+step of 3c0249a. r25s, the sign-off of release 1.3 with the release bars on
+r25e's database, ends in SIGNOFF PASS with 29 checks passing (see `Sign-off status`_). Release 1.1's r22
+ended in SIGNOFF PASS. Release 1.3 keeps the outline and the port budgets of
+release 1.2, but it moves most of the pins again (see `Port timing`_) and the
+clock arrival at the ports, so a top that was balanced to release 1.2's views
+must be balanced again to release 1.3's (see `Clocks`_).
 
-Every figure here comes from r24 (``make signoff`` from a clean checkout of
-13c8af0) unless it names another run. Figures on paths
+Every figure here comes from r25e unless it names another run. Figures on paths
 through the SRAMs, the SRAM power and so the IR drop rest on the typical-only
 SRAM models and are estimates.
 
@@ -82,8 +81,9 @@ The models carry no derate and no clock uncertainty, so the top applies its
 own. ``runs/views.rst`` compares the models with flat timing on r16's
 database (run v17), where they agree within 1 ps at the compared inputs and
 the outputs arrive 6 to 23 ps after the models' arcs. That comparison was not
-repeated on r22's or r24's views. The SRAMs have a typical Liberty view only,
-which every corner reads, so every arc through a macro is an estimate.
+repeated on the views of r22, r24 or r25e. The SRAMs have a typical Liberty
+view only, which every corner reads, so every arc through a macro is an
+estimate.
 
 The two modes are ``func`` (``scan_en`` and ``test_mode`` at 0) and ``shift``
 (both at 1, both clock ports from one 25 MHz source).
@@ -106,7 +106,7 @@ Clocks
      - all pixel, stream and table logic
    * - APB
      - ``apb_pclk``
-     - north, met2 at x = 1,817.2 um
+     - north, met2 at x = 1,827.4 um
      - 50 MHz (20.0 ns)
      - APB bridge only, asynchronous to ``clk``
 
@@ -121,14 +121,14 @@ through a ``clkbuf_16`` root buffer beside its pin. The clock gates of the
 register file hang on a branch of their own (``clk_static``), each with a root
 buffer and leaf buffers below it. Every other clock gate is copied once for
 each group of at most eight nearby flip-flops, and the copy drives them
-directly. ``apb_pclk`` passes a ``clkbuf_2`` and two delay cells
-(``clkdlybuf4s50_1``) before its ``clkbuf_8`` root buffer, so that in
+directly. ``apb_pclk`` passes three delay cells (a ``clkdlybuf4s15_1`` and two
+``clkdlybuf4s50_1``) before its ``clkbuf_8`` root buffer, so that in
 ``shift`` its tree arrives near the ``clk`` tree. The bridge's gates are built
 like those of the register file.
 
 The table gives the mean arrival of the rising edge at the port registers,
 measured from the clock pin, and the largest distance of a port register from
-that mean (r24 sign-off, extracted parasitics; 443 ``clk`` and 81
+that mean (r25e sign-off, extracted parasitics; 443 ``clk`` and 81
 ``apb_pclk`` port registers).
 
 .. list-table::
@@ -140,55 +140,57 @@ that mean (r24 sign-off, extracted parasitics; 443 ``clk`` and 81
      - ``apb_pclk`` mean (ns)
      - ``apb_pclk`` port registers, largest offset (ns)
    * - ss_100C_1v60
-     - 3.907
-     - 0.458
-     - 3.767
-     - 0.049
+     - 3.792
+     - 0.353
+     - 3.741
+     - 0.051
    * - tt_025C_1v80
-     - 2.165
-     - 0.249
-     - 2.142
+     - 2.098
+     - 0.210
+     - 2.124
      - 0.027
    * - ff_n40C_1v95
-     - 1.409
-     - 0.152
-     - 1.429
-     - 0.019
+     - 1.370
+     - 0.120
+     - 1.417
+     - 0.016
 
 Sign-off allows a port register 0.5 ns from the mean (0.6 ns for ``apb_pclk``)
 in ``func``, and every port register is within it at every corner. Over all its
-sinks the ``clk`` tree reaches the clock gates from 2.617 ns, the SRAM clock
-pins from 3.724 to 4.129 ns (estimate) and the flip-flops from 3.035 to 5.246
-ns at the slow corner (r24 clock report, ``make clock-report`` on the hand-off
-SPEF). The clock-pin slew is at most 125.1 ps at tt_025C_1v80 (r24 sign-off).
+sinks the ``clk`` tree reaches the clock gates from 2.515 ns, the SRAM clock
+pins from 3.639 to 4.191 ns (estimate) and the flip-flops from 3.005 to 4.706
+ns at the slow corner (r25e clock report, ``make clock-report`` on the hand-off
+SPEF). The clock-pin slew is at most 121.3 ps at tt_025C_1v80 (r25e sign-off).
 
 Every port budget counts from the mean arrival at the port registers, not from
 the clock pin. The top must therefore treat each clock pin of the block as a
 sink that already carries this insertion delay, and balance the registers of
 its own that talk to the block's ports to the same arrival. At ss_100C_1v60
-that is 3.907 ns after the edge reaches ``clk`` and 3.767 ns after it reaches
+that is 3.792 ns after the edge reaches ``clk`` and 3.741 ns after it reaches
 ``apb_pclk``, and the table gives the other corners. The block's delay shrinks
 by a factor of 2.8 from the slow to the fast corner, which a short tree at the
 top will not follow exactly, so the balance must be checked at all three
 corners, hold at ff_n40C_1v95 in particular. Skew left between those registers
 and the mean comes out of the top's side of the budget.
 
-Release 1.2 moves these arrivals. In release 1.1 (r22) the means were 3.691,
-2.053 and 1.337 ns on ``clk`` and 3.587, 2.045 and 1.366 ns on ``apb_pclk``
-at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The edge now arrives 0.216 ns
-later on ``clk`` and 0.180 ns later on ``apb_pclk`` at the slow corner, and
-0.072 and 0.063 ns later at the fast one. A top balanced to release 1.1's
-views would clock its own port registers that much before the block's, which
-eats into the hold margin of every input and the setup budget of every
-output. In release 1.0 (r16) the slow-corner means were 4.497 ns on ``clk``
-and 4.229 ns on ``apb_pclk``, 0.590 and 0.462 ns later than now. A top
-balanced to either earlier release must be balanced again to release 1.2's
-views and timed at all three corners.
+Release 1.3 moves these arrivals. In release 1.2 (r24) the means were 3.907,
+2.165 and 1.409 ns on ``clk`` and 3.767, 2.142 and 1.429 ns on ``apb_pclk``
+at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The edge now arrives 0.115 ns
+earlier on ``clk`` and 0.026 ns earlier on ``apb_pclk`` at the slow corner,
+and 0.039 and 0.012 ns earlier at the fast one. A top balanced to release
+1.2's views would clock its own port registers that much after the block's,
+which eats into the setup budget of every input and the hold margin of every
+output. In release 1.1 (r22) the means were 3.691, 2.053 and 1.337 ns on
+``clk`` and 3.587, 2.045 and 1.366 ns on ``apb_pclk`` at the same corners. In
+release 1.0 (r16) the slow-corner means were 4.497 ns on ``clk`` and 4.229 ns
+on ``apb_pclk``, 0.705 and 0.488 ns later than now. A top balanced to any
+earlier release must be balanced again to release 1.3's views and timed at
+all three corners.
 
 The Liberty models also carry the trees as clock-tree-path arcs on the clock
-pins. In r24's ss_100C_1v60 model they span 2.809 to 4.915 ns (rise) on
-``clk`` and 3.671 to 3.762 ns on ``apb_pclk``, the earliest and latest
-register of each tree. The ``apb_pclk`` mean of the table (3.767 ns) lies
+pins. In r25e's ss_100C_1v60 model they span 2.781 to 4.401 ns (rise) on
+``clk`` and 3.646 to 3.737 ns on ``apb_pclk``, the earliest and latest
+register of each tree. The ``apb_pclk`` mean of the table (3.741 ns) lies
 just above its latest arc. Sign-off takes the means with its 5% late derate
 and the models carry none, which we take to be the reason, but we have not
 checked it. The port budgets count from the mean, so
@@ -237,12 +239,12 @@ and the core keeps filtering. The interface note, section *Resets*, gives the
 outcome of a transfer that a reset cuts.
 
 The SDC bounds the path from each reset port to its registers at 13.333 ns and
-checks no hold on it, so the SoC may drive the resets from any domain. In r24
-the recovery checks hold with 1.429 ns to spare at ss_100C_1v60 (the worst,
-``apb_presetn`` to ``u_apb_reset/stage1_q$_DFF_PN0_/RESET_B``). The removal
-checks hold with 0.271 ns at ss_100C_1v60 and 0.105 ns at ff_n40C_1v95, the
+checks no hold on it, so the SoC may drive the resets from any domain. In r25e
+the recovery checks hold with 1.423 ns to spare at ss_100C_1v60 (the worst,
+``apb_presetn`` to ``u_apb_reset/stage2_q$_DFF_PN0_/RESET_B``). The removal
+checks hold with 0.309 ns at ss_100C_1v60 and 0.120 ns at ff_n40C_1v95, the
 worst (``u_apb_reset/stage2_q$_DFF_PN0_`` to
-``u_apb_bridge/apb_prdata[21]$_DFF_PN0_/RESET_B``). In ``test_mode`` every
+``u_apb_bridge/apb_prdata[28]$_DFF_PN0_/RESET_B``). In ``test_mode`` every
 flip-flop takes the reset ports directly.
 
 Port timing
@@ -254,57 +256,57 @@ register, setup included. The minimum delays are 0 ns. All of them count from
 the mean clock arrival at the port registers (see `Clocks`_). The SDC drives
 every input with ``sky130_fd_sc_hd__buf_4`` and loads every output with 20 fF,
 so the top's drivers must be at least that strong and its loads no larger. The
-pin positions are the centres of the pins in the r24 abstract, with x and y
+pin positions are the centres of the pins in the r25e abstract, with x and y
 from the lower left corner of the die. The pins of ``clk`` and of the test
-group are where they were in releases 1.0 and 1.1, and the other groups have
-moved in release 1.2.
+group are where they were in releases 1.0 to 1.2. The other groups moved in
+release 1.2 and again in release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - ports
-     - edge, layer, span (r24)
+     - edge, layer, span (r25e)
      - clock
      - input delay
      - output delay
    * - core reset
      - ``rst_n``
-     - west, met3, y = 1,055.7 um
+     - west, met3, y = 1,212.1 um
      - none
      - at most 13.333 ns to the registers
      -
    * - pixel input
      - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eof``,
        ``pix_in_data[39:0]``
-     - west, met3, y = 960.5 to 1,169.9 um
+     - west, met3, y = 1,057.1 to 1,152.3 um
      - ``clk``
      - 6.0 ns
      -
    * - reference stream
      - ``ref_tdata[63:0]``, ``ref_tvalid``, ``ref_tlast``, ``ref_tuser``,
        ``ref_tready``
-     - west, met3, y = 999.9 to 1,247.5 um
+     - west, met3, y = 1,085.6 to 1,247.5 um
      - ``clk``
      - 7.3 ns
      - 7.3 ns
    * - pixel output
      - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_eof``,
        ``pix_out_data[39:0]``
-     - east, met3, y = 839.5 to 978.2 um
+     - east, met3, y = 844.9 to 980.9 um
      - ``clk``
      -
      - 5.3 ns
    * - write-back stream
      - ``wb_tdata[63:0]``, ``wb_tvalid``, ``wb_tlast``, ``wb_tuser``,
        ``wb_tready``
-     - east, met3, y = 530.7 to 979.5 um
+     - east, met3, y = 541.6 to 991.8 um
      - ``clk``
      - 6.7 ns
      - 6.7 ns
    * - APB3 slave
      - ``apb_presetn`` and every other ``apb_*`` port but ``apb_pclk``
-     - north, met2, x = 1,449.2 to 1,915.7 um
+     - north, met2, x = 1,452.9 to 1,915.7 um
      - ``apb_pclk``
      - 8.0 ns
      - 8.0 ns
@@ -318,8 +320,8 @@ moved in release 1.2.
 In ``shift`` every port has 10.0 ns of input or output delay against the 40 ns
 period of the tester clock.
 
-In r24 the outputs meet their budgets at every corner, with 3.521 ns to spare
-at ss_100C_1v60 (the worst, ``wb_tdata[49]``), and setup holds with 0.105 ns at
+In r25e the outputs meet their budgets at every corner, with 3.236 ns to spare
+at ss_100C_1v60 (the worst, ``wb_tdata[12]``), and setup holds with 0.199 ns at
 ss_100C_1v60 over every path of the block, the input paths included.
 ``wb_tready`` reaches only D inputs of flip-flops and no clock-gate enable. The
 top keeps to the budgets as they stand.
@@ -331,25 +333,25 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its met5 straps run east to
 west across the whole die, 1.6 um wide with a pitch of 27.2 um per net, and
 ``VDD`` and ``VSS`` alternate every 13.6 um. Each strap ends in a pin of 1.6 by
 1.6 um on met5 at the west and the east edge, 120 ``VDD`` and 122 ``VSS`` pins
-in all (``make check-floorplan`` on r24). The lowest ``VSS`` pin is centred at
+in all (``make check-floorplan`` on r25e). The lowest ``VSS`` pin is centred at
 y = 32.64 um and the lowest ``VDD`` pin at y = 46.24 um.
 
-The static drop analysis of r24 feeds every pin at the ideal supply and takes
-the power of the sustained workload (101.3 mW at tt_025C_1v80, estimate).
+The static drop analysis of r25e feeds every pin at the ideal supply and takes
+the power of the sustained workload (100.7 mW at tt_025C_1v80, estimate).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - worst drop (r24)
+     - worst drop (r25e)
      - at
      - share of the 3% budget
    * - ``VDD``
-     - 0.292% (5.25 mV, estimate)
+     - 0.292% (5.26 mV, estimate)
      - ``u_line_delay/g_bank[4].u_sram/u_macro`` at (2,262.3, 226.6) um
      - 10%
    * - ``VSS``
-     - 0.288% (5.18 mV, estimate)
+     - 0.291% (5.23 mV, estimate)
      - ``u_line_delay/g_bank[1].u_sram/u_macro`` at (2,262.3, 1,457.0) um
      - 10%
 
@@ -377,7 +379,7 @@ one flip-flop. The scan inputs and outputs are on the south edge, and
    :header-rows: 1
 
    * - chain
-     - flip-flops (r24)
+     - flip-flops (r25e)
      - contents, from ``scan_in`` to ``scan_out``
    * - 0
      - 933
@@ -394,8 +396,8 @@ Within a chain the order follows the placement, up the west half of its group
 and back down the east half, so that each chain starts and ends on the south
 side near the scan pins. The order therefore changes with every layout, and the
 test program must take it from the netlist of the delivered run. The lockup
-latch (``sky130_fd_sc_hd__dlxtn_1``) is open while ``apb_pclk`` is low and
-passes the last APB bit to the core flip-flops half a cycle later.
+latch (``sky130_fd_sc_hd__dlxtn_4`` in r25e) is open while ``apb_pclk`` is low
+and passes the last APB bit to the core flip-flops half a cycle later.
 
 In shift the tester drives ``clk`` and ``apb_pclk`` from one 25 MHz source,
 holds ``scan_en`` and ``test_mode`` at 1 and holds ``rst_n`` and
@@ -406,12 +408,12 @@ skew between them adds to the block's own. In ``func`` the top must hold
 ``scan_en`` and ``test_mode`` at 0. ``scan_out`` then shows the last flip-flop
 of each chain and has no meaning.
 
-In r24 ``make scan-shift`` shifted 7,978 bits through all eight chains of the
+In r25e ``make scan-shift`` shifted 7,978 bits through all eight chains of the
 final netlist (7,462 flip-flops) without an error. That simulation has no
-delays. In ``shift`` the mean arrivals of the two trees are 3.767 ns
-(``apb_pclk``) and 3.907 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
-and hold met at every corner: hold +0.156 ns at ss_100C_1v60, +0.064 ns at
-tt_025C_1v80 and +0.049 ns at ff_n40C_1v95. Capture is not simulated, and no
+delays. In ``shift`` the mean arrivals of the two trees are 3.741 ns
+(``apb_pclk``) and 3.792 ns (``clk``) at ss_100C_1v60, and sign-off finds setup
+and hold met at every corner: hold +0.182 ns at ss_100C_1v60, +0.104 ns at
+tt_025C_1v80 and +0.051 ns at ff_n40C_1v95. Capture is not simulated, and no
 ATPG or fault coverage has been run.
 
 Frame-store DMA
@@ -536,20 +538,20 @@ that the core carried out.
 Sign-off status
 ---------------
 
-r24s, the sign-off of 16ab5e2 with the release bars on r24's database, ends
-in SIGNOFF PASS with 29 checks passing. r24's own sign-off had failed only
-``record``, which compared its figures with release 1.1's recorded row, so
-release 1.2's row was recorded first. ``lock``, ``frozen``, ``rebuilt``,
-``levels`` and ``faults`` do not apply. The open items in ``tb/pending`` are
-the project's own (the SRAM Liberty's 0.04 ns input slew, and two
-reference-stream cases that the block cannot tell apart). Timing in both modes at every corner,
-the clocks and port registers, slew and capacitance, routing, antennas,
-parasitics, DRC, LVS, power and IR all pass. The DRC deck ran without its
-density rules, and DRC and LVS take the SRAM macros as black boxes. ``make
-views`` wrote r24's views from its final database and read them back (29
-checks passed), and the project's own scripts (scan shift, four-state, kit
-comparison, floorplan, clock report and IHP timing) passed on the same
-database.
+r25s, the sign-off of the release commit with the release bars on r25e's
+database, ends in SIGNOFF PASS with 29 checks passing. r25e's own sign-off passes 28 checks, among them
+timing in both modes at every corner, the clocks and port registers, slew and
+capacitance, routing, antennas, parasitics, DRC, LVS, power and IR. It fails
+only ``record``, which compares the figures with release 1.2's recorded row
+(4,444 excepted endpoints against 4,456, and 3.277 m of wire against 3.380 m).
+``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` do not apply. The
+open items in ``tb/pending`` are the project's own (the SRAM Liberty's 0.04 ns
+input slew, and two reference-stream cases that the block cannot tell apart).
+The DRC deck ran without its density rules, and DRC and LVS take the SRAM
+macros as black boxes. ``make views`` wrote r25e's views from its final
+database and read them back (30 checks passed), and the project's own scripts
+(scan shift, four-state, kit comparison, floorplan, clock report, SRAM slew and
+IHP timing) passed on the same database.
 
 Known weaknesses
 ----------------

@@ -119,8 +119,16 @@ The relayout gives 3.0% less wire. The 12 fewer excepted endpoints (and 172
 fewer timed endpoints, 33,275 against 33,447) were not traced to their
 cells. We recorded r25e's figures with ``signoff run --record`` on its
 database (every check but ``drc`` and ``lvs``, which r25e had passed) and
-committed the row. r25s is the sign-off of that commit with the release bars
-on r25e's database.
+committed the row (5e81895). r25s is the sign-off of that commit with the
+release bars on r25e's database. It ended in::
+
+    PASS  electrical   19 of 19 items passed, 247 s
+    PASS  drc          3 of 3 items passed, 1805 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+CI (``.ci/run``) passed on a clean checkout of 5e81895 beside r25s (6 passed,
+0 failed).
 
 ================================== ================= =================
 figure                             release 1.2 (r24) release 1.3 (r25e)

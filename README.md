@@ -8,64 +8,72 @@ of each pixel's accumulation count plus one, pulled toward pass-through by a
 `tnr_top`) on sky130hd at 75 MHz with eight SRAM macros, and the IHP SG13G2
 reference netlist of the same RTL.
 
-<img src="runs/r24_route.png" alt="Layout of tnr (release 1.2)" width="600">
+<img src="runs/r25_route.png" alt="Layout of tnr (release 1.3)" width="600">
 
-**Release 1.2 is commit 16ab5e2. The block is signed off.** Its layout
-run r24 is `make NUM_CORES=8 signoff SIGNOFF_ARGS=--release` from a clean
-checkout of 13c8af0 with an empty `build/`. It built the layout, wrote the
-views and ran the project's scripts (all passed), and the sign-off command
-passed every check but `record`, which compares the figures with release
-1.1's row of `runs/signoff.csv`. r24's row was then recorded on its database
-(`signoff run --record`) and committed as 16ab5e2, and r24s, the sign-off of
-16ab5e2 with the release bars on the same database, ended in
+**Release 1.3 is commit 5e81895. The block is signed off.** Its layout run r25
+is `make NUM_CORES=8 signoff SIGNOFF_ARGS=--release` from a clean checkout
+of f0377b4 with an empty `build/`. Its sign-off failed `electrical` on one
+SRAM output pin, 38.35 fF against the macro's 27.56 fF (review R44), and
+`record`. The last ECO step now buffers such a pin (3c0249a). r25e ran that
+step on r25's ECO database and then the final stage, the views, the
+project's scripts (all passed) and the sign-off command, which passed every
+check but `record` against release 1.2's row of `runs/signoff.csv`. r25e's
+row was then recorded on its database (`signoff run --record`) and committed
+as 5e81895, and r25s, the sign-off of 5e81895 with the release bars on the
+same database, ended in
 
     SIGNOFF PASS tnr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-with the power goal met at 101.31 mW (`runs/r24_release.rst`). No file that
-the layout reads changed between 13c8af0 and 16ab5e2, and `make sram-slew`
-(the SRAM input slew check of release 1.2) passed on r24. Every figure in
-this README is r24's unless it names another run.
+with the power goal met at 100.68 mW (`runs/r25_release.rst`). No file that
+the stages up to the ECO read changed between f0377b4 and 5e81895, so `make
+signoff` from a clean checkout of 5e81895 builds r25e's database. Every
+figure in this README is r25e's unless it names another run.
 
-Release 1.2 mends the reference unpacker and lays the block out again:
-- The frame counts of the reference stream and of the pixels come back into
-  step after a reference frame without `tuser`, a reference frame that the
-  DMA does not send, a pixel frame without `sof` that the DMA serves, and a
-  `sof` inside an open frame with a DMA that sends one reference frame for
-  each stored frame. Each costs at most the frame in which it happens and the
-  next frame that the raster takes, for a reference frame that the DMA does
-  not send only when the DMA starts each reference frame after the last pair
-  of the frame before (specification, "Realignment"; the interface note's
-  *Reference mismatches* gives every outcome).
-- A write-back filler that returns as a reference beat gives its pair no
-  motion, so only the filler pairs lose their history (specification,
-  "Substitution").
-- Every SRAM input pin is held to a slew bound of 0.20 ns derived from the
-  driver beside it (specification, "SRAM input slew"), in the flow's Liberty
-  copy, and `make sram-slew` measures it on the final layout at every corner
-  and mode: 0.0854 ns at worst at ss_100C_1v60, 0.0497 ns at tt and
-  0.0356 ns at ff. SRAM timing at slews above the macro's 0.04 ns is
-  extrapolated from its tables, and that miss stays listed in `tb/pending`.
-- The reason of the transfer-register crossing in `signoff/tnr.toml` states
-  the clock limit it rests on (`apb_pclk` at most twice as fast as `clk`),
-  which the interface note and the integration notes now state too.
+Release 1.3 mends one fault of the reference unpacker (4d8fde5) and lays the
+block out again:
+- A reference `tuser` beat that leaves the FIFO at the edge of an `eof`
+  pair's own match is now judged by the lost-`tuser` rule (specification,
+  "Realignment"), so a reference frame without `tuser` before such a beat
+  costs at most the frame in which it happens and the next one.
+- The interface note, the integration notes and the specification state the
+  realignment bound for a reference frame that the DMA skips, and for stray
+  pairs without `sof` that it does not serve, only for a DMA that starts each
+  reference frame after the last pair of the frame before (see the known
+  weaknesses below).
+- The last ECO step puts a `buf_4` on a macro output pin that is still over
+  its capacitance or slew limit on the extracted layout (specification,
+  "Electrical limits"; review R44).
 
-The new bench cases `realign` and `filler` fail on release 1.1's RTL and
-pass on release 1.2's RTL and on r24's netlists (sign-off `bench` and
-`gatesim`; `runs/t30_realign_tests.rst`).
+Scenarios i and j of the bench case `realign` fail on release 1.2's RTL
+(750 mismatches) and pass on release 1.3's RTL (`runs/t34_eof_tuser_tests.rst`)
+and on r25e's netlists (sign-off `bench` and `gatesim`). No port, register,
+address, reset value, latency or throughput changed, and no ECO patch or
+metal-change script exists: the RTL change was laid out in a new run.
 
-| figure | release 1.1 (r22) | release 1.2 (r24) |
+| figure | release 1.2 (r24) | release 1.3 (r25e) |
 |---|---|---|
-| setup at ss_100C_1v60 | +0.225 ns | +0.105 ns |
-| hold at ff_n40C_1v95 | +0.040 ns | +0.049 ns |
-| power on the workload, tt_025C_1v80 (estimate) | 100.30 mW | 101.31 mW |
-| clock network | 13.93 mW | 14.84 mW |
-| placed cells (sign-off `size`) | 57,644 | 61,251 |
-| logic cells | 40,892 | 41,004 |
-| mean `clk` insertion at ss_100C_1v60 | 3.691 ns | 3.907 ns |
+| setup at ss_100C_1v60 | +0.105 ns | +0.199 ns |
+| hold at ff_n40C_1v95 | +0.049 ns | +0.051 ns |
+| power on the workload, tt_025C_1v80 (estimate) | 101.31 mW | 100.68 mW |
+| clock network | 14.84 mW | 14.11 mW |
+| placed cells (sign-off `size`) | 61,251 | 60,222 |
+| logic cells | 41,004 | 41,101 |
+| mean `clk` insertion at ss_100C_1v60 | 3.907 ns | 3.792 ns |
 
 Power comes from the sign-off `power` check on the bench's workload. The
 SRAM figure is the Liberty's typical view plus the specification's macro
 budget, so it and the total are estimates.
+
+**Release 1.2 is commit 16ab5e2 (run r24)** and stays buildable from that
+commit. r24 was `make NUM_CORES=8 signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 13c8af0, and r24s, the sign-off of 16ab5e2 with the
+release bars on r24's database, ended in SIGNOFF PASS with 29 checks passing
+(setup +0.105 ns, hold +0.049 ns, 101.31 mW; `runs/r24_release.rst`).
+Release 1.2 brought the frame counts of the reference stream and of the
+pixels back into step after a frame missing on either side, gave a returning
+write-back filler no motion, held every SRAM input to the specification's
+0.20 ns slew bound (`make sram-slew`) and stated the clock limit of the
+transfer-register crossing (`runs/t30_realign_tests.rst`).
 
 **Release 1.1 is commit 1fc90c7 (run r22)** and stays buildable from that
 commit. r22 was `make NUM_CORES=7 signoff SIGNOFF_ARGS=--release` from a
@@ -137,8 +145,8 @@ cause (`runs/r8_closure.rst` to `runs/r16_release.rst`, review R15 to R29):
   row halves, where the west inputs enter the channel, held by `make
   check-floorplan`.
 
-CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean checkout of 16ab5e2, the release 1.2 commit: 6 passed, 0 failed, in about 20 min at low priority beside r24s. The commits
-after 16ab5e2 change only this README, `doc/` and `runs/`. For release 1.1 CI passed on a clean checkout of
+CI (`make test`, through `.ci/run` with an empty HOME) passed on a clean checkout of 5e81895, the release 1.3 commit: 6 passed, 0 failed, in about 30 min at low priority beside r25s. The commits after 5e81895 change only this README, `doc/` and `runs/`. For release 1.2 it passed on a clean checkout of 16ab5e2, the release commit
+(6 passed, 0 failed, in about 20 min beside r24s). For release 1.1 CI passed on a clean checkout of
 1fc90c7, the release commit: 6 passed, 0 failed, in 19 min
 at the lowest priority beside r21 and r22, again on 6c5bec5 in 13 min, and
 on d0d4635 (the reads v22) in 14 min. For release 1.0 it passed on
@@ -147,67 +155,73 @@ each).
 
 The RTL was frozen at commit affe801. Since then, with the reasons in the
 commit messages, f69cf09 took `wb_tready` off the output FIFO's clock-gate
-enables (review R15), and release 1.2 mends the reference unpacker (db1633f
+enables (review R15), release 1.2 mends the reference unpacker (db1633f
 and 13c8af0): the frame counts of the reference stream and of the pixels come
 back into step after a frame missing on either side, and a write-back filler
-that returns as a reference gives no motion. Release 1.1 changed no RTL. With
+that returns as a reference gives no motion, and release 1.3 (4d8fde5) judges
+a reference `tuser` beat that leaves at an `eof` pair's match by the
+lost-`tuser` rule. Release 1.1 changed no RTL. With
 a reference stream that follows the DMA rules, every cycle at the ports is as
 in release 1.0 (every locked case, `make compare-kits` and the latency figure
 below).
 
 ## Targets and results
 
-Figures come from r24, the layout run of release 1.2 (RTL, flow and
-configuration of 13c8af0; `runs/r24_release.rst`), and its sign-off r24s. Timing uses
+Figures come from r25e, the layout of release 1.3 (r25 from f0377b4
+through the ECO stage, then the last ECO step of 3c0249a;
+`runs/r25_release.rst`), and its sign-off r25s. Timing uses
 extracted parasitics with 5% OCV. Every path through an SRAM rests on the
 typical-only SRAM models and is an estimate.
 
-| target | required | measured (r24) | source |
+| target | required | measured (r25e) | source |
 |---|---|---|---|
-| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.105 ns (passes) | sign-off `slack` |
-| setup at tt and ff | slack >= 0 | +2.901 ns at tt_025C_1v80, +3.709 ns at ff_n40C_1v95 | sign-off `slack` |
-| hold, func | slack >= 0 at every corner | +0.251 ns (ss), +0.111 ns (tt), +0.049 ns (ff) (passes) | sign-off `slack` |
-| scan shift at 25 MHz | setup and hold >= 0 | setup +16.316 ns, hold +0.049 ns at worst (passes) | sign-off `slack` |
+| core clock at ss_100C_1v60 | 75 MHz, setup slack >= 0 | +0.199 ns (passes) | sign-off `slack` |
+| setup at tt and ff | slack >= 0 | +2.926 ns at tt_025C_1v80, +3.723 ns at ff_n40C_1v95 | sign-off `slack` |
+| hold, func | slack >= 0 at every corner | +0.278 ns (ss), +0.111 ns (tt), +0.051 ns (ff) (passes) | sign-off `slack` |
+| scan shift at 25 MHz | setup and hold >= 0 | setup +16.498 ns, hold +0.051 ns at worst (passes) | sign-off `slack` |
 | APB clock | 50 MHz, asynchronous to the core clock | crossings pass | sign-off `crossings`, `constrained` |
-| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.458 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
-| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 125.1 ps at worst; mean `clk` arrival 3.907 ns at ss, 2.165 ns at tt, 1.409 ns at ff; `apb_pclk` 3.767, 2.142 and 1.429 ns | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes) | sign-off `electrical` |
-| SRAM input slew | the specification's 0.20 ns on every driven SRAM input | 0.0854 ns at ss, 0.0497 ns at tt, 0.0356 ns at ff, in both modes (passes); the macro's own 0.04 ns is missed at ss and tt and listed in `tb/pending` | `make sram-slew` |
+| port budgets (west 6.0 / 7.3 ns, east 5.3 / 6.7 ns, north 8.0 ns) | in the SDC, from the mean clock arrival | `sdc` and `constrained` pass; port registers within 0.353 ns of the mean at every corner (0.5 ns allowed) | sign-off `clocks` |
+| clock trees | sharp edges: clock-pin slew at most 150 ps at tt | 121.3 ps at worst; mean `clk` arrival 3.792 ns at ss, 2.098 ns at tt, 1.370 ns at ff; `apb_pclk` 3.741, 2.124 and 1.417 ns | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty's limits, 1.5 ns on the design | no slew, capacitance or fanout miss at any corner (passes); the SRAM outputs at most 21.51 fF of their 27.56 fF | sign-off `electrical` |
+| SRAM input slew | the specification's 0.20 ns on every driven SRAM input | 0.0873 ns at ss, 0.0505 ns at tt, 0.0375 ns at ff, in both modes (passes); the macro's own 0.04 ns is missed at ss and tt and listed in `tb/pending` | `make sram-slew` |
 | routing, antennas, parasitics | clean | routing clean (0 router markers); 0 antenna nets; every loaded net has parasitics at all three corners (passes) | sign-off `routing`, `antenna`, `parasitics` |
 | DRC and LVS | the kit's decks | clean (passes) | sign-off `drc`, `lvs` |
-| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 101.3 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 14.8 mW, sequential 7.5 mW, combinational 5.4 mW; an estimate, since the SRAM model is typical-only): meets the goal. Release 1.1 (r22): 100.3 mW, release 1.0 (r16): 119.2 mW | sign-off `power`, goal `power_mw` |
+| power on the sustained workload | at most 105 mW (a goal added to the locked limits after release 1.0) | 100.7 mW at tt_025C_1v80 (SRAM macros 73.5 mW, clock 14.1 mW, sequential 7.5 mW, combinational 5.6 mW; an estimate, since the SRAM model is typical-only): meets the goal. Release 1.2 (r24): 101.3 mW, release 1.1 (r22): 100.3 mW, release 1.0 (r16): 119.2 mW | sign-off `power`, goal `power_mw` |
 | clock network power at the tree stage | no target of its own | 33.8 mW in r16's tree, 14.7 mW in release 1.1's (t21); census estimates on placement parasitics | `make census`, `runs/p1_clock_power.rst` |
-| static IR drop | under 3% per rail | 0.292% (5.25 mV), fed at the met5 block pins | sign-off `ir` |
+| static IR drop | under 3% per rail | 0.292% (5.26 mV), fed at the met5 block pins | sign-off `ir` |
 | latency | one input line plus at most 17 cycles, equal on both kits | one line plus 14 on both kits | bench, `make compare-kits` |
 | throughput | 2 pixels per cycle on 2,048-pixel lines | 2.00 pixels per cycle | bench run `workload` |
 | bit-identical to the IHP reference | on the sustained workload | 18,432 pixel pairs and 18,432 write-back beats identical | `make compare-kits` on `6_final.v` |
 | modes | `func`, and scan shift at 25 MHz | both timed at every corner | `constraints/` |
 | scan | 8 chains, clock gating throughout | 8 chains of 932 and 933 flops, 7,978 bits shifted through at 25 MHz | `make scan-shift` on `6_final.v` |
 | no control output unknown after reset | four-state Icarus run | passed | `make fourstate` |
-| coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches; mutants 28 of 30 and 20 of 20 in control logic | sign-off `coverage` |
+| coverage | 90% of RTL lines and branches | 100% of lines, 99.6% of branches; mutants 29 of 30 and 20 of 20 in control logic | sign-off `coverage` |
 | outline | 2:1, 46% starting utilization, die 5.53 to 5.77 mm2 | 3,367.28 x 1,683.64 um (5.669 mm2), 45.9% at floorplan | `make check-floorplan`, sign-off `goals` |
 | layers | signals met1 to met4, power met4 and met5 | as routed | sign-off `routing` |
-| cells | about 37,000 | 41,004 logic cells (61,251 placed, with the clock tree, repair, diodes and taps); 47.9% utilization | sign-off `size`, `runs/sizing.rst` |
+| cells | about 37,000 | 41,101 logic cells (60,222 placed, with the clock tree, repair, diodes and taps); 47.8% utilization | sign-off `size`, `runs/sizing.rst` |
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
-Closed in release 1.2 (r24 and r24s): every sign-off check with the release
-bars, the power goal among them, and the project's own scripts on r24's
-database: `make views` (30 checks passed), `make check-floorplan`, `make
-clock-report`, `make sram-slew`, `make scan-shift` (8 chains, 7,462 flops),
-`make compare-kits` (18,432 pixel pairs and 18,432 write-back beats
-identical on the workload), `make fourstate` and `make ihp-timing`. The
-four mended defects are listed at the top. The reset removal margins of
-release 1.1 were read (v23, `runs/v23_reset_removal.rst`): r16's hold repair
-had put a hold cell after each reset synchronizer, and r22's bare margins lay
-above the repair margin, so it added none.
+Closed in release 1.3 (r25e and r25s): every sign-off check with the release bars, the power goal among them, and the project's
+own scripts on r25e's database: `make views` (30 checks passed), `make
+check-floorplan`, `make clock-report`, `make sram-slew`, `make scan-shift`
+(8 chains, 7,462 flops), `make compare-kits` (18,432 pixel pairs and 18,432
+write-back beats identical on the workload), `make fourstate` and `make
+ihp-timing`. The mended unpacker fault and R44 are listed at the top. The
+reset removal margins were read on r25's views with
+`scripts/reset_removal.tcl`: +0.309 ns at ss and +0.121 ns at ff at worst,
+above r22's (`runs/r25_release.rst`). Release 1.2 closed the same checks on
+r24, and the reset removal margins of release 1.1 were read in v23
+(`runs/v23_reset_removal.rst`): r16's hold repair had put a hold cell after
+each reset synchronizer, and r22's bare margins lay above the repair margin,
+so it added none.
 
 Pending (`tb/pending`, the project's own rows, none of them a sign-off
 check):
 - The SRAM Liberty's 0.04 ns input slew limit is missed at ss and tt
-  (0.0854 ns and 0.0497 ns at worst on r24), so SRAM timing there is
+  (0.0873 ns and 0.0505 ns at worst on r25e), so SRAM timing there is
   extrapolated from the macro's tables.
 - The three reference-stream cases that the block cannot tell apart from
   others (see the known weaknesses below).
@@ -286,12 +300,11 @@ Open:
 - The reset removal checks keep less margin than in release 1.0 (+0.264 ns
   at ss and +0.071 ns at ff in r22, against +1.157 and +0.397 ns in r16).
   They pass, their cause was read in v23, and the base flow was not changed
-  for it. r24's margins were not read.
+  for it. r25's are +0.309 and +0.121 ns (`runs/r25_release.rst`).
 
-One mutant of the signoff draw survives, as in release 1.1 (28 of 30 caught
-in r24's own sign-off, 29 of 30 in r24s; r24's second survivor, a lost reset
-of the beat line count, got scenario h of the `realign` case, which r24s
-plays):
+One mutant of the signoff draw survives, as in release 1.1 and 1.2 (29 of
+30 caught in r25e's own sign-off; in release 1.2 r24's second survivor, a lost
+reset of the beat line count, got scenario h of the `realign` case):
 `u_raster.parity` stuck at 1 for the virtual row. It swaps the two mask banks
 for the last row's flush, whose 3x3 maximum is symmetric in them and whose
 two rows always exist (H is at least 2), so we know of no input that shows it.
@@ -304,10 +317,12 @@ under `build/` and fail if the copies differ from the kit in anything else.
 Known weaknesses, found by reasoning and written into the specification:
 - Three reference-stream faults cannot be told apart from others (the
   specification's *Realignment*, the interface's *Reference mismatches*). A
-  reference frame of exactly twice its pixel frame's height, with the next
-  frame of that height too, looks like a frame whose successor lost its
-  `tuser`: from the frame after next on, every frame takes the reference
-  frame before its own, without a flag, until a core reset. With a DMA that
+  reference frame whose lines beyond its pixel frame's height number exactly
+  the next frame's height (twice its height before a frame of that height,
+  or one extra line before a one-line frame) looks like a frame whose
+  successor lost its `tuser`: from the frame after next on, every frame
+  takes the reference frame before its own, without a flag, until a core
+  reset. With a DMA that
   offers the next reference frame as soon as the last one is sent, a
   reference frame that it skips, or stray pairs without `sof` that it does
   not serve, leave every later frame on the reference frame that follows its
@@ -315,6 +330,14 @@ Known weaknesses, found by reasoning and written into the specification:
   frame after the last pair of the frame before avoids the last two, and a
   reference frame without `tuser` realigns at either pace. All three are
   listed in `tb/pending`.
+- For scenarios i and j of the `realign` case the case generator checks on
+  the model that every frame from the second after the fault on has its own
+  reference frame, and the bench holds the RTL to the model pair by pair.
+  The frames that the specification lets lose their reference (frames 1 and
+  2 of i, frame 3 of j) have no check of their own on the model.
+- Pins moved against release 1.2 (the pin placer follows the new
+  placement), so a top built on release 1.2's views must place and balance
+  the block again.
 - A beat with `tdata[55:0]` all 0 is taken for a returning filler. A real
   pair writes such a beat only with all four components 0 at count 0 and
   confidence 0, and it then gives no motion either.
@@ -351,7 +374,7 @@ Known weaknesses, found by reasoning and written into the specification:
 | a port on a divided clock gets that clock or its phase | no | the block has no divided or generated clock |
 | flat timing across a hierarchy, and IR drop shared between levels | no | the block is flat and signed off as one level; the integration notes give the top its share of the 3% drop |
 | SBY or EQY proof of a 64-bit sum on z3 | no | no proof of that kind is part of the project |
-| an ECO asked for after the freeze (patch in `eco/`, own sign-off) | no | release 1.2's RTL, constraint and flow changes were laid out together in a new run (r24) instead of as an ECO on release 1.1's database, so there is no patch or metal-change script; the ECO stage here is part of the flow that `make` runs |
+| an ECO asked for after the freeze (patch in `eco/`, own sign-off) | no | release 1.3's RTL change and release 1.2's RTL, constraint and flow changes were each laid out in a new run (r25 with r25e, and r24) instead of as an ECO on the released database, so there is no patch or metal-change script; the ECO stage and its last step are part of the flow that `make` runs |
 
 ## Using the repository
 
@@ -363,7 +386,7 @@ SG13G2 kits under `$PDK_ROOT`, and Python 3.11 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the CI suite: model unit tests, a check that the committed cases equal the generator's output, `signoff run --only lock,design,bench,coverage,mutants`, the four-state Icarus run, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; `NUM_CORES` sets the threads, and the databases do not depend on the count (r16 at 14 against r14 and e5 at 8; r22 at 7). Times in r24 (8 threads, about 2 h 40 min in all): 31 min from synthesis through the tree, 7 min for global route and its repair, 33 min for detailed routing, 29 min for the ECO stage, 11 min for the last ECO step with its extraction, 5 min for the final stage and 41 min for the views, the project's scripts and the sign-off command, 27 of them in the sign-off command |
+| `make signoff` | rebuilds `tnr` from the RTL to GDS (`make final`), writes the hand-off views, runs the project's own scripts and then `signoff run signoff/tnr.toml`; `NUM_CORES` sets the threads, and the databases do not depend on the count (r16 at 14 against r14 and e5 at 8; r22 at 7). Times in r25 (8 threads, about 2 h 50 min in all, CI beside it for the first 35 min): 36 min from synthesis through the tree, 9 min for global route and its repair, 34 min for detailed routing, 34 min for the ECO stage, 2 min for the last ECO step, 4 min for the final stage and about 50 min for the views, the project's scripts and the sign-off command, 29 min of it in the sign-off's DRC. In r25e the last ECO step with its extraction took 9 min |
 | `make place`, `cts`, `route`, `final` | the flow into `build/tnr` up to each stage; `route` includes the ECO stage and its last step |
 | `make views` | GDS, abstract LEF, Liberty and SPEF for ss, tt and ff (one session each), netlist, SDC for both modes and the IHP netlist into `build/tnr/views`, then `scripts/check_views.sh` reads every view back |
 | `make scan-shift compare-kits clock-report sram-slew check-floorplan fourstate` | the project's own scripts |
